@@ -1,0 +1,389 @@
+Eliasite-SRCH interface
+=======================
+
+This page gives what is seen at the ports and in the registers of
+``eliasite_srch``. The arithmetic behind the energies, candidates, weights and
+SINR values is given in the plan (Eliasite-SRCH plan, sections "Search" and
+"Solver"), and the reference model in ``model/`` follows both.
+
+Ports
+-----
+
+Every port is on the south edge. Inputs are driven by
+``sky130_fd_sc_hd__buf_2`` and every output drives 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 12.8 ns
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``fe_clk``
+     - in
+     - 1
+     -
+     - Front-end clock, 32.552 ns
+   * - ``fe_rst_n``
+     - in
+     - 1
+     - async
+     - Front-end reset, active low
+   * - ``apb_pclk``
+     - in
+     - 1
+     -
+     - APB clock, 20 ns
+   * - ``apb_presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``fe_valid``
+     - in
+     - 1
+     - ``fe_clk``
+     - Sample valid
+   * - ``fe_data``
+     - in
+     - 32
+     - ``fe_clk``
+     - Sample: [7:0] antenna 0 I, [15:8] antenna 0 Q, [23:16] antenna 1 I,
+       [31:24] antenna 1 Q, each two's complement
+   * - ``fgr_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - Finger record valid
+   * - ``fgr_data``
+     - out
+     - 80
+     - ``core_clk``
+     - Finger record
+   * - ``fgr_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - Rake block accepts the record
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``apb_pclk``
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 14
+     - ``apb_pclk``
+     - Byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_pclk``
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_pclk``
+     - Read data, valid while ``apb_pready`` is high
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_pclk``
+     - APB response
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Bypasses the reset synchronizers, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10
+     -
+     - Scan chains; ``scan_out`` is low in the RTL and driven by the chains
+       after layout
+
+Front-end samples
+-----------------
+
+A sample is taken at a rising edge of ``fe_clk`` with ``fe_valid`` high. The
+front end sends one sample every fourth cycle (7.68 Msps) and has no
+backpressure. Samples cross to the core through an eight-entry FIFO, so the
+order of samples is kept and none is lost while both domains are out of reset.
+
+Every sample that reaches the core gets the next frame position, a count of
+half-chips from 0 to 76,799 that wraps at the frame. Software sets the frame
+position of the next sample by writing ``FRAME_POS``. A sample is written to
+the sample buffer unless the writer is paused (see the plan, section "Sample
+window"), in which case it is discarded and counted in ``DISCARDS``. Each
+written sample increments the contiguous count ``SAMPLES`` (saturating at
+2,047), and each discarded sample clears it.
+
+Finger records
+--------------
+
+A record is transferred at a rising edge of ``core_clk`` with ``fgr_valid`` and
+``fgr_ready`` both high. Once ``fgr_valid`` is high, it stays high and
+``fgr_data`` stays unchanged until the transfer. Records of one search are
+sent back to back in order of decreasing SINR, after every path of that search
+has been solved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 79
+     - ``last``
+     - 1 on the last record of a search
+   * - 78:70
+     - ``delay``
+     - Hypothesis of the path, 0 to 511 half-chips
+   * - 69:54
+     - ``sinr``
+     - Floating point: [15:10] biased exponent, [9:0] fraction
+   * - 53:48
+     - ``weight_exp``
+     - Two's complement, -32 to 31
+   * - 47:36
+     - ``w0_re``
+     - Antenna 0 weight, real part, two's complement
+   * - 35:24
+     - ``w0_im``
+     - Antenna 0 weight, imaginary part
+   * - 23:12
+     - ``w1_re``
+     - Antenna 1 weight, real part
+   * - 11:0
+     - ``w1_im``
+     - Antenna 1 weight, imaginary part
+
+A ``sinr`` field of F > 0 stands for (1 + F[9:0]/1024) x 2^(F[15:10] - 32), and 0
+stands for zero. Fields compare as unsigned numbers in the same order as the
+values they stand for. A weight component stands for its field times
+2^``weight_exp``.
+
+A search with N candidates sends min(N, 12) records. A search with no
+candidates sends none.
+
+Registers
+---------
+
+Registers are 32 bits wide and lie in the core domain. Unlisted bits read 0
+and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CAP``
+     - RO
+     - see fields
+     - [7:0] lanes, [15:8] fingers (12), [23:16] paths (64)
+   * - 0x004
+     - ``CTRL``
+     - RW, config
+     - 0
+     - [0] ``enable``
+   * - 0x008
+     - ``CMD``
+     - WO
+     - 0
+     - [0] ``trigger``: writing 1 requests a search; reads 0
+   * - 0x00C
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] ``busy``, [1] ``waiting``, [2] ``timing_valid``; sticky, cleared by
+       writing 1: [8] ``done``, [9] ``aborted``, [10] ``dropped``
+   * - 0x010
+     - ``CODE``
+     - RW, config
+     - 0
+     - [12:0] scrambling code number n
+   * - 0x014
+     - ``FRAME_POS``
+     - RW, config
+     - 0
+     - [16:0] frame position of the next sample, 0 to 76,799
+   * - 0x018
+     - ``SCALE``
+     - RW, config
+     - 0x210
+     - [4:0] ``energy_shift``, [9:8] ``est_shift``
+   * - 0x01C
+     - ``LOAD``
+     - RW, config
+     - 0x10000
+     - [31:0] diagonal load
+   * - 0x020
+     - ``CANDIDATES``
+     - RO
+     - 0
+     - [6:0] number of entries in the active candidate list
+   * - 0x024
+     - ``SEARCHES``
+     - RO
+     - 0
+     - [15:0] completed searches, wrapping
+   * - 0x028
+     - ``DISCARDS``
+     - RO
+     - 0
+     - [15:0] discarded samples, saturating
+   * - 0x02C
+     - ``DROPS``
+     - RO
+     - 0
+     - [15:0] dropped triggers, saturating
+   * - 0x030
+     - ``SEARCH_CYCLES``
+     - RO
+     - 0
+     - [19:0] core cycles of the last completed search
+   * - 0x034
+     - ``SAMPLES``
+     - RO
+     - 0
+     - [10:0] contiguous samples, saturating at 2,047
+   * - 0x1000 + 4h
+     - energy profile window
+     - RO, window
+     -
+     - Hypothesis h (0 to 511): [15:0] antenna 0 energy, [31:16] antenna 1
+   * - 0x2000 + 4w
+     - path store 0 window
+     - RO, window
+     -
+     - Word w (0 to 255) of the channel sums, path w/4, word w mod 4
+   * - 0x2400 + 4w
+     - path store 1 window
+     - RO, window
+     -
+     - Word w (0 to 255) of the covariance sums
+   * - 0x3000 + 4i
+     - candidate list
+     - RO
+     - 0
+     - Entry i (0 to 63) of the active list: [8:0] delay; entries at or past
+       ``CANDIDATES`` read 0
+
+``FRAME_POS`` reads the frame position of the next sample. Writing it sets
+``timing_valid`` and clears the contiguous count. ``timing_valid`` is cleared
+by a front-end reset.
+
+``SEARCH_CYCLES`` counts from the cycle in which the engine leaves the
+waiting state to the cycle in which the last energy and path-store word of
+the search is written.
+
+Engine states
+-------------
+
+The engine runs one job at a time: waiting for samples, the search, then
+candidate selection beside the solver, then ranking and the records. The
+engine is busy from the accepted trigger until its last record is
+transferred, or until the solver ends when no record is due.
+
+A trigger is accepted when the engine is idle, ``enable`` is 1 and
+``timing_valid`` is 1. The engine then waits until the contiguous count is at
+least 1,088 and starts the search. A trigger that is not accepted is dropped,
+``DROPS`` increments and ``dropped`` is set. When the records of a search have
+been sent (or none was due), ``done`` is set and ``SEARCHES`` increments.
+
+Setting ``enable`` from 0 to 1 empties both candidate lists, so the first
+search after enabling sends no records.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Trigger while a job runs, including while waiting for samples
+     - Dropped and counted; the running job is not disturbed
+   * - Trigger while records wait for ``fgr_ready``
+     - Dropped and counted, because the engine stays busy until the last
+       record is transferred
+   * - Write to a config register (``CTRL``, ``CODE``, ``FRAME_POS``,
+       ``SCALE``, ``LOAD``) while busy
+     - Completes with ``apb_pslverr``, no effect
+   * - Window read of the energy profile or a path store while busy
+     - Completes with ``apb_pslverr``, read data 0
+   * - Candidate list read while busy
+     - Served; the active list changes only when a search starts
+   * - Write to a read-only register or a window, or an unmapped address
+     - Completes with ``apb_pslverr``, no effect
+   * - ``FRAME_POS`` write of a value above 76,799
+     - Completes with ``apb_pslverr``, no effect
+   * - ``STATUS`` write while busy
+     - Served (clears the sticky bits written with 1)
+   * - Two APB accesses
+     - Strictly in order; an access completes before the next can start
+   * - Sample arrival while the writer is paused
+     - Sample discarded and counted, contiguous count cleared
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through
+two flops of that domain's clock. With ``test_mode`` at 1 the reset pins act
+directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``core_rst_n``
+     - Clears every core register: configuration to its reset values,
+       candidate lists emptied, engine idle, counters and status cleared,
+       ``fgr_valid`` low. The sample FIFO is emptied on both sides. The
+       APB bridge answers every access with ``apb_pslverr`` and no effect
+       while its synchronized copy of the core reset is asserted. The SRAM
+       contents are kept.
+   * - ``fe_rst_n``
+     - Clears the front-end registers and empties the sample FIFO on both
+       sides. In the core it counts as a writer pause: the contiguous count is
+       cleared, ``timing_valid`` is cleared, and a job that is waiting or
+       searching is aborted with ``aborted`` set. An aborted search updates
+       neither the fingers nor the candidate lists. A job past its search is
+       not disturbed.
+   * - ``apb_presetn``
+     - Clears the APB bridge on both sides of its handshake. An access in
+       flight takes effect at most once and is never replayed after the
+       reset. The core's registers are kept.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* Samples at the first two rising edges of ``fe_clk`` after ``fe_rst_n``
+  rises are dropped, as are samples while the core is in reset. Later samples
+  are taken.
+* ``fgr_valid`` is low while the core is in reset.
+* ``apb_pready`` is low while the bridge is in reset. An access whose access
+  phase is pending when the bridge leaves reset is then served.
+* An access that starts within two ``apb_pclk`` cycles after ``core_rst_n``
+  rises can still be refused with ``apb_pslverr``. It then has no effect.
+  Later accesses are served.

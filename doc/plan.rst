@@ -1,0 +1,443 @@
+Eliasite-SRCH plan
+==================
+
+Eliasite-SRCH is the path searcher of the HSPA handset modem. It takes
+two-antenna samples at half-chip rate, searches 512 half-chip delay hypotheses
+over 1,024 chips, estimates each candidate path's channel vector and
+interference covariance, solves the interference-rejection combining weights,
+and sends the best twelve paths to the rake block. It is one flat block,
+``eliasite_srch``, on sky130hd, with seven SRAM macros.
+
+This page is the specification. The ports, registers and finger record are in
+the Eliasite-SRCH interface page. The reference model in ``model/`` computes
+every figure on this page bit for bit.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Clock
+     - Period
+     - Reset
+     - Contents
+   * - core
+     - ``core_clk``
+     - 12.8 ns
+     - ``core_rst_n``
+     - everything not listed below
+   * - front end
+     - ``fe_clk``
+     - 32.552 ns
+     - ``fe_rst_n``
+     - sample input register, write side of the sample FIFO
+   * - APB
+     - ``apb_pclk``
+     - 20 ns
+     - ``apb_presetn``
+     - APB slave, its side of the request/acknowledge handshake
+
+The three clocks are asynchronous to each other. There are no generated
+clocks and no clock muxes. Each reset is asserted asynchronously and released
+through a two-flop synchronizer of its own domain (``srch_reset_sync``).
+
+Two modes are signed off. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
+``shift``, all three clocks run at 40 ns (25 MHz), ``scan_en`` and
+``test_mode`` are 1, and ``test_mode`` bypasses the reset synchronizers so
+that the reset pins alone control the asynchronous resets.
+
+Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns on every clock in
+both modes. Timing is signed off at ss_100C_1v60 (setup and hold) and
+ff_n40C_1v95 (hold) with 5% derates, and 10% on the SRAMs, which have a
+typical view only.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - ``fe_clk`` samples
+     - ``core_clk``
+     - 8 x 32 FIFO, Gray-coded pointers through two-flop synchronizers
+   * - APB request
+     - ``core_clk``
+     - Request toggle through ``srch_sync_bit``; address and data held stable
+       while the toggle differs from the acknowledge
+   * - core acknowledge
+     - ``apb_pclk``
+     - Acknowledge toggle through ``srch_sync_bit``; read data held stable
+   * - each reset
+     - every domain that it clears
+     - ``srch_reset_sync``
+
+Every crossing is bounded by one core period (12.8 ns) with
+``set_max_delay -ignore_clock_latency`` and has no hold check.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``srch_apb_bridge``
+     - APB slave, toggle handshake to the core
+   * - ``srch_regs``
+     - Registers, status, counters, APB windows
+   * - ``srch_sample_fifo``
+     - 8 x 32 asynchronous FIFO, ``fe_clk`` to ``core_clk``
+   * - ``srch_sample_writer``
+     - Frame position, circular write pointer, pause and discard
+   * - ``srch_sample_buf``
+     - Four 512 x 32 macros; port 0 writes, port 1 reads an even and an odd
+       sample each cycle
+   * - ``srch_code_gen``
+     - Scrambling-code generator with symbol jump-ahead and the lanes' replay
+   * - ``srch_delay_line``
+     - Shared sample delay line with the shadow bank
+   * - ``srch_lane`` x LANES
+     - Despreading of both antennas, 256-chip symbol sums, holding registers
+   * - ``srch_energy``
+     - Magnitude square, scaling and saturation, energy profile update
+   * - ``srch_select``
+     - Local maxima, 64 strongest, two delay-ordered candidate lists
+   * - ``srch_estimator``
+     - Per-path sums of y and y·yᴴ in the path store
+   * - ``srch_solver``
+     - Covariance, determinant, Newton reciprocal, weights and SINR
+   * - ``srch_ranker``
+     - Best twelve paths, finger records, valid/ready output
+   * - ``srch_ctrl``
+     - Job sequencer: trigger, wait, search, solve, records
+   * - wrappers
+     - ``srch_sram_512x32``, ``srch_sram_256x32``, ``srch_clock_gate``,
+       ``srch_sync_bit``, ``srch_reset_sync``
+
+``LANES`` in ``srch_pkg`` sets the size. It must be even and within 14 to 24,
+which an elaboration check enforces.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Contents
+   * - SB0 to SB3
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 2,048 samples. Sample position a (0 to 2,047) lies in SB0 (a even, a
+       below 1,024), SB1 (a odd, below 1,024), SB2 (a even, 1,024 and up) or
+       SB3 (a odd, 1,024 and up), at word (a mod 1,024) / 2
+   * - EP
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - Energy profile, word h: [15:0] antenna 0, [31:16] antenna 1
+   * - PS0
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - Word 4p + k: channel sum k of path p
+   * - PS1
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - Word 4p + k: covariance sum k of path p
+
+Read data appears after the falling edge of the macro clock, so each read has
+half a period. Every macro input comes from a register and every macro output
+goes straight into a register. The macros have a typical view only, so every
+timing figure that involves them is an estimate.
+
+Sample window
+-------------
+
+The sample buffer is a circular buffer of 2,048 samples. The writer gives
+every sample that leaves the FIFO the next frame position and, unless paused,
+writes it at the write pointer. Sample numbers below count written samples.
+
+At the start of a search the window start t0 is placed on the latest pilot
+symbol boundary (a frame position that is a multiple of 512) that lies at least
+576 samples behind the write pointer W. With f the frame position of sample
+W - 576 (the frame position of the next sample minus 576, modulo 76,800),
+
+* t0 = W - 576 - (f mod 512), so t0 lies 576 to 1,087 samples back,
+* the window's first symbol is K = floor(f / 512), 0 to 149, and its first
+  chip is 256 K.
+
+The search needs t0 to lie after the last pause, so it starts only when the
+contiguous count is at least 1,088.
+
+Segment s (0 to 3) reads samples t0 + 512 s to t0 + 512 s + 1,021. While a
+search runs, the writer may write sample p only if p < t0 + 512 F + 2,048,
+where F is the number of segments whose reads have ended. Otherwise it pauses.
+A paused writer discards the sample, counts it, and clears the contiguous
+count, so a window never spans a pause.
+
+Both bounds hold by construction, and assertions in ``srch_sample_writer``
+check them on every run: no sample is read before it is written, and no
+sample is overwritten before its last read.
+
+* Reads. Batch b of segment s needs samples up to t0 + 512 s + b L + L + 509
+  by its last chip, about 256 (b + 1) cycles into the segment. The writer
+  gains 25 samples a batch (256 / 10.17) against the lanes' L of at most 24,
+  so the closest approach is at the end of the first batch of segment 0. There
+  the batch needs t0 + L + 509, while the writer, which started at least 576
+  ahead, holds at least t0 + 576 + 26. The search needs a lead of L + 485
+  samples, 509 at 24 lanes, against the 576 given.
+* Overwrites. The writer's limit t0 + 512 F + 2,048 lies exactly one buffer
+  length past the oldest sample still to be read, t0 + 512 F.
+
+At 7.68 Msps and 12.8 ns, one sample takes 10.17 core cycles. After a pause,
+1,088 contiguous samples take about 11,070 cycles.
+
+Scrambling code
+---------------
+
+The code is the downlink scrambling code of 3GPP TS 25.213 (Spreading and
+modulation (FDD)), section 5.2.2, for code number n (``CODE``). With the x
+sequence x(i+18) = x(i+7) + x(i) and the y sequence
+y(i+18) = y(i+10) + y(i+7) + y(i+5) + y(i), modulo 2, started from x(0) = 1,
+x(1..17) = 0 and y(0..17) = 1, z(i) = x((i + n) mod (2^18 - 1)) + y(i) mod 2
+and Z(i) = +1 if z(i) is 0, else -1. Chip i of the frame (0 to 38,399) is
+C(i) = Z(i) + j Z((i + 131,072) mod (2^18 - 1)).
+
+The generator does not run in real time. At the start of a search it steps
+the x sequence n times from its start state, then jumps both sequences ahead
+by 256 chips K times (each jump is one cycle of a constant GF(2) matrix), and
+holds that state as the start of segment 0. The replay generator steps one
+chip per cycle from the segment's start state, once for every batch. The state
+after 256 steps is the start of the next segment. At symbol 150 (chip 38,400)
+the state returns to the frame start, so a window can span the frame wrap.
+
+Search
+------
+
+Hypothesis h (0 to 511) is a delay of h half-chips after t0. For segment s,
+antenna a and hypothesis h, the symbol sum is
+
+    Y_a(h, s) = sum over c = 0..255 of x_a(t0 + 512 s + h + 2c) · conj(C(k))
+
+with k = (256 (K + s) + c) mod 38,400, x_a = I + jQ of antenna a, and
+conj(C) = cI - j cQ. Each product is (I cI + Q cQ) + j (Q cI - I cQ). The real
+and imaginary parts of Y are 18-bit two's complement and never overflow.
+
+Schedule
+~~~~~~~~
+
+For each segment, batches of L = LANES consecutive hypotheses (b L to
+b L + L - 1) take 256 cycles each, one chip per cycle. The delay line takes an
+even and an odd sample per cycle and holds L samples; lane j takes tap j. A
+batch streams L + 510 samples. A shadow bank copies the line at chip L/2, when
+it holds the next batch's first L samples, so only a segment's first batch
+waits L/2 cycles to fill. Lanes move their sums into holding registers at the
+end of each batch and start the next batch at once. Hypotheses past 511 in a
+partial last batch are computed and discarded.
+
+The search takes 4 x (ceil(512 / L) x 256 + L/2) cycles plus the pipeline's
+latency. At 16 lanes that is 32,800 cycles.
+
+Energy profile
+~~~~~~~~~~~~~~
+
+For each antenna, e = Re(Y)² + Im(Y)² (unsigned, 34 bits) and
+e' = min(65,535, e >> ``energy_shift``). Segment 0 writes EP(h)_a = e',
+later segments write EP(h)_a = min(65,535, EP(h)_a + e').
+
+Candidates
+~~~~~~~~~~
+
+After a completed search, E(h) = EP(h)_0 + EP(h)_1 (17 bits). Hypothesis h is
+a local maximum when 1 <= h <= 510, E(h) > E(h-1) and E(h) >= E(h+1). The
+64 maxima with the largest E are kept, and among equal E the smaller h. The
+kept delays are written in increasing order into the inactive list, which
+becomes the active list when the next search starts. A plateau gives one
+candidate, a flat or all-zero profile gives none, and no two candidates are
+adjacent.
+
+A search that is aborted starts no selection, and the next search keeps the
+active list. Setting ``enable`` empties both lists.
+
+Path estimates
+~~~~~~~~~~~~~~
+
+During a search, for every active candidate p with delay d and every segment
+s, each antenna's symbol sum is scaled to
+y_a = clamp(Y_a(d, s) >> ``est_shift``, -16,383, 16,383) per component
+(arithmetic shift). The path store accumulates over the four segments
+(segment 0 writes, later segments add, in 32-bit two's complement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - PS0
+     - PS1
+   * - 4p + 0
+     - sum of Re y0
+     - sum of Re(y0)² + Im(y0)²
+   * - 4p + 1
+     - sum of Im y0
+     - sum of Re(y1)² + Im(y1)²
+   * - 4p + 2
+     - sum of Re y1
+     - sum of Re y0 Re y1 + Im y0 Im y1
+   * - 4p + 3
+     - sum of Im y1
+     - sum of Im y0 Re y1 - Re y0 Im y1
+
+Solver
+------
+
+After the search, the solver takes the active candidates one at a time. All
+shifts of signed values are arithmetic, and bitlen(v) is the number of bits
+of a positive v. With a0, b0, a1, b1 the four PS0 words of path p, P0, P1, Cr,
+Ci its four PS1 words, and LOAD the diagonal load:
+
+.. code-block:: text
+
+   r00 = 4 P0 - (a0² + b0²) + LOAD
+   r11 = 4 P1 - (a1² + b1²) + LOAD
+   u0  = 4 Cr - (a0 a1 + b0 b1)
+   v0  = 4 Ci - (b0 a1 - a0 b1)
+
+   sR  = max(0, bitlen(max(r00, r11)) - 17)
+   p = r00 >> sR    q = r11 >> sR    u = u0 >> sR    v = v0 >> sR
+
+   D   = p q - u² - v², then 1 if below 1
+   kD  = bitlen(D)
+   m   = D >> (kD - 17) if kD >= 17, else D << (17 - kD)
+
+   x   = SEED[(m >> 13) mod 8]
+   twice:  t = (m x) >> 17;  e = 2^17 - t;  x = min(131,071, (x e) >> 16)
+
+   g0r = q a0 - (u a1 - v b1)      g0i = q b0 - (u b1 + v a1)
+   g1r = p a1 - (u a0 + v b0)      g1i = p b1 - (u b0 - v a0)
+   sG  = least s >= 0 with every g >> s within [-2^17, 2^17 - 1]
+   g'  = g >> sG
+
+   qf  = a0 g0r' + b0 g0i' + a1 g1r' + b1 g1i', then 0 if negative
+
+SEED holds 123,362, 110,376, 99,864, 91,181, 83,886, 77,672, 72,316 and
+67,650 (the nearest integer to 2^20 / (8.5 + i)). m lies in [2^16, 2^17), and
+x approaches 2^33 / m.
+
+The SINR field is 0 when qf is 0. Otherwise, with kq = bitlen(qf),
+qn = qf >> (kq - 17) if kq >= 17, else qf << (17 - kq), prod = qn x,
+kp = bitlen(prod), mant = prod >> (kp - 11) and
+E = kp + kq + sG - sR - kD - 34, the field is 0 if E + 32 < 1, 0xFFFF if
+E + 32 > 63, and else (E + 32) x 1024 + (mant - 1024).
+
+For each weight component c (g0r, g0i, g1r, g1i), wp = g' x. sW is the least
+s >= 0 with every wp >> s within [-2,048, 2,047], the fields are wp >> sW,
+and the exponent is Ew = sW + sG - sR - kD - 14. If Ew < -32 the fields are
+shifted right by a further -32 - Ew and Ew is -32. If Ew > 31, Ew is 31 and
+each nonzero field is set to 2,047 or -2,048 by its sign.
+
+The record's ``weight_exp`` is Ew and its weights are (w0_re, w0_im, w1_re,
+w1_im) = (g0r, g0i, g1r, g1i) scaled so. With h the mean despread pilot
+vector and R its residual covariance plus LOAD / 16 on the diagonal, the
+weights stand for R⁻¹h and the SINR for hᴴR⁻¹h.
+
+Solver schedule
+~~~~~~~~~~~~~~~
+
+Six two-stage 18 x 18 multipliers are shared. Each path takes 23 cycles from
+the first path-store read to its result, and the next path starts after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Step
+   * - 1 to 3
+     - Read both ports of PS0 and PS1, two words a port a cycle
+   * - 4 to 7
+     - Eight covariance products, then r00, r11, u0, v0
+   * - 8 to 10
+     - Normalize by sR, three determinant products, D
+   * - 11 to 12
+     - Normalize D to m, seed
+   * - 13 to 20
+     - Two Newton iterations of two dependent products each; the twelve
+       adjugate products and sG run beside them
+   * - 21 to 23
+     - Four quadratic-form products, then the four weight products and the
+       SINR product on the normalized qf
+
+An assertion in ``srch_solver`` checks on every path that the result follows
+the first path-store read within 24 cycles. 64 paths take about 1,550 cycles.
+
+Ranking
+~~~~~~~
+
+The ranker keeps the twelve paths with the largest SINR fields, the smaller
+candidate index first among equal fields, and sends them in that order once
+the solver has finished. The last record has ``last`` set.
+
+Throughput
+----------
+
+One search is triggered per 0.667 ms slot, 52,083 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles at 16 lanes
+   * - Search
+     - 32,800 plus pipeline latency
+   * - Selection, beside the solver
+     - about 1,100
+   * - Solver, 64 paths
+     - about 1,550
+   * - Ranking and twelve records
+     - about 100
+   * - Writer refill after the search (1,088 samples)
+     - about 11,070
+
+The writer first pauses at sample t0 + 2,560, so the next search can start
+about 11,100 cycles after the search ends. At L lanes a slot holds one search
+when the search ends at least that long before the next trigger: at 14 lanes
+37,900 + 11,100 = 49,000 cycles, and at 13 lanes 40,800 + 11,100 = 51,900
+leaves no room for the solver. The bench reports ``search_cycles``,
+``slot_cycles`` and ``lanes``; the specification's goals are
+search_cycles x lanes / 524,288 at most 1.05 and slot_cycles at most 52,083.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as high, long side south, sized
+so that the synthesized netlist's cell and macro area fills 46% of the core.
+
+.. code-block:: text
+
+   north
+   | ch |  SB0 (FS)   | ch |  SB1 (FS)   | ch |  EP (FS)   | ch |  spare   |
+   | lane band: code gen, delay line, lanes -> energy, select, estimator, solver |
+   | ch |  SB2 (N)    | ch |  SB3 (N)    | ch | PS0 (N) | ch | PS1 (N) | ch |
+   | FIFO, sample writer |  ranker, finger out  |  APB bridge, registers    |
+   south:  fe_* pins          fgr_* pins              apb_* pins
+
+The sample buffers form two rows with the lane band between them, so that
+every read port faces the delay line. The energy unit, selection, estimator
+and solver sit at the east end of the band between EP and the path stores.
+Every macro keeps a 60 um channel on each side, with soft placement blockage.
+All signal pins are on the south edge: front end, then finger, then APB, west
+to east.
+
+The power grid is met4 vertical and met5 horizontal straps over met1 rails,
+with a met4/met5 ring as the block's supply pins. Signals route on met1 to
+met4. Static IR drop must stay within 3% per rail at 6 mW per SRAM macro.
+
+Test
+----
+
+Full scan in ten chains, each in one clock domain and stitched by placement:
+chains 0 to 7 in the core domain, 8 in the APB domain and 9 in the front-end
+domain. No chain ends on the first stage of a synchronizer. Clock gates are
+``sky130_fd_sc_hd__sdlclkp`` cells inside ``srch_clock_gate``, with
+``scan_en`` on SCE, at every register group with a load enable.
