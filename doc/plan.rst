@@ -205,13 +205,18 @@ x(1..17) = 0 and y(0..17) = 1, z(i) = x((i + n) mod (2^18 - 1)) + y(i) mod 2
 and Z(i) = +1 if z(i) is 0, else -1. Chip i of the frame (0 to 38,399) is
 C(i) = Z(i) + j Z((i + 131,072) mod (2^18 - 1)).
 
+In the generator, bit k of each 18-bit register holds element i + k of its
+sequence, so chip i has cI from x bit 0 and y bit 0, and cQ from the parity of
+x bits 4, 6 and 15 and y bits 5, 6 and 8 to 15 (Z = +1 for a parity of 0).
+
 The generator does not run in real time. At the start of a search it steps
 the x sequence n times from its start state, then jumps both sequences ahead
 by 256 chips K times (each jump is one cycle of a constant GF(2) matrix), and
 holds that state as the start of segment 0. The replay generator steps one
 chip per cycle from the segment's start state, once for every batch. The state
 after 256 steps is the start of the next segment. At symbol 150 (chip 38,400)
-the state returns to the frame start, so a window can span the frame wrap.
+the generator reloads the frame start state (x stepped n times, y all ones),
+so a window can span the frame wrap.
 
 Search
 ------
@@ -293,8 +298,8 @@ Solver
 ------
 
 After the search, the solver takes the active candidates one at a time. All
-shifts of signed values are arithmetic, and bitlen(v) is the number of bits
-of a positive v. With a0, b0, a1, b1 the four PS0 words of path p, P0, P1, Cr,
+shifts of signed values are arithmetic, bitlen(v) is the number of bits of
+v >= 0 (bitlen(0) is 0), and LOAD is the register's unsigned 32-bit value. With a0, b0, a1, b1 the four PS0 words of path p, P0, P1, Cr,
 Ci its four PS1 words, and LOAD the diagonal load:
 
 .. code-block:: text
@@ -334,13 +339,16 @@ E + 32 > 63, and else (E + 32) x 1024 + (mant - 1024).
 For each weight component c (g0r, g0i, g1r, g1i), wp = g' x. sW is the least
 s >= 0 with every wp >> s within [-2,048, 2,047], the fields are wp >> sW,
 and the exponent is Ew = sW + sG - sR - kD - 14. If Ew < -32 the fields are
-shifted right by a further -32 - Ew and Ew is -32. If Ew > 31, Ew is 31 and
-each nonzero field is set to 2,047 or -2,048 by its sign.
+shifted right by a further -32 - Ew and Ew is -32. Ew never exceeds 26
+(sW <= 23, sG <= 18, kD >= 1), so no upper clamp is needed.
 
 The record's ``weight_exp`` is Ew and its weights are (w0_re, w0_im, w1_re,
 w1_im) = (g0r, g0i, g1r, g1i) scaled so. With h the mean despread pilot
 vector and R its residual covariance plus LOAD / 16 on the diagonal, the
-weights stand for R⁻¹h and the SINR for hᴴR⁻¹h.
+weights stand for R⁻¹h and the SINR for hᴴR⁻¹h. The SINR is estimated
+from four symbol sums, so it scatters from search to search and reads about
+4 dB above the channel's SINR in median (the model's ``pccpch_interferer``
+case).
 
 Solver schedule
 ~~~~~~~~~~~~~~~

@@ -1,0 +1,93 @@
+Eliasite-SRCH design review
+===========================
+
+The plan was reviewed against the requirements before design work started.
+Each finding below came with a failing case, and the plan was changed as the
+fix column says. The last column names the test or run that covers the
+finding, and its state in this repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 64-chip pilot sub-sums despread the path's own P-CCPCH (C256,1) at
+       full gain, so at CPICH -10 dB and P-CCPCH -12 dB a path at SINR 10
+       reports 1.37.
+     - high
+     - The window starts on a pilot symbol boundary and the estimator uses
+       the four 256-chip symbol sums, over which the other channelization
+       codes cancel.
+     - Bench run with the ``pccpch_interferer`` case; the model's
+       comparison with floating-point weights and SINR.
+   * - R2
+     - Without preloading, a batch takes 255 + L/2 cycles, so 24 lanes give a
+       search-overhead ratio of 1.074 against the goal of 1.05.
+     - high
+     - A LANES-word shadow bank captures the next batch's first samples; only
+       a segment's first batch fills.
+     - ``FIGURE search_cycles`` and ``FIGURE lanes`` of the workload run
+       against the specification's goal.
+   * - R3
+     - At 12 lanes a search takes 44,032 cycles and each trigger starts
+       later than the last, so slot_cycles passes 52,083 by the fourth slot.
+     - high
+     - LANES is 14 to 24 and even, checked at elaboration.
+     - Workload run of four or more back-to-back slots, ``FIGURE
+       slot_cycles``; the elaboration check in ``srch_delay_line``.
+   * - R4
+     - A core reset before the request toggle is synchronized leaves the
+       request set, and the refused write is performed after the reset.
+     - high
+     - Either reset clears both sides of the handshake, each released by its
+       own domain, and the bridge refuses accesses while its copy of the core
+       reset is asserted.
+     - Bench runs with a core reset and an APB reset alone in mid-access, and
+       an access in the first cycle after each reset; the bridge's unit test.
+   * - R5
+     - A front-end reset during a search shifts the buffer contents, so later
+       segments correlate against the wrong samples.
+     - high
+     - The front-end reset counts as a writer pause and aborts the search,
+       which then updates neither fingers nor candidates.
+     - Bench run with a front-end reset in mid-search and a trigger in the
+       first cycle after it; the sample-buffer assertions.
+   * - R6
+     - Selection for search k+1 overwrites the delays that the solver and
+       ranker of search k still read.
+     - medium
+     - Two candidate lists, swapped when a search starts.
+     - Bench run with the ``moving_paths`` case.
+   * - R7
+     - With one path-store port the solver chain is exactly 24 cycles, and 25
+       with four multipliers.
+     - medium
+     - Both ports of both path stores are read; six two-stage multipliers
+       give 23 cycles.
+     - The 24-cycle assertion in ``srch_solver`` on every path of every run.
+   * - R8
+     - With "at least both neighbours" an all-zero profile makes every
+       hypothesis a maximum; with "greater than both" a saturated plateau
+       gives none.
+     - medium
+     - Greater than h - 1 and at least h + 1.
+     - Bench runs with the ``zeros``, ``plateau`` and ``adjacent_peaks``
+       cases; the selection unit test.
+   * - R9
+     - With 50 um channels the top macro row was 2,779 um in a 2,800 um
+       core, and PS0's read port faced the core edge.
+     - medium
+     - PS0 and PS1 move to the lower row, with 60 um channels.
+     - The first floorplan's picture and the floorplan check.
+   * - R10
+     - Sign-off's utilization counts taps, scan flops and repair buffers, so
+       it reads above the floorplan's 46%.
+     - low
+     - 46% is the floorplan's figure from the synthesized netlist, and
+       sign-off's is recorded beside it.
+     - The trial placement's record in runs/.
