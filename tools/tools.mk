@@ -1,0 +1,27 @@
+# Tools of the flow: executables and their options
+
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+PNR := laypnr
+PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+
+SIM := poppy
+SIM_RUN = $(SIM) sim
+
+EQUIV := eqcheck
+EQUIV_RUN = $(EQUIV) --config
+EQUIV_JOB_WRITER := tools/eqcheck_job.py
+
+# Equivalence: the job writer puts the reference, a netlist copy and job.yaml in one folder,
+# and the checker runs in that folder
+EQUIV_PREPARE = $(PYTHON) $(EQUIV_JOB_WRITER)
+EQUIV_IN = cd $(1) && $(EQUIV) --config job.yaml
+
+# Pictures of layouts
+VIEWER := openroad
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+
+# Show where synthesis relaxed a clock because one path missed it by far
+SYNTH_REPORT_RELAXED = @grep -h "FLOW-042" $(SYNTH_DIR)/synth.log || true
