@@ -1,0 +1,440 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed layout."""
+
+import argparse
+import fnmatch
+import re
+import sys
+
+CHANNEL_UM = 60.0
+UTILIZATION_TARGET = 46.0
+UTILIZATION_TOLERANCE = 2.0
+PLACED_UTILIZATION_MAX = 68.0
+GRID_UM = 6.9
+GRID_OFFSET_UM = 0.8
+SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
+SUPPLY_PIN_LAYERS = {"met4", "met5"}
+CHAIN_CLOCKS = ["core_clk"] * 8 + ["apb_pclk", "fe_clk"]
+SYNCHRONIZER = "*u_sync*"
+TAP_MASTER = "sky130_fd_sc_hd__tapvpwrvgnd_1"
+SAMPLE_MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
+PATH_MACRO = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# Pins that carry a clock from input to output, to trace flops to their clock port
+CLOCK_THROUGH = {"CLK": "GCLK", "A": ("X", "Y")}
+
+misses = []
+
+
+def say(text):
+    print(f"check_floorplan: {text}", flush=True)
+
+
+def miss(text):
+    misses.append(text)
+    print(f"check_floorplan: MISS {text}", flush=True)
+
+
+def fail_input(text):
+    print(f"check_floorplan: ERROR {text}", flush=True)
+    sys.exit(2)
+
+
+def read(path):
+    try:
+        with open(path) as file:
+            return file.read()
+    except OSError as error:
+        fail_input(f"cannot read {path}: {error}")
+
+
+def section(text, name):
+    found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    if not found:
+        fail_input(f"no {name} section")
+    return found.group(1)
+
+
+def parse_def(path):
+    text = read(path)
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not die:
+        fail_input(f"{path}: no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design = {"scale": scale, "die": [int(v) / scale for v in die.groups()]}
+
+    rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    if not rows:
+        fail_input(f"{path}: no ROW lines")
+    x0 = min(int(r[0]) for r in rows) / scale
+    y0 = min(int(r[1]) for r in rows) / scale
+    x1 = max(int(r[0]) + int(r[2]) * int(r[4]) for r in rows) / scale
+    y1 = max(int(r[1]) for r in rows) / scale + 2.72
+    design["core"] = [x0, y0, x1, y1]
+
+    components = {}
+    for entry in section(text, "COMPONENTS").split(";"):
+        found = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not found:
+            continue
+        name, master, rest = found.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        components[name.replace("\\", "")] = {
+            "master": master,
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for entry in section(text, "PINS").split(";"):
+        found = re.match(r"\s*-\s+(\S+)\s+\+ NET (\S+)(.*)", entry, re.S)
+        if not found:
+            continue
+        name, net, rest = found.groups()
+        shapes = []
+        for port in re.split(r"\+ PORT", rest):
+            layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if layer and place:
+                lx0, ly0, lx1, ly1 = (int(v) for v in layer.groups()[1:])
+                px, py = int(place.group(1)), int(place.group(2))
+                shapes.append((layer.group(1), (px + lx0) / scale, (py + ly0) / scale, (px + lx1) / scale, (py + ly1) / scale))
+        use = re.search(r"\+ USE (\S+)", rest)
+        pins[name.replace("\\", "")] = {"net": net.replace("\\", ""), "shapes": shapes, "use": use.group(1) if use else "SIGNAL"}
+    design["pins"] = pins
+
+    nets = {}
+    net_layers = {}
+    for entry in section(text, "NETS").split(";"):
+        found = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not found:
+            continue
+        name, rest = found.groups()
+        name = name.replace("\\", "")
+        connections = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", rest.split("+")[0])]
+        nets[name] = connections
+        net_layers[name] = set(re.findall(r"(?:ROUTED|NEW) (\S+)", rest))
+    design["nets"] = nets
+    design["net_layers"] = net_layers
+
+    special = {}
+    if re.search(r"^SPECIALNETS", text, re.M):
+        for entry in section(text, "SPECIALNETS").split(";"):
+            found = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+            if found:
+                special[found.group(1)] = set(re.findall(r"(?:ROUTED|NEW) (met\d|li1)", found.group(2)))
+    design["special"] = special
+    return design
+
+
+def parse_lef_sizes(paths):
+    sizes = {}
+    pins = {}
+    for path in paths:
+        text = read(path)
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            if not size:
+                fail_input(f"{path}: MACRO {name} has no SIZE")
+            sizes[name] = (float(size.group(1)), float(size.group(2)))
+            pins[name] = {}
+            for pin, pin_body in re.findall(r"PIN (\S+)(.*?)END \1", body, re.S):
+                rect = re.search(r"RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)", pin_body)
+                if rect:
+                    pins[name][pin] = tuple(float(v) for v in rect.groups())
+    return sizes, pins
+
+
+def pin_edge(rect, width, height, orient):
+    # Edge of the placed macro that a LEF pin lies on
+    x = (rect[0] + rect[2]) / 2
+    y = (rect[1] + rect[3]) / 2
+    distances = {"W": x, "E": width - x, "S": y, "N": height - y}
+    edge = min(distances, key=distances.get)
+    if orient == "FS":
+        edge = {"N": "S", "S": "N"}.get(edge, edge)
+    elif orient == "FN":
+        edge = {"E": "W", "W": "E"}.get(edge, edge)
+    elif orient == "S":
+        edge = {"N": "S", "S": "N", "E": "W", "W": "E"}[edge]
+    elif orient != "N":
+        edge = "?"
+    return edge
+
+
+def pin_order(path, ports):
+    order = []
+    for line in read(path).splitlines():
+        line = line.split("#")[0].strip()
+        if not line or line.startswith("group"):
+            continue
+        bus = re.match(r"^(\w+)\[(\d+):(\d+)\]$", line)
+        if bus:
+            order += [f"{bus.group(1)}[{bit}]" for bit in range(int(bus.group(2)), int(bus.group(3)) + 1)]
+        elif line in ports:
+            order.append(line)
+        else:
+            bits = sorted(int(m.group(1)) for p in ports for m in [re.match(rf"^{re.escape(line)}\[(\d+)\]$", p)] if m)
+            if not bits:
+                fail_input(f"{path}: '{line}' names no port")
+            order += [f"{line}[{bit}]" for bit in bits]
+    return order
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--floorplan-def", required=True)
+    parser.add_argument("--floorplan-log", required=True)
+    parser.add_argument("--pin-order", required=True)
+    parser.add_argument("--macro-lefs", nargs="+", required=True)
+    parser.add_argument("--cell-lef", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--place-script", default="flow/place.tcl")
+    args = parser.parse_args()
+
+    say(f"reading {args.def_path}")
+    design = parse_def(args.def_path)
+    sizes, macro_pins = parse_lef_sizes(args.macro_lefs + [args.cell_lef])
+    read(args.tech_lef)
+    components = design["components"]
+    core = design["core"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    for name, comp in components.items():
+        if comp["master"] not in sizes:
+            fail_input(f"no LEF size for {comp['master']} ({name})")
+        if comp["x"] is None:
+            miss(f"{name} is not placed")
+
+    # Utilization
+    say("utilization")
+    log = read(args.floorplan_log)
+    found = re.search(r"starting utilization ([\d.]+)%", log)
+    if not found:
+        fail_input(f"{args.floorplan_log}: no starting utilization")
+    start = float(found.group(1))
+    plan = parse_def(args.floorplan_def)
+    plan_core = plan["core"]
+    plan_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in plan["components"].values()
+                    if c["master"] in sizes and c["master"] != TAP_MASTER)
+    plan_util = 100 * plan_area / ((plan_core[2] - plan_core[0]) * (plan_core[3] - plan_core[1]))
+    placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components.values())
+    placed_util = 100 * placed_area / core_area
+    say(f"starting utilization {start:.2f}% by the floorplan, {plan_util:.2f}% from its DEF; placed {placed_util:.2f}% with taps")
+    if abs(start - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE or abs(plan_util - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
+        miss(f"starting utilization {start:.2f}% / {plan_util:.2f}% is not {UTILIZATION_TARGET} +- {UTILIZATION_TOLERANCE}%")
+    if placed_util > PLACED_UTILIZATION_MAX:
+        miss(f"placed utilization {placed_util:.2f}% is over {PLACED_UTILIZATION_MAX}%")
+    width, height = core[2] - core[0], core[3] - core[1]
+    say(f"core {width:.1f} x {height:.1f} um, aspect {width / height:.3f}")
+    if abs(width / height - 1.6) > 0.02:
+        miss(f"core aspect {width / height:.3f} is not 1.6")
+
+    # Macros: rows, orientation, grid, channels and the edges of their read ports
+    say("macros")
+    macros = {n: c for n, c in components.items() if c["master"] in (SAMPLE_MACRO, PATH_MACRO)}
+    boxes = {}
+    for name, comp in macros.items():
+        w, h = sizes[comp["master"]]
+        if comp["orient"] in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        boxes[name] = (comp["x"], comp["y"], comp["x"] + w, comp["y"] + h)
+    energy = [n for n in macros if macros[n]["master"] == SAMPLE_MACRO and re.search(r"energy|(^|[./])u_ep[./]", n)]
+    samples = sorted(n for n in macros if macros[n]["master"] == SAMPLE_MACRO and n not in energy)
+    paths = sorted(n for n in macros if macros[n]["master"] == PATH_MACRO)
+    if len(samples) != 4 or len(energy) != 1 or len(paths) != 2:
+        miss(f"macros: {len(samples)} sample buffers, {len(energy)} energy profile, {len(paths)} path stores")
+    else:
+        rows = {"top": ([samples[0], samples[1], energy[0]], "FS", "S"),
+                "lower": ([samples[2], samples[3], paths[0], paths[1]], "N", "N")}
+        top_bottom = min(boxes[n][1] for n in rows["top"][0])
+        lower_top = max(boxes[n][3] for n in rows["lower"][0])
+        if top_bottom <= lower_top:
+            miss("the top macro row is not above the lower row")
+        for row, (names, orient, read_edge) in rows.items():
+            xs = [boxes[n][0] for n in names]
+            if xs != sorted(xs):
+                miss(f"{row} row is not in the order {', '.join(names)} from west to east")
+            bottoms = [boxes[n][1] for n in names]
+            if max(bottoms) - min(bottoms) > GRID_UM + 0.01:
+                miss(f"{row} row macros are not in one row (bottoms {min(bottoms):.2f} to {max(bottoms):.2f})")
+            for name in names:
+                comp = macros[name]
+                top = boxes[name][3]
+                offset = (top - GRID_OFFSET_UM) / GRID_UM
+                say(f"{name} {comp['master']} {comp['orient']} at ({boxes[name][0]:.2f}, {boxes[name][1]:.2f}), top edge {top:.2f}")
+                if comp["orient"] != orient:
+                    miss(f"{name} is {comp['orient']}, the {row} row is {orient}")
+                if abs(offset - round(offset)) * GRID_UM > 0.05:
+                    miss(f"{name} top edge {top:.2f} is not {GRID_OFFSET_UM} um above a multiple of {GRID_UM} um")
+                w, h = sizes[comp["master"]]
+                edges = {pin_edge(r, w, h, comp["orient"]) for p, r in macro_pins[comp["master"]].items() if p.startswith("dout1")}
+                if edges != {read_edge}:
+                    miss(f"{name} read port (dout1) faces {sorted(edges)}, not {read_edge} toward the lane band")
+    for name, box in boxes.items():
+        for edge, gap in (("west", box[0] - core[0]), ("south", box[1] - core[1]),
+                          ("east", core[2] - box[2]), ("north", core[3] - box[3])):
+            if gap < CHANNEL_UM - 0.01:
+                miss(f"{name} is {gap:.2f} um from the core's {edge} edge")
+        for other, obox in boxes.items():
+            if other <= name:
+                continue
+            gap_x = max(obox[0] - box[2], box[0] - obox[2])
+            gap_y = max(obox[1] - box[3], box[1] - obox[3])
+            if max(gap_x, gap_y) < CHANNEL_UM - 0.01:
+                miss(f"{name} and {other} are {max(gap_x, gap_y):.2f} um apart")
+
+    # Keep-outs: no logic of the netlist in the channels; taps and repair buffers may stand there
+    say("channels")
+    channels = [(b[0] - CHANNEL_UM, b[1] - CHANNEL_UM, b[2] + CHANNEL_UM, b[3] + CHANNEL_UM) for b in boxes.values()]
+    repair = re.compile(r"^(rebuffer|load_slew|input|output|split|wire|max_length|place|gain|fanout|clone|hold|tie)")
+    inside = []
+    for name, comp in components.items():
+        if name in macros or comp["master"] == TAP_MASTER or comp["x"] is None:
+            continue
+        w, h = sizes[comp["master"]]
+        cx, cy = comp["x"] + w / 2, comp["y"] + h / 2
+        if any(c[0] < cx < c[2] and c[1] < cy < c[3] for c in channels):
+            inside.append(name)
+    macro_nets = {net for net, connections in design["nets"].items() if any(inst in macros for inst, _ in connections)}
+    on_macro = {inst for net in macro_nets for inst, _ in design["nets"][net]}
+    logic = [n for n in inside if not repair.match(n) and n not in on_macro]
+    say(f"{len(inside)} cells in the channels, {len(logic)} of them netlist logic not wired to a macro pin")
+    if logic:
+        miss(f"{len(logic)} netlist cells stand in the macro channels, such as {', '.join(sorted(logic)[:3])}")
+
+    # Pins: all signals on the south edge, in the pin file's order; supplies only on the ring
+    say("pins")
+    pins = design["pins"]
+    die = design["die"]
+    signal_pins = {n: p for n, p in pins.items() if p["use"] not in ("POWER", "GROUND")}
+    order = pin_order(args.pin_order, set(signal_pins))
+    if sorted(order) != sorted(signal_pins):
+        missing = sorted(set(signal_pins) - set(order))
+        extra = sorted(set(order) - set(signal_pins))
+        miss(f"pin file and ports differ: missing {missing[:5]}, extra {extra[:5]}")
+    xs = []
+    for name in order:
+        shapes = pins.get(name, {}).get("shapes")
+        if not shapes:
+            miss(f"pin {name} is not placed")
+            continue
+        layer, x0, y0, x1, y1 = shapes[0]
+        if y0 > die[1] + 0.01:
+            miss(f"pin {name} is not on the south edge (y {y0:.2f})")
+        if layer not in SIGNAL_LAYERS:
+            miss(f"pin {name} is on {layer}")
+        xs.append((x0 + x1) / 2)
+    if xs != sorted(xs):
+        first = next(i for i in range(1, len(xs)) if xs[i] < xs[i - 1])
+        miss(f"pins are not in the file's order west to east, first at {order[first]}")
+    say(f"{len(xs)} signal pins on the south edge")
+    for name, pin in pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            layers = {s[0] for s in pin["shapes"]}
+            if not pin["shapes"] or not layers <= SUPPLY_PIN_LAYERS or len(pin["shapes"]) > 4:
+                miss(f"supply pin {name} is not the met4/met5 ring alone ({len(pin['shapes'])} shapes on {sorted(layers)})")
+
+    # Routing layers: the flow's settings and the layout
+    say("routing layers")
+    script = read(args.place_script)
+    setting = re.search(r"set_routing_layers -signal (\S+)-(\S+) -clock (\S+)-(\S+)", script)
+    if not setting:
+        fail_input(f"{args.place_script}: no set_routing_layers")
+    if not set(setting.groups()) <= SIGNAL_LAYERS:
+        miss(f"routing layers {setting.group(0)} reach beyond met1 to met4")
+    for net, layers in design["net_layers"].items():
+        if layers - SIGNAL_LAYERS - {"li1"}:
+            miss(f"signal net {net} uses {sorted(layers - SIGNAL_LAYERS)}")
+    for net, layers in design["special"].items():
+        if "met5" in layers and net not in ("VDD", "VSS"):
+            miss(f"special net {net} uses met5")
+
+    # Scan chains
+    say("scan chains")
+    nets = design["nets"]
+    pin_net = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+    drivers = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            if pin in ("Q", "X", "Y", "GCLK", "Q_N", "HI", "LO"):
+                drivers[net] = (inst, pin)
+
+    def clock_of(net, seen=0):
+        if seen > 64:
+            return None
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN":
+                return pin
+        driver = drivers.get(net)
+        if not driver:
+            return None
+        for input_pin in ("CLK", "A"):
+            if (driver[0], input_pin) in pin_net:
+                return clock_of(pin_net[(driver[0], input_pin)], seen + 1)
+        return None
+
+    flops = {n for n, c in components.items() if c["master"].startswith("sky130_fd_sc_hd__sdf")}
+    buffers = {n for n, c in components.items() if re.match(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)", c["master"])}
+
+    # Scan inputs of the flops that a net reaches, directly or through buffers
+    def scan_loads(net):
+        found, queue, seen = [], [net], set()
+        while queue:
+            current = queue.pop()
+            if current in seen or current is None:
+                continue
+            seen.add(current)
+            for inst, pin in nets.get(current, []):
+                if pin == "SCD":
+                    found.append(inst)
+                elif inst in buffers and pin == "A":
+                    queue.append(pin_net.get((inst, "X")))
+        return found, seen
+    chained = set()
+    for index, expected in enumerate(CHAIN_CLOCKS):
+        net = pins.get(f"scan_in[{index}]", {}).get("net")
+        chain = []
+        reached = set()
+        while net is not None:
+            nxt, reached = scan_loads(net)
+            if len(nxt) != 1:
+                break
+            chain.append(nxt[0])
+            net = pin_net.get((nxt[0], "Q"))
+            if net is None or len(chain) > len(flops):
+                break
+        if net is not None:
+            reached = scan_loads(net)[1]
+        out_net = pins.get(f"scan_out[{index}]", {}).get("net")
+        clocks = {clock_of(pin_net.get((inst, "CLK"))) for inst in chain}
+        say(f"chain {index}: {len(chain)} flops, clocks {sorted(c or '?' for c in clocks)}")
+        if not chain or out_net not in reached:
+            miss(f"chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
+        if clocks != {expected}:
+            miss(f"chain {index} is clocked by {sorted(c or '?' for c in clocks)}, not {expected} alone")
+        if chain:
+            last = chain[-1]
+            feeds = [inst for inst, pin in nets.get(pin_net.get((last, "Q")), []) if pin == "D"]
+            if fnmatch.fnmatch(last, SYNCHRONIZER) and any(fnmatch.fnmatch(f, SYNCHRONIZER) for f in feeds):
+                miss(f"chain {index} ends on the first stage of a synchronizer, {last}")
+        chained |= set(chain)
+    if flops - chained:
+        miss(f"{len(flops - chained)} scan flops are on no chain, such as {sorted(flops - chained)[:3]}")
+    plain = [n for n, c in components.items() if re.match(r"sky130_fd_sc_hd__df", c["master"])]
+    if plain:
+        miss(f"{len(plain)} flops have no scan twin, such as {plain[:3]}")
+
+    if misses:
+        say(f"FAIL: {len(misses)} misses")
+        sys.exit(1)
+    say("PASS")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,117 @@
+# Flow stages: kit setup, synthesis, floorplan, power grid, placement
+#
+# Each stage keeps a stamp of its inputs' content (sha256) and reruns only when
+# that stamp changes, so a touched but unchanged file rebuilds nothing.
+
+FLOW_TOP ?= eliasite_srch
+THREADS ?= 4
+PYTHON ?= python3
+BUILD ?= build
+KIT_DIR := $(BUILD)/kit
+SYNTH_DIR := $(BUILD)/synth
+FLOW_BUILD ?= $(BUILD)/flow
+FLOW_NETLIST ?= $(SYNTH_DIR)/$(FLOW_TOP).v
+FLOW_SDC ?= constraints/eliasite_srch_func.sdc
+SHIFT_SDC ?= constraints/eliasite_srch_shift.sdc
+SYNTH_HIERARCHY ?= flat
+FLOW_PLACE_DENSITY ?= 0.60
+
+RTL_SOURCES := rtl/srch_pkg.sv $(sort $(filter-out rtl/srch_pkg.sv,$(wildcard rtl/*.sv)))
+KIT_PDK_FILES := $(PDK_ROOT)/$(PDK)/libs.tech/openlane/sky130_fd_sc_hd/tracks.info \
+    $(PDK_ROOT)/$(PDK)/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells \
+    $(wildcard $(PDK_ROOT)/$(PDK)/libs.tech/openlane/rules.openrcx.sky130A.*.calibre) \
+    $(wildcard $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/lef/sky130_sram_*_1rw1r_32x*_8.lef) \
+    $(wildcard $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/lib/sky130_sram_*_1rw1r_32x*_8_TT_1p8V_25C.lib)
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_KIT=$(KIT_DIR) FLOW_TOP=$(FLOW_TOP) FLOW_SDC=$(FLOW_SDC) \
+    FLOW_NETLIST=$(FLOW_NETLIST) FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) THREADS=$(THREADS)
+
+.PHONY: kit synth floorplan pdn place flow-trial picture check-floorplan check-floorplan-bad flow-clean FORCE
+FORCE:
+
+# Write a stage's input stamp: the content of its files and the settings that steer it
+# $(call input_stamp,STAMP,FILES,SETTINGS)
+define input_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo "settings: $(3)"; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "flow: inputs of $(notdir $(basename $(1))) changed"; fi
+endef
+
+# Kit setup
+kit: $(KIT_DIR)/kit.tcl
+$(KIT_DIR)/kit.inputs: flow/kit_setup.py $(KIT_PDK_FILES) FORCE
+	$(call input_stamp,$@,flow/kit_setup.py $(KIT_PDK_FILES),$(PDK_ROOT) $(PDK))
+$(KIT_DIR)/kit.tcl: $(KIT_DIR)/kit.inputs
+	$(PYTHON) flow/kit_setup.py --out $(KIT_DIR)
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(FLOW_TOP).v
+$(SYNTH_DIR)/synth.inputs: $(RTL_SOURCES) $(FLOW_SDC) $(SYNTH_SCRIPT) $(KIT_DIR)/kit.tcl FORCE
+	$(call input_stamp,$@,$(RTL_SOURCES) $(FLOW_SDC) $(SYNTH_SCRIPT) $(KIT_DIR)/kit.tcl $(KIT_DIR)/synth_dont_use.txt,$(FLOW_TOP) $(SYNTH_HIERARCHY))
+$(SYNTH_DIR)/$(FLOW_TOP).v: $(SYNTH_DIR)/synth.inputs
+	@echo "flow: synthesis of $(FLOW_TOP) ($(SYNTH_HIERARCHY))"
+	SYNTH_TOP=$(FLOW_TOP) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR)/reports \
+	SYNTH_LIBS="$(KIT_LIBS_ss_100C_1v60)" SYNTH_TECH_LEF=$(KIT_TECH_LEF) \
+	SYNTH_DONT_USE=$(KIT_DIR)/synth_dont_use.txt SYNTH_SOURCES="$(RTL_SOURCES)" \
+	SYNTH_SDC=$(FLOW_SDC) SYNTH_HIERARCHY=$(SYNTH_HIERARCHY) SYNTH_THREADS=$(THREADS) \
+	SYNTH_STAGES=$(SYNTH_DIR)/stages \
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_REPORT_RELAXED)
+
+-include $(KIT_DIR)/kit.mk
+
+# Layout stages: each reads the previous stage's database
+# $(call layout_stage,STAGE,PREVIOUS,SCRIPTS)
+define layout_stage
+$(1): $$(FLOW_BUILD)/$(1).odb
+$$(FLOW_BUILD)/$(1).inputs: $(2) $(3) flow/setup.tcl $$(KIT_DIR)/kit.tcl $$(FLOW_SDC) FORCE
+	$$(call input_stamp,$$@,$(2) $(3) flow/setup.tcl $$(KIT_DIR)/kit.tcl $$(FLOW_SDC),$$(FLOW_ENV))
+$$(FLOW_BUILD)/$(1).odb: $$(FLOW_BUILD)/$(1).inputs
+	@echo "flow: $(1)"
+	@mkdir -p $$(FLOW_BUILD)/logs
+	@start=$$$$(date +%s); \
+	$$(FLOW_ENV) $$(PNR_RUN) flow/$(1).tcl > $$(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -20 $$(FLOW_BUILD)/logs/$(1).log; exit 1; }; \
+	echo "flow: $(1) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(eval $(call layout_stage,floorplan,$(FLOW_NETLIST),flow/floorplan.tcl flow/pin_order.cfg))
+$(eval $(call layout_stage,pdn,$(FLOW_BUILD)/floorplan.odb,flow/pdn.tcl))
+$(eval $(call layout_stage,place,$(FLOW_BUILD)/pdn.odb,flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl))
+
+# Later stages (clock tree, routing, ECO) follow the same pattern from place.odb
+
+flow-trial: place picture check-floorplan
+
+# Picture of the placed layout
+picture: $(FLOW_BUILD)/place.png
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/picture.tcl
+	$(FLOW_ENV) $(VIEWER_RUN) flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture.log; exit 1; }
+	@echo "flow: wrote $@"
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(FLOW_BUILD)/place.odb
+	$(PYTHON) flow/check_floorplan.py --def $(FLOW_BUILD)/place.def --floorplan-def $(FLOW_BUILD)/floorplan.def \
+	    --floorplan-log $(FLOW_BUILD)/logs/floorplan.log --pin-order flow/pin_order.cfg \
+	    --macro-lefs $(KIT_MACRO_LEFS) --cell-lef $(word 1,$(KIT_CELL_LEFS)) --tech-lef $(KIT_TECH_LEF)
+
+# The same check on a copy with one macro turned: it must fail
+check-floorplan-bad: $(FLOW_BUILD)/place.odb
+	$(PYTHON) tests/cases/rotate_macro.py $(FLOW_BUILD)/place.def $(FLOW_BUILD)/bad_rotated.def
+	@if $(PYTHON) flow/check_floorplan.py --def $(FLOW_BUILD)/bad_rotated.def --floorplan-def $(FLOW_BUILD)/floorplan.def \
+	    --floorplan-log $(FLOW_BUILD)/logs/floorplan.log --pin-order flow/pin_order.cfg \
+	    --macro-lefs $(KIT_MACRO_LEFS) --cell-lef $(word 1,$(KIT_CELL_LEFS)) --tech-lef $(KIT_TECH_LEF); then \
+	    echo "flow: the check passed a rotated macro"; exit 1; \
+	else echo "flow: the check failed the rotated macro, as it must"; fi
+
+flow-clean:
+	rm -rf $(FLOW_BUILD) $(SYNTH_DIR)
+
+$(KIT_DIR)/kit.mk: $(KIT_DIR)/kit.tcl
+	@test -f $@
+
+# Equivalence of the synthesized netlist with the RTL
+EQUIV_DIR ?= $(BUILD)/equiv
+.PHONY: equiv
+equiv: $(SYNTH_DIR)/$(FLOW_TOP).v
+	$(EQUIV_PREPARE) --top $(FLOW_TOP) --netlist $< --libs $(KIT_LIBS_ss_100C_1v60) \
+	    --sources $(RTL_SOURCES) --stages $(SYNTH_DIR)/stages --folder $(EQUIV_DIR)
+	$(call EQUIV_IN,$(EQUIV_DIR))

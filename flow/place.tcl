@@ -1,0 +1,83 @@
+# Placement: scan flops, global placement, scan chains, repair, detailed placement
+
+source flow/setup.tcl
+read_stage pdn
+
+# Swap flops for their scan twins, then read the constraints, which name the new cells
+source flow/scan_replace.tcl
+set_timing_context
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Place globally, then stitch the chains by the flops' places
+global_placement -timing_driven -density [flow_env FLOW_PLACE_DENSITY 0.60]
+source flow/scan_stitch.tcl
+
+# Buffer the ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Keep tie cells clear of their neighbours
+set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# Report the placed design at the slow corner
+estimate_parasitics -placement
+set reports $flow(build)/reports
+file mkdir $reports
+report_wns > $reports/place_wns.rpt
+report_tns > $reports/place_tns.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $reports/place_setup.rpt
+report_checks -path_delay max -group_path_count 10 -format end > $reports/place_setup_ends.rpt
+report_checks -path_delay min -group_path_count 10 -format end > $reports/place_hold_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_design_area > $reports/place_area.rpt
+report_wns
+report_tns
+report_design_area
+
+# List the ten worst setup paths by the units they start and end in
+set worst [open $reports/place_worst_paths.txt w]
+set count 0
+foreach path [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack] {
+    if {[incr count] > 10} break
+    set from [get_full_name [$path startpoint]]
+    set to [get_full_name [$path endpoint]]
+    set units {}
+    foreach pin [list $from $to] {
+        set inst [regsub {/[^/]*$} $pin ""]
+        lappend units [expr {[string first . $inst] < 0 ? "(top)" : [regsub {\.[^.]*$} $inst ""]}]
+    }
+    set line [format "%8.3f  %-28s %-28s %s -> %s" [sta::time_sta_ui [$path slack]] {*}$units $from $to]
+    puts $worst $line
+    puts "place: $line"
+}
+close $worst
+# Count placed cells and area without taps, as sign-off does
+set block [ord::get_db_block]
+set cells 0
+set area 0.0
+set macro_area 0.0
+set tap_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $size}]
+    } elseif {[$master getName] eq $kit(tap_cell)} {
+        set tap_area [expr {$tap_area + $size}]
+    } else {
+        incr cells
+        set area [expr {$area + $size}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts [format "place: %d placed cells (taps aside), cell area %.0f um2, utilization %.2f%% with taps and macros" \
+    $cells $area [expr {100.0 * ($area + $tap_area + $macro_area) / $core_area}]]
+
+save_stage place
+
+# Hooks for the later stages: clock tree, routing and ECO read place.odb the same way

@@ -1,0 +1,75 @@
+include = "signoff/eliasite_srch.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/eliasite_srch.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/eliasite_srch_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eliasite_srch_shift.sdc"]
+
+# SRAMs, with the flow's LEF copies that carry input gate areas for antenna repair
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# SRAM address and mask pins: their Liberty limit of 0.04 ns lies below any cell's slew
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM Liberty sets 0.04 ns on address and mask pins, which no sky130hd cell can drive; they are held to the SDC's 1.0 ns"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fe_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "asynchronous resets, released through each domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fe_rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the reset pins clear the registers directly while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.write_gray*", "u_sample_fifo.read_gray*"]
+reason = "Gray-coded sample FIFO pointers, one bit changing per word"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.g_word*"]
+reason = "FIFO words are written one cycle before the write pointer moves and read only after its synchronized copy shows them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request*", "u_apb_bridge.acknowledge*"]
+reason = "APB request and acknowledge toggles of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_*", "u_apb_bridge.response_*"]
+reason = "address, write data and read data are held stable until the other side's synchronized toggle qualifies them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset*", "u_fe_reset*", "u_apb_reset*"]
+reason = "a domain's synchronized reset, passed to another domain through a bit synchronizer"
+
+# Scan: chains are stitched after placement into ports that the RTL ties low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"
