@@ -295,7 +295,7 @@ by a front-end reset.
 
 ``SEARCH_CYCLES`` counts from the cycle in which the engine leaves the
 waiting state to the cycle in which the last energy and path-store word of
-the search is written.
+the search is presented to its memory.
 
 Engine states
 -------------

@@ -248,9 +248,12 @@ latency. At 16 lanes that is 32,800 cycles.
 Energy profile
 ~~~~~~~~~~~~~~
 
-For each antenna, e = Re(Y)² + Im(Y)² (unsigned, 34 bits) and
+For each antenna, e = Re(Y)² + Im(Y)² (unsigned, at most 34 bits for any
+symbol sum that the search produces) and
 e' = min(65,535, e >> ``energy_shift``). Segment 0 writes EP(h)_a = e',
-later segments write EP(h)_a = min(65,535, EP(h)_a + e').
+later segments write EP(h)_a = min(65,535, EP(h)_a + e'). A search that is
+aborted leaves the profile partly updated, and the energy profile window
+shows it as it is.
 
 Candidates
 ~~~~~~~~~~
