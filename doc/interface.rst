@@ -303,7 +303,8 @@ Engine states
 The engine runs one job at a time: waiting for samples, the search, then
 candidate selection beside the solver, then ranking and the records. The
 engine is busy from the accepted trigger until its last record is
-transferred, or until the solver ends when no record is due.
+transferred (or the solver ends, when no record is due) and the selection
+has finished.
 
 A trigger is accepted when the engine is idle, ``enable`` is 1 and
 ``timing_valid`` is 1. The engine then waits until the contiguous count is at

@@ -171,14 +171,16 @@ W - 576 (the frame position of the next sample minus 576, modulo 76,800),
 The search needs t0 to lie after the last pause, so it starts only when the
 contiguous count is at least 1,088.
 
-Segment s (0 to 3) reads samples t0 + 512 s to t0 + 512 s + 1,021. While a
+Segment s (0 to 3) reads samples t0 + 512 s to t0 + 512 s + 1,021. Reads
+past that, which only hypotheses past 511 of a partial last batch would use,
+are not made. While a
 search runs, the writer may write sample p only if p < t0 + 512 F + 2,048,
 where F is the number of segments whose reads have ended. Otherwise it pauses.
 A paused writer discards the sample, counts it, and clears the contiguous
 count, so a window never spans a pause.
 
-Both bounds hold by construction, and assertions in ``srch_sample_writer``
-check them on every run: no sample is read before it is written, and no
+Both bounds hold by construction, and assertions at the sample buffer's
+macro ports check them on every run: no sample is read before it is written, and no
 sample is overwritten before its last read.
 
 * Reads. Batch b of segment s needs samples up to t0 + 512 s + b L + L + 509
@@ -209,10 +211,10 @@ In the generator, bit k of each 18-bit register holds element i + k of its
 sequence, so chip i has cI from x bit 0 and y bit 0, and cQ from the parity of
 x bits 4, 6 and 15 and y bits 5, 6 and 8 to 15 (Z = +1 for a parity of 0).
 
-The generator does not run in real time. At the start of a search it steps
-the x sequence n times from its start state, then jumps both sequences ahead
-by 256 chips K times (each jump is one cycle of a constant GF(2) matrix), and
-holds that state as the start of segment 0. The replay generator steps one
+The generator does not run in real time. At the start of a search it
+advances x by n and both sequences by 256 K chips with constant GF(2) jump
+matrices of 4,096, 256, 16 and 1 steps, one jump a cycle, in at most 77
+cycles, and holds that state as the start of segment 0. The replay generator steps one
 chip per cycle from the segment's start state, once for every batch. The state
 after 256 steps is the start of the next segment. At symbol 150 (chip 38,400)
 the generator reloads the frame start state (x stepped n times, y all ones),
@@ -242,8 +244,9 @@ waits L/2 cycles to fill. Lanes move their sums into holding registers at the
 end of each batch and start the next batch at once. Hypotheses past 511 in a
 partial last batch are computed and discarded.
 
-The search takes 4 x (ceil(512 / L) x 256 + L/2) cycles plus the pipeline's
-latency. At 16 lanes that is 32,800 cycles.
+The search takes 4 x (ceil(512 / L) x 256 + L/2) cycles plus the code
+set-up (9 to 77 cycles) and the pipeline's latency. At 16 lanes that is
+32,800 cycles and about 100 more.
 
 Energy profile
 ~~~~~~~~~~~~~~
