@@ -216,7 +216,8 @@ and ignore writes.
      - RO, W1C
      - 0
      - [0] ``busy``, [1] ``waiting``, [2] ``timing_valid``; sticky, cleared by
-       writing 1: [8] ``done``, [9] ``aborted``, [10] ``dropped``
+       writing 1: [8] ``done``, [9] ``aborted``, [10] ``dropped`` (an event in
+       the same cycle as the clearing write wins)
    * - 0x010
      - ``CODE``
      - RW, config
@@ -290,8 +291,11 @@ and ignore writes.
        ``CANDIDATES`` read 0
 
 ``FRAME_POS`` reads the frame position of the next sample. Writing it sets
-``timing_valid`` and clears the contiguous count. ``timing_valid`` is cleared
-by a front-end reset.
+``timing_valid`` and clears the contiguous count. A sample that reaches the
+writer in the same cycle as the write still takes the old position. Bits
+above 16 are ignored. ``timing_valid`` and the contiguous count stay 0 while
+the core sees the front-end reset, so ``FRAME_POS`` must be written again
+after the front end leaves reset.
 
 ``SEARCH_CYCLES`` counts from the cycle in which the engine leaves the
 waiting state to the cycle in which the last energy and path-store word of
@@ -379,9 +383,9 @@ directly.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-* Samples at the first two rising edges of ``fe_clk`` after ``fe_rst_n``
-  rises are dropped, as are samples while the core is in reset. Later samples
-  are taken.
+* Samples at the first two rising edges of ``fe_clk`` after ``fe_rst_n`` or
+  ``core_rst_n`` rises are dropped, as are samples while either is low. Later
+  samples are taken.
 * ``fgr_valid`` is low while the core is in reset.
 * ``apb_pready`` is low while the bridge is in reset. An access whose access
   phase is pending when the bridge leaves reset is then served.
