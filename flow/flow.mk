@@ -1,4 +1,4 @@
-# Flow stages: kit setup, synthesis, floorplan, power grid, placement
+# Flow stages: kit setup, synthesis, floorplan, power grid, placement, clock tree, routing, GDS
 #
 # Each stage keeps a stamp of its inputs' content (sha256) and reruns only when
 # that stamp changes, so a touched but unchanged file rebuilds nothing.
@@ -75,11 +75,27 @@ endef
 
 $(eval $(call layout_stage,floorplan,$(FLOW_NETLIST),flow/floorplan.tcl flow/pin_order.cfg))
 $(eval $(call layout_stage,pdn,$(FLOW_BUILD)/floorplan.odb,flow/pdn.tcl))
-$(eval $(call layout_stage,place,$(FLOW_BUILD)/pdn.odb,flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl))
+$(eval $(call layout_stage,place,$(FLOW_BUILD)/pdn.odb,flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/checks.tcl))
 
-# Later stages (clock tree, routing, ECO) follow the same pattern from place.odb
+$(eval $(call layout_stage,cts,$(FLOW_BUILD)/place.odb,flow/cts.tcl flow/checks.tcl))
+$(eval $(call layout_stage,route,$(FLOW_BUILD)/cts.odb,flow/route.tcl flow/checks.tcl))
 
 flow-trial: place picture check-floorplan
+
+# GDS of the routed layout: every cell from its own GDS, the block's pins on drawing metal
+GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+GDS_INPUTS = $(FLOW_BUILD)/route.def flow/gds.py $(KIT_DIR)/kit.mk $(KIT_CELL_GDS) $(KIT_MACRO_GDS) $(KIT_LAYER_MAP)
+.PHONY: final
+final: $(FLOW_BUILD)/final.gds
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.odb flow/gds.py $(KIT_DIR)/kit.mk FORCE
+	$(call input_stamp,$@,$(GDS_INPUTS),$(FLOW_TOP))
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.inputs
+	@echo "flow: final"
+	@start=$$(date +%s); cp $(FLOW_BUILD)/route.def $(FLOW_BUILD)/final.def; \
+	$(GDS_PYTHON) flow/gds.py --def $(FLOW_BUILD)/final.def --top $(FLOW_TOP) \
+	    --lefs $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --gds $(KIT_CELL_GDS) $(KIT_MACRO_GDS) \
+	    --map $(KIT_LAYER_MAP) --out $@ > $(FLOW_BUILD)/logs/final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/final.log; exit 1; }; \
+	echo "flow: final took $$(( $$(date +%s) - start )) s"
 
 # Picture of the placed layout
 picture: $(FLOW_BUILD)/place.png
@@ -101,6 +117,50 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	    --macro-lefs $(KIT_MACRO_LEFS) --cell-lef $(word 1,$(KIT_CELL_LEFS)) --tech-lef $(KIT_TECH_LEF); then \
 	    echo "flow: the check passed a rotated macro"; exit 1; \
 	else echo "flow: the check failed the rotated macro, as it must"; fi
+
+# Placement on inputs with one fault each: every run must fail, and on its own check
+FAULT_BUILD ?= $(FLOW_BUILD)-faults
+FAULT_PLACE = $(MAKE) --no-print-directory place FLOW_BUILD=$(FAULT_BUILD)/$(1) $(2) > $(FAULT_BUILD)/$(1).log 2>&1
+FAULT_SEEN = if grep -q "$(2)" $(FAULT_BUILD)/$(1)/logs/place.log; then \
+	    echo "flow: $(1): placement failed on $(2), as it must"; \
+	else echo "flow: $(1): placement did not fail on $(2)"; tail -5 $(FAULT_BUILD)/$(1).log; exit 1; fi
+.PHONY: check-place-faults
+check-place-faults: $(FLOW_BUILD)/pdn.odb
+	@rm -rf $(FAULT_BUILD) && mkdir -p $(FAULT_BUILD)
+	@echo "flow: fault runs in $(FAULT_BUILD)"
+	@# Misspell a port in a copy of the SDC
+	@sed '0,/get_ports {fgr_valid fgr_data\[\*\]}/s//get_ports {fgr_vaild fgr_data[*]}/' $(FLOW_SDC) > $(FAULT_BUILD)/unmatched.sdc
+	@! $(call FAULT_PLACE,unmatched,FLOW_SDC=$(FAULT_BUILD)/unmatched.sdc)
+	@$(call FAULT_SEEN,unmatched,FAIL unmatched constraint)
+	@# Drop the finger output delays from a copy of the SDC
+	@grep -v 'set_output_delay.*fgr_valid fgr_data' $(FLOW_SDC) > $(FAULT_BUILD)/unconstrained.sdc
+	@! $(call FAULT_PLACE,unconstrained,FLOW_SDC=$(FAULT_BUILD)/unconstrained.sdc)
+	@$(call FAULT_SEEN,unconstrained,FAIL unconstrained endpoints)
+	@# Move the first SRAM in a copy of the power grid's DEF off the manufacturing grid
+	@$(MAKE) --no-print-directory pdn FLOW_BUILD=$(FAULT_BUILD)/macro > $(FAULT_BUILD)/macro.log 2>&1
+	@awk '!moved && / sky130_sram_/ && match($$0, /FIXED \( [0-9]+/) { \
+	    $$0 = substr($$0, 1, RSTART + 7) (substr($$0, RSTART + 8, RLENGTH - 8) + 1) substr($$0, RSTART + RLENGTH); moved = 1 } { print }' \
+	    $(FAULT_BUILD)/macro/pdn.def > $(FAULT_BUILD)/macro.def
+	@$(FLOW_ENV) FLOW_BUILD=$(FAULT_BUILD)/macro FLOW_EDIT_DEF=$(FAULT_BUILD)/macro.def $(PNR_RUN) flow/edit_stage.tcl >> $(FAULT_BUILD)/macro.log 2>&1
+	@! $(call FAULT_PLACE,macro,)
+	@$(call FAULT_SEEN,macro,FAIL illegal macro)
+	@# Put a cell whose supply pin no connection rule names into a copy of the netlist
+	@sed '0,/sky130_fd_sc_hd__inv_1 /s//sky130_fd_sc_hd__lpflow_clkinvkapwr_1 /' $(FLOW_NETLIST) > $(FAULT_BUILD)/supply.v
+	@! $(call FAULT_PLACE,supply,FLOW_NETLIST=$(FAULT_BUILD)/supply.v)
+	@$(call FAULT_SEEN,supply,FAIL unconnected supply)
+	@echo "flow: all four faults stopped the placement"
+
+# The clock tree's own checks under bounds tighter than the layout meets: each run must fail
+CTS_FAULT = $(FLOW_ENV) FLOW_BUILD=$(FAULT_BUILD)/cts $(1) $(PNR_RUN) flow/cts.tcl > $(FAULT_BUILD)/cts/$(2).log 2>&1
+.PHONY: check-cts-faults
+check-cts-faults: $(FLOW_BUILD)/place.odb
+	@rm -rf $(FAULT_BUILD)/cts && mkdir -p $(FAULT_BUILD)/cts && cp $< $(FAULT_BUILD)/cts/
+	@! $(call CTS_FAULT,FLOW_SCAN_EN_FANOUT=4,scan_en)
+	@grep -q "scan_en has no buffer tree" $(FAULT_BUILD)/cts/scan_en.log || { echo "flow: the scan_en tree check passed a fanout bound of 4"; exit 1; }
+	@echo "flow: the scan_en tree check failed a fanout bound of 4, as it must"
+	@! $(call CTS_FAULT,FLOW_SRAM_CLOCK_OFFSET=0.001,sram_clock)
+	@grep -q "an SRAM clock pin is" $(FAULT_BUILD)/cts/sram_clock.log || { echo "flow: the SRAM clock check passed an offset bound of 1 ps"; exit 1; }
+	@echo "flow: the SRAM clock check failed an offset bound of 1 ps, as it must"
 
 flow-clean:
 	rm -rf $(FLOW_BUILD) $(SYNTH_DIR)

@@ -154,6 +154,9 @@ def main():
     cell_lefs = [need(CELLS / "lef" / "sky130_fd_sc_hd.lef"), need(CELLS / "lef" / "sky130_ef_sc_hd.lef")]
     macro_lefs = [copy_macro_lef(name, out) for name in MACROS]
     macro_libs = [copy_macro_lib(name, out) for name in MACROS]
+    cell_gds = need(CELLS / "gds" / "sky130_fd_sc_hd.gds")
+    macro_gds = [need(SRAMS / "gds" / f"{name}.gds") for name in MACROS]
+    layer_map = need(KIT / "libs.tech" / "klayout" / "tech" / "sky130A.map")
     corner_libs = {corner: [need(CELLS / "lib" / f"sky130_fd_sc_hd__{corner}.lib")] + macro_libs
                    for corner in CORNERS}
 
@@ -221,6 +224,9 @@ def main():
         for corner, libs in corner_libs.items():
             file.write(f"KIT_LIBS_{corner} := {' '.join(os.path.abspath(p) for p in libs)}\n")
         file.write(f"KIT_SYNTH_DONT_USE := {os.path.abspath(out / 'synth_dont_use.txt')}\n")
+        file.write(f"KIT_CELL_GDS := {cell_gds}\n")
+        file.write(f"KIT_MACRO_GDS := {' '.join(map(str, macro_gds))}\n")
+        file.write(f"KIT_LAYER_MAP := {layer_map}\n")
     say(f"wrote {out}/kit.tcl and {out}/kit.mk")
 
 

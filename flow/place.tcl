@@ -78,6 +78,7 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts [format "place: %d placed cells (taps aside), cell area %.0f um2, utilization %.2f%% with taps and macros" \
     $cells $area [expr {100.0 * ($area + $tap_area + $macro_area) / $core_area}]]
 
-save_stage place
+# Stop on untimed endpoints, illegal macros or loose supplies
+source flow/checks.tcl
 
-# Hooks for the later stages: clock tree, routing and ECO read place.odb the same way
+save_stage place
