@@ -8,16 +8,21 @@
 # Stages by area
 -include flow/flow.mk
 -include tb/bench.mk
--include tests/unit/unit.mk
+-include tests/unit/interface.mk
 -include tests/unit/unit_r1.mk
--include tests/unit/unit_r2.mk
--include tests/unit/unit_r2b.mk
+-include tests/unit/search.mk
+-include tests/unit/profile.mk
 
 PYTHON ?= python3
 
-.PHONY: help cases model-test lock
+.PHONY: help cases model-test lock ci ci-signoff ci-flow ci-early
+
+# Sign-off groups that CI runs on every landing
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CONFIG := signoff/eliasite_srch.toml
 
 help:
+	@echo "make ci          every check that CI runs"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make model-test  run the reference model's own tests"
 	@echo "make lock        compare the locked limits"
@@ -32,3 +37,14 @@ model-test:
 
 lock:
 	signoff lock
+
+ci: model-test ci-signoff ci-flow ci-early
+	@echo "ci: all checks passed"
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci-function
+
+ci-flow: place check-floorplan check-floorplan-bad equiv
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out build/signoff/ci-early

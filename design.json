@@ -1,0 +1,66 @@
+{
+  "top": "eliasite_srch",
+  "files": [
+    "rtl/srch_pkg.sv",
+    "rtl/srch_sync_bit.sv",
+    "rtl/srch_reset_sync.sv",
+    "rtl/srch_clock_gate.sv",
+    "rtl/srch_sram_512x32.sv",
+    "rtl/srch_sram_256x32.sv",
+    "rtl/srch_apb_bridge.sv",
+    "rtl/srch_regs.sv",
+    "rtl/srch_sample_fifo.sv",
+    "rtl/srch_sample_writer.sv",
+    "rtl/srch_sample_buf.sv",
+    "rtl/srch_code_gen.sv",
+    "rtl/srch_search_seq.sv",
+    "rtl/srch_delay_line.sv",
+    "rtl/srch_lane.sv",
+    "rtl/srch_energy.sv",
+    "rtl/srch_select.sv",
+    "rtl/srch_estimator.sv",
+    "rtl/srch_multiplier.sv",
+    "rtl/srch_solver.sv",
+    "rtl/srch_ranker.sv",
+    "rtl/srch_ctrl.sv",
+    "rtl/eliasite_srch.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 12.8, "target_ns": 12.8},
+    {"port": "fe_clk", "period_ns": 32.552, "target_ns": 32.552},
+    {"port": "apb_pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "fe_rst_n", "active": "low", "sync": false},
+    {"port": "apb_presetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "eliasite_srch_tb",
+    "files": ["tb/srch_tb_apb_master.sv", "tb/srch_tb_finger_monitor.sv", "tb/eliasite_srch_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=peaks",
+      "+test=interferer",
+      "+test=moving_paths",
+      "+test=frame_wrap",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=fe_reset",
+      "+test=apb_reset",
+      "+test=apb_errors"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/srch_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/eliasite_srch_func.sdc"]},
+  "goal": {"figure": "search_overhead", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

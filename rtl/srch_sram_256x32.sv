@@ -1,0 +1,29 @@
+// 256x32 dual-port SRAM wrapper
+
+module srch_sram_256x32 (
+  input  logic        clk,
+  input  logic        port0_en,
+  input  logic        port0_write,
+  input  logic [7:0]  port0_addr,
+  input  logic [31:0] port0_wdata,
+  output logic [31:0] port0_rdata,
+  input  logic        port1_en,
+  input  logic [7:0]  port1_addr,
+  output logic [31:0] port1_rdata
+);
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk),
+    .csb0   (~port0_en),
+    .web0   (~port0_write),
+    .wmask0 (4'hf),
+    .addr0  (port0_addr),
+    .din0   (port0_wdata),
+    .dout0  (port0_rdata),
+    .clk1   (clk),
+    .csb1   (~port1_en),
+    .addr1  (port1_addr),
+    .dout1  (port1_rdata)
+  );
+
+endmodule
