@@ -9,7 +9,7 @@
 -include flow/flow.mk
 -include tb/bench.mk
 -include tests/unit/interface.mk
--include tests/unit/unit_r1.mk
+-include tests/unit/paths.mk
 -include tests/unit/search.mk
 -include tests/unit/profile.mk
 

@@ -315,7 +315,7 @@ Ci its four PS1 words, and LOAD the diagonal load:
    u0  = 4 Cr - (a0 a1 + b0 b1)
    v0  = 4 Ci - (b0 a1 - a0 b1)
 
-   sR  = max(0, bitlen(max(r00, r11)) - 17)
+   sR  = max(0, bitlen(max(r00, r11, 0)) - 17)
    p = r00 >> sR    q = r11 >> sR    u = u0 >> sR    v = v0 >> sR
 
    D   = p q - u² - v², then 1 if below 1
@@ -345,8 +345,12 @@ E + 32 > 63, and else (E + 32) x 1024 + (mant - 1024).
 For each weight component c (g0r, g0i, g1r, g1i), wp = g' x. sW is the least
 s >= 0 with every wp >> s within [-2,048, 2,047], the fields are wp >> sW,
 and the exponent is Ew = sW + sG - sR - kD - 14. If Ew < -32 the fields are
-shifted right by a further -32 - Ew and Ew is -32. Ew never exceeds 26
-(sW <= 23, sG <= 18, kD >= 1), so no upper clamp is needed.
+shifted right by a further -32 - Ew and Ew is -32. Ew stays below 31
+(sW <= 23, sG <= 20, kD >= 1), so no upper clamp is needed.
+
+Every multiplier operand fits 18-bit two's complement: the PS0 sums lie
+within 65,532 of zero, and p, q, u, v, m, x, e, g' and qn lie within -2^17 to
+2^17 - 1.
 
 The record's ``weight_exp`` is Ew and its weights are (w0_re, w0_im, w1_re,
 w1_im) = (g0r, g0i, g1r, g1i) scaled so. With h the mean despread pilot
@@ -359,8 +363,10 @@ case).
 Solver schedule
 ~~~~~~~~~~~~~~~
 
-Six two-stage 18 x 18 multipliers are shared. Each path takes 23 cycles from
-the first path-store read to its result, and the next path starts after it.
+Six two-stage 18 x 18 multipliers are shared. Each path takes 23 cycles:
+cycle 1 is the cycle in which the first read address is at the macros, and
+the result is registered at the end of cycle 23. The next path starts one
+cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -368,22 +374,22 @@ the first path-store read to its result, and the next path starts after it.
    * - Cycles
      - Step
    * - 1 to 3
-     - Read both ports of PS0 and PS1, two words a port a cycle
-   * - 4 to 7
-     - Eight covariance products, then r00, r11, u0, v0
-   * - 8 to 10
+     - Read PS0 and PS1 on both ports, one word a port in cycles 1 and 2
+   * - 3 to 6
+     - Eight covariance products, then r00, r11, u0, v0 and sR
+   * - 7 to 10
      - Normalize by sR, three determinant products, D
-   * - 11 to 12
+   * - 11
      - Normalize D to m, seed
-   * - 13 to 20
+   * - 12 to 19
      - Two Newton iterations of two dependent products each; the twelve
-       adjugate products and sG run beside them
-   * - 21 to 23
-     - Four quadratic-form products, then the four weight products and the
-       SINR product on the normalized qf
+       adjugate products, sG, the four quadratic-form products and the
+       normalized qf run beside them
+   * - 20 to 23
+     - The four weight products and the SINR product, sW, then the fields
 
 An assertion in ``srch_solver`` checks on every path that the result follows
-the first path-store read within 24 cycles. 64 paths take about 1,550 cycles.
+the first path-store read within 24 cycles. 64 paths take about 1,540 cycles.
 
 Ranking
 ~~~~~~~
@@ -407,7 +413,7 @@ One search is triggered per 0.667 ms slot, 52,083 core cycles.
    * - Selection, beside the solver
      - about 1,100
    * - Solver, 64 paths
-     - about 1,550
+     - about 1,540
    * - Ranking and twelve records
      - about 100
    * - Writer refill after the search (1,088 samples)

@@ -290,6 +290,7 @@ module eliasite_srch
   srch_ctrl u_ctrl (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .enable             (enable),
     .trigger            (trigger),
     .busy               (busy),
