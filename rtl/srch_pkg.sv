@@ -3,7 +3,7 @@
 package srch_pkg;
 
   // Sizing
-  localparam int LANES = 16;
+  localparam int LANES = 14;
   localparam int HYPOTHESES = 512;
   localparam int PATHS = 64;
   localparam int FINGERS = 12;
