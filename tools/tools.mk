@@ -1,5 +1,8 @@
 # Tools of the flow: executables and their options
 
+ifndef TOOLS_MK_INCLUDED
+TOOLS_MK_INCLUDED := 1
+
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
@@ -25,3 +28,13 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 
 # Show where synthesis relaxed a clock because one path missed it by far
 SYNTH_REPORT_RELAXED = @grep -h "FLOW-042" $(SYNTH_DIR)/synth.log || true
+
+# Stop early when a tool of the flow is missing
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool >/dev/null 2>&1 || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: synthesis, layout, simulation and equivalence tools found"
+
+endif
