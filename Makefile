@@ -38,7 +38,7 @@ model-test:
 lock:
 	signoff lock
 
-ci: model-test ci-signoff ci-flow ci-early
+ci: tools-check model-test ci-signoff ci-flow ci-early
 	@echo "ci: all checks passed"
 
 ci-signoff:

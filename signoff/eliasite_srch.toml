@@ -15,6 +15,26 @@ sdc = ["constraints/eliasite_srch_func.sdc"]
 name = "shift"
 sdc = ["constraints/eliasite_srch_shift.sdc"]
 
+# Scan ports in func mode: scan_en holds them off the functional paths, and
+# each keeps 40% of its own chain's clock so that no endpoint is left open
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 5.1]
+output_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = ["scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_in[9]", "scan_out[9]"]
+modes = ["func"]
+input_ns = [0.0, 13.0]
+output_ns = [0.0, 13.0]
+
 # SRAMs, with the flow's LEF copies that carry input gate areas for antenna repair
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
