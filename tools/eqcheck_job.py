@@ -58,8 +58,8 @@ def main():
     constants = "{scan_en: 0, test_mode: 0}"
     boxes = reference + ".boxes"
     job = [
-        f"input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]" if os.path.exists(boxes)
-        else "input_paths: ['in/ref.v', 'in/net.v']",
+        "input_paths:\n  - ['in/ref.v', 'in/ref.v.boxes']\n  - ['in/net.v', 'in/ref.v.boxes']" if os.path.exists(boxes)
+        else "input_paths:\n  - 'in/ref.v'\n  - 'in/net.v'",
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: [{', '.join(repr(lib) for lib in args.libs)}]",
