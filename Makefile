@@ -44,7 +44,7 @@ ci: tools-check model-test ci-signoff ci-flow ci-early
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci-function
 
-ci-flow: place check-floorplan check-floorplan-bad equiv
+ci-flow: place check-floorplan check-floorplan-bad check-place-faults equiv-place
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out build/signoff/ci-early

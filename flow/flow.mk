@@ -175,3 +175,11 @@ equiv: $(SYNTH_DIR)/$(FLOW_TOP).v
 	$(EQUIV_PREPARE) --top $(FLOW_TOP) --netlist $< --libs $(KIT_LIBS_ss_100C_1v60) \
 	    --sources $(RTL_SOURCES) --stages $(SYNTH_DIR)/stages --folder $(EQUIV_DIR)
 	$(call EQUIV_IN,$(EQUIV_DIR))
+
+# Equivalence of the placed netlist, with its scan chains, with the RTL
+EQUIV_PLACE_DIR ?= $(BUILD)/equiv_place
+.PHONY: equiv-place
+equiv-place: $(FLOW_BUILD)/place.odb
+	$(EQUIV_PREPARE) --top $(FLOW_TOP) --netlist $(FLOW_BUILD)/place.v --scan --libs $(KIT_LIBS_ss_100C_1v60) \
+	    --sources $(RTL_SOURCES) --stages $(SYNTH_DIR)/stages --folder $(EQUIV_PLACE_DIR)
+	$(call EQUIV_IN,$(EQUIV_PLACE_DIR))

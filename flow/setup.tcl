@@ -83,7 +83,8 @@ proc save_stage {stage} {
     global flow
     write_db $flow(build)/$stage.odb
     write_def $flow(build)/$stage.def
-    puts "flow: wrote $flow(build)/$stage.odb and $stage.def"
+    write_verilog $flow(build)/$stage.v
+    puts "flow: wrote $flow(build)/$stage.odb, $stage.def and $stage.v"
 }
 
 # Report setup and hold at every corner, with one summary line for the table of runs
