@@ -144,7 +144,8 @@ module srch_ranker
     if (!rst_n) begin
       fgr_data <= '0;
     end else begin
-      fgr_data <= {last_record, rank_list_delay, outgoing.sinr, outgoing.weight_exp, outgoing.weights};
+      fgr_data <= {last_record, rank_list_delay, outgoing.sinr, outgoing.weight_exp,
+                   outgoing.weights[0], outgoing.weights[1], outgoing.weights[2], outgoing.weights[3]};
     end
   end
 

@@ -58,6 +58,13 @@ module srch_ranker_tb;
     return {6'(path - 20), 12'(path * 3), 12'(-path), 12'(path ^ 12'h5a5), 12'(path << 4)};
   endfunction
 
+  // Record order: antenna 0 real part in the highest weight field
+  function automatic logic [53:0] record_payload_of(input int path);
+    logic [53:0] payload;
+    payload = payload_of(path);
+    return {payload[53:48], payload[11:0], payload[23:12], payload[35:24], payload[47:36]};
+  endfunction
+
   assign rank_list_delay = delay_of(int'(rank_list_index));
 
   task automatic check(input string what, input logic ok);
@@ -100,7 +107,7 @@ module srch_ranker_tb;
       order[due - 1] = (order[due - 1] + 1) % count;
     end
     for (int i = 0; i < due; i++) begin
-      expected[i] = {(i == due - 1), delay_of(order[i]), sinr[order[i]], payload_of(order[i])};
+      expected[i] = {(i == due - 1), delay_of(order[i]), sinr[order[i]], record_payload_of(order[i])};
     end
 
     @(negedge clk);
