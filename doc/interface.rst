@@ -293,9 +293,11 @@ and ignore writes.
 ``FRAME_POS`` reads the frame position of the next sample. Writing it sets
 ``timing_valid`` and clears the contiguous count. A sample that reaches the
 writer in the same cycle as the write still takes the old position. Bits
-above 16 are ignored. ``timing_valid`` and the contiguous count stay 0 while
-the core sees the front-end reset, so ``FRAME_POS`` must be written again
-after the front end leaves reset.
+above 16 are ignored. A front-end reset clears ``timing_valid`` as the core
+sees it start, and the contiguous count stays 0 while it lasts. A
+``FRAME_POS`` write during the reset gives the frame position of the first
+sample after it and sets ``timing_valid``, so a trigger in the first cycle
+after the reset ends is accepted.
 
 ``SEARCH_CYCLES`` counts from the cycle in which the engine leaves the
 waiting state to the cycle in which the last energy and path-store word of
@@ -308,7 +310,8 @@ The engine runs one job at a time: waiting for samples, the search, then
 candidate selection beside the solver, then ranking and the records. The
 engine is busy from the accepted trigger until its last record is
 transferred (or the solver ends, when no record is due) and the selection
-has finished.
+has finished. ``busy`` falls in the same cycle as ``done`` or ``aborted``
+is set.
 
 A trigger is accepted when the engine is idle, ``enable`` is 1 and
 ``timing_valid`` is 1. The engine then waits until the contiguous count is at
@@ -373,7 +376,8 @@ directly.
      - Clears the front-end registers and empties the sample FIFO on both
        sides. In the core it counts as a writer pause: the contiguous count is
        cleared, ``timing_valid`` is cleared, and a job that is waiting or
-       searching is aborted with ``aborted`` set. An aborted search updates
+       searching is aborted with ``aborted`` set. Software writes
+       ``FRAME_POS`` again, during the reset or after it. An aborted search updates
        neither the fingers nor the candidate lists. A job past its search is
        not disturbed.
    * - ``apb_presetn``

@@ -77,7 +77,9 @@ module srch_ctrl #(
 
   state_t state;
 
-  assign busy = (state != STATE_IDLE);
+  // Keep busy up until the done or aborted flag is set, so that software
+  // never reads an idle engine before the flag
+  assign busy = (state != STATE_IDLE) || done_pulse || aborted_pulse;
   assign waiting = (state == STATE_WAITING);
   assign search_active = (state == STATE_SEARCH);
 

@@ -112,18 +112,24 @@ module srch_sample_writer
     end
   end
 
-  // Timing valid and pulses
+  // Timing valid and pulses. A front-end reset clears the timing once, as it
+  // starts, so that software can give the frame position of the first
+  // sample after the reset while the reset is still held.
+  logic fe_in_reset_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timing_valid <= 1'b0;
+      fe_in_reset_q <= 1'b0;
       discard_pulse <= 1'b0;
       sb_write_en <= 1'b0;
     end else begin
-      if (fe_in_reset) begin
-        timing_valid <= 1'b0;
-      end else if (frame_pos_write) begin
+      if (frame_pos_write) begin
         timing_valid <= 1'b1;
+      end else if (fe_in_reset && !fe_in_reset_q) begin
+        timing_valid <= 1'b0;
       end
+      fe_in_reset_q <= fe_in_reset;
       discard_pulse <= discard;
       sb_write_en <= write;
     end

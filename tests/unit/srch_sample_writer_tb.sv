@@ -57,6 +57,7 @@ module srch_sample_writer_tb;
   int expected_pos = 0;
   int expected_contiguous = 0;
   bit expected_timing = 1'b0;
+  bit previous_in_reset = 1'b0;
   int discards = 0;
   int writes = 0;
   bit expect_write = 1'b0;
@@ -106,13 +107,15 @@ module srch_sample_writer_tb;
     else if (sample_valid) expected_pos = (expected_pos + 1) % FRAME_SAMPLES;
     if (!fe_reset_core_n || frame_pos_write || expect_discard) expected_contiguous = 0;
     else if (expect_write && expected_contiguous < 2047) expected_contiguous++;
-    if (!fe_reset_core_n) expected_timing = 1'b0;
-    else if (frame_pos_write) expected_timing = 1'b1;
+    if (frame_pos_write) expected_timing = 1'b1;
+    else if (!fe_reset_core_n && !previous_in_reset) expected_timing = 1'b0;
+    previous_in_reset = !fe_reset_core_n;
     if (!rst_n) begin
       expected_count = 0;
       expected_pos = 0;
       expected_contiguous = 0;
       expected_timing = 1'b0;
+      previous_in_reset = 1'b0;
       expect_write = 1'b0;
       expect_discard = 1'b0;
     end
