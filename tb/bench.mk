@@ -1,0 +1,106 @@
+# Top-level testbench runs
+#
+# Run from the repository root:
+#   make -f tb/bench.mk bench          every run in Verilator
+#   make -f tb/bench.mk bench-fe_reset one run in Verilator
+#   make -f tb/bench.mk bench-sim      every run in the simulator
+
+include tools/tools.mk
+
+PDK_ROOT ?= /opt/pdk
+KIT_REF := $(PDK_ROOT)/sky130A/libs.ref
+BENCH_DIR := build/tb
+BENCH_TOP := eliasite_srch_tb
+BENCH_SEED ?= 1
+CORE_PERIOD_NS := 12.8
+
+BENCH_RUNS := workload interferer moving_paths frame_wrap core_reset fe_reset
+
+# Package first, then the rest of the RTL and the bench
+RTL_FILES := rtl/srch_pkg.sv $(filter-out rtl/srch_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TB_FILES := tb/srch_tb_apb_master.sv tb/srch_tb_finger_monitor.sv tb/eliasite_srch_tb.sv
+
+# Kit models, read where the PDK is installed
+KIT_MODELS := \
+	$(KIT_REF)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	$(KIT_REF)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	$(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v \
+	$(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+# The cell models want a unit delay of zero, and make reads a bare hash as a comment
+HASH := \#
+KIT_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=$(HASH)0
+
+VERILATOR ?= verilator
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	--top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o $(BENCH_TOP) -j 8 $(KIT_DEFINES)
+BENCH_BIN := $(BENCH_DIR)/verilator/$(BENCH_TOP)
+
+.PHONY: bench bench-build bench-sim $(addprefix bench-,$(BENCH_RUNS)) $(addprefix bench-sim-,$(BENCH_RUNS))
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(RTL_FILES) $(TB_FILES) tb/bench.mk
+	@mkdir -p $(BENCH_DIR)/logs
+	@echo "build the bench in Verilator"
+	@$(VERILATOR) $(VERILATOR_FLAGS) $(KIT_MODELS) $(RTL_FILES) $(TB_FILES) > $(BENCH_DIR)/logs/build.log 2>&1 \
+		|| (tail -40 $(BENCH_DIR)/logs/build.log; exit 1)
+
+# One run: $(1) command, $(2) run, $(3) log prefix. The SRAM models print every access, and those
+# lines are kept out of the log. A run passes when it exits cleanly, prints BENCH PASS and no BENCH
+# FAIL, and prints nothing of its own after BENCH PASS. Simulators add lines of their own at the end.
+define bench_run
+	@log=$(BENCH_DIR)/logs/$(3)$(2).log; \
+	start=$$(date +%s.%N); \
+	{ $(1) +test=$(2) +seed=$(BENCH_SEED) +period_ns=$(CORE_PERIOD_NS) 2>&1; echo $$? > $$log.status; } \
+		| grep -v -e " Reading eliasite_srch_tb" -e " Writing eliasite_srch_tb" > $$log; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	echo "$(2) $$seconds" >> $(BENCH_DIR)/logs/$(3)times; \
+	if [ "$$(cat $$log.status)" = 0 ] && [ "$$(grep -e "^BENCH " -e "^FIGURE " -e "^\[" $$log | tail -n 1)" = "BENCH PASS" ] \
+		&& ! grep -q "BENCH FAIL" $$log; then \
+		printf "%-13s pass %6.1f s\n" $(2) $$seconds; \
+	else \
+		printf "%-13s FAIL %6.1f s  %s\n" $(2) $$seconds \
+			"$$(grep -m 1 -e "BENCH FAIL" -e "%Error" -e "Error:" $$log || tail -n 1 $$log)"; \
+		touch $(BENCH_DIR)/logs/$(3)failed; \
+	fi
+endef
+
+define newline
+
+
+endef
+
+define bench_total
+	@awk '{ total += $$2 } END { printf "all runs     %6.1f s\n", total }' $(BENCH_DIR)/logs/$(1)times
+	@test ! -e $(BENCH_DIR)/logs/$(1)failed
+endef
+
+bench: $(BENCH_BIN)
+	@rm -f $(BENCH_DIR)/logs/failed $(BENCH_DIR)/logs/times
+	$(foreach run,$(BENCH_RUNS),$(call bench_run,$(BENCH_BIN),$(run),)$(newline))
+	@grep -h "^FIGURE" $(BENCH_DIR)/logs/workload.log || true
+	$(call bench_total,)
+
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
+	@rm -f $(BENCH_DIR)/logs/failed $(BENCH_DIR)/logs/times
+	$(call bench_run,$(BENCH_BIN),$*,)
+	$(call bench_total,)
+
+# The simulator compiles and runs in one step, from a file list
+SIM_FILE_LIST := $(BENCH_DIR)/sim/files.f
+SIM_BENCH = $(SIM_RUN) -f $(SIM_FILE_LIST) --top $(BENCH_TOP) --timescale 1ns/1ps
+
+$(SIM_FILE_LIST): $(RTL_FILES) $(TB_FILES) tb/bench.mk
+	@mkdir -p $(dir $@) $(BENCH_DIR)/logs
+	@printf "%s\n" $(KIT_DEFINES) $(KIT_MODELS) $(RTL_FILES) $(TB_FILES) > $@
+
+bench-sim: $(SIM_FILE_LIST)
+	@rm -f $(BENCH_DIR)/logs/sim-failed $(BENCH_DIR)/logs/sim-times
+	$(foreach run,$(BENCH_RUNS),$(call bench_run,$(SIM_BENCH),$(run),sim-)$(newline))
+	$(call bench_total,sim-)
+
+$(addprefix bench-sim-,$(BENCH_RUNS)): bench-sim-%: $(SIM_FILE_LIST)
+	@rm -f $(BENCH_DIR)/logs/sim-failed $(BENCH_DIR)/logs/sim-times
+	$(call bench_run,$(SIM_BENCH),$*,sim-)
+	$(call bench_total,sim-)

@@ -1,0 +1,1712 @@
+// Eliasite-SRCH top-level testbench
+
+`timescale 1ns/1ps
+
+module eliasite_srch_tb;
+
+  // Register map
+  localparam logic [13:0] CAP = 14'h000;
+  localparam logic [13:0] CTRL = 14'h004;
+  localparam logic [13:0] CMD = 14'h008;
+  localparam logic [13:0] STATUS = 14'h00c;
+  localparam logic [13:0] CODE = 14'h010;
+  localparam logic [13:0] FRAME_POS = 14'h014;
+  localparam logic [13:0] SCALE = 14'h018;
+  localparam logic [13:0] LOAD = 14'h01c;
+  localparam logic [13:0] CANDIDATES = 14'h020;
+  localparam logic [13:0] SEARCHES = 14'h024;
+  localparam logic [13:0] DISCARDS = 14'h028;
+  localparam logic [13:0] DROPS = 14'h02c;
+  localparam logic [13:0] SEARCH_CYCLES = 14'h030;
+  localparam logic [13:0] SAMPLES = 14'h034;
+  localparam logic [13:0] EP_WINDOW = 14'h1000;
+  localparam logic [13:0] PS0_WINDOW = 14'h2000;
+  localparam logic [13:0] PS1_WINDOW = 14'h2400;
+  localparam logic [13:0] LIST_WINDOW = 14'h3000;
+
+  // STATUS bits
+  localparam int BUSY = 0;
+  localparam int WAITING = 1;
+  localparam int TIMING_VALID = 2;
+  localparam int DONE = 8;
+  localparam int ABORTED = 9;
+  localparam int DROPPED = 10;
+  localparam logic [31:0] STICKY = 32'h0000_0700;
+
+  // Reset values and sizes
+  localparam logic [31:0] SCALE_RESET = 32'h0000_0210;
+  localparam logic [31:0] LOAD_RESET = 32'h0001_0000;
+  localparam int FRAME_SAMPLES = 76800;
+  localparam int FINGERS = 12;
+  localparam int PATHS = 64;
+  localparam int HYPOTHESES = 512;
+  localparam int CONTIGUOUS_NEEDED = 1088;
+
+  // Case file layout
+  localparam int CASE_WORDS = 65536;
+  localparam int HEADER_WORDS = 32;
+  localparam int MAX_TRIGGERS = 8;
+  localparam logic [31:0] TRIGGER_DROPPED = 32'hffff_ffff;
+  localparam logic [31:0] UNLOADED = 32'hdead_beef;
+
+  // Finger ready modes
+  localparam logic [1:0] READY_ALWAYS = 2'd0;
+  localparam logic [1:0] READY_RANDOM = 2'd1;
+  localparam logic [1:0] READY_HOLD = 2'd2;
+
+  // Clocks, resets and ports
+  real core_period = 12.8;
+  real fe_period = 32.552;
+  real apb_period = 20.0;
+
+  logic core_clk = 1'b0;
+  logic fe_clk = 1'b0;
+  logic apb_pclk = 1'b0;
+  logic core_rst_n;
+  logic fe_rst_n;
+  logic apb_presetn;
+
+  logic fe_valid = 1'b0;
+  logic [31:0] fe_data = '0;
+  logic fgr_valid;
+  logic [79:0] fgr_data;
+  logic fgr_ready;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [13:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [9:0] scan_in = '0;
+  logic [9:0] scan_out;
+
+  logic [1:0] ready_mode = READY_HOLD;
+  logic [31:0] monitor_seed = 32'd1;
+  logic record_accepted;
+  logic [79:0] record_data;
+  logic [3:0] record_violation;
+
+  eliasite_srch dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .fe_clk      (fe_clk),
+    .fe_rst_n    (fe_rst_n),
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .fe_valid    (fe_valid),
+    .fe_data     (fe_data),
+    .fgr_valid   (fgr_valid),
+    .fgr_data    (fgr_data),
+    .fgr_ready   (fgr_ready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  srch_tb_apb_master u_apb (
+    .pclk    (apb_pclk),
+    .presetn (apb_presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  srch_tb_finger_monitor u_fingers (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .fgr_valid     (fgr_valid),
+    .fgr_data      (fgr_data),
+    .fgr_ready     (fgr_ready),
+    .ready_mode    (ready_mode),
+    .seed          (monitor_seed),
+    .accepted      (record_accepted),
+    .accepted_data (record_data),
+    .violation     (record_violation)
+  );
+
+  // Run state
+  string test_name = "workload";
+  string case_override = "";
+  int unsigned trigger_limit = '0;
+  int unsigned seed = 1;
+  int unsigned random_state = 1;
+  bit failed = '0;
+  string step = "start";
+  realtime watchdog_limit = 2.0e6;
+  longint unsigned core_cycle = '0;
+
+  // Case contents
+  logic [31:0] case_words [0:CASE_WORDS-1];
+  string case_name = "";
+  int unsigned case_samples = '0;
+  logic [31:0] case_code = '0;
+  logic [31:0] case_frame_pos = '0;
+  logic [31:0] case_scale = '0;
+  logic [31:0] case_load = '0;
+  int unsigned case_triggers = '0;
+  int unsigned trigger_point [MAX_TRIGGERS] = '{default: '0};
+  logic [31:0] trigger_records [MAX_TRIGGERS] = '{default: '0};
+  int unsigned case_records = '0;
+  bit case_has_profile = '0;
+  bit case_has_list = '0;
+  int unsigned case_lanes = '0;
+  int unsigned record_base = '0;
+  int unsigned profile_base = '0;
+  int unsigned list_base = '0;
+
+  // Expected records and their check
+  logic [79:0] expected_record [$];
+  int expected_trigger [$];
+  int unsigned records_checked = '0;
+  int unsigned records_of_trigger [MAX_TRIGGERS] = '{default: '0};
+  longint unsigned trigger_cycle [MAX_TRIGGERS] = '{default: '0};
+  bit trigger_sent [MAX_TRIGGERS] = '{default: '0};
+  int unsigned triggers_sent = '0;
+  int open_job = -1;
+
+  // Counters the engine must match
+  int unsigned searches_expected = '0;
+  int unsigned drops_expected = '0;
+  int unsigned searches_base = '0;
+  int unsigned drops_base = '0;
+
+  // Figures
+  int unsigned lanes = '0;
+  int unsigned max_search_cycles = '0;
+  longint unsigned max_slot_cycles = '0;
+
+  // Sample stream
+  typedef enum int {STREAM_IDLE, STREAM_RUN, STREAM_JUNK} stream_state_t;
+  stream_state_t stream_state = STREAM_IDLE;
+  int stream_index = '0;
+  int stream_end = '0;
+  int stream_gap = '0;
+  int stream_driven = -1;
+  int junk_edges_after_release = '0;
+  int unsigned samples_sent = '0;
+  longint unsigned valid_edges = '0;
+
+  // ----------------------------------------------------------------------------------------------
+  // Messages
+  // ----------------------------------------------------------------------------------------------
+
+  function automatic void note(string text);
+    step = text;
+    $display("[%t] %s: %s", $realtime, test_name, text);
+  endfunction
+
+  // The first failure is reported by one process, which ends the run
+  string fail_reason = "";
+
+  event never;
+
+  // Stop the caller for good, so that nothing runs on from a failed check
+  task automatic fail(string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      fail_reason = reason;
+    end
+    @(never);
+  endtask
+
+  initial begin
+    wait (failed);
+    $display("BENCH FAIL [%t] %s: %s (step: %s)", $realtime, test_name, fail_reason, step);
+    $finish;
+  end
+
+  function automatic string record_text(logic [79:0] record);
+    return $sformatf("last=%0d delay=%0d sinr=%04h exp=%0d w0=(%0d,%0d) w1=(%0d,%0d) raw=%020h",
+                     record[79], record[78:70], record[69:54], $signed(record[53:48]),
+                     $signed(record[47:36]), $signed(record[35:24]), $signed(record[23:12]),
+                     $signed(record[11:0]), record);
+  endfunction
+
+  // ----------------------------------------------------------------------------------------------
+  // Random numbers
+  // ----------------------------------------------------------------------------------------------
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_range(int unsigned low, int unsigned high);
+    return low + random_next() % (high - low + 1);
+  endfunction
+
+  // Picosecond offset inside a clock period, to land events away from edges
+  function automatic realtime random_offset(real period);
+    return (1 + random_next() % $rtoi(period * 1000.0 - 2)) / 1000.0;
+  endfunction
+
+  // ----------------------------------------------------------------------------------------------
+  // Clocks and watchdog
+  // ----------------------------------------------------------------------------------------------
+
+  task automatic start_clocks();
+    realtime fe_phase;
+    realtime apb_phase;
+    fe_phase = random_offset(fe_period);
+    apb_phase = random_offset(apb_period);
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(fe_phase);
+        forever #(fe_period / 2.0) fe_clk = ~fe_clk;
+      end
+      begin
+        #(apb_phase);
+        forever #(apb_period / 2.0) apb_pclk = ~apb_pclk;
+      end
+    join_none
+  endtask
+
+  always @(posedge core_clk) core_cycle++;
+
+  task automatic arm_watchdog(realtime span);
+    watchdog_limit = $realtime + span;
+  endtask
+
+  initial begin
+    forever begin
+      #5000;
+      if ($realtime > watchdog_limit) fail("watchdog expired, the run did not progress");
+    end
+  end
+
+  // Protocol checks that hold in every run
+  always @(posedge core_clk) begin
+    if (record_violation == 4'd1) fail("fgr_valid high while core_rst_n is low");
+    if (record_violation == 4'd2) fail("fgr_valid fell before the record was transferred");
+    if (record_violation == 4'd3) fail("fgr_data changed while the record waited for fgr_ready");
+    if (record_violation == 4'd4) fail("fgr_valid unknown out of reset");
+  end
+
+  always @(posedge apb_pclk) begin
+    if (!apb_presetn && apb_pready === 1'b1) fail("apb_pready high while apb_presetn is low");
+  end
+
+  // ----------------------------------------------------------------------------------------------
+  // Sample stream: one valid every fourth fe_clk cycle
+  // ----------------------------------------------------------------------------------------------
+
+  always @(posedge fe_clk) begin
+    // Count what this edge takes
+    if (fe_valid) begin
+      valid_edges++;
+      if (stream_driven >= 0) samples_sent = stream_driven + 1;
+    end
+
+    // Drive the next edge
+    case (stream_state)
+      STREAM_RUN: begin
+        if (stream_gap > 0) begin
+          stream_gap--;
+          fe_valid <= 1'b0;
+          stream_driven = -1;
+        end else if (stream_index >= stream_end) begin
+          stream_state = STREAM_IDLE;
+          fe_valid <= 1'b0;
+          stream_driven = -1;
+        end else begin
+          fe_valid <= 1'b1;
+          fe_data <= case_words[HEADER_WORDS + stream_index];
+          stream_driven = stream_index;
+          stream_index++;
+          stream_gap = 3;
+        end
+      end
+      STREAM_JUNK: begin
+        // Junk at every edge, then the case samples from the third edge after fe_rst_n rises
+        if (fe_rst_n) junk_edges_after_release++;
+        if (junk_edges_after_release >= 2 && stream_index >= stream_end) begin
+          stream_state = STREAM_IDLE;
+          fe_valid <= 1'b0;
+          stream_driven = -1;
+        end else if (junk_edges_after_release >= 2) begin
+          stream_state = STREAM_RUN;
+          fe_valid <= 1'b1;
+          fe_data <= case_words[HEADER_WORDS + stream_index];
+          stream_driven = stream_index;
+          stream_index++;
+          stream_gap = 3;
+        end else begin
+          fe_valid <= 1'b1;
+          fe_data <= random_next();
+          stream_driven = -1;
+        end
+      end
+      default: begin
+        fe_valid <= 1'b0;
+        stream_driven = -1;
+      end
+    endcase
+  end
+
+  task automatic stream_start(int first, int last);
+    samples_sent = first;
+    stream_index = first;
+    stream_end = last;
+    stream_gap = 0;
+    stream_state = STREAM_RUN;
+  endtask
+
+  // Junk at every edge until two edges after fe_rst_n rises, then the case from sample first
+  task automatic stream_junk_then(int first, int last);
+    samples_sent = first;
+    stream_index = first;
+    stream_end = last;
+    junk_edges_after_release = 0;
+    stream_state = STREAM_JUNK;
+  endtask
+
+  task automatic stream_stop();
+    stream_state = STREAM_IDLE;
+    repeat (2) @(posedge fe_clk);
+  endtask
+
+  task automatic wait_samples(int unsigned count);
+    wait (samples_sent >= count || stream_state == STREAM_IDLE);
+    if (samples_sent < count) fail($sformatf("stream ended before sample %0d", count));
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
+  // APB
+  // ----------------------------------------------------------------------------------------------
+
+  // Register accesses are served by one process, so that each call site stays small
+  typedef enum int {OP_ACCESS, OP_WRITE, OP_WRITE_REFUSED, OP_READ, OP_EXPECT} op_kind_t;
+  op_kind_t op_kind = OP_ACCESS;
+  bit op_write = '0;
+  logic [13:0] op_address = '0;
+  logic [31:0] op_data = '0;
+  logic [31:0] op_mask = '0;
+  string op_what = "";
+  logic [31:0] op_result = '0;
+  bit op_error = '0;
+  bit op_go = '0;
+  bit op_done = '0;
+
+  initial begin
+    bit aborted;
+    bit hung;
+    forever begin
+      wait (op_go);
+      op_go = 1'b0;
+      u_apb.access(op_write, op_address, op_data, op_result, op_error, aborted, hung);
+      if (hung) fail($sformatf("APB %s of 0x%04h got no apb_pready", op_write ? "write" : "read", op_address));
+      if (aborted) fail($sformatf("APB access to 0x%04h cut by an APB reset", op_address));
+      case (op_kind)
+        OP_WRITE: begin
+          if (op_error)
+            fail($sformatf("write of 0x%08h to 0x%04h answered with apb_pslverr", op_data, op_address));
+        end
+        OP_WRITE_REFUSED: begin
+          if (!op_error)
+            fail($sformatf("write of 0x%08h to 0x%04h (%s) completed without apb_pslverr", op_data,
+                           op_address, op_what));
+        end
+        OP_READ: begin
+          if (op_error) fail($sformatf("read of 0x%04h answered with apb_pslverr", op_address));
+        end
+        OP_EXPECT: begin
+          if (op_error) fail($sformatf("%s: read of 0x%04h answered with apb_pslverr", op_what, op_address));
+          if ((op_result & op_mask) !== (op_data & op_mask)) begin
+            if (op_mask == 32'hffff_ffff)
+              fail($sformatf("%s: read 0x%08h from 0x%04h, expected 0x%08h", op_what, op_result, op_address,
+                             op_data));
+            else
+              fail($sformatf("%s: read 0x%08h from 0x%04h, expected 0x%08h under mask 0x%08h", op_what,
+                             op_result, op_address, op_data, op_mask));
+          end
+        end
+        default: ;
+      endcase
+      op_done = 1'b1;
+    end
+  end
+
+  // Callers that already own the bus pass held
+  task automatic reg_op(op_kind_t kind, bit write, logic [13:0] address, logic [31:0] data, logic [31:0] mask,
+                        string what, bit held, output logic [31:0] result, output bit error);
+    if (!held) u_apb.lock_bus();
+    op_kind = kind;
+    op_write = write;
+    op_address = address;
+    op_data = data;
+    op_mask = mask;
+    op_what = what;
+    op_done = 1'b0;
+    op_go = 1'b1;
+    wait (op_done);
+    result = op_result;
+    error = op_error;
+    if (!held) u_apb.unlock_bus();
+  endtask
+
+  task automatic apb_access(input bit write, input logic [13:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error, input bit held = 1'b0);
+    reg_op(OP_ACCESS, write, address, write_data, '0, "", held, read_data, error);
+  endtask
+
+  task automatic reg_write(logic [13:0] address, logic [31:0] value, bit held = 1'b0);
+    logic [31:0] unused;
+    bit error;
+    reg_op(OP_WRITE, 1'b1, address, value, '0, "", held, unused, error);
+  endtask
+
+  task automatic reg_write_refused(logic [13:0] address, logic [31:0] value, string why);
+    logic [31:0] unused;
+    bit error;
+    reg_op(OP_WRITE_REFUSED, 1'b1, address, value, '0, why, 1'b0, unused, error);
+  endtask
+
+  task automatic reg_read(logic [13:0] address, output logic [31:0] value, input bit held = 1'b0);
+    bit error;
+    reg_op(OP_READ, 1'b0, address, '0, '0, "", held, value, error);
+  endtask
+
+  task automatic reg_expect(logic [13:0] address, logic [31:0] expected, string what, bit held = 1'b0);
+    logic [31:0] value;
+    bit error;
+    reg_op(OP_EXPECT, 1'b0, address, expected, 32'hffff_ffff, what, held, value, error);
+  endtask
+
+  task automatic status_read(output logic [31:0] value, input bit held = 1'b0);
+    reg_read(STATUS, value, held);
+  endtask
+
+  task automatic status_expect(logic [31:0] mask, logic [31:0] expected, string what, bit held = 1'b0);
+    logic [31:0] value;
+    bit error;
+    reg_op(OP_EXPECT, 1'b0, STATUS, expected, mask, what, held, value, error);
+  endtask
+
+  // Sleep on time rather than on edges, which is far cheaper to simulate
+  task automatic pause_core_cycles(int cycles);
+    #(cycles * core_period);
+    @(posedge core_clk);
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
+  // Case files
+  // ----------------------------------------------------------------------------------------------
+
+  task automatic load_case_body(string name);
+    string path;
+    int unsigned total;
+    path = {"tests/cases/", name, ".hex"};
+    case_name = name;
+    note($sformatf("load case %s", path));
+    foreach (case_words[i]) case_words[i] = UNLOADED;
+    $readmemh(path, case_words);
+    if (case_words[0] !== 32'd1) fail($sformatf("case file %s missing or not of format 1", path));
+
+    // Header
+    case_samples = case_words[1];
+    case_code = case_words[2];
+    case_frame_pos = case_words[3];
+    case_scale = case_words[4];
+    case_load = case_words[5];
+    case_triggers = case_words[6];
+    case_records = case_words[23];
+    case_has_profile = case_words[24] == 1;
+    case_has_list = case_words[25] == 1;
+    case_lanes = case_words[26];
+    if (case_triggers > MAX_TRIGGERS) fail("case has more than eight triggers");
+    if (case_code > 32'h1fff || case_frame_pos >= FRAME_SAMPLES || (case_scale & ~32'h31f) != 0)
+      fail("case registers out of their fields");
+    total = 0;
+    for (int i = 0; i < case_triggers; i++) begin
+      trigger_point[i] = case_words[7 + i];
+      trigger_records[i] = case_words[15 + i];
+      if (trigger_records[i] != TRIGGER_DROPPED) begin
+        if (trigger_records[i] > FINGERS) fail($sformatf("trigger %0d expects %0d records", i, trigger_records[i]));
+        total += trigger_records[i];
+      end
+      if (i > 0 && trigger_point[i] <= trigger_point[i - 1]) fail("trigger points out of order");
+      if (trigger_point[i] > case_samples) fail("trigger point past the last sample");
+    end
+    if (total != case_records) fail("record table does not add up to the trigger counts");
+
+    // Tables
+    record_base = HEADER_WORDS + case_samples;
+    profile_base = record_base + 3 * case_records;
+    list_base = profile_base + (case_has_profile ? HYPOTHESES : 0);
+    if (list_base + (case_has_list ? PATHS + 1 : 0) > CASE_WORDS) fail("case file larger than its array");
+    if (case_words[list_base + (case_has_list ? PATHS : -1)] === UNLOADED)
+      fail("case file shorter than its header says");
+
+    // Keep only the first triggers when the run asks for fewer
+    if (trigger_limit > 0 && trigger_limit < case_triggers) begin
+      case_triggers = trigger_limit;
+      case_records = 0;
+      for (int i = 0; i < case_triggers; i++) begin
+        if (trigger_records[i] != TRIGGER_DROPPED) case_records += trigger_records[i];
+      end
+      case_has_profile = 1'b0;
+      case_has_list = 1'b0;
+    end
+
+    note($sformatf("case %s: %0d samples, %0d triggers, %0d records, profile %0d, list %0d, lanes %0d",
+                   name, case_samples, case_triggers, case_records, case_has_profile, case_has_list,
+                   case_lanes));
+  endtask
+
+  function automatic logic [79:0] case_record(int unsigned index);
+    int unsigned base;
+    base = record_base + 3 * index;
+    return {case_words[base][15:0], case_words[base + 1], case_words[base + 2]};
+  endfunction
+
+  // Put the expected records in order and clear the per-trigger state
+  task automatic expect_case_records();
+    int unsigned index;
+    expected_record.delete();
+    expected_trigger.delete();
+    records_checked = 0;
+    index = 0;
+    for (int i = 0; i < MAX_TRIGGERS; i++) begin
+      records_of_trigger[i] = 0;
+      trigger_sent[i] = 1'b0;
+    end
+    for (int i = 0; i < case_triggers; i++) begin
+      if (trigger_records[i] != TRIGGER_DROPPED) begin
+        for (int k = 0; k < trigger_records[i]; k++) begin
+          expected_record.push_back(case_record(index));
+          expected_trigger.push_back(i);
+          index++;
+        end
+      end
+    end
+    triggers_sent = 0;
+    open_job = -1;
+  endtask
+
+  // Take away what is still expected, so that any further record fails
+  task automatic expect_no_more_records();
+    while (expected_record.size() > records_checked) begin
+      void'(expected_record.pop_back());
+      void'(expected_trigger.pop_back());
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
+  // Record check
+  // ----------------------------------------------------------------------------------------------
+
+  always @(posedge core_clk) begin
+    if (record_accepted) begin
+      if (records_checked >= expected_record.size()) begin
+        fail($sformatf("unexpected record %s", record_text(record_data)));
+      end else if (record_data !== expected_record[records_checked]) begin
+        fail($sformatf("record %0d (trigger %0d, record %0d of it) differs from the model\n  seen     %s\n  expected %s",
+                       records_checked, expected_trigger[records_checked],
+                       records_of_trigger[expected_trigger[records_checked]],
+                       record_text(record_data), record_text(expected_record[records_checked])));
+      end else begin
+        int trigger;
+        trigger = expected_trigger[records_checked];
+        records_of_trigger[trigger]++;
+        if (records_of_trigger[trigger] == trigger_records[trigger]) begin
+          longint unsigned slot;
+          slot = core_cycle - 1 - trigger_cycle[trigger];
+          if (slot > max_slot_cycles) max_slot_cycles = slot;
+          $display("[%t] %s: trigger %0d sent its %0d records, %0d core cycles after its CMD write",
+                   $realtime, test_name, trigger, trigger_records[trigger], slot);
+        end
+        records_checked++;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------------------------
+  // Engine steps
+  // ----------------------------------------------------------------------------------------------
+
+  task automatic check_reset_values(string when);
+    logic [31:0] value;
+    note($sformatf("check register reset values (%s)", when));
+    reg_read(CAP, value);
+    if (value[15:8] != FINGERS || value[23:16] != PATHS || value[31:24] != 0)
+      fail($sformatf("CAP reads 0x%08h, expected 12 fingers and 64 paths", value));
+    if (value[7:0] < 14 || value[7:0] > 24 || value[0])
+      fail($sformatf("CAP lanes %0d outside 14 to 24 or odd", value[7:0]));
+    lanes = value[7:0];
+    reg_expect(CTRL, 32'h0, "CTRL reset value");
+    reg_expect(CMD, 32'h0, "CMD reads 0");
+    reg_expect(STATUS, 32'h0, "STATUS reset value");
+    reg_expect(CODE, 32'h0, "CODE reset value");
+    reg_expect(FRAME_POS, 32'h0, "FRAME_POS reset value");
+    reg_expect(SCALE, SCALE_RESET, "SCALE reset value");
+    reg_expect(LOAD, LOAD_RESET, "LOAD reset value");
+    reg_expect(CANDIDATES, 32'h0, "CANDIDATES reset value");
+    reg_expect(SEARCHES, 32'h0, "SEARCHES reset value");
+    reg_expect(DISCARDS, 32'h0, "DISCARDS reset value");
+    reg_expect(DROPS, 32'h0, "DROPS reset value");
+    reg_expect(SEARCH_CYCLES, 32'h0, "SEARCH_CYCLES reset value");
+    reg_expect(SAMPLES, 32'h0, "SAMPLES reset value");
+  endtask
+
+  // Fewest cycles the schedule allows for one search at these lanes
+  function automatic int unsigned schedule_cycles();
+    return 4 * (((HYPOTHESES + lanes - 1) / lanes) * 256 + lanes / 2);
+  endfunction
+
+  task automatic configure_case_body();
+    logic [31:0] value;
+    note($sformatf("configure case %s: CODE %0d, FRAME_POS %0d, SCALE 0x%03h, LOAD 0x%08h",
+                   case_name, case_code, case_frame_pos, case_scale, case_load));
+    if (case_lanes != lanes) fail($sformatf("case made for %0d lanes, CAP reads %0d", case_lanes, lanes));
+    reg_write(CTRL, 32'h0);
+    reg_write(CODE, case_code);
+    reg_expect(CODE, case_code, "CODE after write");
+    reg_write(SCALE, case_scale);
+    reg_expect(SCALE, case_scale, "SCALE after write");
+    reg_write(LOAD, case_load);
+    reg_expect(LOAD, case_load, "LOAD after write");
+    reg_write(FRAME_POS, case_frame_pos);
+    reg_expect(FRAME_POS, case_frame_pos, "FRAME_POS after write");
+    reg_write(CTRL, 32'h1);
+    reg_expect(CTRL, 32'h1, "CTRL after enable");
+    reg_expect(CANDIDATES, 32'h0, "CANDIDATES after enable");
+    reg_write(STATUS, STICKY);
+    status_expect(32'h0000_0707, 32'h0000_0004, "STATUS after configuration");
+    reg_read(SEARCHES, value);
+    searches_base = value[15:0];
+    searches_expected = 0;
+    reg_read(DROPS, value);
+    drops_base = value[15:0];
+    drops_expected = 0;
+  endtask
+
+  // Write CMD.trigger and check that it is taken or dropped as the case says
+  task automatic send_trigger_body(int i);
+    logic [31:0] value;
+    trigger_cycle[i] = core_cycle;
+    trigger_sent[i] = 1'b1;
+    reg_write(CMD, 32'h1);
+    triggers_sent++;
+    if (trigger_records[i] == TRIGGER_DROPPED) begin
+      drops_expected++;
+      note($sformatf("trigger %0d at sample %0d, expected to be dropped", i, samples_sent));
+      status_read(value);
+      if (!value[DROPPED]) fail($sformatf("trigger %0d: STATUS.dropped not set (STATUS 0x%08h)", i, value));
+      reg_expect(DROPS, (drops_base + drops_expected) & 32'hffff, "DROPS after a dropped trigger");
+      reg_write(STATUS, 32'h1 << DROPPED);
+    end else begin
+      note($sformatf("trigger %0d at sample %0d, expecting %0d records", i, samples_sent, trigger_records[i]));
+      status_read(value);
+      if (!value[BUSY]) fail($sformatf("trigger %0d not taken: STATUS 0x%08h", i, value));
+      if (value[DROPPED]) fail($sformatf("trigger %0d counted as dropped: STATUS 0x%08h", i, value));
+    end
+  endtask
+
+  // Close the open job when the engine is idle again; returns whether it closed
+  task automatic poll_job_body(output bit closed);
+    logic [31:0] value;
+    int job;
+    closed = 1'b0;
+    if (open_job < 0) begin
+      closed = 1'b1;
+      return;
+    end
+    job = open_job;
+    status_read(value);
+    if (value[BUSY]) return;
+
+    if (records_of_trigger[job] != trigger_records[job])
+      fail($sformatf("job of trigger %0d ended after %0d of %0d records", job, records_of_trigger[job],
+                     trigger_records[job]));
+    if (!value[DONE] || value[ABORTED])
+      fail($sformatf("job of trigger %0d ended with STATUS 0x%08h, expected done and not aborted", job, value));
+    searches_expected++;
+    reg_expect(SEARCHES, (searches_base + searches_expected) & 32'hffff, "SEARCHES after a job");
+    reg_read(SEARCH_CYCLES, value);
+    if (value[19:0] < schedule_cycles())
+      fail($sformatf("SEARCH_CYCLES %0d below the schedule's %0d at %0d lanes", value[19:0],
+                     schedule_cycles(), lanes));
+    if (value[19:0] > core_cycle - trigger_cycle[job])
+      fail($sformatf("SEARCH_CYCLES %0d longer than the %0d cycles since the trigger", value[19:0],
+                     core_cycle - trigger_cycle[job]));
+    if (value[19:0] > max_search_cycles) max_search_cycles = value[19:0];
+    reg_write(STATUS, 32'h1 << DONE);
+    note($sformatf("job of trigger %0d done: SEARCH_CYCLES %0d, %0d records checked", job, value[19:0],
+                   records_of_trigger[job]));
+    open_job = -1;
+    closed = 1'b1;
+  endtask
+
+  // Wait for the open job to end, giving up at the given sample count
+  task automatic wait_job(int unsigned until_sample);
+    bit closed;
+    poll_job(closed);
+    while (!closed) begin
+      if (samples_sent >= until_sample) return;
+      pause_core_cycles(80);
+      poll_job(closed);
+    end
+  endtask
+
+  // Send the case's triggers from the given one, closing each job on the way
+  task automatic run_triggers(int first);
+    for (int i = first; i < case_triggers; i++) begin
+      wait_job(trigger_point[i]);
+      wait_samples(trigger_point[i]);
+      if (trigger_records[i] != TRIGGER_DROPPED && open_job >= 0) begin
+        bit closed;
+        poll_job(closed);
+        if (!closed) fail($sformatf("job of trigger %0d still busy at trigger %0d", open_job, i));
+      end
+      send_trigger(i);
+      if (trigger_records[i] != TRIGGER_DROPPED) open_job = i;
+    end
+  endtask
+
+  task automatic finish_case_body();
+    arm_watchdog(3.0e6);
+    note("wait for the last job");
+    wait_job(32'hffff_ffff);
+    if (records_checked != expected_record.size())
+      fail($sformatf("%0d of %0d records arrived", records_checked, expected_record.size()));
+
+    // Nothing more may come
+    pause_core_cycles(2000);
+    reg_expect(SEARCHES, (searches_base + searches_expected) & 32'hffff, "SEARCHES at the end of the case");
+    reg_expect(DROPS, (drops_base + drops_expected) & 32'hffff, "DROPS at the end of the case");
+    status_expect(32'h0000_0703, 32'h0, "STATUS at the end of the case");
+    if (case_has_profile) compare_profile();
+    if (case_has_list) compare_list("after the last search");
+    stream_stop();
+    note($sformatf("case %s passed: %0d records, %0d searches", case_name, records_checked,
+                   searches_expected));
+  endtask
+
+  task automatic compare_profile();
+    logic [31:0] value;
+    note("compare the energy profile window with the model");
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      reg_read(EP_WINDOW + 14'(4 * h), value);
+      if (value !== case_words[profile_base + h])
+        fail($sformatf("energy profile word %0d reads 0x%08h, model 0x%08h", h, value,
+                       case_words[profile_base + h]));
+    end
+  endtask
+
+  task automatic compare_list_body(string when);
+    logic [31:0] value;
+    note($sformatf("compare the candidate list with the model (%s)", when));
+    reg_expect(CANDIDATES, case_words[list_base], $sformatf("CANDIDATES %s", when));
+    for (int i = 0; i < PATHS; i++) begin
+      reg_read(LIST_WINDOW + 14'(4 * i), value);
+      if (value !== case_words[list_base + 1 + i])
+        fail($sformatf("candidate entry %0d reads 0x%08h, model 0x%08h (%s)", i, value,
+                       case_words[list_base + 1 + i], when));
+    end
+  endtask
+
+  // Whole case from configuration to the final checks
+  task automatic run_loaded_case();
+    expect_case_records();
+    configure_case();
+    arm_watchdog(case_samples * 4 * fe_period + 3.0e6);
+    stream_start(0, case_samples);
+    run_triggers(0);
+    finish_case();
+  endtask
+
+  task automatic run_case(string name);
+    load_case(name);
+    run_loaded_case();
+  endtask
+
+  // First trigger of the case that sends records, or the last when last is set
+  function automatic int trigger_with_records(bit last);
+    int found;
+    found = -1;
+    for (int i = 0; i < case_triggers; i++) begin
+      if (trigger_records[i] != TRIGGER_DROPPED && trigger_records[i] > 0) begin
+        if (found < 0 || last) found = i;
+      end
+    end
+    return found;
+  endfunction
+
+  // ----------------------------------------------------------------------------------------------
+  // Steps called from several places run in processes of their own, one copy each
+  // ----------------------------------------------------------------------------------------------
+
+  typedef enum int {STEP_LOAD, STEP_CONFIGURE, STEP_TRIGGER, STEP_POLL, STEP_FINISH, STEP_LIST} step_kind_t;
+  localparam int STEP_KINDS = 6;
+  bit step_busy [STEP_KINDS] = '{default: '0};
+  bit step_go [STEP_KINDS] = '{default: '0};
+  bit step_done [STEP_KINDS] = '{default: '0};
+  string step_text [STEP_KINDS] = '{default: ""};
+  int step_number [STEP_KINDS] = '{default: '0};
+  bit poll_closed = '0;
+
+  task automatic call_step(step_kind_t kind, string text, int number);
+    wait (!step_busy[kind]);
+    step_busy[kind] = 1'b1;
+    step_text[kind] = text;
+    step_number[kind] = number;
+    step_done[kind] = 1'b0;
+    step_go[kind] = 1'b1;
+    wait (step_done[kind]);
+    step_busy[kind] = 1'b0;
+  endtask
+
+  initial forever begin
+    wait (step_go[STEP_LOAD]);
+    step_go[STEP_LOAD] = 1'b0;
+    load_case_body(step_text[STEP_LOAD]);
+    step_done[STEP_LOAD] = 1'b1;
+  end
+
+  initial forever begin
+    wait (step_go[STEP_CONFIGURE]);
+    step_go[STEP_CONFIGURE] = 1'b0;
+    configure_case_body();
+    step_done[STEP_CONFIGURE] = 1'b1;
+  end
+
+  initial forever begin
+    wait (step_go[STEP_TRIGGER]);
+    step_go[STEP_TRIGGER] = 1'b0;
+    send_trigger_body(step_number[STEP_TRIGGER]);
+    step_done[STEP_TRIGGER] = 1'b1;
+  end
+
+  initial forever begin
+    bit closed;
+    wait (step_go[STEP_POLL]);
+    step_go[STEP_POLL] = 1'b0;
+    poll_job_body(closed);
+    poll_closed = closed;
+    step_done[STEP_POLL] = 1'b1;
+  end
+
+  initial forever begin
+    wait (step_go[STEP_FINISH]);
+    step_go[STEP_FINISH] = 1'b0;
+    finish_case_body();
+    step_done[STEP_FINISH] = 1'b1;
+  end
+
+  initial forever begin
+    wait (step_go[STEP_LIST]);
+    step_go[STEP_LIST] = 1'b0;
+    compare_list_body(step_text[STEP_LIST]);
+    step_done[STEP_LIST] = 1'b1;
+  end
+
+  task automatic load_case(string name);
+    call_step(STEP_LOAD, name, 0);
+  endtask
+
+  task automatic configure_case();
+    call_step(STEP_CONFIGURE, "", 0);
+  endtask
+
+  task automatic send_trigger(int i);
+    call_step(STEP_TRIGGER, "", i);
+  endtask
+
+  task automatic poll_job(output bit closed);
+    call_step(STEP_POLL, "", 0);
+    closed = poll_closed;
+  endtask
+
+  task automatic finish_case();
+    call_step(STEP_FINISH, "", 0);
+  endtask
+
+  task automatic compare_list(string when);
+    call_step(STEP_LIST, when, 0);
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
+  // Resets
+  // ----------------------------------------------------------------------------------------------
+
+  // Assert every reset through the test_mode bypass, so that each asynchronous reset sees a falling edge
+  // before the first clock edge, whatever state the simulator starts in. test_mode then returns to 0
+  // while the synchronizers hold their resets.
+  task automatic power_on_reset();
+    test_mode = 1'b1;
+    core_rst_n = 1'b1;
+    fe_rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    #1;
+    core_rst_n = 1'b0;
+    fe_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    #1;
+    test_mode = 1'b0;
+    #50;
+    fork
+      begin
+        #(100.0 + random_offset(core_period));
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(100.0 + random_offset(fe_period));
+        fe_rst_n = 1'b1;
+      end
+      begin
+        #(100.0 + random_offset(apb_period));
+        apb_presetn = 1'b1;
+      end
+    join
+    repeat (4) @(posedge apb_pclk);
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
+  // Runs
+  // ----------------------------------------------------------------------------------------------
+
+  // Side checks that run beside a case
+  bit side_check_done = '0;
+  int unsigned busy_iterations = '0;
+  int unsigned idle_iterations = '0;
+
+  function automatic string chosen_case(string fallback);
+    return case_override != "" ? case_override : fallback;
+  endfunction
+
+  // Sample at which trigger 0's window is reached when the stream starts there
+  function automatic int unsigned late_start();
+    return trigger_point[0] > CONTIGUOUS_NEEDED ? trigger_point[0] - CONTIGUOUS_NEEDED : 0;
+  endfunction
+
+  task automatic take_counter_bases();
+    logic [31:0] value;
+    reg_read(SEARCHES, value);
+    searches_base = value[15:0] - searches_expected;
+    reg_read(DROPS, value);
+    drops_base = value[15:0] - drops_expected;
+  endtask
+
+  task automatic wait_search_running(string what);
+    logic [31:0] value;
+    status_read(value);
+    while (value[BUSY] && value[WAITING]) begin
+      pause_core_cycles(40);
+      status_read(value);
+    end
+    if (!value[BUSY]) fail($sformatf("%s: engine left waiting but is not busy (STATUS 0x%08h)", what, value));
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
+  // Workload: back-to-back slots and the throughput figures
+  // ----------------------------------------------------------------------------------------------
+
+  task automatic run_workload();
+    int with_records;
+    ready_mode = READY_ALWAYS;
+    load_case(chosen_case("workload"));
+    with_records = 0;
+    for (int i = 0; i < case_triggers; i++) begin
+      if (trigger_records[i] != TRIGGER_DROPPED && trigger_records[i] > 0) with_records++;
+    end
+    if (case_triggers < 5 || with_records < 4)
+      fail($sformatf("workload case has %0d triggers, %0d with records; five and four are needed",
+                     case_triggers, with_records));
+    run_loaded_case();
+    $display("FIGURE search_cycles %0d", max_search_cycles);
+    $display("FIGURE slot_cycles %0d", max_slot_cycles);
+    $display("FIGURE lanes %0d", lanes);
+    note($sformatf("search_cycles x lanes / 524288 = %0.4f, slot_cycles %0d against 52083",
+                   real'(max_search_cycles) * lanes / 524288.0, max_slot_cycles));
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
+  // Long finger backpressure
+  // ----------------------------------------------------------------------------------------------
+
+  task automatic hold_records(int k);
+    longint unsigned start;
+    logic [31:0] value;
+    longint unsigned held;
+    wait (trigger_sent[k]);
+    ready_mode = READY_HOLD;
+    note($sformatf("hold fgr_ready low for the records of trigger %0d", k));
+    wait (fgr_valid === 1'b1);
+    start = core_cycle;
+    pause_core_cycles(500);
+
+    // Trigger while records wait
+    note("trigger while the records wait");
+    reg_write(CMD, 32'h1);
+    drops_expected++;
+    status_read(value);
+    if (!value[BUSY] || !value[DROPPED])
+      fail($sformatf("trigger while records wait: STATUS 0x%08h, expected busy and dropped", value));
+    reg_expect(DROPS, (drops_base + drops_expected) & 32'hffff, "DROPS after a trigger while records wait");
+    reg_write(STATUS, 32'h1 << DROPPED);
+    reg_write_refused(CODE, case_code ^ 32'h5, "config write while records wait");
+    reg_expect(CODE, case_code, "CODE after a refused write");
+
+    // Hold on, but release before the next trigger is due
+    while (core_cycle - start < 20000) begin
+      if (k + 1 < case_triggers && samples_sent + 400 >= trigger_point[k + 1]) break;
+      pause_core_cycles(100);
+    end
+    held = core_cycle - start;
+    if (held < 5000) fail($sformatf("records held only %0d cycles before the next trigger", held));
+    if (fgr_valid !== 1'b1) fail("fgr_valid fell while fgr_ready was held low");
+    note($sformatf("release fgr_ready after %0d cycles", held));
+    ready_mode = READY_RANDOM;
+    side_check_done = 1'b1;
+  endtask
+
+  task automatic run_backpressure(string name);
+    int k;
+    ready_mode = READY_RANDOM;
+    load_case(chosen_case(name));
+    k = trigger_with_records(1'b1);
+    if (k < 0) fail("case has no trigger with records");
+    side_check_done = 1'b0;
+    fork
+      hold_records(k);
+    join_none
+    run_loaded_case();
+    if (!side_check_done) fail("long backpressure did not run");
+    if (u_fingers.longest_wait < 5000) fail("no record waited 5,000 cycles");
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
+  // Core reset alone in mid-traffic
+  // ----------------------------------------------------------------------------------------------
+
+  task automatic run_core_reset();
+    int k;
+    logic [31:0] value;
+    logic [31:0] code_after;
+    bit error;
+    bit inflight_error;
+    bit first_error;
+    longint unsigned edges_at_release;
+    longint unsigned taken;
+
+    // A whole case first
+    ready_mode = READY_RANDOM;
+    run_case("zeros");
+
+    // Second case up to some records of its last trigger, which then wait
+    load_case("plateau");
+    expect_case_records();
+    configure_case();
+    arm_watchdog(case_samples * 4 * fe_period + 3.0e6);
+    k = case_triggers - 1;
+    if (trigger_records[k] == TRIGGER_DROPPED || trigger_records[k] < 8)
+      fail("the last trigger of the case must send at least eight records");
+    stream_start(0, case_samples);
+    run_triggers(0);
+    note($sformatf("let six records of trigger %0d through, then hold the rest", k));
+    wait (records_of_trigger[k] >= 6);
+    ready_mode = READY_HOLD;
+    pause_core_cycles(4);
+    wait (fgr_valid === 1'b1);
+    pause_core_cycles(40);
+    compare_list("while records wait");
+
+    // Assert core_rst_n with a write in flight, records waiting and samples flowing
+    note("assert core_rst_n during a LOAD write, with a record waiting and samples flowing");
+    fork
+      begin
+        logic [31:0] unused;
+        apb_access(1'b1, LOAD, 32'h1234_5678, unused, inflight_error);
+      end
+      begin
+        wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+        @(posedge apb_pclk);
+        #(random_offset(apb_period));
+        if (!u_apb.in_access) fail("LOAD write ended before the core reset");
+        core_rst_n = 1'b0;
+        #1;
+        if (fgr_valid !== 1'b0) fail("fgr_valid still high 1 ns after core_rst_n fell");
+      end
+    join
+    note($sformatf("the LOAD write in flight ended %s apb_pslverr", inflight_error ? "with" : "without"));
+    expect_no_more_records();
+    open_job = -1;
+
+    // Accesses while the core is in reset
+    pause_core_cycles(20);
+    begin
+      logic [31:0] unused;
+      apb_access(1'b1, SCALE, 32'h1f, unused, error);
+      if (!error) fail("SCALE write while the core is in reset completed without apb_pslverr");
+      apb_access(1'b0, CAP, '0, unused, error);
+      if (!error) fail("CAP read while the core is in reset completed without apb_pslverr");
+    end
+    pause_core_cycles(60);
+
+    // Release, with a write in the first APB cycle and the rake block ready
+    #(random_offset(core_period));
+    core_rst_n = 1'b1;
+    edges_at_release = valid_edges;
+    ready_mode = READY_ALWAYS;
+    code_after = 32'h1000 | random_range(1, 32'hfff);
+    note($sformatf("release core_rst_n, write CODE 0x%04h in the first APB cycle", code_after));
+    begin
+      logic [31:0] unused;
+      apb_access(1'b1, CODE, code_after, unused, first_error);
+    end
+    if (first_error) begin
+      note("the first write was refused, so CODE must keep its reset value");
+      code_after = 32'h0;
+    end
+
+    // Reset values, and no refused write performed later
+    reg_expect(CODE, code_after, "CODE after the first write");
+    reg_expect(LOAD, LOAD_RESET, "LOAD after the core reset (the write in flight must not land)");
+    reg_expect(SCALE, SCALE_RESET, "SCALE after the core reset (the write in reset must not land)");
+    reg_expect(CTRL, 32'h0, "CTRL after the core reset");
+    status_expect(32'h0000_0707, 32'h0, "STATUS after the core reset");
+    reg_expect(CANDIDATES, 32'h0, "CANDIDATES after the core reset");
+    reg_expect(SEARCHES, 32'h0, "SEARCHES after the core reset");
+    reg_expect(DROPS, 32'h0, "DROPS after the core reset");
+    reg_expect(DISCARDS, 32'h0, "DISCARDS after the core reset");
+    reg_expect(SEARCH_CYCLES, 32'h0, "SEARCH_CYCLES after the core reset");
+    for (int i = 0; i < 8; i++) begin
+      pause_core_cycles(60);
+      reg_expect(CODE, code_after, "CODE some cycles after the core reset");
+      reg_expect(LOAD, LOAD_RESET, "LOAD some cycles after the core reset");
+    end
+
+    // Samples after the release are taken, each with the next frame position
+    stream_stop();
+    pause_core_cycles(40);
+    taken = valid_edges - edges_at_release;
+    reg_read(FRAME_POS, value);
+    reg_expect(SAMPLES, value, "SAMPLES against FRAME_POS after the core reset");
+    if (value > taken || value + 1 < taken)
+      fail($sformatf("%0d samples sent after core_rst_n rose, FRAME_POS advanced by %0d", taken, value));
+    note($sformatf("%0d samples sent after the release, %0d taken", taken, value));
+    if (fgr_valid !== 1'b0) fail("a record is offered after the core reset");
+
+    // The energy profile macro keeps its contents through the core reset
+    compare_profile();
+    reg_expect(LIST_WINDOW, 32'h0, "candidate entry 0 after the core reset");
+
+    // A third case from the reset state
+    note("run a case after the core reset");
+    ready_mode = READY_RANDOM;
+    run_case("adjacent_peaks");
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
+  // Front-end reset alone in mid-capture, in mid-search and after a search
+  // ----------------------------------------------------------------------------------------------
+
+  task automatic fe_reset_after_search(int k);
+    wait (trigger_sent[k]);
+    ready_mode = READY_HOLD;
+    wait (fgr_valid === 1'b1);
+    pause_core_cycles(20);
+    note($sformatf("assert fe_rst_n while the records of trigger %0d wait", k));
+    #(random_offset(fe_period));
+    fe_rst_n = 1'b0;
+    stream_junk_then(stream_index, case_samples);
+    pause_core_cycles(100);
+    status_expect((32'h1 << BUSY) | (32'h1 << ABORTED), 32'h1 << BUSY,
+                  "a front-end reset after the search must leave the job running");
+    #(random_offset(fe_period));
+    fe_rst_n = 1'b1;
+    pause_core_cycles(50);
+    ready_mode = READY_RANDOM;
+    side_check_done = 1'b1;
+  endtask
+
+  task automatic run_fe_reset(string name);
+    logic [31:0] value;
+    logic [31:0] position;
+    int unsigned start;
+    int last;
+
+    ready_mode = READY_RANDOM;
+    load_case(chosen_case(name));
+    expect_case_records();
+    configure_case();
+    arm_watchdog(case_samples * 8 * fe_period + 4.0e6);
+    last = trigger_with_records(1'b1);
+    if (last != case_triggers - 1) fail("the last trigger of the case must send records");
+    if (trigger_records[0] == TRIGGER_DROPPED) fail("the first trigger of the case must be taken");
+
+    // Mid-capture: a job waiting for samples is aborted
+    stream_start(0, case_samples);
+    reg_write(CMD, 32'h1);
+    status_expect(32'h0000_0003, 32'h0000_0003, "trigger before enough samples waits");
+    wait_samples(300);
+    note("assert fe_rst_n while the job waits for samples");
+    #(random_offset(fe_period));
+    fe_rst_n = 1'b0;
+    stream_junk_then(0, 1);
+    pause_core_cycles(120);
+    status_expect(32'h0000_0707, 32'h1 << ABORTED, "front-end reset in mid-capture");
+    reg_expect(SAMPLES, 32'h0, "SAMPLES during the front-end reset");
+    reg_expect(SEARCHES, 32'h0, "SEARCHES after the aborted capture");
+    reg_read(FRAME_POS, position);
+    reg_write(STATUS, STICKY);
+
+    // First cycle after: the trigger is dropped for want of timing, two samples are dropped, the third taken
+    #(random_offset(fe_period));
+    fe_rst_n = 1'b1;
+    note("release fe_rst_n, trigger in the first APB cycle, samples at the first three fe_clk edges");
+    reg_write(CMD, 32'h1);
+    pause_core_cycles(100);
+    status_expect(32'h0000_0707, 32'h1 << DROPPED,
+                  "trigger after a front-end reset, before FRAME_POS is written, is dropped");
+    reg_expect(DROPS, 32'h1, "DROPS after the dropped trigger");
+    reg_expect(FRAME_POS, (position + 1) % FRAME_SAMPLES,
+               "FRAME_POS after samples at the first three fe_clk edges after the reset");
+    reg_expect(SAMPLES, 32'h1, "SAMPLES after samples at the first three fe_clk edges after the reset");
+    reg_write(STATUS, STICKY);
+
+    // Mid-search: the search is aborted, and nothing of it is kept
+    searches_expected = 0;
+    drops_expected = 0;
+    take_counter_bases();
+    reg_write(FRAME_POS, case_frame_pos);
+    stream_start(0, case_samples);
+    wait_samples(trigger_point[0]);
+    send_trigger(0);
+    wait_search_running("trigger 0");
+    pause_core_cycles(6000);
+    status_expect(32'h0000_0003, 32'h0000_0001, "search running before the front-end reset");
+    reg_expect(CANDIDATES, 32'h0, "CANDIDATES read while busy");
+    note("assert fe_rst_n in mid-search");
+    #(random_offset(fe_period));
+    fe_rst_n = 1'b0;
+    stream_junk_then(case_samples, case_samples);
+    pause_core_cycles(120);
+    status_expect(32'h0000_0707, 32'h1 << ABORTED, "front-end reset in mid-search");
+    reg_expect(SEARCHES, searches_base & 32'hffff, "SEARCHES after the aborted search");
+    reg_expect(SEARCH_CYCLES, 32'h0, "SEARCH_CYCLES after the aborted search");
+    reg_expect(CANDIDATES, 32'h0, "CANDIDATES after the aborted search");
+    reg_write(STATUS, STICKY);
+
+    // Restart right after the reset, from the sample that gives trigger 0 its window
+    start = late_start();
+    #(random_offset(fe_period));
+    fe_rst_n = 1'b1;
+    repeat (3) @(posedge fe_clk);
+    stream_stop();
+    note($sformatf("released fe_rst_n, restart with FRAME_POS, trigger 0 and samples from %0d", start));
+    reg_write(FRAME_POS, (case_frame_pos + start) % FRAME_SAMPLES);
+    samples_sent = start;
+    trigger_sent[0] = 1'b0;
+    send_trigger(0);
+    open_job = 0;
+    stream_start(start, case_samples);
+    side_check_done = 1'b0;
+    fork
+      fe_reset_after_search(last);
+    join_none
+    run_triggers(1);
+    finish_case();
+    if (!side_check_done) fail("the front-end reset after the search did not run");
+
+    // Timing from a FRAME_POS write during a reset, then a trigger in the first cycle after it
+    note("assert fe_rst_n while idle and write FRAME_POS during it");
+    #(random_offset(fe_period));
+    fe_rst_n = 1'b0;
+    pause_core_cycles(40);
+    reg_write(STATUS, STICKY);
+    reg_write(FRAME_POS, case_frame_pos);
+    status_expect(32'h1 << TIMING_VALID, 32'h1 << TIMING_VALID,
+                  "FRAME_POS written while fe_rst_n is low sets timing_valid");
+    #(random_offset(fe_period));
+    fe_rst_n = 1'b1;
+    note("release fe_rst_n, trigger in the first APB cycle");
+    reg_write(CMD, 32'h1);
+    status_expect(32'h0000_0403, 32'h0000_0003, "trigger in the first APB cycle after a front-end reset");
+
+    // End the waiting job with one more reset
+    #(random_offset(fe_period));
+    fe_rst_n = 1'b0;
+    pause_core_cycles(40);
+    status_expect(32'h0000_0203, 32'h1 << ABORTED, "front-end reset while the job waits");
+    #(random_offset(fe_period));
+    fe_rst_n = 1'b1;
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
+  // APB reset alone in mid-access
+  // ----------------------------------------------------------------------------------------------
+
+  // Assert apb_presetn at the given point of the access in flight
+  task automatic apb_reset_during(int point);
+    if (point == 0) begin
+      wait (apb_psel === 1'b1);
+    end else begin
+      wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+      repeat (point - 1) @(posedge apb_pclk);
+    end
+    #(random_offset(apb_period));
+    apb_presetn = 1'b0;
+  endtask
+
+  // One in-flight access cut by an APB reset, then an access in the first cycle after it
+  task automatic apb_reset_iteration(int point, logic [13:0] address, logic [31:0] first_value,
+                                     logic [31:0] second_value, output bit second_error);
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    bit hung;
+    fork
+      begin
+        u_apb.access(1'b1, address, first_value, unused, error, aborted, hung);
+        if (hung) fail("APB access got no apb_pready before the APB reset");
+      end
+      apb_reset_during(point);
+    join
+    repeat (random_range(2, 6)) @(posedge apb_pclk);
+    #(random_offset(apb_period));
+    apb_presetn = 1'b1;
+    apb_access(1'b1, address, second_value, unused, second_error, 1'b1);
+  endtask
+
+  task automatic apb_reset_iterations();
+    int point;
+    logic [31:0] value;
+    logic [31:0] drops_before;
+    bit error;
+    point = 0;
+    busy_iterations = 0;
+    idle_iterations = 0;
+    while (busy_iterations < 7 || idle_iterations < 7) begin
+      pause_core_cycles(random_range(800, 2000));
+      if (triggers_sent == case_triggers && open_job < 0) break;
+      u_apb.lock_bus();
+      status_read(value, 1'b1);
+
+      if (value[BUSY] && open_job >= 0 && core_cycle - trigger_cycle[open_job] < 16000 &&
+          busy_iterations < 7) begin
+        // Busy: CMD writes are dropped and counted, so each write shows in DROPS
+        reg_read(DROPS, drops_before, 1'b1);
+        note($sformatf("APB reset at point %0d of a CMD write while busy, CMD write in the first cycle after",
+                       point));
+        apb_reset_iteration(point, CMD, 32'h1, 32'h1, error);
+        if (error) fail("CMD write in the first cycle after the APB reset answered with apb_pslverr");
+        pause_core_cycles(200);
+        reg_read(DROPS, value, 1'b1);
+        if (value != drops_before + 1 && value != drops_before + 2)
+          fail($sformatf("DROPS went from %0d to %0d over the cut write and the next one", drops_before, value));
+        pause_core_cycles(300);
+        reg_expect(DROPS, value, "DROPS some cycles after the APB reset", 1'b1);
+        drops_expected += value - drops_before;
+        reg_write(STATUS, 32'h1 << DROPPED, 1'b1);
+        busy_iterations++;
+        point = (point + 1) % 7;
+      end else if (!value[BUSY] && triggers_sent < case_triggers &&
+                   samples_sent + 200 < trigger_point[triggers_sent] && idle_iterations < 7) begin
+        // Idle: a CODE write cut by the reset must not land after the next one
+        logic [31:0] first_code;
+        logic [31:0] second_code;
+        first_code = (case_code ^ 32'h0aaa) & 32'h1fff;
+        second_code = (case_code ^ 32'h1555) & 32'h1fff;
+        note($sformatf("APB reset at point %0d of a CODE write while idle, CODE write in the first cycle after",
+                       point));
+        apb_reset_iteration(point, CODE, first_code, second_code, error);
+        if (error) fail("CODE write in the first cycle after the APB reset answered with apb_pslverr");
+        for (int i = 0; i < 4; i++) begin
+          reg_expect(CODE, second_code, "CODE after the APB reset and the next write", 1'b1);
+          pause_core_cycles(80);
+        end
+        reg_write(CODE, case_code, 1'b1);
+        reg_expect(CODE, case_code, "CODE restored", 1'b1);
+        idle_iterations++;
+        point = (point + 1) % 7;
+      end
+      u_apb.unlock_bus();
+    end
+    side_check_done = 1'b1;
+  endtask
+
+  task automatic run_apb_reset(string name);
+    ready_mode = READY_RANDOM;
+    load_case(chosen_case(name));
+    side_check_done = 1'b0;
+    fork
+      begin
+        wait (triggers_sent > 0);
+        apb_reset_iterations();
+      end
+    join_none
+    run_loaded_case();
+    wait (side_check_done);
+    note($sformatf("%0d APB resets while busy, %0d while idle", busy_iterations, idle_iterations));
+    if (busy_iterations < 4 || idle_iterations < 2)
+      fail("too few APB resets landed in mid-access while busy and while idle");
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
+  // APB errors and windows
+  // ----------------------------------------------------------------------------------------------
+
+  logic [13:0] snapshot_address [$] = '{CAP, CTRL, CMD, STATUS, CODE, FRAME_POS, SCALE, LOAD, CANDIDATES,
+                                        SEARCHES, DISCARDS, DROPS, SEARCH_CYCLES, SAMPLES};
+
+  task automatic snapshot(output logic [31:0] values [14]);
+    foreach (snapshot_address[i]) reg_read(snapshot_address[i], values[i]);
+  endtask
+
+  task automatic snapshot_expect(logic [31:0] values [14], string what);
+    logic [31:0] now [14];
+    snapshot(now);
+    foreach (snapshot_address[i]) begin
+      if (now[i] !== values[i])
+        fail($sformatf("%s changed register 0x%03h from 0x%08h to 0x%08h", what, snapshot_address[i],
+                       values[i], now[i]));
+    end
+  endtask
+
+  // FRAME_POS follows the stream, give or take the samples still crossing
+  task automatic frame_pos_expect(string what);
+    logic [31:0] value;
+    int unsigned sent_before;
+    int unsigned low;
+    int unsigned high;
+    sent_before = samples_sent;
+    reg_read(FRAME_POS, value);
+    high = (case_frame_pos + samples_sent) % FRAME_SAMPLES;
+    low = (case_frame_pos + sent_before + FRAME_SAMPLES - 3) % FRAME_SAMPLES;
+    if (low <= high ? (value < low || value > high) : (value < low && value > high))
+      fail($sformatf("%s: FRAME_POS %0d, expected %0d to %0d", what, value, low, high));
+  endtask
+
+  task automatic busy_refusals(string phase);
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit error;
+    note($sformatf("config writes and window reads while busy (%s)", phase));
+    reg_write_refused(CTRL, 32'h0, {"CTRL while ", phase});
+    reg_write_refused(CODE, case_code ^ 32'h3, {"CODE while ", phase});
+    reg_write_refused(FRAME_POS, 32'd1234, {"FRAME_POS while ", phase});
+    reg_write_refused(SCALE, case_scale ^ 32'h101, {"SCALE while ", phase});
+    reg_write_refused(LOAD, case_load ^ 32'h8000, {"LOAD while ", phase});
+    reg_expect(CTRL, 32'h1, "CTRL after a refused write");
+    reg_expect(CODE, case_code, "CODE after a refused write");
+    reg_expect(SCALE, case_scale, "SCALE after a refused write");
+    reg_expect(LOAD, case_load, "LOAD after a refused write");
+    frame_pos_expect({"FRAME_POS after a refused write while ", phase});
+    for (int i = 0; i < 6; i++) begin
+      logic [13:0] address;
+      address = i < 2 ? EP_WINDOW + 14'(i * 4 * 511) : i < 4 ? PS0_WINDOW + 14'((i - 2) * 4 * 255) :
+                PS1_WINDOW + 14'((i - 4) * 4 * 255);
+      apb_access(1'b0, address, '0, value, error);
+      if (!error || value !== 32'h0)
+        fail($sformatf("window read of 0x%04h while %s: apb_pslverr %0d, data 0x%08h; expected 1 and 0",
+                       address, phase, error, value));
+    end
+    reg_read(CANDIDATES, value);
+    reg_read(LIST_WINDOW, value);
+    reg_write(CMD, 32'h1);
+    drops_expected++;
+    status_expect((32'h1 << BUSY) | (32'h1 << DROPPED), (32'h1 << BUSY) | (32'h1 << DROPPED),
+                  {"trigger while ", phase});
+    reg_expect(DROPS, (drops_base + drops_expected) & 32'hffff, {"DROPS after a trigger while ", phase});
+    reg_write(STATUS, 32'h1 << DROPPED);
+    status_expect(32'h1 << DROPPED, 32'h0, {"STATUS write while ", phase});
+  endtask
+
+  task automatic list_during_last_search();
+    int last;
+    last = case_triggers - 1;
+    wait (trigger_sent[last]);
+    wait_search_running("last trigger");
+    compare_list("while the last search runs");
+    side_check_done = 1'b1;
+  endtask
+
+  task automatic run_apb_errors(string name);
+    logic [31:0] values [14];
+    logic [31:0] value;
+    logic [13:0] refused [$];
+    int unsigned start;
+
+    // Read-only registers, windows and unmapped addresses refuse writes
+    snapshot(values);
+    refused = '{CAP, CANDIDATES, SEARCHES, DISCARDS, DROPS, SEARCH_CYCLES, SAMPLES,
+                EP_WINDOW, EP_WINDOW + 14'h7fc, PS0_WINDOW, PS0_WINDOW + 14'h3fc, PS1_WINDOW,
+                PS1_WINDOW + 14'h3fc, LIST_WINDOW, LIST_WINDOW + 14'h0fc,
+                14'h038, 14'h03c, 14'h0fc, 14'h800, 14'hffc, 14'h1800, 14'h1ffc, 14'h2800, 14'h2ffc,
+                14'h3100, 14'h3ffc};
+    note($sformatf("writes to %0d read-only, window and unmapped addresses", refused.size()));
+    foreach (refused[i]) reg_write_refused(refused[i], random_next() | 32'h1, "read-only or unmapped");
+    snapshot_expect(values, "a refused write");
+
+    // FRAME_POS range
+    note("FRAME_POS writes past 76,799");
+    reg_write_refused(FRAME_POS, 32'd76800, "FRAME_POS 76,800");
+    reg_write_refused(FRAME_POS, 32'h1ffff, "FRAME_POS 131,071");
+    snapshot_expect(values, "a refused FRAME_POS write");
+    reg_write(FRAME_POS, 32'd76799);
+    reg_expect(FRAME_POS, 32'd76799, "FRAME_POS 76,799");
+    status_expect(32'h1 << TIMING_VALID, 32'h1 << TIMING_VALID, "FRAME_POS write sets timing_valid");
+
+    // Field widths
+    note("field widths of the config registers");
+    reg_write(CODE, 32'hffff_ffff);
+    reg_expect(CODE, 32'h1fff, "CODE field");
+    reg_write(SCALE, 32'hffff_ffff);
+    reg_expect(SCALE, 32'h31f, "SCALE fields");
+    reg_write(LOAD, 32'hffff_ffff);
+    reg_expect(LOAD, 32'hffff_ffff, "LOAD field");
+    reg_write(CTRL, 32'hffff_fffe);
+    reg_expect(CTRL, 32'h0, "CTRL field");
+    reg_write(CMD, 32'hffff_fffe);
+    pause_core_cycles(50);
+    status_expect(32'h0000_0703, 32'h0, "CMD write without the trigger bit");
+    reg_expect(DROPS, 32'h0, "DROPS after a CMD write without the trigger bit");
+
+    // Busy while waiting for samples, then while searching
+    ready_mode = READY_RANDOM;
+    load_case(chosen_case(name));
+    expect_case_records();
+    configure_case();
+    arm_watchdog(case_samples * 4 * fe_period + 4.0e6);
+    if (!case_has_profile || !case_has_list) fail("case lacks the expected profile or candidate list");
+    start = late_start();
+    reg_write(FRAME_POS, (case_frame_pos + start) % FRAME_SAMPLES);
+    samples_sent = start;
+    send_trigger(0);
+    open_job = 0;
+    status_expect(32'h0000_0003, 32'h0000_0003, "trigger before any sample waits");
+    busy_refusals("waiting");
+    reg_expect(CANDIDATES, 32'h0, "CANDIDATES in the first search after enabling");
+    stream_start(start, case_samples);
+    wait_search_running("trigger 0");
+    busy_refusals("searching");
+    side_check_done = 1'b0;
+    fork
+      list_during_last_search();
+    join_none
+    run_triggers(1);
+    finish_case();
+    if (!side_check_done) fail("the candidate list was not read during the last search");
+
+    // Windows while idle
+    note("path store windows while idle");
+    for (int w = 0; w < 256; w++) begin
+      reg_read(PS0_WINDOW + 14'(4 * w), value);
+      reg_read(PS1_WINDOW + 14'(4 * w), value);
+    end
+    reg_write_refused(EP_WINDOW + 14'(4 * 7), ~case_words[profile_base + 7], "energy profile window");
+    reg_expect(EP_WINDOW + 14'(4 * 7), case_words[profile_base + 7], "energy profile after a refused write");
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
+  // Run selection
+  // ----------------------------------------------------------------------------------------------
+
+  // Each run is a process of its own, started once the bench is out of reset
+  bit runs_start = '0;
+
+  task automatic pass();
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  initial begin
+    wait (runs_start);
+    if (test_name == "workload") begin
+      run_workload();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (runs_start);
+    if (test_name == "interferer") begin
+      run_backpressure("pccpch_interferer");
+      pass();
+    end
+  end
+
+  initial begin
+    wait (runs_start);
+    if (test_name == "moving_paths") begin
+      run_apb_reset("moving_paths");
+      pass();
+    end
+  end
+
+  initial begin
+    wait (runs_start);
+    if (test_name == "frame_wrap") begin
+      run_apb_errors("frame_wrap");
+      pass();
+    end
+  end
+
+  initial begin
+    wait (runs_start);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (runs_start);
+    if (test_name == "fe_reset") begin
+      run_fe_reset("saturated_ties");
+      pass();
+    end
+  end
+
+  initial begin
+    wait (runs_start);
+    if (test_name != "workload" && test_name != "interferer" && test_name != "moving_paths" &&
+        test_name != "frame_wrap" && test_name != "core_reset" && test_name != "fe_reset")
+      fail($sformatf("no run named %s", test_name));
+  end
+
+  initial begin
+    string text;
+    $timeformat(-9, 1, " ns", 12);
+    if ($value$plusargs("test=%s", text)) test_name = text;
+    if ($value$plusargs("case=%s", text)) case_override = text;
+    if (!$value$plusargs("triggers=%d", trigger_limit)) trigger_limit = 0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 12.8;
+    random_state = seed * 32'h2545_f491 + 32'h6d2b_79f5;
+    if (random_state == 0) random_state = 1;
+    monitor_seed = random_next();
+    note($sformatf("seed %0d, core_clk %0.3f ns, fe_clk %0.3f ns, apb_pclk %0.3f ns", seed, core_period,
+                   fe_period, apb_period));
+
+    start_clocks();
+    power_on_reset();
+    check_reset_values("power-on");
+    runs_start = 1'b1;
+  end
+
+endmodule
