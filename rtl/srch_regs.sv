@@ -125,31 +125,35 @@ module srch_regs
   assign write_ok = reg_valid & reg_write & ~write_refused;
   assign start_window = reg_valid & ~reg_write & is_window & ~busy;
 
+  // Candidate list reads take one more cycle, because the list's read
+  // multiplexer and the read multiplexer below do not fit one period together
+  logic start_list;
+  logic list_wait;
+  logic [8:0] list_data;
+
+  assign start_list = reg_valid & ~reg_write & is_list;
+
   // Read multiplexer
   logic [31:0] read_value;
 
   always_comb begin
     read_value = '0;
-    if (is_list) begin
-      read_value[8:0] = win_list_delay;
-    end else begin
-      case (reg_addr)
-        ADDR_CAP: read_value = CAP_VALUE;
-        ADDR_CTRL: read_value[0] = enable;
-        ADDR_STATUS: read_value[10:0] = {dropped, aborted, done, 5'd0, timing_valid, waiting, busy};
-        ADDR_CODE: read_value[12:0] = code_number;
-        ADDR_FRAME_POS: read_value[16:0] = frame_pos_next;
-        ADDR_SCALE: read_value[9:0] = {est_shift, 3'd0, energy_shift};
-        ADDR_LOAD: read_value = diag_load;
-        ADDR_CANDIDATES: read_value[6:0] = active_count;
-        ADDR_SEARCHES: read_value[15:0] = searches;
-        ADDR_DISCARDS: read_value[15:0] = discards;
-        ADDR_DROPS: read_value[15:0] = drops;
-        ADDR_SEARCH_CYCLES: read_value[19:0] = last_search_cycles;
-        ADDR_SAMPLES: read_value[10:0] = contiguous;
-        default: read_value = '0;
-      endcase
-    end
+    case (reg_addr)
+      ADDR_CAP: read_value = CAP_VALUE;
+      ADDR_CTRL: read_value[0] = enable;
+      ADDR_STATUS: read_value[10:0] = {dropped, aborted, done, 5'd0, timing_valid, waiting, busy};
+      ADDR_CODE: read_value[12:0] = code_number;
+      ADDR_FRAME_POS: read_value[16:0] = frame_pos_next;
+      ADDR_SCALE: read_value[9:0] = {est_shift, 3'd0, energy_shift};
+      ADDR_LOAD: read_value = diag_load;
+      ADDR_CANDIDATES: read_value[6:0] = active_count;
+      ADDR_SEARCHES: read_value[15:0] = searches;
+      ADDR_DISCARDS: read_value[15:0] = discards;
+      ADDR_DROPS: read_value[15:0] = drops;
+      ADDR_SEARCH_CYCLES: read_value[19:0] = last_search_cycles;
+      ADDR_SAMPLES: read_value[10:0] = contiguous;
+      default: read_value = '0;
+    endcase
   end
 
   assign win_list_index = reg_addr[5:0];
@@ -158,9 +162,21 @@ module srch_regs
   logic answer_now;
   logic response_clk;
 
-  assign answer_now = reg_valid & ~start_window;
-  assign window_ack = window_wait & (win_sel == WINDOW_EP ? ep_win_ack : ps_win_ack);
-  assign window_data = win_sel == WINDOW_EP ? ep_win_data : ps_win_data;
+  assign answer_now = reg_valid & ~start_window & ~start_list;
+  assign window_ack = (window_wait & (win_sel == WINDOW_EP ? ep_win_ack : ps_win_ack)) | list_wait;
+  assign window_data = list_wait ? {23'd0, list_data} : win_sel == WINDOW_EP ? ep_win_data : ps_win_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_wait <= 1'b0;
+      list_data <= '0;
+    end else begin
+      list_wait <= start_list;
+      if (start_list) begin
+        list_data <= win_list_delay;
+      end
+    end
+  end
 
   srch_clock_gate u_gate_response (
     .clk       (clk),

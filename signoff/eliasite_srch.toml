@@ -82,10 +82,6 @@ scheme = "qualified"
 from = ["u_apb_bridge.held_*", "u_apb_bridge.response_*"]
 reason = "address, write data and read data are held stable until the other side's synchronized toggle qualifies them"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset*", "u_fe_reset*", "u_apb_reset*"]
-reason = "a domain's synchronized reset, passed to another domain through a bit synchronizer"
 
 # Scan: chains are stitched after placement into ports that the RTL ties low
 [[inserted]]
@@ -93,3 +89,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# Inputs that the design reads on purpose not at all
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-aligned and the interface page ignores address bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge starts an access on apb_psel and answers at the earliest in the fifth cycle, which always lies in the access phase, so apb_penable carries nothing that it needs"
