@@ -15,7 +15,7 @@
 
 PYTHON ?= python3
 
-.PHONY: help cases model-test lock ci ci-signoff ci-flow ci-early
+.PHONY: help cases model-test lock ci ci-signoff ci-flow ci-early signoff
 
 # Sign-off groups that CI runs on every landing
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
@@ -23,6 +23,7 @@ SIGNOFF_CONFIG := signoff/eliasite_srch.toml
 
 help:
 	@echo "make ci          every check that CI runs"
+	@echo "make signoff     the level from synthesis to GDS, the full sign-off and the project's own checks"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make model-test  run the reference model's own tests"
 	@echo "make lock        compare the locked limits"
@@ -48,3 +49,11 @@ ci-flow: place check-floorplan check-floorplan-bad check-place-faults equiv-plac
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out build/signoff/ci-early
+
+# Full sign-off of the level: layout to GDS, the sign-off command, then the
+# project's own checks of what the command does not judge
+SIGNOFF_OUT ?= build/signoff/eliasite_srch
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) || true
+	$(MAKE) own-checks SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
+	@grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json || { echo "signoff: not signed off, see $(SIGNOFF_OUT)"; exit 1; }
