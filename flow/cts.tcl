@@ -7,6 +7,11 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 set block [ord::get_db_block]
 
+# Bound the clock slew at the registers
+# The tree builder aims at about 0.77 of this slow-corner limit (0.146 ns), and the typical corner reads about
+# 0.8 of the slow corner's slew, which keeps every sink near 0.12 ns there, under sign-off's 0.15 ns
+set_max_transition -clock_path [flow_env FLOW_CLOCK_SLEW 0.19] [all_clocks]
+
 # Build the trees of core_clk, fe_clk and apb_pclk
 # Non-default rules stay off the tree, since they stopped later repair and global routing on this kit
 estimate_parasitics -placement

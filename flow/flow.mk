@@ -18,6 +18,7 @@ FLOW_PLACE_DENSITY ?= 0.60
 
 RTL_SOURCES := rtl/srch_pkg.sv $(sort $(filter-out rtl/srch_pkg.sv,$(wildcard rtl/*.sv)))
 KIT_PDK_FILES := $(PDK_ROOT)/$(PDK)/libs.tech/openlane/sky130_fd_sc_hd/tracks.info \
+    $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
     $(PDK_ROOT)/$(PDK)/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells \
     $(wildcard $(PDK_ROOT)/$(PDK)/libs.tech/openlane/rules.openrcx.sky130A.*.calibre) \
     $(wildcard $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/lef/sky130_sram_*_1rw1r_32x*_8.lef) \

@@ -25,6 +25,7 @@ VIAS = ["mcon", "via", "via2", "via3", "via4"]
 SITE = "unithd"
 TAP_CELL = "sky130_fd_sc_hd__tapvpwrvgnd_1"
 TIE_CELL = "sky130_fd_sc_hd__conb_1"
+DIODE_CELL = "sky130_fd_sc_hd__diode_2"
 FILL_CELLS = ["sky130_fd_sc_hd__fill_1", "sky130_fd_sc_hd__fill_2",
               "sky130_fd_sc_hd__fill_4", "sky130_fd_sc_hd__fill_8"]
 CLOCK_ROOT = "sky130_fd_sc_hd__clkbuf_16"
@@ -71,6 +72,23 @@ def copy_macro_lef(name, out):
     target = out / "lef" / f"{name}.lef"
     target.write_text(text)
     say(f"{target.name}: ANTENNAGATEAREA {MACRO_ANTENNA_GATE_AREA} on {count} input pins")
+    return target
+
+
+def copy_cell_lef(out):
+    # Take the gate area off the diode's pin, which the kit's LEF also gives it. Counted as
+    # gate, it lowers every ratio on a net with a diode, and the flow's antenna check then
+    # passes nets that break the rule by sign-off's reading of the diode as diffusion alone.
+    source = need(CELLS / "lef" / "sky130_fd_sc_hd.lef")
+    text = source.read_text()
+    cell = re.escape(DIODE_CELL)
+    pattern = re.compile(rf"(\nMACRO {cell}\n.*?\n\s*PIN DIODE\n.*?)\n\s*ANTENNAGATEAREA [\d.]+ ;(.*?\nEND {cell}\n)", re.S)
+    text, count = pattern.subn(r"\1\2", text)
+    if count != 1:
+        sys.exit(f"kit_setup: no gate area found on the pin of {DIODE_CELL} in {source.name}")
+    target = out / "lef" / source.name
+    target.write_text(text)
+    say(f"{target.name}: gate area taken off {DIODE_CELL}/DIODE")
     return target
 
 
@@ -151,7 +169,7 @@ def main():
 
     # Technology and cell views
     tech_lef = need(CELLS / "techlef" / "sky130_fd_sc_hd__nom.tlef")
-    cell_lefs = [need(CELLS / "lef" / "sky130_fd_sc_hd.lef"), need(CELLS / "lef" / "sky130_ef_sc_hd.lef")]
+    cell_lefs = [os.path.abspath(copy_cell_lef(out)), need(CELLS / "lef" / "sky130_ef_sc_hd.lef")]
     macro_lefs = [copy_macro_lef(name, out) for name in MACROS]
     macro_libs = [copy_macro_lib(name, out) for name in MACROS]
     cell_gds = need(CELLS / "gds" / "sky130_fd_sc_hd.gds")
@@ -207,6 +225,7 @@ def main():
         for corner, libs in corner_libs.items():
             file.write(f"set kit(libs,{corner}) {tcl_list(os.path.abspath(p) for p in libs)}\n")
             file.write(f"set kit(rc,{corner}) {os.path.abspath(out / f'rc_{corner}.tcl')}\n")
+            file.write(f"set kit(rules,{corner}) {OPENLANE / f'rules.openrcx.sky130A.{RC_RULES[corner]}.calibre'}\n")
         file.write(f"set kit(tracks) {os.path.abspath(out / 'tracks.tcl')}\n")
         file.write(f"set kit(dont_use) {tcl_list(dont_use)}\n")
         file.write(f"set kit(clock_buffers) {tcl_list(CLOCK_BUFFERS)}\n")
@@ -214,6 +233,7 @@ def main():
         file.write(f"set kit(site) {SITE}\n")
         file.write(f"set kit(tap_cell) {TAP_CELL}\n")
         file.write(f"set kit(tie_cell) {TIE_CELL}\n")
+        file.write(f"set kit(diode_cell) {DIODE_CELL}\n")
         file.write(f"set kit(fill_cells) {tcl_list(FILL_CELLS)}\n")
         file.write(f"set kit(macros) {tcl_list(MACROS)}\n")
 

@@ -1,4 +1,4 @@
-# Routing: global route, antennas, detailed route, fill, slack from per-layer RC
+# Routing: global route, antennas, detailed route, repair on extracted routes, fill
 
 source flow/setup.tcl
 read_stage_at_corners cts $flow(corners)
@@ -22,7 +22,7 @@ set_global_routing_layer_adjustment met3-met4 [flow_env FLOW_GRT_MET3_MET4 0.10]
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 
 # Repair antennas on the global routes, with diodes and a margin below the ratios
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+repair_antennas $kit(diode_cell) -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 # Repair on the global routes, keeping slew margin for the antenna cells that detailed routing adds
@@ -45,16 +45,99 @@ save_stage groute
 
 # Route in detail
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+
+# Extract the routes with each corner's rules, as sign-off does, and time them from the result
+proc extract_corners {} {
+    global flow kit
+    foreach corner $flow(corners) {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $kit(rules,$corner)
+        write_spef $flow(build)/route_$corner.spef
+        read_spef -corner $corner $flow(build)/route_$corner.spef
+    }
+}
+
+# Pins, places and cells on every signal net, to find the nets that a repair changed
+proc net_connections {} {
+    set connections [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set connections [$net getName] [lsort $pins]
+    }
+    return $connections
+}
+
+# Count slew and capacitance misses against the Liberty and SDC limits
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Repair the routed design from extracted parasitics, then reroute the nets it changed
+# Each round frees the scan and test ports for the slew repair, as at global route, since
+# sign-off holds their trees to the same limits
+set block [ord::get_db_block]
+for {set round 1} {$round <= [flow_env FLOW_ROUTE_ROUNDS 3]} {incr round} {
+    extract_corners
+    set antennas [check_antennas]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set electrical [electrical_misses]
+    read_constraints
+    set_propagated_clock [all_clocks]
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "route: round %d: %d antenna nets, %d slew or load misses, setup WNS %.3f, hold WNS %.3f ns" \
+        $round $antennas $electrical $setup $hold]
+    if {!$antennas && !$electrical && $setup >= 0 && $hold >= 0} break
+
+    set before [net_connections]
+    global_route -start_incremental
+    if {$antennas} {
+        repair_antennas $kit(diode_cell) -ratio_margin [flow_env FLOW_ANTENNA_MARGIN 20]
+    }
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin [flow_env FLOW_ROUTED_SLEW_MARGIN 10] -cap_margin 10
+    read_constraints
+    set_propagated_clock [all_clocks]
+    repair_timing -setup -hold -setup_margin [flow_env FLOW_ROUTED_SETUP_MARGIN 0.05] \
+        -hold_margin [flow_env FLOW_ROUTED_HOLD_MARGIN 0.05]
+    detailed_placement
+    check_placement -verbose
+
+    # Take the wires off every changed net so that the incremental routes replace them
+    set after [net_connections]
+    set rerouted 0
+    dict for {name pins} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    puts "route: round $round: $rerouted routed nets changed and rerouted"
+    global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
+    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+}
+
+# Stop on any antenna violation left, by the rules that sign-off reads
 set violations [check_antennas -report_file $reports/route_antennas.rpt]
 puts "route: $violations antenna violations after detailed routing"
+if {$violations} {
+    error "route: $violations nets break an antenna rule after [expr {$round - 1}] rounds of repair"
+}
 
 # Fill the rows and join the fillers to the supplies
 filler_placement $kit(fill_cells)
 global_connect
 check_placement -verbose
 
-# Estimate slack from the routes with the extraction rules' per-layer RC
-estimate_parasitics -global_routing
+# Report slack and limits from the extracted routes
+extract_corners
 report_stage route
 
 # Keep the 500 worst setup endpoints at the slow corner and hold endpoints at the fast one
@@ -74,3 +157,16 @@ foreach {side corner} [list max [lindex $flow(corners) 0] min [lindex $flow(corn
 source flow/checks.tcl
 
 save_stage route
+
+# Keep the 500 worst setup endpoints by the per-layer RC estimate, for its correlation with extracted slack
+estimate_parasitics -global_routing
+set corner [lindex $flow(corners) 0]
+set file [open $reports/route_rc_estimate_max_$corner.tsv w]
+puts $file "endpoint\tslack_ns"
+set ends [find_timing_paths -path_delay max -scenes $corner -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
+set ranked [lsort -real -index 0 [lmap end $ends { list [$end slack] [get_full_name [$end endpoint]] }]]
+foreach row [lrange $ranked 0 499] {
+    puts $file [format "%s\t%.4f" [lindex $row 1] [sta::time_sta_ui [lindex $row 0]]]
+}
+close $file
+puts "route: setup WNS [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns by the per-layer RC estimate, the 500 worst endpoints in route_rc_estimate_max_$corner.tsv"
