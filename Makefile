@@ -10,6 +10,7 @@
 -include tb/bench.mk
 -include tests/unit/interface.mk
 -include tests/unit/paths.mk
+-include checks/checks.mk
 -include tests/unit/search.mk
 -include tests/unit/profile.mk
 
@@ -55,5 +56,5 @@ ci-early: place
 SIGNOFF_OUT ?= build/signoff/eliasite_srch
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) || true
-	$(MAKE) own-checks SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json
+	$(MAKE) checks SIGNOFF_OUT=$(SIGNOFF_OUT)
 	@grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json || { echo "signoff: not signed off, see $(SIGNOFF_OUT)"; exit 1; }

@@ -1,0 +1,129 @@
+# Checks beyond sign-off
+
+PYTHON ?= python3
+PDK_ROOT ?= /opt/pdk
+BUILD ?= build
+FLOW_BUILD ?= $(BUILD)/flow
+SYNTH_DIR ?= $(BUILD)/synth
+FLOW_TOP ?= eliasite_srch
+CHECKS_BUILD ?= $(BUILD)/checks
+CHECKS_BAD := $(CHECKS_BUILD)/bad
+FAULT := $(PYTHON) tests/cases/check_faults.py
+MARGINS := flow/margins.tcl
+VERILATOR ?= verilator
+
+# Sign-off's output folders: a full run holds every figure, or give the folders of --only runs
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(FLOW_TOP)
+SIGNOFF_SLACK_OUT ?= $(SIGNOFF_OUT)
+SIGNOFF_PLACEMENT_OUT ?= $(SIGNOFF_OUT)
+
+# Kit models
+CHECK_KIT_REF := $(PDK_ROOT)/sky130A/libs.ref
+CHECK_CELL_MODELS := $(CHECK_KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v $(CHECK_KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+CHECK_SRAM_MODELS := $(CHECK_KIT_REF)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+    $(CHECK_KIT_REF)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+# Run a check on a bad input: pass only if the check fails and prints the expected line
+# $(call expect_failure,COMMAND,PATTERN,FAULT,LOG)
+define expect_failure
+	@mkdir -p $(CHECKS_BAD)
+	@if $(1) > $(CHECKS_BAD)/$(4).log 2>&1; then cat $(CHECKS_BAD)/$(4).log; echo "checks: the check passed $(3)"; exit 1; fi
+	@cat $(CHECKS_BAD)/$(4).log
+	@grep -q -e '$(2)' $(CHECKS_BAD)/$(4).log || { echo "checks: the check failed, but not on $(3)"; exit 1; }
+	@echo "checks: the check failed on $(3), as it must"
+endef
+
+.PHONY: checks checks-bad check-scan check-scan-bad check-reset check-reset-bad check-correlation check-correlation-bad \
+    check-margins check-margins-bad check-clocks check-clocks-bad
+
+checks: check-scan check-reset check-correlation check-margins check-clocks
+checks-bad: check-scan-bad check-reset-bad check-correlation-bad check-margins-bad check-clocks-bad
+
+# Scan shift through every chain of the routed netlist, or of the placed one before routing
+SCAN_NETLIST ?= $(if $(wildcard $(FLOW_BUILD)/route.v),$(FLOW_BUILD)/route.v,$(FLOW_BUILD)/place.v)
+SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+SCAN = $(PYTHON) checks/scan_shift.py --verilator $(VERILATOR) --models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS)
+
+check-scan:
+	$(SCAN) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --build $(CHECKS_BUILD)/scan
+
+$(CHECKS_BAD)/scan_swapped.v: $(SCAN_NETLIST) tests/cases/check_faults.py
+	@mkdir -p $(dir $@)
+	$(FAULT) scan-swap $< $@
+
+SCAN_LONG = $(SCAN) --netlist $(SCAN_NETLIST) --chains $(CHECKS_BAD)/scan_chains_long.txt --build $(CHECKS_BUILD)/scan
+SCAN_SWAPPED = $(SCAN) --netlist $(CHECKS_BAD)/scan_swapped.v --chains $(SCAN_CHAINS) --build $(CHECKS_BAD)/scan
+
+check-scan-bad: $(CHECKS_BAD)/scan_swapped.v
+	$(FAULT) chain-length $(SCAN_CHAINS) $(CHECKS_BAD)/scan_chains_long.txt
+	$(call expect_failure,$(SCAN_LONG),FAIL chain 3:,chain 3 one flop longer,scan_length)
+	$(call expect_failure,$(SCAN_SWAPPED),scan: FAIL,two swapped scan inputs,scan_swap)
+
+# Four-state reset runs of the RTL and of the synthesized netlist
+RESET_MODELS := -DFUNCTIONAL -DUNIT_DELAY=\#0 $(CHECK_SRAM_MODELS) $(CHECK_CELL_MODELS)
+RESET = $(PYTHON) checks/reset_x.py --simulator "$(SIM_RUN)"
+RESET_NETLIST ?= $(SYNTH_DIR)/$(FLOW_TOP).v
+
+check-reset:
+	$(RESET) --build $(CHECKS_BUILD)/reset/rtl --label RTL -- $(RESET_MODELS) $(RTL_SOURCES)
+	$(RESET) --build $(CHECKS_BUILD)/reset/netlist --label "synthesized netlist" -- $(RESET_MODELS) -nospecify $(RESET_NETLIST)
+
+RESET_NO_VALID = $(RESET) --build $(CHECKS_BAD)/reset --label "RTL without the fgr_valid reset" -- $(RESET_MODELS) \
+    $(patsubst rtl/%,$(CHECKS_BAD)/rtl/%,$(RTL_SOURCES))
+
+check-reset-bad:
+	$(FAULT) reset-removed rtl $(CHECKS_BAD)/rtl
+	$(call expect_failure,$(RESET_NO_VALID),FAIL fgr_valid unknown,fgr_valid without a reset,reset)
+
+# Routed slack estimate against sign-off's extracted slack, 500 worst endpoints
+CORRELATION_ESTIMATE ?= $(FLOW_BUILD)/reports/route_rc_estimate_max_ss_100C_1v60.tsv
+CORRELATION_SIGNOFF ?= $(SIGNOFF_SLACK_OUT)/timing/func/ss_100C_1v60/sta.tsv
+CORRELATION_LIMIT = $(shell sed -n 's/^set correlation(limit_ns) //p' $(MARGINS))
+CORRELATION = $(PYTHON) checks/correlation.py --limit $(CORRELATION_LIMIT) --signoff $(CORRELATION_SIGNOFF)
+
+check-correlation:
+	@test -n "$(CORRELATION_LIMIT)" || { echo "checks: $(MARGINS) sets no correlation(limit_ns)"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)
+	$(CORRELATION) --estimate $(CORRELATION_ESTIMATE) --table $(CHECKS_BUILD)/correlation.csv --record runs/route_correlation.rst
+
+CORRELATION_SHIFTED = $(CORRELATION) --estimate $(CHECKS_BAD)/route_estimate.tsv
+
+check-correlation-bad:
+	@mkdir -p $(CHECKS_BAD)
+	$(FAULT) estimate-shift $(CORRELATION_ESTIMATE) $(CHECKS_BAD)/route_estimate.tsv
+	$(call expect_failure,$(CORRELATION_SHIFTED),FAIL 500 of 500 endpoints,estimates 2 ns too high,correlation)
+
+# Setup WNS of each stage against sign-off's
+MARGIN_REPORTS ?= $(FLOW_BUILD)/reports
+MARGIN_CHECK = $(PYTHON) checks/stage_margins.py --settings $(MARGINS) --signoff $(SIGNOFF_SLACK_OUT)/report.json
+
+check-margins:
+	$(MARGIN_CHECK) --reports $(MARGIN_REPORTS) --record runs/stage_margins.rst
+
+MARGIN_RAISED = $(MARGIN_CHECK) --reports $(CHECKS_BAD)/reports
+
+check-margins-bad:
+	$(FAULT) stage-wns $(MARGIN_REPORTS) $(CHECKS_BAD)/reports
+	$(call expect_failure,$(MARGIN_RAISED),more than the margin after cts,a clock tree WNS 2 ns too high,margins)
+
+# Utilization, skew and insertion delay, with sign-off's extracted parasitics on the routed layout
+CLOCK_DEF ?= $(FLOW_BUILD)/route.def
+CLOCK_SPEF ?= $(SIGNOFF_SLACK_OUT)/parasitics/ss_100C_1v60.spef
+CLOCK_SDC ?= constraints/eliasite_srch_func.sdc
+FLOORPLAN_LOG ?= $(FLOW_BUILD)/logs/floorplan.log
+CLOCK_ARRIVALS := $(CHECKS_BUILD)/clock/arrivals.tsv
+CLOCK_CHECK = $(PYTHON) checks/clock_floorplan.py --settings $(MARGINS) --signoff $(SIGNOFF_PLACEMENT_OUT)/report.json \
+    --arrivals $(CLOCK_ARRIVALS)
+
+$(CLOCK_ARRIVALS): $(CLOCK_DEF) $(CLOCK_SPEF) $(CLOCK_SDC) checks/clock_tree.tcl
+	@mkdir -p $(dir $@)
+	@echo "checks: clock arrival at every register of $(CLOCK_DEF)"
+	CHECK_KIT=$(KIT_DIR) CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF) CHECK_SDC=$(CLOCK_SDC) CHECK_OUT=$@ \
+	    $(PNR_RUN) checks/clock_tree.tcl > $(dir $@)clock_tree.log 2>&1 || { tail -20 $(dir $@)clock_tree.log; rm -f $@; exit 1; }
+
+check-clocks: $(CLOCK_ARRIVALS)
+	$(CLOCK_CHECK) --floorplan-log $(FLOORPLAN_LOG)
+
+check-clocks-bad: $(CLOCK_ARRIVALS)
+	$(FAULT) utilization $(FLOORPLAN_LOG) $(CHECKS_BAD)/floorplan.log
+	$(call expect_failure,$(CLOCK_CHECK) --floorplan-log $(CHECKS_BAD)/floorplan.log,48.00%.*FAIL,a starting utilization of 48%,clocks)

@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""Bad inputs for the project's own checks, each written from a good one."""
+
+import argparse
+import re
+import shutil
+import sys
+from pathlib import Path
+
+
+def replace_once(text, old, new, what):
+    if text.count(old) != 1:
+        sys.exit(f"check_faults: {what}: expected one {old!r}, found {text.count(old)}")
+    return text.replace(old, new)
+
+
+# Lengthen one chain by a flop in a copy of the chain list
+def chain_length(source, target):
+    lines = Path(source).read_text().splitlines()
+    lines[3] = re.sub(r" flops (\d+) ", lambda match: f" flops {int(match.group(1)) + 1} ", lines[3], count=1)
+    Path(target).write_text("\n".join(lines) + "\n")
+    print(f"check_faults: {target}: {lines[3]}")
+
+
+# Swap the scan inputs of two scan flops in a copy of the netlist
+def scan_swap(source, target):
+    text = Path(source).read_text()
+    flops = list(re.finditer(r"sky130_fd_sc_hd__sdf\w+ (\S+)\s+\([^;]*?\.SCD\((.*?)\)", text))
+    first = flops[len(flops) // 3]
+    second = next(flop for flop in flops[len(flops) // 3 + 1:] if flop.group(2) != first.group(2))
+
+    # Replace the later net first, so that the earlier one keeps its offsets
+    text = text[:second.start(2)] + first.group(2) + text[second.end(2):]
+    text = text[:first.start(2)] + second.group(2) + text[first.end(2):]
+    Path(target).write_text(text)
+    print(f"check_faults: {target}: SCD of {first.group(1)} ({first.group(2)}) and {second.group(1)} ({second.group(2)}) swapped")
+
+
+# Take the reset off the finger valid flag in a copy of the RTL
+def reset_removed(source, target):
+    shutil.rmtree(target, ignore_errors=True)
+    shutil.copytree(source, target)
+    ranker = Path(target) / "srch_ranker.sv"
+    text = replace_once(ranker.read_text(), "      fgr_valid <= 1'b0;\n      records_done <= 1'b0;\n",
+                        "      records_done <= 1'b0;\n", "ranker reset")
+    ranker.write_text(text)
+    print(f"check_faults: {ranker}: fgr_valid has no reset value")
+
+
+# Make every estimated endpoint 2 ns more optimistic
+def estimate_shift(source, target):
+    lines = Path(source).read_text().splitlines()
+    rows = [line.split("\t") for line in lines[1:]]
+    lines[1:] = [f"{name}\t{float(slack) + 2.0:.4f}" for name, slack in rows]
+    Path(target).write_text("\n".join(lines) + "\n")
+    print(f"check_faults: {target}: {len(rows)} endpoints estimated 2 ns higher")
+
+
+# Copy the stage reports with the clock tree's setup WNS 2 ns better
+def stage_wns(source, target):
+    Path(target).mkdir(parents=True, exist_ok=True)
+    for name in ("place_worst_paths.txt", "cts_summary.txt", "groute_summary.txt"):
+        shutil.copy(Path(source) / name, Path(target) / name)
+    summary = Path(target) / "cts_summary.txt"
+    text = re.sub(r"^(cts ss_100C_1v60: setup WNS )(-?\d+\.\d+)",
+                  lambda match: f"{match.group(1)}{float(match.group(2)) + 2.0:.3f}", summary.read_text(), flags=re.MULTILINE)
+    summary.write_text(text)
+    print(f"check_faults: {summary}: setup WNS raised by 2 ns")
+
+
+# Copy the floorplan log with a starting utilization of 48%
+def utilization(source, target):
+    text = re.sub(r"starting utilization \d+\.\d+%", "starting utilization 48.00%", Path(source).read_text())
+    Path(target).write_text(text)
+    print(f"check_faults: {target}: starting utilization 48.00%")
+
+
+FAULTS = {"chain-length": chain_length, "scan-swap": scan_swap, "reset-removed": reset_removed,
+          "estimate-shift": estimate_shift, "stage-wns": stage_wns, "utilization": utilization}
+
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser()
+    parser.add_argument("fault", choices=sorted(FAULTS))
+    parser.add_argument("source")
+    parser.add_argument("target")
+    args = parser.parse_args()
+    FAULTS[args.fault](args.source, args.target)
