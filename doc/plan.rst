@@ -449,6 +449,59 @@ Every macro keeps a 60 um channel on each side, with soft placement blockage.
 All signal pins are on the south edge: front end, then finger, then APB, west
 to east.
 
+Outline
+~~~~~~~
+
+The outline follows from the synthesized netlist at 14 lanes: 41,304 cells
+of 0.476 mm2 and seven macros of 1.804 mm2, 2.280 mm2 in all (trial
+placement, runs/trial_placement.rst). At 46% the core needs 4.957 mm2, and
+at 1.6:1 that is 2,816.6 x 1,759.8 um. The floorplan script derives the
+outline from the netlist in the same way, so it follows the netlist until RTL
+freeze fixes it. The die adds the ring and its clearance, about 20 um on
+every side (2,858 x 1,803 um in the first full sign-off).
+
+The macro rows then fit as follows. The top row holds SB0, SB1 and EP
+(683.1 x 416.5 um each) with four 60 um channels, 2,289 um in all, and the
+lower row holds SB2, SB3, PS0 and PS1 (479.8 x 397.5 um each for the path
+stores) with five channels, 2,626 um, against a core width of 2,817 um. The
+two rows with a channel above and below each take 1,073 um of the 1,760 um
+height, which leaves 687 um for the lane band and the south band.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+Setup slack may fall from each stage of the flow to sign-off by less than
+that stage's margin. The margins are held in ``flow/margins.tcl`` and checked
+on every full run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Derivation
+   * - Placement
+     - 1.19 ns
+     - The clock-tree margin plus the tree's skew target of 0.25 ns, which
+       ideal clocks do not see
+   * - Clock tree
+     - 0.94 ns
+     - The global-route margin plus 0.3 ns for routes that detour around the
+       macros and crowded bins
+   * - Global route
+     - 0.64 ns
+     - 5% of the 12.8 ns period, the same as the correlation target, since
+       no endpoint's estimate may move further than that from its extracted
+       slack
+
+The clock tree is held to 0.64 ns of arrival spread among the registers
+behind one clock gate or root net, which repair absorbs, and to 5.0 ns of
+insertion delay at ss_100C_1v60. Below a third of the tree is unshared after
+pessimism removal, so the 5% derates then cost at most 0.17 ns.
+
+Power grid
+~~~~~~~~~~
+
 The power grid is met4 vertical and met5 horizontal straps over met1 rails,
 with a met4/met5 ring as the block's supply pins. Signals route on met1 to
 met4. Static IR drop must stay within 3% per rail at 6 mW per SRAM macro.

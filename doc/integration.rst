@@ -1,0 +1,88 @@
+Eliasite-SRCH integration notes
+===============================
+
+These notes are for the chip team that places ``eliasite_srch`` beside the
+front end and the rake block. The ports and registers are given in the
+Eliasite-SRCH interface page, and the plan gives the clocks, the floorplan
+and the timing budgets.
+
+Hand-off views
+--------------
+
+``make final`` builds the layout, and ``make signoff`` runs the sign-off on
+it. The views that you receive are built, not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Built file
+   * - GDS
+     - ``build/flow/final.gds``
+   * - DEF of the routed block
+     - ``build/flow/final.def``
+   * - Netlist
+     - ``build/flow/route.v``
+   * - SPEF, one for each corner
+     - sign-off's ``parasitics/`` folder
+   * - SDC by mode
+     - ``constraints/eliasite_srch_func.sdc``, ``constraints/eliasite_srch_shift.sdc``
+
+A LEF abstract and Liberty timing views of the block are not built yet.
+
+Outline and pins
+----------------
+
+The block is a rectangle 1.6 times as wide as high with its long side to the
+south. Every signal pin lies on the south edge, in three groups from west to
+east, each under the logic that it serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span of the south edge
+     - Pins, west to east
+   * - 4% to 30%
+     - ``fe_rst_n``, ``fe_clk``, ``fe_valid``, ``fe_data[0]`` to
+       ``fe_data[31]``, ``scan_in[9]``, ``scan_out[9]``
+   * - 36% to 66%
+     - ``fgr_valid``, ``fgr_ready``, ``fgr_data[0]`` to ``fgr_data[39]``,
+       ``core_rst_n``, ``core_clk``, ``fgr_data[40]`` to ``fgr_data[79]``,
+       ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[7]``,
+       ``scan_out[0]`` to ``scan_out[7]``
+   * - 70% to 96%
+     - the APB ports and clock, ``apb_presetn``, ``scan_in[8]``,
+       ``scan_out[8]``
+
+``flow/pin_order.cfg`` holds the exact order. Pins are on met2.
+
+Power
+-----
+
+The block's only supply pins are its met4/met5 core ring (VDD and VSS). The
+grid inside is met4 vertical and met5 horizontal straps over met1 rails, and
+the met5 straps cross the SRAMs. Connect the chip grid to the ring on met5.
+Signals use met1 to met4, so met5 above the block is free for the chip's
+straps apart from the ring. The static drop inside the block was 0.64% at the
+workload's power (first full sign-off), which leaves most of the
+specification's 3% to the chip grid above it.
+
+Clocks and resets
+-----------------
+
+The three clocks are asynchronous. Drive each reset asynchronously; each
+domain releases its own reset through two flops. Keep ``scan_en`` and
+``test_mode`` at 0 in functional use. Port budgets count from the mean clock
+arrival at the block's registers, so the chip's clock tree must deliver
+``core_clk`` at the rake block's registers with that arrival in mind; the
+core clock's insertion delay inside the block is about 4.2 ns at
+ss_100C_1v60 (first full sign-off).
+
+Scan
+----
+
+Ten chains, each in one clock domain, go from ``scan_in[i]`` to
+``scan_out[i]``: chains 0 to 7 on ``core_clk`` with 1,103 flops each, chain 8
+on ``apb_pclk`` with 87 and chain 9 on ``fe_clk`` with 309 (layout of the
+first full sign-off). Shift at 25 MHz on all three clocks with ``scan_en`` and
+``test_mode`` at 1.
