@@ -467,6 +467,17 @@ stores) with five channels, 2,626 um, against a core width of 2,817 um. The
 two rows with a channel above and below each take 1,073 um of the 1,760 um
 height, which leaves 687 um for the lane band and the south band.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit b66161e, the last change to ``rtl/``. The
+outline is fixed from the frozen netlist: 476,388 um2 of cells and
+1,804,117 um2 of macros fill 45.99% of a core of 2,817.50 x 1,759.84 um
+(4,958,349 um2), and the die is 2,857.98 x 1,803.36 um (5,153,967 um2). The
+floorplan script uses these sizes unless a trial sets ``FLOW_OUTLINE=derived``.
+After freeze, every RTL change names in its commit the report, review finding
+or failing test that calls for it.
+
 Timing margins
 ~~~~~~~~~~~~~~
 

@@ -36,6 +36,13 @@ puts [format "floorplan: netlist cells %.0f um2, macros %.0f um2 (%d)" $cell_are
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {floor(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+puts [format "floorplan: the netlist at %.0f%% would need a core of %.2f x %.2f um" [expr {100 * $utilization}] $core_width $core_height]
+
+# Use the outline that RTL freeze fixed, 46% of the frozen netlist, unless a trial asks for the derived one
+if {[flow_env FLOW_OUTLINE frozen] eq "frozen"} {
+    set core_width 2817.50
+    set core_height 1759.84
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $kit(site) -die_area [list 0 0 $die_width $die_height] \

@@ -15,6 +15,7 @@ FLOW_SDC ?= constraints/eliasite_srch_func.sdc
 SHIFT_SDC ?= constraints/eliasite_srch_shift.sdc
 SYNTH_HIERARCHY ?= flat
 FLOW_PLACE_DENSITY ?= 0.60
+FLOW_OUTLINE ?= frozen
 
 RTL_SOURCES := rtl/srch_pkg.sv $(sort $(filter-out rtl/srch_pkg.sv,$(wildcard rtl/*.sv)))
 KIT_PDK_FILES := $(PDK_ROOT)/$(PDK)/libs.tech/openlane/sky130_fd_sc_hd/tracks.info \
@@ -24,7 +25,7 @@ KIT_PDK_FILES := $(PDK_ROOT)/$(PDK)/libs.tech/openlane/sky130_fd_sc_hd/tracks.in
     $(wildcard $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/lef/sky130_sram_*_1rw1r_32x*_8.lef) \
     $(wildcard $(PDK_ROOT)/$(PDK)/libs.ref/sky130_sram_macros/lib/sky130_sram_*_1rw1r_32x*_8_TT_1p8V_25C.lib)
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_KIT=$(KIT_DIR) FLOW_TOP=$(FLOW_TOP) FLOW_SDC=$(FLOW_SDC) \
-    FLOW_NETLIST=$(FLOW_NETLIST) FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) THREADS=$(THREADS)
+    FLOW_NETLIST=$(FLOW_NETLIST) FLOW_PLACE_DENSITY=$(FLOW_PLACE_DENSITY) FLOW_OUTLINE=$(FLOW_OUTLINE) THREADS=$(THREADS)
 
 .PHONY: kit synth floorplan pdn place flow-trial picture check-floorplan check-floorplan-bad flow-clean FORCE
 FORCE:
