@@ -54,7 +54,9 @@ ci-early: place
 # Full sign-off of the level: layout to GDS, the sign-off command, then the
 # project's own checks of what the command does not judge
 SIGNOFF_OUT ?= build/signoff/eliasite_srch
+# Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) || true
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || true
 	$(MAKE) checks SIGNOFF_OUT=$(SIGNOFF_OUT)
 	@grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json || { echo "signoff: not signed off, see $(SIGNOFF_OUT)"; exit 1; }
