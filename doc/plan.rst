@@ -269,8 +269,8 @@ becomes the active list when the next search starts. A plateau gives one
 candidate, a flat or all-zero profile gives none, and no two candidates are
 adjacent.
 
-A search that is aborted starts no selection, and the next search keeps the
-active list. Setting ``enable`` empties both lists.
+A search that is aborted starts no selection, so the list that became active
+when it started stays active for the next search. Setting ``enable`` empties both lists.
 
 Path estimates
 ~~~~~~~~~~~~~~
@@ -419,7 +419,7 @@ One search is triggered per 0.667 ms slot, 52,083 core cycles.
    * - Writer refill after the search (1,088 samples)
      - about 11,070
 
-The writer first pauses at sample t0 + 2,560, so the next search can start
+The writer can first pause at sample t0 + 2,560, so the next search can start
 about 11,100 cycles after the search ends. At L lanes a slot holds one search
 when the search ends at least that long before the next trigger: at 14 lanes
 37,900 + 11,100 = 49,000 cycles, and at 13 lanes 40,800 + 11,100 = 51,900

@@ -326,6 +326,12 @@ def case_frame_wrap(rng):
     return settings, 3, lambda count, starts: [(0, count, paths)], -3.0, "raised_cosine"
 
 
+def case_frame_wrap_load(rng):
+    settings, _, periods, noise_db, pulse = case_frame_wrap(rng)
+    settings["load"] = 0x1800000
+    return settings, 2, periods, noise_db, pulse
+
+
 def case_saturated_ties(rng):
     settings = dict(code=9, frame_position=int(rng.integers(0, model.FRAME_SAMPLES)),
                     scale=0x204, load=DEFAULT_LOAD)
@@ -389,6 +395,7 @@ CASE_BUILDERS = {
     "adjacent_peaks": (case_adjacent_peaks, 16, check_adjacent_peaks),
     "saturated_ties": (case_saturated_ties, 18, check_saturated_ties),
     "frame_wrap": (case_frame_wrap, 17, check_frame_wrap),
+    "frame_wrap_load": (case_frame_wrap_load, 19, check_frame_wrap),
 }
 
 

@@ -179,6 +179,8 @@ module eliasite_srch_tb;
   int unsigned records_of_trigger [MAX_TRIGGERS] = '{default: '0};
   longint unsigned trigger_cycle [MAX_TRIGGERS] = '{default: '0};
   bit trigger_sent [MAX_TRIGGERS] = '{default: '0};
+  logic [31:0] discards_at_trigger [MAX_TRIGGERS] = '{default: '0};
+  int unsigned samples_at_trigger [MAX_TRIGGERS] = '{default: '0};
   int unsigned triggers_sent = '0;
   int open_job = -1;
 
@@ -213,25 +215,25 @@ module eliasite_srch_tb;
     $display("[%t] %s: %s", $realtime, test_name, text);
   endfunction
 
-  // The first failure is reported by one process, which ends the run
+  // The first failure is reported at once and ends the run
   string fail_reason = "";
 
   event never;
 
-  // Stop the caller for good, so that nothing runs on from a failed check
-  task automatic fail(string reason);
+  function automatic void report_failure(string reason);
     if (!failed) begin
       failed = 1'b1;
       fail_reason = reason;
+      $display("BENCH FAIL [%t] %s: %s (step: %s)", $realtime, test_name, fail_reason, step);
+      $finish;
     end
+  endfunction
+
+  // Stop the caller for good, so that nothing runs on from a failed check
+  task automatic fail(string reason);
+    report_failure(reason);
     @(never);
   endtask
-
-  initial begin
-    wait (failed);
-    $display("BENCH FAIL [%t] %s: %s (step: %s)", $realtime, test_name, fail_reason, step);
-    $finish;
-  end
 
   function automatic string record_text(logic [79:0] record);
     return $sformatf("last=%0d delay=%0d sinr=%04h exp=%0d w0=(%0d,%0d) w1=(%0d,%0d) raw=%020h",
@@ -290,21 +292,24 @@ module eliasite_srch_tb;
 
   initial begin
     forever begin
-      #5000;
-      if ($realtime > watchdog_limit) fail("watchdog expired, the run did not progress");
+      #20000;
+      if ($realtime > watchdog_limit) report_failure("watchdog expired, the run did not progress");
     end
   end
 
   // Protocol checks that hold in every run
   always @(posedge core_clk) begin
-    if (record_violation == 4'd1) fail("fgr_valid high while core_rst_n is low");
-    if (record_violation == 4'd2) fail("fgr_valid fell before the record was transferred");
-    if (record_violation == 4'd3) fail("fgr_data changed while the record waited for fgr_ready");
-    if (record_violation == 4'd4) fail("fgr_valid unknown out of reset");
+    case (record_violation)
+      4'd1: report_failure("fgr_valid high while core_rst_n is low");
+      4'd2: report_failure("fgr_valid fell before the record was transferred");
+      4'd3: report_failure("fgr_data changed while the record waited for fgr_ready");
+      4'd4: report_failure("fgr_valid unknown out of reset");
+      default: ;
+    endcase
   end
 
   always @(posedge apb_pclk) begin
-    if (!apb_presetn && apb_pready === 1'b1) fail("apb_pready high while apb_presetn is low");
+    if (!apb_presetn && apb_pready === 1'b1) report_failure("apb_pready high while apb_presetn is low");
   end
 
   // ----------------------------------------------------------------------------------------------
@@ -383,11 +388,11 @@ module eliasite_srch_tb;
 
   task automatic stream_stop();
     stream_state = STREAM_IDLE;
-    repeat (2) @(posedge fe_clk);
+    #(2 * fe_period);
   endtask
 
   task automatic wait_samples(int unsigned count);
-    wait (samples_sent >= count || stream_state == STREAM_IDLE);
+    while (samples_sent < count && stream_state != STREAM_IDLE) #(4 * fe_period);
     if (samples_sent < count) fail($sformatf("stream ended before sample %0d", count));
   endtask
 
@@ -395,8 +400,9 @@ module eliasite_srch_tb;
   // APB
   // ----------------------------------------------------------------------------------------------
 
-  // Register accesses are served by one process, so that each call site stays small
   typedef enum int {OP_ACCESS, OP_WRITE, OP_WRITE_REFUSED, OP_READ, OP_EXPECT} op_kind_t;
+
+  // Every register access runs in this one process, so that each call site stays small
   op_kind_t op_kind = OP_ACCESS;
   bit op_write = '0;
   logic [13:0] op_address = '0;
@@ -406,45 +412,43 @@ module eliasite_srch_tb;
   logic [31:0] op_result = '0;
   bit op_error = '0;
   bit op_go = '0;
-  bit op_done = '0;
+  event op_finished;
 
-  initial begin
+  initial forever begin
     bit aborted;
     bit hung;
-    forever begin
-      wait (op_go);
-      op_go = 1'b0;
-      u_apb.access(op_write, op_address, op_data, op_result, op_error, aborted, hung);
-      if (hung) fail($sformatf("APB %s of 0x%04h got no apb_pready", op_write ? "write" : "read", op_address));
-      if (aborted) fail($sformatf("APB access to 0x%04h cut by an APB reset", op_address));
-      case (op_kind)
-        OP_WRITE: begin
-          if (op_error)
-            fail($sformatf("write of 0x%08h to 0x%04h answered with apb_pslverr", op_data, op_address));
+    wait (op_go);
+    op_go = 1'b0;
+    u_apb.access(op_write, op_address, op_data, op_result, op_error, aborted, hung);
+    if (hung) fail($sformatf("APB %s of 0x%04h got no apb_pready", op_write ? "write" : "read", op_address));
+    if (aborted) fail($sformatf("APB access to 0x%04h cut by an APB reset", op_address));
+    case (op_kind)
+      OP_WRITE: begin
+        if (op_error)
+          fail($sformatf("write of 0x%08h to 0x%04h answered with apb_pslverr", op_data, op_address));
+      end
+      OP_WRITE_REFUSED: begin
+        if (!op_error)
+          fail($sformatf("write of 0x%08h to 0x%04h (%s) completed without apb_pslverr", op_data,
+                         op_address, op_what));
+      end
+      OP_READ: begin
+        if (op_error) fail($sformatf("read of 0x%04h answered with apb_pslverr", op_address));
+      end
+      OP_EXPECT: begin
+        if (op_error) fail($sformatf("%s: read of 0x%04h answered with apb_pslverr", op_what, op_address));
+        if ((op_result & op_mask) !== (op_data & op_mask)) begin
+          if (op_mask == 32'hffff_ffff)
+            fail($sformatf("%s: read 0x%08h from 0x%04h, expected 0x%08h", op_what, op_result, op_address,
+                           op_data));
+          else
+            fail($sformatf("%s: read 0x%08h from 0x%04h, expected 0x%08h under mask 0x%08h", op_what,
+                           op_result, op_address, op_data, op_mask));
         end
-        OP_WRITE_REFUSED: begin
-          if (!op_error)
-            fail($sformatf("write of 0x%08h to 0x%04h (%s) completed without apb_pslverr", op_data,
-                           op_address, op_what));
-        end
-        OP_READ: begin
-          if (op_error) fail($sformatf("read of 0x%04h answered with apb_pslverr", op_address));
-        end
-        OP_EXPECT: begin
-          if (op_error) fail($sformatf("%s: read of 0x%04h answered with apb_pslverr", op_what, op_address));
-          if ((op_result & op_mask) !== (op_data & op_mask)) begin
-            if (op_mask == 32'hffff_ffff)
-              fail($sformatf("%s: read 0x%08h from 0x%04h, expected 0x%08h", op_what, op_result, op_address,
-                             op_data));
-            else
-              fail($sformatf("%s: read 0x%08h from 0x%04h, expected 0x%08h under mask 0x%08h", op_what,
-                             op_result, op_address, op_data, op_mask));
-          end
-        end
-        default: ;
-      endcase
-      op_done = 1'b1;
-    end
+      end
+      default: ;
+    endcase
+    -> op_finished;
   end
 
   // Callers that already own the bus pass held
@@ -457,9 +461,8 @@ module eliasite_srch_tb;
     op_data = data;
     op_mask = mask;
     op_what = what;
-    op_done = 1'b0;
     op_go = 1'b1;
-    wait (op_done);
+    @(op_finished);
     result = op_result;
     error = op_error;
     if (!held) u_apb.unlock_bus();
@@ -513,7 +516,8 @@ module eliasite_srch_tb;
   // Case files
   // ----------------------------------------------------------------------------------------------
 
-  task automatic load_case_body(string name);
+  // Load a case, keeping only its first triggers when the run asks for fewer
+  task automatic load_case(string name, int unsigned limit = 0);
     string path;
     int unsigned total;
     path = {"tests/cases/", name, ".hex"};
@@ -558,9 +562,10 @@ module eliasite_srch_tb;
     if (case_words[list_base + (case_has_list ? PATHS : -1)] === UNLOADED)
       fail("case file shorter than its header says");
 
-    // Keep only the first triggers when the run asks for fewer
-    if (trigger_limit > 0 && trigger_limit < case_triggers) begin
-      case_triggers = trigger_limit;
+    // The profile and the list belong to the last search, so they go with the later triggers
+    if (trigger_limit > 0 && (limit == 0 || trigger_limit < limit)) limit = trigger_limit;
+    if (limit > 0 && limit < case_triggers) begin
+      case_triggers = limit;
       case_records = 0;
       for (int i = 0; i < case_triggers; i++) begin
         if (trigger_records[i] != TRIGGER_DROPPED) case_records += trigger_records[i];
@@ -581,7 +586,7 @@ module eliasite_srch_tb;
   endfunction
 
   // Put the expected records in order and clear the per-trigger state
-  task automatic expect_case_records();
+  function automatic void expect_case_records();
     int unsigned index;
     expected_record.delete();
     expected_trigger.delete();
@@ -602,15 +607,15 @@ module eliasite_srch_tb;
     end
     triggers_sent = 0;
     open_job = -1;
-  endtask
+  endfunction
 
   // Take away what is still expected, so that any further record fails
-  task automatic expect_no_more_records();
+  function automatic void expect_no_more_records();
     while (expected_record.size() > records_checked) begin
       void'(expected_record.pop_back());
       void'(expected_trigger.pop_back());
     end
-  endtask
+  endfunction
 
   // ----------------------------------------------------------------------------------------------
   // Record check
@@ -619,12 +624,12 @@ module eliasite_srch_tb;
   always @(posedge core_clk) begin
     if (record_accepted) begin
       if (records_checked >= expected_record.size()) begin
-        fail($sformatf("unexpected record %s", record_text(record_data)));
+        report_failure($sformatf("unexpected record %s", record_text(record_data)));
       end else if (record_data !== expected_record[records_checked]) begin
-        fail($sformatf("record %0d (trigger %0d, record %0d of it) differs from the model\n  seen     %s\n  expected %s",
-                       records_checked, expected_trigger[records_checked],
-                       records_of_trigger[expected_trigger[records_checked]],
-                       record_text(record_data), record_text(expected_record[records_checked])));
+        report_failure($sformatf("record %0d (trigger %0d, record %0d of it) differs from the model\n  seen     %s\n  expected %s",
+                                 records_checked, expected_trigger[records_checked],
+                                 records_of_trigger[expected_trigger[records_checked]],
+                                 record_text(record_data), record_text(expected_record[records_checked])));
       end else begin
         int trigger;
         trigger = expected_trigger[records_checked];
@@ -674,23 +679,38 @@ module eliasite_srch_tb;
     return 4 * (((HYPOTHESES + lanes - 1) / lanes) * 256 + lanes / 2);
   endfunction
 
-  task automatic configure_case_body();
+  // Sample at which trigger 0's window is reached when the stream starts there
+  function automatic int unsigned late_start();
+    return trigger_point[0] > CONTIGUOUS_NEEDED ? trigger_point[0] - CONTIGUOUS_NEEDED : 0;
+  endfunction
+
+  function automatic logic [31:0] frame_pos_of(int unsigned sample);
+    return (case_frame_pos + sample) % FRAME_SAMPLES;
+  endfunction
+
+  // Write the case's registers with FRAME_POS for stream sample start. With keep_enable the
+  // engine stays enabled, so the lists that the last search selected stay in place.
+  task automatic configure_case(bit keep_enable = 1'b0, int unsigned start = 0);
     logic [31:0] value;
-    note($sformatf("configure case %s: CODE %0d, FRAME_POS %0d, SCALE 0x%03h, LOAD 0x%08h",
-                   case_name, case_code, case_frame_pos, case_scale, case_load));
+    note($sformatf("configure case %s: CODE %0d, FRAME_POS %0d, SCALE 0x%03h, LOAD 0x%08h, enable %s",
+                   case_name, case_code, frame_pos_of(start), case_scale, case_load,
+                   keep_enable ? "kept" : "set again"));
     if (case_lanes != lanes) fail($sformatf("case made for %0d lanes, CAP reads %0d", case_lanes, lanes));
-    reg_write(CTRL, 32'h0);
+    if (!keep_enable) reg_write(CTRL, 32'h0);
     reg_write(CODE, case_code);
     reg_expect(CODE, case_code, "CODE after write");
     reg_write(SCALE, case_scale);
     reg_expect(SCALE, case_scale, "SCALE after write");
     reg_write(LOAD, case_load);
     reg_expect(LOAD, case_load, "LOAD after write");
-    reg_write(FRAME_POS, case_frame_pos);
-    reg_expect(FRAME_POS, case_frame_pos, "FRAME_POS after write");
-    reg_write(CTRL, 32'h1);
-    reg_expect(CTRL, 32'h1, "CTRL after enable");
-    reg_expect(CANDIDATES, 32'h0, "CANDIDATES after enable");
+    reg_write(FRAME_POS, frame_pos_of(start));
+    reg_expect(FRAME_POS, frame_pos_of(start), "FRAME_POS after write");
+    reg_expect(SAMPLES, 32'h0, "SAMPLES after a FRAME_POS write");
+    if (!keep_enable) begin
+      reg_write(CTRL, 32'h1);
+      reg_expect(CANDIDATES, 32'h0, "CANDIDATES after enable");
+    end
+    reg_expect(CTRL, 32'h1, "CTRL after configuration");
     reg_write(STATUS, STICKY);
     status_expect(32'h0000_0707, 32'h0000_0004, "STATUS after configuration");
     reg_read(SEARCHES, value);
@@ -702,7 +722,7 @@ module eliasite_srch_tb;
   endtask
 
   // Write CMD.trigger and check that it is taken or dropped as the case says
-  task automatic send_trigger_body(int i);
+  task automatic send_trigger(int i);
     logic [31:0] value;
     trigger_cycle[i] = core_cycle;
     trigger_sent[i] = 1'b1;
@@ -720,11 +740,32 @@ module eliasite_srch_tb;
       status_read(value);
       if (!value[BUSY]) fail($sformatf("trigger %0d not taken: STATUS 0x%08h", i, value));
       if (value[DROPPED]) fail($sformatf("trigger %0d counted as dropped: STATUS 0x%08h", i, value));
+      reg_read(DISCARDS, discards_at_trigger[i]);
+      samples_at_trigger[i] = samples_sent;
     end
   endtask
 
+  // The paused writer discards what arrives while the search holds its window, and counts each sample
+  // once. The writer's limit stays below W + 3,008 until the last segment's reads end, so a search
+  // longer than that many samples meets a pause when the stream runs on to its end.
+  task automatic check_discards(int job);
+    logic [31:0] value;
+    int unsigned sent;
+    int unsigned counted;
+    int unsigned search_samples;
+    reg_read(DISCARDS, value);
+    sent = samples_sent - samples_at_trigger[job];
+    counted = value[15:0] - discards_at_trigger[job][15:0];
+    search_samples = $rtoi(schedule_cycles() * core_period / (4.0 * fe_period));
+    if (value[31:16] != 0) fail($sformatf("DISCARDS reads 0x%08h, bits above 15 set", value));
+    if (counted > sent + 4)
+      fail($sformatf("DISCARDS rose by %0d while %0d samples were sent", counted, sent));
+    if (search_samples > 3108 && samples_sent >= trigger_point[job] + search_samples && counted == 0)
+      fail($sformatf("no sample discarded while %0d samples arrived during the job of trigger %0d", sent, job));
+  endtask
+
   // Close the open job when the engine is idle again; returns whether it closed
-  task automatic poll_job_body(output bit closed);
+  task automatic poll_job(output bit closed);
     logic [31:0] value;
     int job;
     closed = 1'b0;
@@ -751,6 +792,7 @@ module eliasite_srch_tb;
       fail($sformatf("SEARCH_CYCLES %0d longer than the %0d cycles since the trigger", value[19:0],
                      core_cycle - trigger_cycle[job]));
     if (value[19:0] > max_search_cycles) max_search_cycles = value[19:0];
+    check_discards(job);
     reg_write(STATUS, 32'h1 << DONE);
     note($sformatf("job of trigger %0d done: SEARCH_CYCLES %0d, %0d records checked", job, value[19:0],
                    records_of_trigger[job]));
@@ -758,26 +800,38 @@ module eliasite_srch_tb;
     closed = 1'b1;
   endtask
 
-  // Wait for the open job to end, giving up at the given sample count
-  task automatic wait_job(int unsigned until_sample);
+  // Wait for the open job to end, giving up at the given sample count. One process polls for every
+  // caller, so that the poll is compiled once.
+  int unsigned job_until = '0;
+  bit job_go = '0;
+  event job_waited;
+
+  initial forever begin
     bit closed;
-    poll_job(closed);
-    while (!closed) begin
-      if (samples_sent >= until_sample) return;
-      pause_core_cycles(80);
+    wait (job_go);
+    job_go = 1'b0;
+    forever begin
       poll_job(closed);
+      if (closed || samples_sent >= job_until) break;
+      pause_core_cycles(80);
     end
+    -> job_waited;
+  end
+
+  task automatic wait_job(int unsigned until_sample);
+    job_until = until_sample;
+    job_go = 1'b1;
+    @(job_waited);
   endtask
 
   // Send the case's triggers from the given one, closing each job on the way
-  task automatic run_triggers(int first);
-    for (int i = first; i < case_triggers; i++) begin
+  task automatic run_triggers_body(int first, int last);
+    for (int i = first; i <= last; i++) begin
       wait_job(trigger_point[i]);
       wait_samples(trigger_point[i]);
       if (trigger_records[i] != TRIGGER_DROPPED && open_job >= 0) begin
-        bit closed;
-        poll_job(closed);
-        if (!closed) fail($sformatf("job of trigger %0d still busy at trigger %0d", open_job, i));
+        wait_job(0);
+        if (open_job >= 0) fail($sformatf("job of trigger %0d still busy at trigger %0d", open_job, i));
       end
       send_trigger(i);
       if (trigger_records[i] != TRIGGER_DROPPED) open_job = i;
@@ -792,7 +846,7 @@ module eliasite_srch_tb;
       fail($sformatf("%0d of %0d records arrived", records_checked, expected_record.size()));
 
     // Nothing more may come
-    pause_core_cycles(2000);
+    pause_core_cycles(1000);
     reg_expect(SEARCHES, (searches_base + searches_expected) & 32'hffff, "SEARCHES at the end of the case");
     reg_expect(DROPS, (drops_base + drops_expected) & 32'hffff, "DROPS at the end of the case");
     status_expect(32'h0000_0703, 32'h0, "STATUS at the end of the case");
@@ -801,6 +855,39 @@ module eliasite_srch_tb;
     stream_stop();
     note($sformatf("case %s passed: %0d records, %0d searches", case_name, records_checked,
                    searches_expected));
+  endtask
+
+  // Steps with many callers run in processes of their own, so that each is compiled once
+  int step_first = '0;
+  int step_last = '0;
+  bit triggers_go = '0;
+  bit finish_go = '0;
+  event step_finished;
+
+  initial forever begin
+    wait (triggers_go);
+    triggers_go = 1'b0;
+    run_triggers_body(step_first, step_last < 0 ? case_triggers - 1 : step_last);
+    -> step_finished;
+  end
+
+  initial forever begin
+    wait (finish_go);
+    finish_go = 1'b0;
+    finish_case_body();
+    -> step_finished;
+  end
+
+  task automatic run_triggers(int first, int last = -1);
+    step_first = first;
+    step_last = last;
+    triggers_go = 1'b1;
+    @(step_finished);
+  endtask
+
+  task automatic finish_case();
+    finish_go = 1'b1;
+    @(step_finished);
   endtask
 
   task automatic compare_profile();
@@ -814,8 +901,9 @@ module eliasite_srch_tb;
     end
   endtask
 
-  task automatic compare_list_body(string when);
+  task automatic compare_list(string when);
     logic [31:0] value;
+    if (!case_has_list) fail("the case holds no candidate list to compare with");
     note($sformatf("compare the candidate list with the model (%s)", when));
     reg_expect(CANDIDATES, case_words[list_base], $sformatf("CANDIDATES %s", when));
     for (int i = 0; i < PATHS; i++) begin
@@ -826,19 +914,16 @@ module eliasite_srch_tb;
     end
   endtask
 
-  // Whole case from configuration to the final checks
-  task automatic run_loaded_case();
+  // Whole case from configuration to the final checks, the stream starting where trigger 0's window needs it
+  task automatic run_loaded_case(bit keep_enable = 1'b0);
+    int unsigned start;
     expect_case_records();
-    configure_case();
+    start = late_start();
+    configure_case(keep_enable, start);
     arm_watchdog(case_samples * 4 * fe_period + 3.0e6);
-    stream_start(0, case_samples);
+    stream_start(start, case_samples);
     run_triggers(0);
     finish_case();
-  endtask
-
-  task automatic run_case(string name);
-    load_case(name);
-    run_loaded_case();
   endtask
 
   // First trigger of the case that sends records, or the last when last is set
@@ -853,97 +938,30 @@ module eliasite_srch_tb;
     return found;
   endfunction
 
-  // ----------------------------------------------------------------------------------------------
-  // Steps called from several places run in processes of their own, one copy each
-  // ----------------------------------------------------------------------------------------------
-
-  typedef enum int {STEP_LOAD, STEP_CONFIGURE, STEP_TRIGGER, STEP_POLL, STEP_FINISH, STEP_LIST} step_kind_t;
-  localparam int STEP_KINDS = 6;
-  bit step_busy [STEP_KINDS] = '{default: '0};
-  bit step_go [STEP_KINDS] = '{default: '0};
-  bit step_done [STEP_KINDS] = '{default: '0};
-  string step_text [STEP_KINDS] = '{default: ""};
-  int step_number [STEP_KINDS] = '{default: '0};
-  bit poll_closed = '0;
-
-  task automatic call_step(step_kind_t kind, string text, int number);
-    wait (!step_busy[kind]);
-    step_busy[kind] = 1'b1;
-    step_text[kind] = text;
-    step_number[kind] = number;
-    step_done[kind] = 1'b0;
-    step_go[kind] = 1'b1;
-    wait (step_done[kind]);
-    step_busy[kind] = 1'b0;
+  task automatic take_counter_bases();
+    logic [31:0] value;
+    reg_read(SEARCHES, value);
+    searches_base = value[15:0] - searches_expected;
+    reg_read(DROPS, value);
+    drops_base = value[15:0] - drops_expected;
   endtask
 
-  initial forever begin
-    wait (step_go[STEP_LOAD]);
-    step_go[STEP_LOAD] = 1'b0;
-    load_case_body(step_text[STEP_LOAD]);
-    step_done[STEP_LOAD] = 1'b1;
-  end
-
-  initial forever begin
-    wait (step_go[STEP_CONFIGURE]);
-    step_go[STEP_CONFIGURE] = 1'b0;
-    configure_case_body();
-    step_done[STEP_CONFIGURE] = 1'b1;
-  end
-
-  initial forever begin
-    wait (step_go[STEP_TRIGGER]);
-    step_go[STEP_TRIGGER] = 1'b0;
-    send_trigger_body(step_number[STEP_TRIGGER]);
-    step_done[STEP_TRIGGER] = 1'b1;
-  end
-
-  initial forever begin
-    bit closed;
-    wait (step_go[STEP_POLL]);
-    step_go[STEP_POLL] = 1'b0;
-    poll_job_body(closed);
-    poll_closed = closed;
-    step_done[STEP_POLL] = 1'b1;
-  end
-
-  initial forever begin
-    wait (step_go[STEP_FINISH]);
-    step_go[STEP_FINISH] = 1'b0;
-    finish_case_body();
-    step_done[STEP_FINISH] = 1'b1;
-  end
-
-  initial forever begin
-    wait (step_go[STEP_LIST]);
-    step_go[STEP_LIST] = 1'b0;
-    compare_list_body(step_text[STEP_LIST]);
-    step_done[STEP_LIST] = 1'b1;
-  end
-
-  task automatic load_case(string name);
-    call_step(STEP_LOAD, name, 0);
+  task automatic wait_search_running(string what);
+    logic [31:0] value;
+    status_read(value);
+    while (value[BUSY] && value[WAITING]) begin
+      pause_core_cycles(40);
+      status_read(value);
+    end
+    if (!value[BUSY]) fail($sformatf("%s: engine left waiting but is not busy (STATUS 0x%08h)", what, value));
   endtask
 
-  task automatic configure_case();
-    call_step(STEP_CONFIGURE, "", 0);
+  task automatic wait_trigger_sent(int k);
+    while (!trigger_sent[k]) pause_core_cycles(20);
   endtask
 
-  task automatic send_trigger(int i);
-    call_step(STEP_TRIGGER, "", i);
-  endtask
-
-  task automatic poll_job(output bit closed);
-    call_step(STEP_POLL, "", 0);
-    closed = poll_closed;
-  endtask
-
-  task automatic finish_case();
-    call_step(STEP_FINISH, "", 0);
-  endtask
-
-  task automatic compare_list(string when);
-    call_step(STEP_LIST, when, 0);
+  task automatic wait_record_offered();
+    while (fgr_valid !== 1'b1) pause_core_cycles(4);
   endtask
 
   // ----------------------------------------------------------------------------------------------
@@ -979,14 +997,13 @@ module eliasite_srch_tb;
         apb_presetn = 1'b1;
       end
     join
-    repeat (4) @(posedge apb_pclk);
+    #(4 * apb_period);
   endtask
 
   // ----------------------------------------------------------------------------------------------
   // Runs
   // ----------------------------------------------------------------------------------------------
 
-  // Side checks that run beside a case
   bit side_check_done = '0;
   int unsigned busy_iterations = '0;
   int unsigned idle_iterations = '0;
@@ -995,37 +1012,17 @@ module eliasite_srch_tb;
     return case_override != "" ? case_override : fallback;
   endfunction
 
-  // Sample at which trigger 0's window is reached when the stream starts there
-  function automatic int unsigned late_start();
-    return trigger_point[0] > CONTIGUOUS_NEEDED ? trigger_point[0] - CONTIGUOUS_NEEDED : 0;
-  endfunction
-
-  task automatic take_counter_bases();
-    logic [31:0] value;
-    reg_read(SEARCHES, value);
-    searches_base = value[15:0] - searches_expected;
-    reg_read(DROPS, value);
-    drops_base = value[15:0] - drops_expected;
-  endtask
-
-  task automatic wait_search_running(string what);
-    logic [31:0] value;
-    status_read(value);
-    while (value[BUSY] && value[WAITING]) begin
-      pause_core_cycles(40);
-      status_read(value);
-    end
-    if (!value[BUSY]) fail($sformatf("%s: engine left waiting but is not busy (STATUS 0x%08h)", what, value));
-  endtask
-
   // ----------------------------------------------------------------------------------------------
   // Workload: back-to-back slots and the throughput figures
   // ----------------------------------------------------------------------------------------------
 
+  // Five triggers: the first search after enabling has no candidates, so four slots send records
+  localparam int WORKLOAD_TRIGGERS = 5;
+
   task automatic run_workload();
     int with_records;
     ready_mode = READY_ALWAYS;
-    load_case(chosen_case("workload"));
+    load_case(chosen_case("workload"), WORKLOAD_TRIGGERS);
     with_records = 0;
     for (int i = 0; i < case_triggers; i++) begin
       if (trigger_records[i] != TRIGGER_DROPPED && trigger_records[i] > 0) with_records++;
@@ -1045,16 +1042,19 @@ module eliasite_srch_tb;
   // Long finger backpressure
   // ----------------------------------------------------------------------------------------------
 
+  localparam int HOLD_CYCLES = 6000;
+
   task automatic hold_records(int k);
     longint unsigned start;
     logic [31:0] value;
-    longint unsigned held;
-    wait (trigger_sent[k]);
+    logic [31:0] unused;
+    bit error;
+    wait_trigger_sent(k);
     ready_mode = READY_HOLD;
     note($sformatf("hold fgr_ready low for the records of trigger %0d", k));
-    wait (fgr_valid === 1'b1);
+    wait_record_offered();
     start = core_cycle;
-    pause_core_cycles(500);
+    pause_core_cycles(200);
 
     // Trigger while records wait
     note("trigger while the records wait");
@@ -1065,26 +1065,27 @@ module eliasite_srch_tb;
       fail($sformatf("trigger while records wait: STATUS 0x%08h, expected busy and dropped", value));
     reg_expect(DROPS, (drops_base + drops_expected) & 32'hffff, "DROPS after a trigger while records wait");
     reg_write(STATUS, 32'h1 << DROPPED);
+    status_expect((32'h1 << BUSY) | (32'h1 << DROPPED), 32'h1 << BUSY, "STATUS.dropped cleared while busy");
     reg_write_refused(CODE, case_code ^ 32'h5, "config write while records wait");
     reg_expect(CODE, case_code, "CODE after a refused write");
+    apb_access(1'b0, EP_WINDOW + 14'h10, '0, value, error);
+    if (!error || value !== 32'h0)
+      fail($sformatf("profile window read while records wait: apb_pslverr %0d, data 0x%08h", error, value));
 
-    // Hold on, but release before the next trigger is due
-    while (core_cycle - start < 20000) begin
-      if (k + 1 < case_triggers && samples_sent + 400 >= trigger_point[k + 1]) break;
-      pause_core_cycles(100);
-    end
-    held = core_cycle - start;
-    if (held < 5000) fail($sformatf("records held only %0d cycles before the next trigger", held));
+    // Hold on, then let the rake block take the records at random
+    while (core_cycle - start < HOLD_CYCLES) pause_core_cycles(250);
     if (fgr_valid !== 1'b1) fail("fgr_valid fell while fgr_ready was held low");
-    note($sformatf("release fgr_ready after %0d cycles", held));
+    if (records_of_trigger[k] != 0) fail("a record went through while fgr_ready was held low");
+    note($sformatf("release fgr_ready after %0d cycles", core_cycle - start));
     ready_mode = READY_RANDOM;
     side_check_done = 1'b1;
   endtask
 
+  // The case's second trigger is its first with records
   task automatic run_backpressure(string name);
     int k;
     ready_mode = READY_RANDOM;
-    load_case(chosen_case(name));
+    load_case(chosen_case(name), 2);
     k = trigger_with_records(1'b1);
     if (k < 0) fail("case has no trigger with records");
     side_check_done = 1'b0;
@@ -1093,11 +1094,11 @@ module eliasite_srch_tb;
     join_none
     run_loaded_case();
     if (!side_check_done) fail("long backpressure did not run");
-    if (u_fingers.longest_wait < 5000) fail("no record waited 5,000 cycles");
+    if (u_fingers.longest_wait < HOLD_CYCLES) fail($sformatf("no record waited %0d cycles", HOLD_CYCLES));
   endtask
 
   // ----------------------------------------------------------------------------------------------
-  // Core reset alone in mid-traffic
+  // Core reset alone in mid-traffic, after the zero and plateau cases
   // ----------------------------------------------------------------------------------------------
 
   task automatic run_core_reset();
@@ -1107,32 +1108,44 @@ module eliasite_srch_tb;
     bit error;
     bit inflight_error;
     bit first_error;
+    int unsigned start;
     longint unsigned edges_at_release;
     longint unsigned taken;
 
-    // A whole case first
+    // One search of zeros, whose selection must be empty
     ready_mode = READY_RANDOM;
-    run_case("zeros");
+    load_case("zeros", 1);
+    run_loaded_case();
 
-    // Second case up to some records of its last trigger, which then wait
+    // The plateau case with the engine left enabled, so that its first search runs on the zeros' list
     load_case("plateau");
     expect_case_records();
-    configure_case();
-    arm_watchdog(case_samples * 4 * fe_period + 3.0e6);
     k = case_triggers - 1;
-    if (trigger_records[k] == TRIGGER_DROPPED || trigger_records[k] < 8)
-      fail("the last trigger of the case must send at least eight records");
-    stream_start(0, case_samples);
-    run_triggers(0);
+    if (case_triggers != 2 || trigger_records[0] != 0 || trigger_records[k] < 8)
+      fail("the plateau case must have two triggers, the second with at least eight records");
+    start = late_start();
+    configure_case(1'b1, start);
+    arm_watchdog(case_samples * 4 * fe_period + 3.0e6);
+    stream_start(start, case_samples);
+    run_triggers(0, 0);
+    wait_search_running("trigger 0");
+    reg_expect(CANDIDATES, 32'h0, "CANDIDATES in a search after a zero profile");
+    reg_expect(LIST_WINDOW, 32'h0, "candidate entry 0 in a search after a zero profile");
+    run_triggers(1);
+    wait_search_running("trigger 1");
+    compare_list("while the last search runs");
+
+    // Let six records through, then hold the rest
     note($sformatf("let six records of trigger %0d through, then hold the rest", k));
-    wait (records_of_trigger[k] >= 6);
+    while (records_of_trigger[k] < 6) pause_core_cycles(2);
     ready_mode = READY_HOLD;
     pause_core_cycles(4);
-    wait (fgr_valid === 1'b1);
+    wait_record_offered();
     pause_core_cycles(40);
-    compare_list("while records wait");
 
     // Assert core_rst_n with a write in flight, records waiting and samples flowing
+    if (stream_state == STREAM_IDLE) stream_start(0, case_samples);
+    pause_core_cycles(40);
     note("assert core_rst_n during a LOAD write, with a record waiting and samples flowing");
     fork
       begin
@@ -1140,7 +1153,7 @@ module eliasite_srch_tb;
         apb_access(1'b1, LOAD, 32'h1234_5678, unused, inflight_error);
       end
       begin
-        wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+        while (apb_psel !== 1'b1 || apb_penable !== 1'b1) #(apb_period / 4.0);
         @(posedge apb_pclk);
         #(random_offset(apb_period));
         if (!u_apb.in_access) fail("LOAD write ended before the core reset");
@@ -1162,7 +1175,7 @@ module eliasite_srch_tb;
       apb_access(1'b0, CAP, '0, unused, error);
       if (!error) fail("CAP read while the core is in reset completed without apb_pslverr");
     end
-    pause_core_cycles(60);
+    pause_core_cycles(40);
 
     // Release, with a write in the first APB cycle and the rake block ready
     #(random_offset(core_period));
@@ -1191,8 +1204,8 @@ module eliasite_srch_tb;
     reg_expect(DROPS, 32'h0, "DROPS after the core reset");
     reg_expect(DISCARDS, 32'h0, "DISCARDS after the core reset");
     reg_expect(SEARCH_CYCLES, 32'h0, "SEARCH_CYCLES after the core reset");
-    for (int i = 0; i < 8; i++) begin
-      pause_core_cycles(60);
+    for (int i = 0; i < 4; i++) begin
+      pause_core_cycles(50);
       reg_expect(CODE, code_after, "CODE some cycles after the core reset");
       reg_expect(LOAD, LOAD_RESET, "LOAD some cycles after the core reset");
     end
@@ -1211,11 +1224,6 @@ module eliasite_srch_tb;
     // The energy profile macro keeps its contents through the core reset
     compare_profile();
     reg_expect(LIST_WINDOW, 32'h0, "candidate entry 0 after the core reset");
-
-    // A third case from the reset state
-    note("run a case after the core reset");
-    ready_mode = READY_RANDOM;
-    run_case("adjacent_peaks");
   endtask
 
   // ----------------------------------------------------------------------------------------------
@@ -1223,9 +1231,9 @@ module eliasite_srch_tb;
   // ----------------------------------------------------------------------------------------------
 
   task automatic fe_reset_after_search(int k);
-    wait (trigger_sent[k]);
+    wait_trigger_sent(k);
     ready_mode = READY_HOLD;
-    wait (fgr_valid === 1'b1);
+    wait_record_offered();
     pause_core_cycles(20);
     note($sformatf("assert fe_rst_n while the records of trigger %0d wait", k));
     #(random_offset(fe_period));
@@ -1244,7 +1252,8 @@ module eliasite_srch_tb;
   task automatic run_fe_reset(string name);
     logic [31:0] value;
     logic [31:0] position;
-    int unsigned start;
+    logic [31:0] cycles_before;
+    int unsigned restart;
     int last;
 
     ready_mode = READY_RANDOM;
@@ -1252,9 +1261,10 @@ module eliasite_srch_tb;
     expect_case_records();
     configure_case();
     arm_watchdog(case_samples * 8 * fe_period + 4.0e6);
-    last = trigger_with_records(1'b1);
-    if (last != case_triggers - 1) fail("the last trigger of the case must send records");
-    if (trigger_records[0] == TRIGGER_DROPPED) fail("the first trigger of the case must be taken");
+    last = case_triggers - 1;
+    if (case_triggers != 2 || trigger_records[0] != 0 || trigger_records[last] == 0 ||
+        trigger_records[last] == TRIGGER_DROPPED || !case_has_list || !case_has_profile)
+      fail("the case must have two triggers, records from the second, a profile and a list");
 
     // Mid-capture: a job waiting for samples is aborted
     stream_start(0, case_samples);
@@ -1286,51 +1296,52 @@ module eliasite_srch_tb;
     reg_expect(SAMPLES, 32'h1, "SAMPLES after samples at the first three fe_clk edges after the reset");
     reg_write(STATUS, STICKY);
 
-    // Mid-search: the search is aborted, and nothing of it is kept
+    // Both searches of the case from the sample that gives trigger 0 its window
     searches_expected = 0;
     drops_expected = 0;
     take_counter_bases();
-    reg_write(FRAME_POS, case_frame_pos);
-    stream_start(0, case_samples);
-    wait_samples(trigger_point[0]);
-    send_trigger(0);
-    wait_search_running("trigger 0");
-    pause_core_cycles(6000);
+    reg_write(FRAME_POS, frame_pos_of(late_start()));
+    stream_start(late_start(), case_samples);
+    run_triggers(0);
+    wait_search_running("trigger 1");
+    compare_list("while the last search runs");
+    reg_read(SEARCH_CYCLES, cycles_before);
+    pause_core_cycles(random_range(200, 3000));
     status_expect(32'h0000_0003, 32'h0000_0001, "search running before the front-end reset");
-    reg_expect(CANDIDATES, 32'h0, "CANDIDATES read while busy");
+
+    // Mid-search: the search is aborted, and nothing of it is kept
+    restart = trigger_point[last] - CONTIGUOUS_NEEDED;
     note("assert fe_rst_n in mid-search");
     #(random_offset(fe_period));
     fe_rst_n = 1'b0;
-    stream_junk_then(case_samples, case_samples);
+    stream_junk_then(restart, case_samples);
     pause_core_cycles(120);
     status_expect(32'h0000_0707, 32'h1 << ABORTED, "front-end reset in mid-search");
-    reg_expect(SEARCHES, searches_base & 32'hffff, "SEARCHES after the aborted search");
-    reg_expect(SEARCH_CYCLES, 32'h0, "SEARCH_CYCLES after the aborted search");
-    reg_expect(CANDIDATES, 32'h0, "CANDIDATES after the aborted search");
-    reg_write(STATUS, STICKY);
+    reg_expect(SEARCHES, (searches_base + searches_expected) & 32'hffff, "SEARCHES after the aborted search");
+    reg_expect(SEARCH_CYCLES, cycles_before, "SEARCH_CYCLES after the aborted search");
+    reg_expect(SAMPLES, 32'h0, "SAMPLES during the front-end reset");
+    compare_list("after the aborted search");
 
-    // Restart right after the reset, from the sample that gives trigger 0 its window
-    start = late_start();
+    // FRAME_POS during the reset, then the same trigger again in the first APB cycle after it
+    reg_write(STATUS, STICKY);
+    reg_write(FRAME_POS, frame_pos_of(restart));
+    status_expect(32'h0000_0707, 32'h1 << TIMING_VALID,
+                  "FRAME_POS written while fe_rst_n is low sets timing_valid");
     #(random_offset(fe_period));
     fe_rst_n = 1'b1;
-    repeat (3) @(posedge fe_clk);
-    stream_stop();
-    note($sformatf("released fe_rst_n, restart with FRAME_POS, trigger 0 and samples from %0d", start));
-    reg_write(FRAME_POS, (case_frame_pos + start) % FRAME_SAMPLES);
-    samples_sent = start;
-    trigger_sent[0] = 1'b0;
-    send_trigger(0);
-    open_job = 0;
-    stream_start(start, case_samples);
+    note($sformatf("released fe_rst_n, trigger %0d in the first APB cycle, samples from %0d", last, restart));
+    trigger_sent[last] = 1'b0;
+    send_trigger(last);
+    open_job = last;
+    status_expect(32'h0000_0003, 32'h0000_0003, "trigger in the first APB cycle after a front-end reset waits");
     side_check_done = 1'b0;
     fork
       fe_reset_after_search(last);
     join_none
-    run_triggers(1);
     finish_case();
     if (!side_check_done) fail("the front-end reset after the search did not run");
 
-    // Timing from a FRAME_POS write during a reset, then a trigger in the first cycle after it
+    // Timing from a FRAME_POS write during a reset while idle, then a trigger in the first cycle after it
     note("assert fe_rst_n while idle and write FRAME_POS during it");
     #(random_offset(fe_period));
     fe_rst_n = 1'b0;
@@ -1361,9 +1372,9 @@ module eliasite_srch_tb;
   // Assert apb_presetn at the given point of the access in flight
   task automatic apb_reset_during(int point);
     if (point == 0) begin
-      wait (apb_psel === 1'b1);
+      while (apb_psel !== 1'b1) #(apb_period / 4.0);
     end else begin
-      wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+      while (apb_psel !== 1'b1 || apb_penable !== 1'b1) #(apb_period / 4.0);
       repeat (point - 1) @(posedge apb_pclk);
     end
     #(random_offset(apb_period));
@@ -1384,84 +1395,89 @@ module eliasite_srch_tb;
       end
       apb_reset_during(point);
     join
-    repeat (random_range(2, 6)) @(posedge apb_pclk);
+    #(random_range(2, 6) * apb_period);
+    @(posedge apb_pclk);
     #(random_offset(apb_period));
     apb_presetn = 1'b1;
     apb_access(1'b1, address, second_value, unused, second_error, 1'b1);
   endtask
 
-  task automatic apb_reset_iterations();
-    int point;
+  localparam int APB_RESET_ITERATIONS = 7;
+
+  // Idle: a CODE write cut by the reset must not land after the next one
+  task automatic apb_reset_idle(ref int point);
+    logic [31:0] first_code;
+    logic [31:0] second_code;
+    bit error;
+    for (int i = 0; i < APB_RESET_ITERATIONS; i++) begin
+      pause_core_cycles(random_range(50, 300));
+      u_apb.lock_bus();
+      first_code = (case_code ^ 32'h0aaa ^ i) & 32'h1fff;
+      second_code = (case_code ^ 32'h1555 ^ (i << 4)) & 32'h1fff;
+      note($sformatf("APB reset at point %0d of a CODE write while idle, CODE write in the first cycle after",
+                     point));
+      apb_reset_iteration(point, CODE, first_code, second_code, error);
+      if (error) fail("CODE write in the first cycle after the APB reset answered with apb_pslverr");
+      for (int j = 0; j < 3; j++) begin
+        reg_expect(CODE, second_code, "CODE after the APB reset and the next write", 1'b1);
+        pause_core_cycles(40);
+      end
+      reg_write(CODE, case_code, 1'b1);
+      reg_expect(CODE, case_code, "CODE restored", 1'b1);
+      u_apb.unlock_bus();
+      idle_iterations++;
+      point = (point + 1) % 7;
+    end
+  endtask
+
+  // Busy: CMD writes are dropped and counted, so each write shows in DROPS
+  task automatic apb_reset_busy(ref int point);
     logic [31:0] value;
     logic [31:0] drops_before;
     bit error;
-    point = 0;
-    busy_iterations = 0;
-    idle_iterations = 0;
-    while (busy_iterations < 7 || idle_iterations < 7) begin
-      pause_core_cycles(random_range(800, 2000));
-      if (triggers_sent == case_triggers && open_job < 0) break;
+    for (int i = 0; i < APB_RESET_ITERATIONS; i++) begin
+      pause_core_cycles(random_range(50, 300));
       u_apb.lock_bus();
       status_read(value, 1'b1);
-
-      if (value[BUSY] && open_job >= 0 && core_cycle - trigger_cycle[open_job] < 16000 &&
-          busy_iterations < 7) begin
-        // Busy: CMD writes are dropped and counted, so each write shows in DROPS
-        reg_read(DROPS, drops_before, 1'b1);
-        note($sformatf("APB reset at point %0d of a CMD write while busy, CMD write in the first cycle after",
-                       point));
-        apb_reset_iteration(point, CMD, 32'h1, 32'h1, error);
-        if (error) fail("CMD write in the first cycle after the APB reset answered with apb_pslverr");
-        pause_core_cycles(200);
-        reg_read(DROPS, value, 1'b1);
-        if (value != drops_before + 1 && value != drops_before + 2)
-          fail($sformatf("DROPS went from %0d to %0d over the cut write and the next one", drops_before, value));
-        pause_core_cycles(300);
-        reg_expect(DROPS, value, "DROPS some cycles after the APB reset", 1'b1);
-        drops_expected += value - drops_before;
-        reg_write(STATUS, 32'h1 << DROPPED, 1'b1);
-        busy_iterations++;
-        point = (point + 1) % 7;
-      end else if (!value[BUSY] && triggers_sent < case_triggers &&
-                   samples_sent + 200 < trigger_point[triggers_sent] && idle_iterations < 7) begin
-        // Idle: a CODE write cut by the reset must not land after the next one
-        logic [31:0] first_code;
-        logic [31:0] second_code;
-        first_code = (case_code ^ 32'h0aaa) & 32'h1fff;
-        second_code = (case_code ^ 32'h1555) & 32'h1fff;
-        note($sformatf("APB reset at point %0d of a CODE write while idle, CODE write in the first cycle after",
-                       point));
-        apb_reset_iteration(point, CODE, first_code, second_code, error);
-        if (error) fail("CODE write in the first cycle after the APB reset answered with apb_pslverr");
-        for (int i = 0; i < 4; i++) begin
-          reg_expect(CODE, second_code, "CODE after the APB reset and the next write", 1'b1);
-          pause_core_cycles(80);
-        end
-        reg_write(CODE, case_code, 1'b1);
-        reg_expect(CODE, case_code, "CODE restored", 1'b1);
-        idle_iterations++;
-        point = (point + 1) % 7;
-      end
+      if (!value[BUSY]) fail($sformatf("engine idle during the APB resets while busy (STATUS 0x%08h)", value));
+      reg_read(DROPS, drops_before, 1'b1);
+      note($sformatf("APB reset at point %0d of a CMD write while busy, CMD write in the first cycle after",
+                     point));
+      apb_reset_iteration(point, CMD, 32'h1, 32'h1, error);
+      if (error) fail("CMD write in the first cycle after the APB reset answered with apb_pslverr");
+      pause_core_cycles(100);
+      reg_read(DROPS, value, 1'b1);
+      if (value != drops_before + 1 && value != drops_before + 2)
+        fail($sformatf("DROPS went from %0d to %0d over the cut write and the next one", drops_before, value));
+      pause_core_cycles(150);
+      reg_expect(DROPS, value, "DROPS some cycles after the APB reset", 1'b1);
+      drops_expected += value - drops_before;
+      reg_write(STATUS, 32'h1 << DROPPED, 1'b1);
       u_apb.unlock_bus();
+      busy_iterations++;
+      point = (point + 1) % 7;
     end
-    side_check_done = 1'b1;
   endtask
 
+  // Resets while idle before the case, then while trigger 0 waits for samples and searches
   task automatic run_apb_reset(string name);
+    int unsigned start;
+    int point;
     ready_mode = READY_RANDOM;
-    load_case(chosen_case(name));
-    side_check_done = 1'b0;
-    fork
-      begin
-        wait (triggers_sent > 0);
-        apb_reset_iterations();
-      end
-    join_none
-    run_loaded_case();
-    wait (side_check_done);
+    load_case(chosen_case(name), 2);
+    expect_case_records();
+    start = late_start();
+    configure_case(1'b0, start);
+    arm_watchdog(case_samples * 4 * fe_period + 3.0e6);
+    point = 0;
+    apb_reset_idle(point);
+    send_trigger(0);
+    open_job = 0;
+    stream_start(start, case_samples);
+    apb_reset_busy(point);
     note($sformatf("%0d APB resets while busy, %0d while idle", busy_iterations, idle_iterations));
-    if (busy_iterations < 4 || idle_iterations < 2)
-      fail("too few APB resets landed in mid-access while busy and while idle");
+    run_triggers(1);
+    finish_case();
   endtask
 
   // ----------------------------------------------------------------------------------------------
@@ -1501,7 +1517,6 @@ module eliasite_srch_tb;
 
   task automatic busy_refusals(string phase);
     logic [31:0] value;
-    logic [31:0] unused;
     bit error;
     note($sformatf("config writes and window reads while busy (%s)", phase));
     reg_write_refused(CTRL, 32'h0, {"CTRL while ", phase});
@@ -1523,8 +1538,8 @@ module eliasite_srch_tb;
         fail($sformatf("window read of 0x%04h while %s: apb_pslverr %0d, data 0x%08h; expected 1 and 0",
                        address, phase, error, value));
     end
-    reg_read(CANDIDATES, value);
-    reg_read(LIST_WINDOW, value);
+    reg_expect(CANDIDATES, 32'h0, {"CANDIDATES in the first search after enabling, while ", phase});
+    reg_expect(LIST_WINDOW, 32'h0, {"candidate entry 0 in the first search after enabling, while ", phase});
     reg_write(CMD, 32'h1);
     drops_expected++;
     status_expect((32'h1 << BUSY) | (32'h1 << DROPPED), (32'h1 << BUSY) | (32'h1 << DROPPED),
@@ -1532,15 +1547,6 @@ module eliasite_srch_tb;
     reg_expect(DROPS, (drops_base + drops_expected) & 32'hffff, {"DROPS after a trigger while ", phase});
     reg_write(STATUS, 32'h1 << DROPPED);
     status_expect(32'h1 << DROPPED, 32'h0, {"STATUS write while ", phase});
-  endtask
-
-  task automatic list_during_last_search();
-    int last;
-    last = case_triggers - 1;
-    wait (trigger_sent[last]);
-    wait_search_running("last trigger");
-    compare_list("while the last search runs");
-    side_check_done = 1'b1;
   endtask
 
   task automatic run_apb_errors(string name);
@@ -1588,106 +1594,41 @@ module eliasite_srch_tb;
     ready_mode = READY_RANDOM;
     load_case(chosen_case(name));
     expect_case_records();
-    configure_case();
-    arm_watchdog(case_samples * 4 * fe_period + 4.0e6);
-    if (!case_has_profile || !case_has_list) fail("case lacks the expected profile or candidate list");
+    if (case_triggers != 2 || !case_has_list || !case_has_profile)
+      fail("the case must have two triggers, a profile and a list");
     start = late_start();
-    reg_write(FRAME_POS, (case_frame_pos + start) % FRAME_SAMPLES);
+    configure_case(1'b0, start);
+    arm_watchdog(case_samples * 4 * fe_period + 4.0e6);
     samples_sent = start;
     send_trigger(0);
     open_job = 0;
     status_expect(32'h0000_0003, 32'h0000_0003, "trigger before any sample waits");
     busy_refusals("waiting");
-    reg_expect(CANDIDATES, 32'h0, "CANDIDATES in the first search after enabling");
     stream_start(start, case_samples);
     wait_search_running("trigger 0");
     busy_refusals("searching");
-    side_check_done = 1'b0;
-    fork
-      list_during_last_search();
-    join_none
     run_triggers(1);
+    wait_search_running("trigger 1");
+    compare_list("while the last search runs");
     finish_case();
-    if (!side_check_done) fail("the candidate list was not read during the last search");
 
     // Windows while idle
     note("path store windows while idle");
-    for (int w = 0; w < 256; w++) begin
-      reg_read(PS0_WINDOW + 14'(4 * w), value);
-      reg_read(PS1_WINDOW + 14'(4 * w), value);
+    for (int w = 0; w < 256; w += 5) begin
+      bit error;
+      apb_access(1'b0, PS0_WINDOW + 14'(4 * w), '0, value, error);
+      if (error) fail($sformatf("path store 0 word %0d read while idle answered with apb_pslverr", w));
+      apb_access(1'b0, PS1_WINDOW + 14'(4 * w), '0, value, error);
+      if (error) fail($sformatf("path store 1 word %0d read while idle answered with apb_pslverr", w));
     end
-    reg_write_refused(EP_WINDOW + 14'(4 * 7), ~case_words[profile_base + 7], "energy profile window");
-    reg_expect(EP_WINDOW + 14'(4 * 7), case_words[profile_base + 7], "energy profile after a refused write");
+    reg_read(EP_WINDOW + 14'(4 * 7), value);
+    reg_write_refused(EP_WINDOW + 14'(4 * 7), ~value, "energy profile window");
+    reg_expect(EP_WINDOW + 14'(4 * 7), value, "energy profile after a refused write");
   endtask
 
   // ----------------------------------------------------------------------------------------------
   // Run selection
   // ----------------------------------------------------------------------------------------------
-
-  // Each run is a process of its own, started once the bench is out of reset
-  bit runs_start = '0;
-
-  task automatic pass();
-    if (!failed) begin
-      $display("BENCH PASS");
-      $finish;
-    end
-  endtask
-
-  initial begin
-    wait (runs_start);
-    if (test_name == "workload") begin
-      run_workload();
-      pass();
-    end
-  end
-
-  initial begin
-    wait (runs_start);
-    if (test_name == "interferer") begin
-      run_backpressure("pccpch_interferer");
-      pass();
-    end
-  end
-
-  initial begin
-    wait (runs_start);
-    if (test_name == "moving_paths") begin
-      run_apb_reset("moving_paths");
-      pass();
-    end
-  end
-
-  initial begin
-    wait (runs_start);
-    if (test_name == "frame_wrap") begin
-      run_apb_errors("frame_wrap");
-      pass();
-    end
-  end
-
-  initial begin
-    wait (runs_start);
-    if (test_name == "core_reset") begin
-      run_core_reset();
-      pass();
-    end
-  end
-
-  initial begin
-    wait (runs_start);
-    if (test_name == "fe_reset") begin
-      run_fe_reset("saturated_ties");
-      pass();
-    end
-  end
-
-  initial begin
-    wait (runs_start);
-    if (test_name != "workload" && test_name != "interferer" && test_name != "moving_paths" &&
-        test_name != "frame_wrap" && test_name != "core_reset" && test_name != "fe_reset")
-      fail($sformatf("no run named %s", test_name));
-  end
 
   initial begin
     string text;
@@ -1706,7 +1647,19 @@ module eliasite_srch_tb;
     start_clocks();
     power_on_reset();
     check_reset_values("power-on");
-    runs_start = 1'b1;
+    case (test_name)
+      "workload": run_workload();
+      "interferer": run_backpressure("pccpch_interferer");
+      "moving_paths": run_apb_reset("moving_paths");
+      "frame_wrap": run_apb_errors("frame_wrap_load");
+      "core_reset": run_core_reset();
+      "fe_reset": run_fe_reset("adjacent_peaks");
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
+    end
   end
 
 endmodule

@@ -17,9 +17,25 @@ module srch_tb_apb_master (
 
   localparam int TIMEOUT_CYCLES = 4000;
 
+  typedef enum int {PHASE_IDLE, PHASE_SETUP, PHASE_ACCESS} phase_t;
+
   bit locked = '0;
   bit in_access = '0;
   int unsigned accesses = '0;
+
+  // Request from the bench and its response
+  bit request_valid = '0;
+  bit request_write = '0;
+  logic [13:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  bit response_valid = '0;
+  logic [31:0] response_data = '0;
+  bit response_error = '0;
+  bit response_aborted = '0;
+  bit response_hung = '0;
+
+  phase_t phase = PHASE_IDLE;
+  int unsigned waited = '0;
 
   initial begin
     psel = 1'b0;
@@ -37,7 +53,7 @@ module srch_tb_apb_master (
 
   // Serve one caller at a time
   task automatic lock_bus();
-    wait (!locked);
+    while (locked) @(posedge pclk);
     locked = 1'b1;
   endtask
 
@@ -45,72 +61,58 @@ module srch_tb_apb_master (
     locked = 1'b0;
   endtask
 
-  // Requests from the bench, served one at a time by the process below
-  bit request_valid = '0;
-  bit request_write = '0;
-  logic [13:0] request_address = '0;
-  logic [31:0] request_data = '0;
-  bit response_valid = '0;
-  logic [31:0] response_data = '0;
-  bit response_error = '0;
-  bit response_aborted = '0;
-  bit response_hung = '0;
-
-  // Run one access from its setup phase to the response
-  initial begin
-    int waited;
-    forever begin
-      wait (request_valid);
-      response_data = '0;
-      response_error = 1'b0;
-      response_aborted = 1'b0;
-      response_hung = 1'b0;
-      in_access = 1'b1;
-
-      // Setup phase
-      @(posedge pclk);
-      psel <= 1'b1;
+  function automatic void respond(bit aborted, bit hung);
+    response_aborted = aborted;
+    response_hung = hung;
+    if (presetn) begin
+      psel <= 1'b0;
       penable <= 1'b0;
-      pwrite <= request_write;
-      paddr <= request_address;
-      pwdata <= request_data;
+    end
+    accesses++;
+    in_access = 1'b0;
+    request_valid = 1'b0;
+    phase = PHASE_IDLE;
+    response_valid = 1'b1;
+  endfunction
 
-      // Access phase
-      @(posedge pclk);
-      if (!presetn) begin
-        response_aborted = 1'b1;
-      end else begin
-        penable <= 1'b1;
-        waited = 0;
-        forever begin
-          @(posedge pclk);
-          if (!presetn) begin
-            response_aborted = 1'b1;
-            break;
-          end
-          if (pready) begin
-            response_data = prdata;
-            response_error = pslverr;
-            break;
-          end
-          waited++;
-          if (waited > TIMEOUT_CYCLES) begin
-            response_hung = 1'b1;
-            break;
-          end
+  // Run each access from its setup phase to the response
+  always @(posedge pclk) begin
+    case (phase)
+      PHASE_SETUP: begin
+        if (!presetn) begin
+          respond(1'b1, 1'b0);
+        end else begin
+          penable <= 1'b1;
+          waited = 0;
+          phase = PHASE_ACCESS;
         end
       end
-
-      // Idle
-      if (presetn) begin
-        psel <= 1'b0;
-        penable <= 1'b0;
+      PHASE_ACCESS: begin
+        if (!presetn) begin
+          respond(1'b1, 1'b0);
+        end else if (pready) begin
+          response_data = prdata;
+          response_error = pslverr;
+          respond(1'b0, 1'b0);
+        end else begin
+          waited++;
+          if (waited > TIMEOUT_CYCLES) respond(1'b0, 1'b1);
+        end
       end
-      accesses++;
-      in_access = 1'b0;
-      request_valid = 1'b0;
-      response_valid = 1'b1;
-    end
+      default: begin
+        if (request_valid && !response_valid) begin
+          response_data = '0;
+          response_error = 1'b0;
+          in_access = 1'b1;
+          psel <= 1'b1;
+          penable <= 1'b0;
+          pwrite <= request_write;
+          paddr <= request_address;
+          pwdata <= request_data;
+          phase = PHASE_SETUP;
+        end
+      end
+    endcase
   end
 
   task automatic access(input bit write, input logic [13:0] address, input logic [31:0] write_data,
