@@ -185,3 +185,9 @@ equiv-place: $(FLOW_BUILD)/place.odb
 	$(EQUIV_PREPARE) --top $(FLOW_TOP) --netlist $(FLOW_BUILD)/place.v --scan --libs $(KIT_LIBS_ss_100C_1v60) \
 	    --sources $(RTL_SOURCES) --stages $(SYNTH_DIR)/stages --folder $(EQUIV_PLACE_DIR)
 	$(call EQUIV_IN,$(EQUIV_PLACE_DIR))
+
+# Picture of the routed layout
+picture-final: $(FLOW_BUILD)/final.png
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.inputs flow/picture.tcl
+	$(FLOW_ENV) FLOW_PICTURE_STAGE=final $(VIEWER_RUN) flow/picture.tcl > $(FLOW_BUILD)/logs/picture_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture_final.log; exit 1; }
+	@echo "flow: wrote $@"

@@ -1,10 +1,13 @@
 Runs
 ====
 
-Each row is one run of the flow on a committed state. Setup and hold slack
-are the flow's own figures at ss_100C_1v60 with 5% derates and 0.4 ns setup
-uncertainty (hold at ff_n40C_1v95 where the stage has a tree). Placement
-figures use ideal clocks. A dash means the stage did not produce the figure.
+Each row is one run of the flow on a committed state. Trial rows give the
+flow's own figures at ss_100C_1v60 with 5% derates, 0.4 ns setup uncertainty
+and ideal clocks. Sign-off rows give sign-off's extracted figures: setup at
+ss_100C_1v60 and hold at ff_n40C_1v95. Overflow is counted against the
+tracks that global routing may use, which it cuts by the layer adjustments;
+no edge of any run was short of real tracks. A dash means the stage did not
+produce the figure.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +33,7 @@ figures use ideal clocks. A dash means the stage did not produce the figure.
      - 583,887
      - trial_placement.rst
    * - trial-14
-     - LANES 14
+     - 1a13a27 (LANES 14)
      - detailed placement
      - +0.458
      - 0
@@ -39,3 +42,33 @@ figures use ideal clocks. A dash means the stage did not produce the figure.
      - -
      - 560,073
      - trial_placement.rst
+   * - full1
+     - 3d838fa
+     - full sign-off
+     - -0.325
+     - -2.353
+     - +0.058
+     - 0 edges short
+     - 0
+     - 585,572
+     - first_signoff.rst
+   * - flowfix
+     - b66161e and flow changes of fb353d4
+     - sign-off of slack, electrical, clocks, antenna, routing
+     - +0.244
+     - 0
+     - +0.104
+     - 0 edges short
+     - 0
+     - 605,646
+     - first_signoff.rst
+   * - clean
+     - f8ede1a, clean checkout
+     - make signoff
+     - +0.244
+     - 0
+     - +0.104
+     - 0 edges short
+     - 0
+     - 605,646
+     - clean_signoff.rst
