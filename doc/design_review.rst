@@ -23,23 +23,25 @@ finding, and its state in this repository.
      - The window starts on a pilot symbol boundary and the estimator uses
        the four 256-chip symbol sums, over which the other channelization
        codes cancel.
-     - Bench run with the ``pccpch_interferer`` case; the model's
-       comparison with floating-point weights and SINR.
+     - Bench run ``interferer`` (case ``pccpch_interferer``, records
+       compared bit for bit with the model); the model's test against
+       floating-point weights and SINR (within 3e-3). Passing.
    * - R2
      - Without preloading, a batch takes 255 + L/2 cycles, so 24 lanes give a
        search-overhead ratio of 1.074 against the goal of 1.05.
      - high
      - A LANES-word shadow bank captures the next batch's first samples; only
        a segment's first batch fills.
-     - ``FIGURE search_cycles`` and ``FIGURE lanes`` of the workload run
-       against the specification's goal.
+     - ``FIGURE search_cycles`` and ``FIGURE lanes`` of the ``workload`` run
+       against the goal: 37,991 cycles at 14 lanes, 1.0145. Passing.
    * - R3
      - At 12 lanes a search takes 44,032 cycles and each trigger starts
        later than the last, so slot_cycles passes 52,083 by the fourth slot.
      - high
      - LANES is 14 to 24 and even, checked at elaboration.
-     - Workload run of four or more back-to-back slots, ``FIGURE
-       slot_cycles``; the elaboration check in ``srch_delay_line``.
+     - ``workload`` run of four back-to-back slots, ``FIGURE slot_cycles``
+       39,551; the elaboration check in ``srch_delay_line``, seen to fail at
+       15 lanes. Passing.
    * - R4
      - A core reset before the request toggle is synchronized leaves the
        request set, and the refused write is performed after the reset.
@@ -47,47 +49,52 @@ finding, and its state in this repository.
      - Either reset clears both sides of the handshake, each released by its
        own domain, and the bridge refuses accesses while its copy of the core
        reset is asserted.
-     - Bench runs with a core reset and an APB reset alone in mid-access, and
-       an access in the first cycle after each reset; the bridge's unit test.
+     - Bench runs ``moving_paths`` (fourteen APB resets in mid-access) and
+       ``core_reset``, each with an access in the first cycle after the
+       reset; the bridge's unit test. Passing.
    * - R5
      - A front-end reset during a search shifts the buffer contents, so later
        segments correlate against the wrong samples.
      - high
      - The front-end reset counts as a writer pause and aborts the search,
        which then updates neither fingers nor candidates.
-     - Bench run with a front-end reset in mid-search and a trigger in the
-       first cycle after it; the sample-buffer assertions.
+     - Bench run ``fe_reset`` (reset in mid-search and in mid-capture, then
+       a trigger in the first cycle after it, checked against the model);
+       the sample-buffer assertions. Passing.
    * - R6
      - Selection for search k+1 overwrites the delays that the solver and
        ranker of search k still read.
      - medium
      - Two candidate lists, swapped when a search starts.
-     - Bench run with the ``moving_paths`` case.
+     - Bench run ``moving_paths``. Passing.
    * - R7
      - With one path-store port the solver chain is exactly 24 cycles, and 25
        with four multipliers.
      - medium
      - Both ports of both path stores are read; six two-stage multipliers
        give 23 cycles.
-     - The 24-cycle assertion in ``srch_solver`` on every path of every run.
+     - The 24-cycle assertion in ``srch_solver`` on every path of every run
+       (23 cycles measured), seen to fire at a bound of 20. Passing.
    * - R8
      - With "at least both neighbours" an all-zero profile makes every
        hypothesis a maximum; with "greater than both" a saturated plateau
        gives none.
      - medium
      - Greater than h - 1 and at least h + 1.
-     - Bench runs with the ``zeros``, ``plateau`` and ``adjacent_peaks``
-       cases; the selection unit test.
+     - Bench runs ``core_reset`` (``zeros``, ``plateau``) and ``fe_reset``
+       (``adjacent_peaks``); the selection unit test. Passing.
    * - R9
      - With 50 um channels the top macro row was 2,779 um in a 2,800 um
        core, and PS0's read port faced the core edge.
      - medium
      - PS0 and PS1 move to the lower row, with 60 um channels.
-     - The first floorplan's picture and the floorplan check.
+     - The floorplan check in CI (macro rows, channels, orientations, pin
+       edge), seen to fail on a rotated macro; the layout pictures. Passing.
    * - R10
      - Sign-off's utilization counts taps, scan flops and repair buffers, so
        it reads above the floorplan's 46%.
      - low
      - 46% is the floorplan's figure from the synthesized netlist, and
        sign-off's is recorded beside it.
-     - The trial placement's record in runs/.
+     - runs/trial_placement.rst (46.0% and 49.2%), and sign-off's 49.6%
+       beside the floorplan's 45.99% in every full run.
