@@ -25,7 +25,10 @@ finding, and its state in this repository.
        codes cancel.
      - Bench run ``interferer`` (case ``pccpch_interferer``, records
        compared bit for bit with the model); the model's test against
-       floating-point weights and SINR (within 3e-3). Passing.
+       floating-point weights and SINR (within 3e-3). Passing. Over 400
+       signals the model's median SINR with P-CCPCH on against off is 0.37
+       times lower from 64-chip sub-sums and unchanged from 256-chip sums
+       (model/make_cases.py, ``--r1-trials 400``).
    * - R2
      - Without preloading, a batch takes 255 + L/2 cycles, so 24 lanes give a
        search-overhead ratio of 1.074 against the goal of 1.05.
