@@ -525,3 +525,36 @@ chains 0 to 7 in the core domain, 8 in the APB domain and 9 in the front-end
 domain. No chain ends on the first stage of a synchronizer. Clock gates are
 ``sky130_fd_sc_hd__sdlclkp`` cells inside ``srch_clock_gate``, with
 ``scan_en`` on SCE, at every register group with a load enable.
+
+Sign-off
+--------
+
+The machine's ``signoff`` command signs off the level with
+``signoff/eliasite_srch.toml``, which includes the specification's limits.
+It checks the bench on the RTL and on both netlists, coverage and mutants,
+equivalence, crossings, timing in both modes at every corner with extracted
+parasitics, the layout, IR drop, DRC and LVS. The project's own checks
+(``make checks``) cover the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+   * - ``check-scan``
+     - Each of the ten chains shifts a pattern through the routed netlist in
+       exactly its length
+   * - ``check-reset``
+     - No control output is unknown after reset, in a four-state simulation
+       of the RTL and the synthesized netlist
+   * - ``check-correlation``
+     - The routed estimate lies within 0.64 ns of extracted slack on the 500
+       worst endpoints
+   * - ``check-margins``
+     - Setup slack falls from each stage to sign-off by less than its margin
+   * - ``check-clocks``
+     - Starting utilization, skew under one gate and insertion delay per
+       clock
+
+The block is flat, so flat timing across a hierarchy does not apply and has
+no check.
