@@ -19,7 +19,8 @@ PYTHON ?= python3
 .PHONY: help cases model-test lock ci ci-signoff ci-flow ci-early signoff
 
 # Sign-off groups that CI runs on every landing
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+# Coverage joins at RTL freeze
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_CONFIG := signoff/eliasite_srch.toml
 
 help:
