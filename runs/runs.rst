@@ -72,3 +72,13 @@ produce the figure.
      - 0
      - 605,646
      - clean_signoff.rst
+   * - final
+     - e5ae93e, working tree
+     - make signoff, SIGNOFF PASS
+     - +0.244
+     - 0
+     - +0.104
+     - 0 edges short
+     - 0
+     - 605,646
+     - final_signoff.rst
