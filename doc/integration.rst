@@ -9,8 +9,9 @@ and the timing budgets.
 Hand-off views
 --------------
 
-``make final`` builds the layout, and ``make signoff`` runs the sign-off on
-it. The views that you receive are built, not committed.
+``make final`` builds the layout, ``make views`` writes the hand-off views
+from it, and ``make signoff`` runs the sign-off. The views are built, not
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -19,16 +20,21 @@ it. The views that you receive are built, not committed.
      - Built file
    * - GDS
      - ``build/flow/final.gds``
-   * - DEF of the routed block
-     - ``build/flow/final.def``
+   * - LEF abstract
+     - ``build/flow/views/eliasite_srch.lef``
    * - Netlist
-     - ``build/flow/route.v``
+     - ``build/flow/views/eliasite_srch.v``
+   * - Liberty, one for each corner
+     - ``build/flow/views/eliasite_srch_CORNER.lib`` for ss_100C_1v60,
+       tt_025C_1v80 and ff_n40C_1v95
    * - SPEF, one for each corner
-     - sign-off's ``parasitics/`` folder
+     - ``build/flow/views/eliasite_srch_CORNER.spef``
    * - SDC by mode
-     - ``constraints/eliasite_srch_func.sdc``, ``constraints/eliasite_srch_shift.sdc``
+     - ``build/flow/views/eliasite_srch_func.sdc`` and ``_shift.sdc``
 
-A LEF abstract and Liberty timing views of the block are not built yet.
+Each Liberty view is written in a session that loads only its own corner,
+because a view written with several corners loaded takes the slow corner's
+clock-to-output. The Liberty views hold the functional mode only.
 
 Outline and pins
 ----------------

@@ -191,3 +191,15 @@ picture-final: $(FLOW_BUILD)/final.png
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.inputs flow/picture.tcl
 	$(FLOW_ENV) FLOW_PICTURE_STAGE=final $(VIEWER_RUN) flow/picture.tcl > $(FLOW_BUILD)/logs/picture_final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture_final.log; exit 1; }
 	@echo "flow: wrote $@"
+
+# Hand-off views: LEF abstract, netlist, SDC, and a Liberty view and SPEF for each corner, one session a corner
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+.PHONY: views
+views: $(FLOW_BUILD)/route.odb
+	@mkdir -p $(FLOW_BUILD)/logs
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "flow: views at $$corner"; \
+	  $(FLOW_ENV) FLOW_VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(FLOW_BUILD)/views

@@ -1,0 +1,31 @@
+# Hand-off views of the routed block
+
+source flow/setup.tcl
+
+# Take one corner a session, because a view written with several corners loaded takes the slow corner's clock-to-output
+set corner [flow_env FLOW_VIEW_CORNER ss_100C_1v60]
+set views $flow(build)/views
+file mkdir $views
+read_stage_at_corners route [list $corner]
+
+# Extract the routed wires with the corner's rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit(rules,$corner)
+write_spef $views/eliasite_srch_$corner.spef
+read_spef -corner $corner $views/eliasite_srch_$corner.spef
+
+# Time the block with its functional constraints and the built tree
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Write the timing view of this corner
+write_timing_model -corner $corner -library_name eliasite_srch_$corner $views/eliasite_srch_$corner.lib
+puts "views: wrote $views/eliasite_srch_$corner.lib and its SPEF"
+
+# Write the abstract, the netlist and the constraints once, with the slow corner
+if {$corner eq "ss_100C_1v60"} {
+    write_abstract_lef -bloat_occupied_layers $views/eliasite_srch.lef
+    write_verilog $views/eliasite_srch.v
+    foreach sdc [glob constraints/eliasite_srch_*.sdc] { file copy -force $sdc $views/ }
+    puts "views: wrote $views/eliasite_srch.lef, the netlist and the SDC"
+}
