@@ -59,3 +59,17 @@ points of the RTL check rest on 20,000 random cycles rather than a proof;
 four mutants survive (a finish-flag constant in ``srch_ctrl``, a FIFO
 read-pointer synchronizer bit, the segment start's load condition, and lost
 resets on registers that are rewritten before use), within the bars.
+
+Clean checkout
+--------------
+
+``make signoff`` then ran on a fresh clone of commit b0efde3 with an empty
+build folder, from synthesis to GDS. It gave SIGNOFF PASS with 30 checks,
+the record check among them, which compared its figures with
+runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2939 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS eliasite_srch: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -82,3 +82,13 @@ produce the figure.
      - 0
      - 605,646
      - final_signoff.rst
+   * - clean2
+     - b0efde3, clean checkout
+     - make signoff, SIGNOFF PASS
+     - +0.244
+     - 0
+     - +0.104
+     - 0 edges short
+     - 0
+     - 605,646
+     - final_signoff.rst
