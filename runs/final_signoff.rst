@@ -73,3 +73,7 @@ runs/signoff.csv:
    PASS  drc          3 of 3 items passed, 2939 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS eliasite_srch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks passed after it (scan, reset, correlation within
+0.64 ns on all 500 endpoints, margins, clocks), and ``make signoff`` exited
+with 0.
