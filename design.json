@@ -4,6 +4,7 @@
     "rtl/srch_pkg.sv",
     "rtl/srch_sync_bit.sv",
     "rtl/srch_reset_sync.sv",
+    "rtl/srch_reset_notice.sv",
     "rtl/srch_clock_gate.sv",
     "rtl/srch_sram_512x32.sv",
     "rtl/srch_sram_256x32.sv",

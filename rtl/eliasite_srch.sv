@@ -40,14 +40,10 @@ module eliasite_srch
   // Scan outputs are driven by the stitched chains after layout
   assign scan_out = '0;
 
-  // Reset synchronizers, own domain and crossing domains
+  // Reset synchronizers, one a domain
   logic rst_n;
   logic fe_rst_sync_n;
   logic apb_rst_sync_n;
-  logic fe_reset_core_n;
-  logic core_reset_fe_n;
-  logic core_reset_apb_n;
-  logic apb_reset_core_n;
 
   srch_reset_sync u_core_reset (
     .clk       (core_clk),
@@ -70,34 +66,6 @@ module eliasite_srch
     .rst_out_n (apb_rst_sync_n)
   );
 
-  srch_reset_sync u_fe_reset_core (
-    .clk       (core_clk),
-    .rst_in_n  (fe_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (fe_reset_core_n)
-  );
-
-  srch_reset_sync u_core_reset_fe (
-    .clk       (fe_clk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_reset_fe_n)
-  );
-
-  srch_reset_sync u_core_reset_apb (
-    .clk       (apb_pclk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_reset_apb_n)
-  );
-
-  srch_reset_sync u_apb_reset_core (
-    .clk       (core_clk),
-    .rst_in_n  (apb_presetn),
-    .test_mode (test_mode),
-    .rst_out_n (apb_reset_core_n)
-  );
-
   // APB bridge
   logic        reg_valid;
   logic        reg_write;
@@ -110,7 +78,6 @@ module eliasite_srch
   srch_apb_bridge u_apb_bridge (
     .pclk             (apb_pclk),
     .presetn          (apb_rst_sync_n),
-    .core_reset_apb_n (core_reset_apb_n),
     .psel             (apb_psel),
     .penable          (apb_penable),
     .pwrite           (apb_pwrite),
@@ -121,7 +88,6 @@ module eliasite_srch
     .pslverr          (apb_pslverr),
     .clk              (core_clk),
     .rst_n            (rst_n),
-    .apb_reset_core_n (apb_reset_core_n),
     .scan_en          (scan_en),
     .reg_valid        (reg_valid),
     .reg_write        (reg_write),
@@ -210,26 +176,25 @@ module eliasite_srch
   // Sample FIFO
   logic        sample_valid;
   logic [31:0] sample_data;
+  logic        fe_in_reset;
 
   srch_sample_fifo u_sample_fifo (
     .fe_clk          (fe_clk),
     .fe_rst_n        (fe_rst_sync_n),
-    .core_reset_fe_n (core_reset_fe_n),
     .fe_valid        (fe_valid),
     .fe_data         (fe_data),
     .clk             (core_clk),
     .rst_n           (rst_n),
-    .fe_reset_core_n (fe_reset_core_n),
     .scan_en         (scan_en),
     .sample_valid    (sample_valid),
-    .sample_data     (sample_data)
+    .sample_data     (sample_data),
+    .fe_in_reset     (fe_in_reset)
   );
 
   // Sample writer
   logic        search_active;
   logic [15:0] write_limit;
   logic [15:0] write_count;
-  logic        fe_in_reset;
   logic        sb_write_en;
   logic [15:0] sb_write_index;
   logic [31:0] sb_write_data;
@@ -237,10 +202,10 @@ module eliasite_srch
   srch_sample_writer u_sample_writer (
     .clk             (core_clk),
     .rst_n           (rst_n),
-    .fe_reset_core_n (fe_reset_core_n),
     .scan_en         (scan_en),
     .sample_valid    (sample_valid),
     .sample_data     (sample_data),
+    .fe_in_reset     (fe_in_reset),
     .frame_pos_write (frame_pos_write),
     .frame_pos_value (frame_pos_value),
     .search_active   (search_active),
@@ -249,7 +214,6 @@ module eliasite_srch
     .frame_pos_next  (frame_pos_next),
     .contiguous      (contiguous),
     .timing_valid    (timing_valid),
-    .fe_in_reset     (fe_in_reset),
     .discard_pulse   (discard_pulse),
     .sb_write_en     (sb_write_en),
     .sb_write_index  (sb_write_index),

@@ -4,7 +4,6 @@ module srch_apb_bridge (
   // APB side
   input  logic        pclk,
   input  logic        presetn,
-  input  logic        core_reset_apb_n,
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -17,7 +16,6 @@ module srch_apb_bridge (
   // Core side
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        apb_reset_core_n,
   input  logic        scan_en,
   output logic        reg_valid,
   output logic        reg_write,
@@ -28,25 +26,9 @@ module srch_apb_bridge (
   input  logic        reg_slverr
 );
 
-  // APB side state
-  logic        apb_handshake_rst_n;
-  logic        busy;
-  logic        request;
-  logic        acknowledge_seen;
-  logic        start;
-  logic        finish;
-  logic        accept;
-  logic        held_write;
-  logic [11:0] held_addr;
-  logic [31:0] held_wdata;
-  logic        pready_q;
-  logic        pslverr_q;
-  logic [31:0] prdata_q;
-  logic        hold_clk;
-  logic        prdata_clk;
-
   // Core side state
-  logic        core_handshake_rst_n;
+  logic        request_meta;
+  logic [1:0]  request_delay;
   logic        request_seen;
   logic        acknowledge;
   logic        pending;
@@ -58,14 +40,57 @@ module srch_apb_bridge (
   logic        capture_clk;
   logic        response_clk;
 
-  // Either reset clears both handshake flops and both synchronizers
-  assign apb_handshake_rst_n = presetn & core_reset_apb_n;
-  assign core_handshake_rst_n = rst_n & apb_reset_core_n;
+  // Each side is cleared by its own reset only. The other side learns of it
+  // from a notice, and the toggles cross in four stages so that the notice
+  // always blocks them first.
+  logic apb_wait;
+  logic apb_notice;
+  logic core_wait;
+  logic core_notice;
 
-  // Start on every select not yet answered, also one pending from reset
-  assign start = psel & ~busy & ~pready_q;
-  assign accept = start & core_reset_apb_n;
-  assign finish = busy & (~core_reset_apb_n | (acknowledge_seen == request));
+  srch_reset_notice u_notice_apb_reset (
+    .source_clk    (pclk),
+    .source_rst_n  (presetn),
+    .source_wait   (apb_wait),
+    .target_clk    (clk),
+    .target_rst_n  (rst_n),
+    .target_notice (apb_notice)
+  );
+
+  srch_reset_notice u_notice_core_reset (
+    .source_clk    (clk),
+    .source_rst_n  (rst_n),
+    .source_wait   (core_wait),
+    .target_clk    (pclk),
+    .target_rst_n  (presetn),
+    .target_notice (core_notice)
+  );
+
+  // APB side state
+  logic        busy;
+  logic        request;
+  logic        acknowledge_meta;
+  logic [1:0]  acknowledge_delay;
+  logic        acknowledge_seen;
+  logic        start;
+  logic        refuse;
+  logic        finish;
+  logic        accept;
+  logic        held_write;
+  logic [11:0] held_addr;
+  logic [31:0] held_wdata;
+  logic        pready_q;
+  logic        pslverr_q;
+  logic [31:0] prdata_q;
+  logic        hold_clk;
+  logic        prdata_clk;
+
+  // Start on every select not yet answered, also one pending from reset,
+  // once the core has seen the last APB reset or is itself in reset
+  assign start = psel & ~busy & ~pready_q & (~apb_wait | core_notice);
+  assign refuse = start & core_notice;
+  assign accept = start & ~core_notice;
+  assign finish = busy & (core_notice | (acknowledge_seen == request));
 
   // Hold the access while the request differs from the acknowledge
   srch_clock_gate u_gate_hold (
@@ -75,21 +100,17 @@ module srch_apb_bridge (
     .gated_clk (hold_clk)
   );
 
-  always_ff @(posedge hold_clk or negedge presetn) begin
-    if (!presetn) begin
-      held_write <= 1'b0;
-      held_addr <= '0;
-      held_wdata <= '0;
-    end else begin
-      held_write <= pwrite;
-      held_addr <= paddr[13:2];
-      held_wdata <= pwdata;
-    end
+  always_ff @(posedge hold_clk) begin
+    held_write <= pwrite;
+    held_addr <= paddr[13:2];
+    held_wdata <= pwdata;
   end
 
-  // Toggle the request for each accepted access
-  always_ff @(posedge pclk or negedge apb_handshake_rst_n) begin
-    if (!apb_handshake_rst_n) begin
+  // Toggle the request for each accepted access, and return to 0 while the core is reset
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      request <= 1'b0;
+    end else if (core_notice) begin
       request <= 1'b0;
     end else if (accept) begin
       request <= ~request;
@@ -98,10 +119,20 @@ module srch_apb_bridge (
 
   srch_sync_bit u_sync_ack (
     .clk   (pclk),
-    .rst_n (apb_handshake_rst_n),
+    .rst_n (presetn),
     .d     (acknowledge),
-    .q     (acknowledge_seen)
+    .q     (acknowledge_meta)
   );
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      acknowledge_delay <= '0;
+    end else begin
+      acknowledge_delay <= {acknowledge_delay[0], acknowledge_meta};
+    end
+  end
+
+  assign acknowledge_seen = acknowledge_delay[1];
 
   // Wait for the acknowledge, or refuse while the core is in reset
   always_ff @(posedge pclk or negedge presetn) begin
@@ -110,11 +141,11 @@ module srch_apb_bridge (
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
     end else begin
-      pready_q <= (start & ~core_reset_apb_n) | finish;
-      if (start & ~core_reset_apb_n) begin
+      pready_q <= refuse | finish;
+      if (refuse) begin
         pslverr_q <= 1'b1;
       end else if (finish) begin
-        pslverr_q <= ~core_reset_apb_n | response_slverr;
+        pslverr_q <= core_notice | response_slverr;
       end else begin
         pslverr_q <= 1'b0;
       end
@@ -137,7 +168,7 @@ module srch_apb_bridge (
   always_ff @(posedge prdata_clk or negedge presetn) begin
     if (!presetn) begin
       prdata_q <= '0;
-    end else if (finish & core_reset_apb_n) begin
+    end else if (finish & ~core_notice) begin
       prdata_q <= response_rdata;
     end else begin
       prdata_q <= '0;
@@ -151,13 +182,23 @@ module srch_apb_bridge (
   // Core side: synchronize the request
   srch_sync_bit u_sync_request (
     .clk   (clk),
-    .rst_n (core_handshake_rst_n),
+    .rst_n (rst_n),
     .d     (request),
-    .q     (request_seen)
+    .q     (request_meta)
   );
 
-  // Launch one register access per request toggle
-  assign launch = (request_seen != acknowledge) & ~pending & ~in_flight;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_delay <= '0;
+    end else begin
+      request_delay <= {request_delay[0], request_meta};
+    end
+  end
+
+  assign request_seen = request_delay[1];
+
+  // Launch one register access per request toggle, never while either notice stands
+  assign launch = (request_seen != acknowledge) & ~pending & ~in_flight & ~apb_notice & ~core_wait;
   assign answer = reg_ack & pending;
 
   srch_clock_gate u_gate_capture (
@@ -195,8 +236,11 @@ module srch_apb_bridge (
     end
   end
 
-  always_ff @(posedge clk or negedge core_handshake_rst_n) begin
-    if (!core_handshake_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      acknowledge <= 1'b0;
+    end else if (apb_notice) begin
       pending <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
@@ -211,7 +255,8 @@ module srch_apb_bridge (
     end
   end
 
-  // Hold the answer until the next access
+  // Hold the answer until the next access. It has no reset, so that a core
+  // reset cannot change it while the APB side takes it.
   srch_clock_gate u_gate_response (
     .clk       (clk),
     .enable    (answer),
@@ -219,14 +264,9 @@ module srch_apb_bridge (
     .gated_clk (response_clk)
   );
 
-  always_ff @(posedge response_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      response_rdata <= '0;
-      response_slverr <= 1'b0;
-    end else begin
-      response_rdata <= reg_rdata;
-      response_slverr <= reg_slverr;
-    end
+  always_ff @(posedge response_clk) begin
+    response_rdata <= reg_rdata;
+    response_slverr <= reg_slverr;
   end
 
 endmodule

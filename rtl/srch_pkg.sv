@@ -21,6 +21,9 @@ package srch_pkg;
   localparam int MIN_LEAD_SAMPLES = 576;
   localparam int MIN_CONTIGUOUS_SAMPLES = 1088;
 
+  // Front-end edges counted after its reset synchronizer releases
+  localparam int FE_RELEASE_EDGES = 30;
+
   // Widths
   localparam int SAMPLE_WIDTH = 32;
   localparam int SYMBOL_WIDTH = 18;

@@ -5,12 +5,12 @@ module srch_sample_writer
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        fe_reset_core_n,
   input  logic        scan_en,
 
   // Samples from the FIFO
   input  logic        sample_valid,
   input  logic [31:0] sample_data,
+  input  logic        fe_in_reset,
 
   // Frame timing from the registers
   input  logic        frame_pos_write,
@@ -25,7 +25,6 @@ module srch_sample_writer
   output logic [16:0] frame_pos_next,
   output logic [10:0] contiguous,
   output logic        timing_valid,
-  output logic        fe_in_reset,
   output logic        discard_pulse,
 
   // Sample buffer write
@@ -43,7 +42,6 @@ module srch_sample_writer
   logic        write;
   logic        discard;
 
-  assign fe_in_reset = ~fe_reset_core_n;
   assign limit_distance = write_count - write_limit;
   assign paused = search_active & ~limit_distance[15];
   assign write = sample_valid & ~paused;

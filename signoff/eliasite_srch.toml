@@ -78,6 +78,11 @@ from = ["u_apb_bridge.request*", "u_apb_bridge.acknowledge*"]
 reason = "APB request and acknowledge toggles of the handshake"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.u_notice_*", "u_sample_fifo.u_notice_*"]
+reason = "reset notices and their echoes, levels held until the other domain has seen them"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.held_*", "u_apb_bridge.response_*"]
 reason = "address, write data and read data are held stable until the other side's synchronized toggle qualifies them"

@@ -13,7 +13,7 @@ UNIT_RTL := $(UNIT_ROOT)/rtl
 UNIT_BENCHES := srch_apb_bridge srch_sample_fifo srch_sample_writer
 
 # Sources of each bench, after the package and the wrappers
-UNIT_COMMON := $(UNIT_RTL)/srch_pkg.sv $(UNIT_RTL)/srch_clock_gate.sv $(UNIT_RTL)/srch_sync_bit.sv $(UNIT_RTL)/srch_reset_sync.sv
+UNIT_COMMON := $(UNIT_RTL)/srch_pkg.sv $(UNIT_RTL)/srch_clock_gate.sv $(UNIT_RTL)/srch_sync_bit.sv $(UNIT_RTL)/srch_reset_sync.sv $(UNIT_RTL)/srch_reset_notice.sv
 srch_apb_bridge_SOURCES := $(UNIT_RTL)/srch_apb_bridge.sv $(UNIT_RTL)/srch_regs.sv
 srch_sample_fifo_SOURCES := $(UNIT_RTL)/srch_sample_fifo.sv
 srch_sample_writer_SOURCES := $(UNIT_RTL)/srch_sample_writer.sv

@@ -54,13 +54,9 @@ module srch_apb_bridge_tb;
   // Reset synchronizers as the top places them
   logic apb_rst_sync_n;
   logic core_rst_sync_n;
-  logic core_reset_apb_n;
-  logic apb_reset_core_n;
 
   srch_reset_sync u_apb_reset (.clk(apb_pclk), .rst_in_n(apb_presetn), .test_mode(1'b0), .rst_out_n(apb_rst_sync_n));
   srch_reset_sync u_core_reset (.clk(core_clk), .rst_in_n(core_rst_n), .test_mode(1'b0), .rst_out_n(core_rst_sync_n));
-  srch_reset_sync u_core_reset_apb (.clk(apb_pclk), .rst_in_n(core_rst_n), .test_mode(1'b0), .rst_out_n(core_reset_apb_n));
-  srch_reset_sync u_apb_reset_core (.clk(core_clk), .rst_in_n(apb_presetn), .test_mode(1'b0), .rst_out_n(apb_reset_core_n));
 
   logic        reg_valid;
   logic        reg_write;
@@ -73,7 +69,6 @@ module srch_apb_bridge_tb;
   srch_apb_bridge dut (
     .pclk             (apb_pclk),
     .presetn          (apb_rst_sync_n),
-    .core_reset_apb_n (core_reset_apb_n),
     .psel             (psel),
     .penable          (penable),
     .pwrite           (pwrite),
@@ -84,7 +79,6 @@ module srch_apb_bridge_tb;
     .pslverr          (pslverr),
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
-    .apb_reset_core_n (apb_reset_core_n),
     .scan_en          (1'b0),
     .reg_valid        (reg_valid),
     .reg_write        (reg_write),
@@ -280,6 +274,17 @@ module srch_apb_bridge_tb;
     end
   end
 
+  // An access may be refused up to this edge after core_rst_n rises
+  localparam int CORE_REFUSED_EDGES = 12;
+  int latest_refused = 0;
+
+  // Count the register accesses that the core sees
+  int register_accesses = 0;
+
+  always @(posedge core_clk) begin
+    if (reg_valid) register_accesses++;
+  end
+
   int min_latency = 1000;
   int max_latency = 0;
 
@@ -297,7 +302,7 @@ module srch_apb_bridge_tb;
     #(50 + $urandom_range(0, 30));
     core_rst_n = 1'b1;
     apb_presetn = 1'b1;
-    idle(5);
+    idle(CORE_REFUSED_EDGES);
 
     $display("bridge: plain accesses and latency");
     expect_read(CAP, {8'd0, 8'd64, 8'd12, 8'(srch_pkg::LANES)}, 1'b0);
@@ -387,7 +392,7 @@ module srch_apb_bridge_tb;
     end
 
     $display("bridge: accesses in the first cycles after a core reset");
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 24; k++) begin
       core_rst_n = 1'b0;
       idle(3);
       #($urandom_range(0, 19));
@@ -401,12 +406,35 @@ module srch_apb_bridge_tb;
         $display("bridge: ERROR access not answered after a core reset");
         errors++;
       end
-      if (k >= 1 && last_slverr) begin
+      if (last_slverr && k + 2 > latest_refused) latest_refused = k + 2;
+      if (k + 2 > CORE_REFUSED_EDGES && last_slverr) begin
         $display("bridge: ERROR access at edge %0d after a core reset refused", k + 2);
         errors++;
       end
       idle(10);
       expect_read(LOAD, last_slverr ? LOAD_RESET : value, 1'b0);
+    end
+    $display("bridge: the latest access refused after a core reset started at edge %0d", latest_refused);
+
+    $display("bridge: APB resets alone between accesses");
+    for (int i = 0; i < 40; i++) begin
+      int accesses_before;
+      // Leave the toggles at 1 or 0 by an odd or even number of writes
+      for (int j = 0; j <= i % 2; j++) expect_write(LOAD, 32'(i * 2 + j), 1'b0);
+      idle($urandom_range(0, 5));
+      accesses_before = register_accesses;
+      triggers_before = triggers;
+      #($urandom_range(0, 19));
+      apb_presetn = 1'b0;
+      #($urandom_range(5, 120));
+      apb_presetn = 1'b1;
+      idle(30);
+      if (register_accesses != accesses_before || triggers != triggers_before) begin
+        $display("bridge: ERROR an APB reset alone gave %0d register accesses in the core",
+                 register_accesses - accesses_before);
+        errors++;
+      end
+      expect_read(LOAD, 32'(i * 2 + i % 2), 1'b0);
     end
 
     $display("bridge: APB reset during accesses");

@@ -50,23 +50,17 @@ module srch_sample_fifo_tb;
   // Reset synchronizers as the top places them
   logic core_rst_sync_n;
   logic fe_rst_sync_n;
-  logic fe_reset_core_n;
-  logic core_reset_fe_n;
 
   srch_reset_sync u_core_reset (.clk(core_clk), .rst_in_n(core_rst_n), .test_mode(1'b0), .rst_out_n(core_rst_sync_n));
   srch_reset_sync u_fe_reset (.clk(fe_clk), .rst_in_n(fe_rst_n), .test_mode(1'b0), .rst_out_n(fe_rst_sync_n));
-  srch_reset_sync u_fe_reset_core (.clk(core_clk), .rst_in_n(fe_rst_n), .test_mode(1'b0), .rst_out_n(fe_reset_core_n));
-  srch_reset_sync u_core_reset_fe (.clk(fe_clk), .rst_in_n(core_rst_n), .test_mode(1'b0), .rst_out_n(core_reset_fe_n));
 
   srch_sample_fifo dut (
     .fe_clk          (fe_clk),
     .fe_rst_n        (fe_rst_sync_n),
-    .core_reset_fe_n (core_reset_fe_n),
     .fe_valid        (fe_valid),
     .fe_data         (fe_data),
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
-    .fe_reset_core_n (fe_reset_core_n),
     .scan_en         (1'b0),
     .sample_valid    (sample_valid),
     .sample_data     (sample_data)
@@ -83,6 +77,11 @@ module srch_sample_fifo_tb;
   int errors = 0;
 
   // Count edges since each reset rose and classify the sample taken at this edge
+  // Edges dropped after each reset rises: exactly 32 after the front end's
+  // (one more where the release meets an edge), at most 16 after the core's
+  localparam int FE_DROPPED = 32;
+  localparam int CORE_DROPPED_MAX = 16;
+
   always @(negedge fe_rst_n) fe_edges_since_fe_rise = 0;
   always @(negedge core_rst_n) fe_edges_since_core_rise = 0;
 
@@ -90,8 +89,12 @@ module srch_sample_fifo_tb;
     if (fe_rst_n) fe_edges_since_fe_rise++;
     if (core_rst_n) fe_edges_since_core_rise++;
     if (fe_valid && sent < SAMPLES) begin
-      if (fe_edges_since_fe_rise > 2 && fe_edges_since_core_rise > 2) status[sent] = MUST;
-      else status[sent] = NEVER;
+      if (!fe_rst_n || !core_rst_n || fe_edges_since_fe_rise <= FE_DROPPED || fe_edges_since_core_rise <= 2)
+        status[sent] = NEVER;
+      else if (fe_edges_since_fe_rise == FE_DROPPED + 1 || fe_edges_since_core_rise <= CORE_DROPPED_MAX)
+        status[sent] = MAY;
+      else
+        status[sent] = MUST;
       sent_time[sent] = $realtime;
       sent++;
     end
@@ -125,7 +128,7 @@ module srch_sample_fifo_tb;
           errors++;
         end
         if (status[k] == NEVER) begin
-          $display("fifo: ERROR sample %0d taken in reset or at the first two edges after release", k);
+          $display("fifo: ERROR sample %0d taken in reset or at an edge dropped after the release", k);
           errors++;
         end
         for (int j = last_received + 1; j < k; j++) begin

@@ -8,7 +8,7 @@ module srch_sample_writer_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
-  logic fe_reset_core_n = 1'b1;
+  logic fe_in_reset = 1'b0;
   logic sample_valid = 1'b0;
   logic [31:0] sample_data = '0;
   logic frame_pos_write = 1'b0;
@@ -20,7 +20,6 @@ module srch_sample_writer_tb;
   logic [16:0] frame_pos_next;
   logic [10:0] contiguous;
   logic timing_valid;
-  logic fe_in_reset;
   logic discard_pulse;
   logic sb_write_en;
   logic [15:0] sb_write_index;
@@ -31,10 +30,10 @@ module srch_sample_writer_tb;
   srch_sample_writer dut (
     .clk             (clk),
     .rst_n           (rst_n),
-    .fe_reset_core_n (fe_reset_core_n),
     .scan_en         (1'b0),
     .sample_valid    (sample_valid),
     .sample_data     (sample_data),
+    .fe_in_reset     (fe_in_reset),
     .frame_pos_write (frame_pos_write),
     .frame_pos_value (frame_pos_value),
     .search_active   (search_active),
@@ -43,7 +42,6 @@ module srch_sample_writer_tb;
     .frame_pos_next  (frame_pos_next),
     .contiguous      (contiguous),
     .timing_valid    (timing_valid),
-    .fe_in_reset     (fe_in_reset),
     .discard_pulse   (discard_pulse),
     .sb_write_en     (sb_write_en),
     .sb_write_index  (sb_write_index),
@@ -80,7 +78,6 @@ module srch_sample_writer_tb;
       check("frame_pos_next", frame_pos_next, expected_pos);
       check("contiguous", contiguous, expected_contiguous);
       check("timing_valid", timing_valid, expected_timing);
-      check("fe_in_reset", fe_in_reset, !fe_reset_core_n);
       check("sb_write_en", sb_write_en, expect_write);
       check("discard_pulse", discard_pulse, expect_discard);
       if (expect_write) begin
@@ -105,11 +102,11 @@ module srch_sample_writer_tb;
     if (expect_discard) discards++;
     if (frame_pos_write) expected_pos = frame_pos_value;
     else if (sample_valid) expected_pos = (expected_pos + 1) % FRAME_SAMPLES;
-    if (!fe_reset_core_n || frame_pos_write || expect_discard) expected_contiguous = 0;
+    if (fe_in_reset || frame_pos_write || expect_discard) expected_contiguous = 0;
     else if (expect_write && expected_contiguous < 2047) expected_contiguous++;
     if (frame_pos_write) expected_timing = 1'b1;
-    else if (!fe_reset_core_n && !previous_in_reset) expected_timing = 1'b0;
-    previous_in_reset = !fe_reset_core_n;
+    else if (fe_in_reset && !previous_in_reset) expected_timing = 1'b0;
+    previous_in_reset = fe_in_reset;
     if (!rst_n) begin
       expected_count = 0;
       expected_pos = 0;
@@ -174,10 +171,10 @@ module srch_sample_writer_tb;
     samples(20, 1);
 
     $display("writer: front-end reset");
-    fe_reset_core_n = 1'b0;
+    fe_in_reset = 1'b1;
     repeat (5) step(1'b0, 1'b0, 0);
     step(1'b0, 1'b1, 5);
-    fe_reset_core_n = 1'b1;
+    fe_in_reset = 1'b0;
     samples(10, 1);
     step(1'b0, 1'b1, 77);
     samples(10, 1);
@@ -202,11 +199,11 @@ module srch_sample_writer_tb;
       end else if (choice == 3 && search_active) begin
         write_limit = write_limit + 16'($urandom_range(0, 30));
       end else if (choice == 1) begin
-        fe_reset_core_n = !fe_reset_core_n;
+        fe_in_reset = !fe_in_reset;
       end
       step($urandom_range(0, 3) == 0, choice == 2, $urandom_range(0, FRAME_SAMPLES - 1));
     end
-    fe_reset_core_n = 1'b1;
+    fe_in_reset = 1'b0;
     search_active = 1'b0;
     step(1'b0, 1'b0, 0);
 
