@@ -14,7 +14,17 @@ extract_parasitics -ext_model_file $kit(rules,$corner)
 write_spef $views/eliasite_srch_$corner.spef
 read_spef -corner $corner $views/eliasite_srch_$corner.spef
 
-# Time the block with its functional constraints and the built tree
+# Time the block with its functional constraints and the built tree, without
+# the driving cells, because the timing model would count the clock port's
+# driver into every arc and show the integrator a better hold than the block has
+set sdc_in [open $flow(sdc)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set view_sdc $flow(build)/view_[file tail $flow(sdc)]
+set sdc_out [open $view_sdc w]
+puts $sdc_out [regsub -all -line {^set_driving_cell .*$} $sdc_text {}]
+close $sdc_out
+set flow(sdc) $view_sdc
 read_constraints
 set_propagated_clock [all_clocks]
 
