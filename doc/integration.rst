@@ -34,7 +34,10 @@ committed.
 
 Each Liberty view is written in a session that loads only its own corner,
 because a view written with several corners loaded takes the slow corner's
-clock-to-output. The Liberty views hold the functional mode only.
+clock-to-output. The Liberty views hold the functional mode only. They are
+timed without the SDC's input driving cells, because the timing model would
+count the clock port's driver into every arc and show a better hold than the
+block has. Give the block's ports the drivers of your own level.
 
 Outline and pins
 ----------------
