@@ -83,13 +83,13 @@ set_false_path -hold -from $resets
 set core_synchronizers [registers_of core_clk $synchronizer]
 set fe_synchronizers [registers_of fe_clk $synchronizer]
 set apb_synchronizers [registers_of apb_pclk $synchronizer]
-# Gray write pointer and front-end reset into core synchronizers: one core period, latency aside
+# Gray write pointer and reset notices into core synchronizers: one core period, latency aside
 set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks fe_clk] -to $core_synchronizers
-# Gray write pointer and front-end reset into core synchronizers: no hold relation
+# Gray write pointer and reset notices into core synchronizers: no hold relation
 set_false_path -hold -from [get_clocks fe_clk] -to $core_synchronizers
-# Gray read pointer into front-end synchronizers: one core period, latency aside
+# Gray read pointer and reset notices into front-end synchronizers: one core period, latency aside
 set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks core_clk] -to $fe_synchronizers
-# Gray read pointer into front-end synchronizers: no hold relation
+# Gray read pointer and reset notices into front-end synchronizers: no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to $fe_synchronizers
 # FIFO words, read only once the synchronized write pointer shows them
 set_max_delay $crossing_ns -ignore_clock_latency -from [registers_of fe_clk $fifo] -to [get_clocks core_clk]
@@ -97,13 +97,13 @@ set_max_delay $crossing_ns -ignore_clock_latency -from [registers_of fe_clk $fif
 set_false_path -hold -from [registers_of fe_clk $fifo] -to [get_clocks core_clk]
 
 # APB toggle handshake, apb_pclk to core_clk and back
-# Request toggle into core synchronizers: one core period, latency aside
+# Request toggle and reset notices into core synchronizers: one core period, latency aside
 set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks apb_pclk] -to $core_synchronizers
-# Request toggle into core synchronizers: no hold relation
+# Request toggle and reset notices into core synchronizers: no hold relation
 set_false_path -hold -from [get_clocks apb_pclk] -to $core_synchronizers
-# Acknowledge toggle into APB synchronizers: one core period, latency aside
+# Acknowledge toggle and reset notices into APB synchronizers: one core period, latency aside
 set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks core_clk] -to $apb_synchronizers
-# Acknowledge toggle into APB synchronizers: no hold relation
+# Acknowledge toggle and reset notices into APB synchronizers: no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to $apb_synchronizers
 # Held address, data and direction, read by the core after the synchronized request
 set_max_delay $crossing_ns -ignore_clock_latency -from [registers_of apb_pclk $bridge] -to [get_clocks core_clk]

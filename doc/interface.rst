@@ -314,13 +314,22 @@ has finished. ``busy`` falls in the same cycle as ``done`` or ``aborted``
 is set.
 
 A trigger is accepted when the engine is idle, ``enable`` is 1 and
-``timing_valid`` is 1. The engine then waits until the contiguous count is at
+``timing_valid`` is 1. A front-end reset clears ``timing_valid``, because
+the samples lost during it would shift every later path delay, so triggers
+are dropped until software has written ``FRAME_POS`` again. The engine then waits until the contiguous count is at
 least 1,088 and starts the search. A trigger that is not accepted is dropped,
 ``DROPS`` increments and ``dropped`` is set. When the records of a search have
 been sent (or none was due), ``done`` is set and ``SEARCHES`` increments.
 
 Setting ``enable`` from 0 to 1 empties both candidate lists, so the first
-search after enabling sends no records.
+search after enabling sends no records. A search start makes the list of the
+last completed selection active. Where no selection has completed since the
+last search start, because that search was aborted, the active list is kept.
+
+Window reads of the energy profile and the path stores are refused while
+``busy`` is 1. That interval runs from the accepted trigger to the end of the
+selection, the solver and the ranking that follow the search, because those
+units use both ports of EP, PS0 and PS1.
 
 Outcomes where requests meet
 ----------------------------
@@ -368,31 +377,36 @@ directly.
    * - ``core_rst_n``
      - Clears every core register: configuration to its reset values,
        candidate lists emptied, engine idle, counters and status cleared,
-       ``fgr_valid`` low. The sample FIFO is emptied on both sides. The
-       APB bridge answers every access with ``apb_pslverr`` and no effect
-       while its synchronized copy of the core reset is asserted. The SRAM
-       contents are kept.
+       ``fgr_valid`` low. The sample FIFO is emptied on both sides, the
+       front-end side once it sees the core's reset notice. The APB bridge
+       answers every access with ``apb_pslverr`` and no effect while it holds
+       the core's reset notice. The SRAM contents are kept.
    * - ``fe_rst_n``
      - Clears the front-end registers and empties the sample FIFO on both
-       sides. In the core it counts as a writer pause: the contiguous count is
-       cleared, ``timing_valid`` is cleared, and a job that is waiting or
-       searching is aborted with ``aborted`` set. Software writes
+       sides, the core side once it sees the reset's notice. In the core it
+       counts as a writer pause: the contiguous count is cleared,
+       ``timing_valid`` is cleared, and a job that is waiting or searching is
+       aborted with ``aborted`` set. Software writes
        ``FRAME_POS`` again, during the reset or after it. An aborted search updates
        neither the fingers nor the candidate lists. A job past its search is
        not disturbed.
    * - ``apb_presetn``
-     - Clears the APB bridge on both sides of its handshake. An access in
-       flight takes effect at most once and is never replayed after the
-       reset. The core's registers are kept.
+     - Clears the APB side of the bridge. The core side drops its end of the
+       handshake when it sees the reset's notice, and it starts no register
+       access on its own. An access in flight takes effect at most once and
+       is never replayed after the reset. The core's registers are kept.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-* Samples at the first two rising edges of ``fe_clk`` after ``fe_rst_n`` or
-  ``core_rst_n`` rises are dropped, as are samples while either is low. Later
-  samples are taken.
+* Samples while ``fe_rst_n`` or ``core_rst_n`` is low are dropped. After
+  ``fe_rst_n`` rises, the samples at exactly the first 32 rising edges of
+  ``fe_clk`` are dropped, or 33 where ``fe_rst_n`` rises within a setup time
+  of an edge. After ``core_rst_n`` rises, samples at up to the first 16
+  rising edges of ``fe_clk`` can be dropped. Later samples are taken.
 * ``fgr_valid`` is low while the core is in reset.
-* ``apb_pready`` is low while the bridge is in reset. An access whose access
-  phase is pending when the bridge leaves reset is then served.
-* An access that starts within two ``apb_pclk`` cycles after ``core_rst_n``
+* ``apb_pready`` is low while the bridge is in reset and until the core has
+  seen the reset's notice. An access whose access phase is pending when the
+  bridge leaves reset is then served.
+* An access that starts within 12 ``apb_pclk`` cycles after ``core_rst_n``
   rises can still be refused with ``apb_pslverr``. It then has no effect.
   Later accesses are served.

@@ -43,6 +43,29 @@ The three clocks are asynchronous to each other. There are no generated
 clocks and no clock muxes. Each reset is asserted asynchronously and released
 through a two-flop synchronizer of its own domain (``srch_reset_sync``).
 
+A reset clears the registers of its own domain and no others. An asynchronous
+clear from another domain is not timed against the receiving clock, so it
+could clear two registers of a running domain on either side of one of its
+edges. The other domains learn of a reset from a reset notice
+(``srch_reset_notice``). The reset sets the notice, which crosses through a
+two-flop synchronizer and stays set until its echo has come back, so a reset
+of any length is seen. The receiving side stretches the notice by four
+cycles, and the source side waits four cycles after the echo has fallen.
+While the notice stands, the receiving side returns its end of the APB
+handshake or of the sample FIFO to the reset state and decodes nothing from
+the other side. The request and acknowledge toggles and the FIFO pointers
+cross in four stages (a two-flop synchronizer and two more registers). A
+notice reaches the receiving logic after two or three of its cycles, and a
+toggle or pointer cleared by the same reset after four or five, so the notice
+always blocks it first, provided that the reset tree's skew stays below one
+receiving period.
+
+After a front-end reset the FIFO takes no sample for a fixed count of
+``fe_clk`` edges (``FE_RELEASE_EDGES``, 30, after the synchronizer's two),
+so that software knows which sample is the first one taken. The notice's
+handshake ends well inside that count at the rated clocks, which an assertion
+checks on every run.
+
 Two modes are signed off. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 ``shift``, all three clocks run at 40 ns (25 MHz), ``scan_en`` and
 ``test_mode`` are 1, and ``test_mode`` bypasses the reset synchronizers so
@@ -64,17 +87,22 @@ Crossings
      - Scheme
    * - ``fe_clk`` samples
      - ``core_clk``
-     - 8 x 32 FIFO, Gray-coded pointers through two-flop synchronizers
+     - 8 x 32 FIFO, Gray-coded pointers through two-flop synchronizers and
+       two more registers
    * - APB request
      - ``core_clk``
-     - Request toggle through ``srch_sync_bit``; address and data held stable
-       while the toggle differs from the acknowledge
+     - Request toggle through ``srch_sync_bit`` and two more registers. Address
+       and data are held stable while the toggle differs from the acknowledge
    * - core acknowledge
      - ``apb_pclk``
-     - Acknowledge toggle through ``srch_sync_bit``; read data held stable
-   * - each reset
-     - every domain that it clears
+     - Acknowledge toggle through ``srch_sync_bit`` and two more registers.
+       Read data is held stable
+   * - each reset pin
+     - its own domain
      - ``srch_reset_sync``
+   * - reset notices
+     - core and front end, core and APB, both ways
+     - ``srch_reset_notice``: notice and echo through ``srch_sync_bit``
 
 Every crossing is bounded by one core period (12.8 ns) with
 ``set_max_delay -ignore_clock_latency`` and has no hold check.
@@ -118,7 +146,7 @@ Units
      - Job sequencer: trigger, wait, search, solve, records
    * - wrappers
      - ``srch_sram_512x32``, ``srch_sram_256x32``, ``srch_clock_gate``,
-       ``srch_sync_bit``, ``srch_reset_sync``
+       ``srch_sync_bit``, ``srch_reset_sync``, ``srch_reset_notice``
 
 ``LANES`` in ``srch_pkg`` sets the size. It must be even and within 14 to 24,
 which an elaboration check enforces.
