@@ -34,10 +34,10 @@ define expect_failure
 endef
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-reset check-reset-bad check-correlation check-correlation-bad \
-    check-margins check-margins-bad check-clocks check-clocks-bad
+    check-margins check-margins-bad check-clocks check-clocks-bad check-reset-domains check-reset-domains-bad
 
-checks: check-scan check-reset check-correlation check-margins check-clocks
-checks-bad: check-scan-bad check-reset-bad check-correlation-bad check-margins-bad check-clocks-bad
+checks: check-scan check-reset check-correlation check-margins check-clocks check-reset-domains
+checks-bad: check-scan-bad check-reset-bad check-correlation-bad check-margins-bad check-clocks-bad check-reset-domains-bad
 
 # Scan shift through every chain of the routed netlist, or of the placed one before routing
 SCAN_NETLIST ?= $(if $(wildcard $(FLOW_BUILD)/route.v),$(FLOW_BUILD)/route.v,$(FLOW_BUILD)/place.v)
@@ -127,3 +127,19 @@ check-clocks: $(CLOCK_ARRIVALS)
 check-clocks-bad: $(CLOCK_ARRIVALS)
 	$(FAULT) utilization $(FLOORPLAN_LOG) $(CHECKS_BAD)/floorplan.log
 	$(call expect_failure,$(CLOCK_CHECK) --floorplan-log $(CHECKS_BAD)/floorplan.log,48.00%.*FAIL,a starting utilization of 48%,clocks)
+
+# Asynchronous clear and preset of every flop from its own domain's reset pin only
+RESET_DOMAIN_NETLIST ?= $(SYNTH_DIR)/$(FLOW_TOP).v
+RESET_DOMAIN_LIBERTY := $(CHECK_KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+    $(CHECK_KIT_REF)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+    $(CHECK_KIT_REF)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+RESET_DOMAINS = $(PYTHON) checks/reset_domains.py --liberty $(RESET_DOMAIN_LIBERTY) \
+    --domain core_clk=core_rst_n --domain fe_clk=fe_rst_n --domain apb_pclk=apb_presetn
+
+check-reset-domains:
+	$(RESET_DOMAINS) --netlist $(RESET_DOMAIN_NETLIST)
+
+check-reset-domains-bad:
+	@mkdir -p $(CHECKS_BAD)
+	$(FAULT) reset-cross $(RESET_DOMAIN_NETLIST) $(CHECKS_BAD)/reset_cross.v
+	$(call expect_failure,$(RESET_DOMAINS) --netlist $(CHECKS_BAD)/reset_cross.v,in core_clk is reset by fe_rst_n,a core flop cleared by the front-end reset,reset_domains)

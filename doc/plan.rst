@@ -583,6 +583,9 @@ parasitics, the layout, IR drop, DRC and LVS. The project's own checks
    * - ``check-clocks``
      - Starting utilization, skew under one gate and insertion delay per
        clock
+   * - ``check-reset-domains``
+     - A flop's asynchronous clear or preset is reached by its own domain's
+       reset pin and no other, in the synthesized netlist
 
 The block is flat, so flat timing across a hierarchy does not apply and has
 no check.

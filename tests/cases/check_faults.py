@@ -75,8 +75,26 @@ def utilization(source, target):
     print(f"check_faults: {target}: starting utilization 48.00%")
 
 
+# Clear one core flop from the front-end reset synchronizer in a copy of the netlist
+def reset_cross(source, target):
+    text = Path(source).read_text()
+    synchronizer = re.search(r"\\u_fe_reset\.stage2\S*\s+\([^;]*?\.Q\((.*?)\)", text)
+    if not synchronizer:
+        sys.exit(f"check_faults: {source}: no flop u_fe_reset.stage2")
+    flops = [match for match in re.finditer(r"sky130_fd_sc_hd__df\w+ (\S+)\s+\([^;]*\);", text)
+             if ".CLK(core_clk)" in match.group(0) and ".RESET_B(" in match.group(0)]
+    if not flops:
+        sys.exit(f"check_faults: {source}: no flop with a RESET_B clocked by core_clk")
+    flop = flops[len(flops) // 2]
+    old = re.search(r"\.RESET_B\((.*?)\)", flop.group(0)).group(1)
+    body = flop.group(0).replace(f".RESET_B({old})", f".RESET_B({synchronizer.group(1)})")
+    Path(target).write_text(text[:flop.start()] + body + text[flop.end():])
+    print(f"check_faults: {target}: RESET_B of {flop.group(1)} moved from {old.strip()} to {synchronizer.group(1).strip()}")
+
+
 FAULTS = {"chain-length": chain_length, "scan-swap": scan_swap, "reset-removed": reset_removed,
-          "estimate-shift": estimate_shift, "stage-wns": stage_wns, "utilization": utilization}
+          "estimate-shift": estimate_shift, "stage-wns": stage_wns, "utilization": utilization,
+          "reset-cross": reset_cross}
 
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()
