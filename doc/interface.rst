@@ -386,7 +386,8 @@ directly.
        sides, the core side once it sees the reset's notice. In the core it
        counts as a writer pause: the contiguous count is cleared,
        ``timing_valid`` is cleared, and a job that is waiting or searching is
-       aborted with ``aborted`` set. Software writes
+       aborted with ``aborted`` set. A job accepted on a ``FRAME_POS``
+       written during the reset waits for the samples that follow it. Software writes
        ``FRAME_POS`` again, during the reset or after it. An aborted search updates
        neither the fingers nor the candidate lists. A job past its search is
        not disturbed.
@@ -406,7 +407,8 @@ No port accepts a transfer while the logic behind it is in reset:
 * ``fgr_valid`` is low while the core is in reset.
 * ``apb_pready`` is low while the bridge is in reset and until the core has
   seen the reset's notice. An access whose access phase is pending when the
-  bridge leaves reset is then served.
+  bridge leaves reset is then served, and it completes by the 30th rising
+  edge of ``apb_pclk`` after ``apb_presetn`` rises.
 * An access that starts within 12 ``apb_pclk`` cycles after ``core_rst_n``
   rises can still be refused with ``apb_pslverr``. It then has no effect.
   Later accesses are served.

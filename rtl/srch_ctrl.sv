@@ -108,7 +108,10 @@ module srch_ctrl #(
   logic [15:0] window_start;
 
   assign accept = trigger && (state == STATE_IDLE) && enable && timing_valid;
-  assign abort = fe_in_reset && (state == STATE_WAITING || state == STATE_SEARCH);
+  // Abort on the timing that a front-end reset cleared, not on the reset
+  // itself, so that a job accepted on a new FRAME_POS during the reset waits
+  // for the samples after it
+  assign abort = !timing_valid && (state == STATE_WAITING || state == STATE_SEARCH);
   assign begin_search = (state == STATE_WAITING) && !fe_in_reset && window_ready;
   assign search_done = (state == STATE_SEARCH) && !fe_in_reset && last_batch_seen &&
                        (settle == 2'(SETTLE_CYCLES)) && energy_idle && estimator_idle;
