@@ -34,6 +34,8 @@ JITTER_SAMPLES = 20
 TRIGGER_RESIDUE = 440
 FIRST_TRIGGER = 1400
 TAIL_SAMPLES = 2100
+ABORTED_GAP_SAMPLES = 1536
+ABORT_SAMPLES = 320
 PIPELINE_CYCLES = 400
 AFTER_SEARCH_CYCLES = 1100 + 1550 + 100 + 12 * 4
 
@@ -159,12 +161,19 @@ def read_lanes():
     return int(match.group(1))
 
 
-def trigger_points(frame_position, count, spacing=SLOT_SAMPLES):
-    """Triggers whose window start holds for any start within the latency."""
+def trigger_points(frame_position, count, spacing=SLOT_SAMPLES, aborted=()):
+    """Triggers whose window start holds for any start within the latency.
+
+    The bench aborts a search within its first ABORT_SAMPLES samples and
+    restarts the stream 1,088 samples before the next trigger, so a trigger
+    after an aborted one comes sooner.
+    """
     first = FIRST_TRIGGER
     while (frame_position + first - model.MIN_LEAD_SAMPLES) % 512 != TRIGGER_RESIDUE:
         first += 1
-    points = [first + spacing * index for index in range(count)]
+    points = [first]
+    for index in range(1, count):
+        points.append(points[-1] + (ABORTED_GAP_SAMPLES if index - 1 in aborted else spacing))
     for point in points:
         windows = {model.window_start(start, (frame_position + start) % model.FRAME_SAMPLES)
                    for start in range(point - LATENCY_SAMPLES, point + EARLY_SAMPLES + 1)}
@@ -173,17 +182,20 @@ def trigger_points(frame_position, count, spacing=SLOT_SAMPLES):
     return points
 
 
-def check_spacing(points, lanes):
+def check_spacing(points, lanes, aborted=()):
     """Every trigger must find the engine idle and 1,088 contiguous samples."""
     batches = -(-model.HYPOTHESES // lanes)
     search_cycles = 4 * (batches * 256 + lanes // 2) + PIPELINE_CYCLES
     search_samples = search_cycles / CYCLES_PER_SAMPLE
     busy_samples = (search_cycles + AFTER_SEARCH_CYCLES) / CYCLES_PER_SAMPLE
     margins = []
-    for previous, point in zip(points, points[1:]):
+    for index, (previous, point) in enumerate(zip(points, points[1:])):
 
         # The start-up latency shifts both triggers alike, so only the jitter counts
         gap = point - previous - JITTER_SAMPLES
+        if index in aborted:
+            margins.append(gap - ABORT_SAMPLES - model.MIN_CONTIGUOUS_SAMPLES)
+            continue
         refill = gap - search_samples - model.MIN_CONTIGUOUS_SAMPLES
         idle = gap - busy_samples
         margins.append(min(refill, idle))
@@ -197,11 +209,12 @@ def check_spacing(points, lanes):
 def case_words(name, samples, settings, points, results, lanes):
     counts = [len(result["records"]) for result in results]
     records = [record for result in results for record in result["records"]]
+    aborted_mask = sum(1 << index for index in settings.get("aborted", ()))
     header = [FORMAT_VERSION, len(samples), settings["code"], settings["frame_position"],
               settings["scale"], settings["load"], len(points)]
     header += points + [0] * (MAX_TRIGGERS - len(points))
     header += counts + [0] * (MAX_TRIGGERS - len(counts))
-    header += [len(records), 1, 1, lanes, 0, 0, 0, 0, 0]
+    header += [len(records), 1, 1, lanes, aborted_mask, 0, 0, 0, 0]
     words = header + list(samples)
     for record in records:
         words += [record >> 64, (record >> 32) & 0xFFFFFFFF, record & 0xFFFFFFFF]
@@ -228,6 +241,10 @@ def sinr_db(field):
 
 def report(results):
     for index, result in enumerate(results):
+        if result["aborted"]:
+            print(f"  search {index}: W={result['start']} t0={result['t0']} K={result['symbol']} "
+                  f"candidates={len(result['candidates'])} aborted")
+            continue
         print(f"  search {index}: W={result['start']} t0={result['t0']} K={result['symbol']} "
               f"candidates={len(result['candidates'])} selected={len(result['selected'])} "
               f"records={len(result['records'])}")
@@ -293,6 +310,18 @@ def case_moving_paths(rng):
         return result
 
     return settings, 3, periods, -3.0, "raised_cosine"
+
+
+def case_aborted_third(rng):
+    settings, _, periods, noise_db, pulse = case_moving_paths(rng)
+    settings["aborted"] = (2,)
+    return settings, 4, periods, noise_db, pulse
+
+
+def case_aborted_second(rng):
+    settings, _, periods, noise_db, pulse = case_moving_paths(rng)
+    settings["aborted"] = (1,)
+    return settings, 3, periods, noise_db, pulse
 
 
 def case_zeros(rng):
@@ -381,6 +410,18 @@ def check_moving_paths(results):
     return all(first != second for first, second in zip(lists, lists[1:]))
 
 
+def check_aborted(results):
+    """The search after an aborted one keeps its list, which differs from the other bank's."""
+    for index, result in enumerate(results[:-1]):
+        if not result["aborted"]:
+            continue
+        following = results[index + 1]["candidates"]
+        stale = results[index - 1]["candidates"] if index > 0 else []
+        if not following or following != result["candidates"] or following == stale:
+            return False
+    return any(result["aborted"] for result in results) and not results[-1]["aborted"]
+
+
 def check_frame_wrap(results):
     return any(result["symbol"] + model.SEGMENTS > model.SYMBOLS_PER_FRAME and result["candidates"]
                for result in results)
@@ -396,6 +437,8 @@ CASE_BUILDERS = {
     "saturated_ties": (case_saturated_ties, 18, check_saturated_ties),
     "frame_wrap": (case_frame_wrap, 17, check_frame_wrap),
     "frame_wrap_load": (case_frame_wrap_load, 19, check_frame_wrap),
+    "aborted_third": (case_aborted_third, 20, check_aborted),
+    "aborted_second": (case_aborted_second, 21, check_aborted),
 }
 
 
@@ -403,15 +446,16 @@ def build_case(name, lanes):
     builder, seed, check = CASE_BUILDERS[name]
     rng = np.random.default_rng(seed)
     settings, trigger_count, periods, noise_db, pulse = builder(rng)
-    points = trigger_points(settings["frame_position"], trigger_count)
-    margin = check_spacing(points, lanes)
+    aborted = settings.get("aborted", ())
+    points = trigger_points(settings["frame_position"], trigger_count, aborted=aborted)
+    margin = check_spacing(points, lanes, aborted)
     count = points[-1] + TAIL_SAMPLES
     starts = [model.window_start(point, (settings["frame_position"] + point) % model.FRAME_SAMPLES)[0]
               for point in points]
     path_periods = periods(count, starts)
     samples, scale = synthesize(settings, count, path_periods, noise_db, pulse, rng)
     results = model.run_searches(samples, settings["frame_position"], settings["code"],
-                                 settings["scale"], settings["load"], points)
+                                 settings["scale"], settings["load"], points, aborted)
     last_read = results[-1]["t0"] + 512 * (model.SEGMENTS - 1) + model.SEGMENT_SAMPLES
     if last_read > count:
         raise SystemExit(f"make_cases: {name} ends before its last window")

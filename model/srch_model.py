@@ -448,14 +448,20 @@ def scale_fields(scale):
     return scale & 0x1F, (scale >> 8) & 3
 
 
-def run_searches(sample_words, first_frame_position, code_number, scale, load, search_starts):
-    """Every search of a run after enable, one per start (stream index of W)."""
+def run_searches(sample_words, first_frame_position, code_number, scale, load, search_starts,
+                 aborted=()):
+    """Every search of a run after enable, one per start (stream index of W).
+
+    A search whose index is in aborted was cut short after it started. Its
+    start swaps the lists as usual, but it selects nothing and sends no
+    records, and its partial profile is not modelled.
+    """
     samples = sample_array(sample_words)
     energy_shift, est_shift = scale_fields(scale)
     active = []
     ready = None
     results = []
-    for start in search_starts:
+    for index, start in enumerate(search_starts):
 
         # Swap the banks only when selection left a new list
         if ready is not None:
@@ -463,11 +469,17 @@ def run_searches(sample_words, first_frame_position, code_number, scale, load, s
 
         next_frame_position = (first_frame_position + start) % FRAME_SAMPLES
         t0, symbol = window_start(start, next_frame_position)
+        if index in aborted:
+            results.append(dict(start=start, t0=t0, symbol=symbol, candidates=list(active),
+                                aborted=True, profile=None, path_words=None, solutions=None,
+                                records=[], selected=None))
+            continue
+
         profile, path_words = search(samples, t0, symbol, code_number,
                                      energy_shift, est_shift, active)
         records, solutions = search_records(active, path_words, load)
         ready = select_candidates(profile)
         results.append(dict(start=start, t0=t0, symbol=symbol, candidates=list(active),
-                            profile=profile, path_words=path_words, solutions=solutions,
-                            records=records, selected=list(ready)))
+                            aborted=False, profile=profile, path_words=path_words,
+                            solutions=solutions, records=records, selected=list(ready)))
     return results

@@ -42,6 +42,12 @@ module eliasite_srch_tb;
   localparam int HYPOTHESES = 512;
   localparam int CONTIGUOUS_NEEDED = 1088;
 
+  // Reset windows, in edges of the port's own clock
+  localparam int CORE_REFUSAL_EDGES = 12;
+  localparam int APB_RELEASE_CYCLES = 30;
+  localparam int FE_DROPPED_EDGES = 32;
+  localparam int CORE_DROPPED_EDGES = 16;
+
   // Case file layout
   localparam int CASE_WORDS = 65536;
   localparam int HEADER_WORDS = 32;
@@ -168,6 +174,7 @@ module eliasite_srch_tb;
   bit case_has_profile = '0;
   bit case_has_list = '0;
   int unsigned case_lanes = '0;
+  logic [MAX_TRIGGERS-1:0] case_aborted = '0;
   int unsigned record_base = '0;
   int unsigned profile_base = '0;
   int unsigned list_base = '0;
@@ -205,6 +212,16 @@ module eliasite_srch_tb;
   int junk_edges_after_release = '0;
   int unsigned samples_sent = '0;
   longint unsigned valid_edges = '0;
+
+  // Edges since each reset rose, and the valid edges past its dropped ones
+  int unsigned apb_edges_after_core = '0;
+  int unsigned apb_edges_after_apb = '0;
+  int unsigned setup_edge = '0;
+  int unsigned ready_edge = '0;
+  int unsigned fe_edges_after_core = '0;
+  int unsigned fe_edges_after_fe = '0;
+  longint unsigned late_valid_edges = '0;
+  longint unsigned valid_after_fe_window = '0;
 
   // ----------------------------------------------------------------------------------------------
   // Messages
@@ -312,14 +329,39 @@ module eliasite_srch_tb;
     if (!apb_presetn && apb_pready === 1'b1) report_failure("apb_pready high while apb_presetn is low");
   end
 
+  // Note the edges at which the bridge sees each setup phase and each response
+  always @(negedge core_rst_n) begin
+    apb_edges_after_core = 0;
+    fe_edges_after_core = 0;
+    late_valid_edges = 0;
+  end
+
+  always @(negedge apb_presetn) apb_edges_after_apb = 0;
+
+  always @(negedge fe_rst_n) begin
+    fe_edges_after_fe = 0;
+    valid_after_fe_window = 0;
+  end
+
+  always @(posedge apb_pclk) begin
+    if (core_rst_n === 1'b1) apb_edges_after_core++;
+    if (apb_presetn === 1'b1) apb_edges_after_apb++;
+    if (apb_psel === 1'b1 && apb_penable === 1'b0) setup_edge = apb_edges_after_core;
+    if (apb_pready === 1'b1) ready_edge = apb_edges_after_apb;
+  end
+
   // ----------------------------------------------------------------------------------------------
   // Sample stream: one valid every fourth fe_clk cycle
   // ----------------------------------------------------------------------------------------------
 
   always @(posedge fe_clk) begin
     // Count what this edge takes
+    if (core_rst_n === 1'b1) fe_edges_after_core++;
+    if (fe_rst_n === 1'b1) fe_edges_after_fe++;
     if (fe_valid) begin
       valid_edges++;
+      if (fe_edges_after_core > CORE_DROPPED_EDGES) late_valid_edges++;
+      if (fe_edges_after_fe > FE_DROPPED_EDGES) valid_after_fe_window++;
       if (stream_driven >= 0) samples_sent = stream_driven + 1;
     end
 
@@ -343,13 +385,13 @@ module eliasite_srch_tb;
         end
       end
       STREAM_JUNK: begin
-        // Junk at every edge, then the case samples from the third edge after fe_rst_n rises
+        // Junk at every edge, then the case samples from the first edge after the dropped ones
         if (fe_rst_n) junk_edges_after_release++;
-        if (junk_edges_after_release >= 2 && stream_index >= stream_end) begin
+        if (junk_edges_after_release >= FE_DROPPED_EDGES && stream_index >= stream_end) begin
           stream_state = STREAM_IDLE;
           fe_valid <= 1'b0;
           stream_driven = -1;
-        end else if (junk_edges_after_release >= 2) begin
+        end else if (junk_edges_after_release >= FE_DROPPED_EDGES) begin
           stream_state = STREAM_RUN;
           fe_valid <= 1'b1;
           fe_data <= case_words[HEADER_WORDS + stream_index];
@@ -377,7 +419,7 @@ module eliasite_srch_tb;
     stream_state = STREAM_RUN;
   endtask
 
-  // Junk at every edge until two edges after fe_rst_n rises, then the case from sample first
+  // Junk at every edge that fe_rst_n drops, then the case from sample first
   task automatic stream_junk_then(int first, int last);
     samples_sent = first;
     stream_index = first;
@@ -538,7 +580,9 @@ module eliasite_srch_tb;
     case_has_profile = case_words[24] == 1;
     case_has_list = case_words[25] == 1;
     case_lanes = case_words[26];
+    case_aborted = case_words[27][MAX_TRIGGERS-1:0];
     if (case_triggers > MAX_TRIGGERS) fail("case has more than eight triggers");
+    if (case_words[27] >> case_triggers != 0) fail("case aborts a trigger that it does not have");
     if (case_code > 32'h1fff || case_frame_pos >= FRAME_SAMPLES || (case_scale & ~32'h31f) != 0)
       fail("case registers out of their fields");
     total = 0;
@@ -550,6 +594,8 @@ module eliasite_srch_tb;
         total += trigger_records[i];
       end
       if (i > 0 && trigger_point[i] <= trigger_point[i - 1]) fail("trigger points out of order");
+      if (case_aborted[i] && (trigger_records[i] != 0 || i == 0))
+        fail($sformatf("aborted trigger %0d must be a later one and expect no records", i));
       if (trigger_point[i] > case_samples) fail("trigger point past the last sample");
     end
     if (total != case_records) fail("record table does not add up to the trigger counts");
@@ -574,9 +620,10 @@ module eliasite_srch_tb;
       case_has_list = 1'b0;
     end
 
-    note($sformatf("case %s: %0d samples, %0d triggers, %0d records, profile %0d, list %0d, lanes %0d",
+    case_aborted &= (1 << case_triggers) - 1;
+    note($sformatf("case %s: %0d samples, %0d triggers, %0d records, profile %0d, list %0d, lanes %0d, aborted 0x%02h",
                    name, case_samples, case_triggers, case_records, case_has_profile, case_has_list,
-                   case_lanes));
+                   case_lanes, case_aborted));
   endtask
 
   function automatic logic [79:0] case_record(int unsigned index);
@@ -738,7 +785,9 @@ module eliasite_srch_tb;
     end else begin
       note($sformatf("trigger %0d at sample %0d, expecting %0d records", i, samples_sent, trigger_records[i]));
       status_read(value);
-      if (!value[BUSY]) fail($sformatf("trigger %0d not taken: STATUS 0x%08h", i, value));
+      if (!value[BUSY])
+        fail($sformatf("trigger %0d not taken: STATUS 0x%08h%s", i, value,
+                       value[ABORTED] ? ", taken and aborted at once" : ""));
       if (value[DROPPED]) fail($sformatf("trigger %0d counted as dropped: STATUS 0x%08h", i, value));
       reg_read(DISCARDS, discards_at_trigger[i]);
       samples_at_trigger[i] = samples_sent;
@@ -997,7 +1046,20 @@ module eliasite_srch_tb;
         apb_presetn = 1'b1;
       end
     join
-    #(4 * apb_period);
+
+    // Start the first access at the first edge that must be served
+    while (apb_edges_after_core < CORE_REFUSAL_EDGES - 1) begin
+      @(posedge apb_pclk);
+      #1;
+    end
+  endtask
+
+  // Release fe_rst_n at a random phase but at least 1 ns from an fe_clk edge. A release within
+  // the setup time of an edge drops the samples of one more edge.
+  task automatic release_fe_reset();
+    @(posedge fe_clk);
+    #(1.0 + random_offset(fe_period - 2.0));
+    fe_rst_n = 1'b1;
   endtask
 
   // ----------------------------------------------------------------------------------------------
@@ -1108,6 +1170,8 @@ module eliasite_srch_tb;
     bit error;
     bit inflight_error;
     bit first_error;
+    int unsigned refused;
+    int unsigned refused_edge;
     int unsigned start;
     longint unsigned edges_at_release;
     longint unsigned taken;
@@ -1177,21 +1241,32 @@ module eliasite_srch_tb;
     end
     pause_core_cycles(40);
 
-    // Release, with a write in the first APB cycle and the rake block ready
+    // Release, with CODE writes back to back from the first APB cycle and the rake block ready.
+    // Only a write set up within the refusal window may be refused, and a refused one must not land.
     #(random_offset(core_period));
     core_rst_n = 1'b1;
     edges_at_release = valid_edges;
     ready_mode = READY_ALWAYS;
-    code_after = 32'h1000 | random_range(1, 32'hfff);
-    note($sformatf("release core_rst_n, write CODE 0x%04h in the first APB cycle", code_after));
-    begin
+    note("release core_rst_n, write CODE back to back from the first APB cycle");
+    code_after = 32'h0;
+    refused = 0;
+    refused_edge = 0;
+    do begin
       logic [31:0] unused;
-      apb_access(1'b1, CODE, code_after, unused, first_error);
-    end
-    if (first_error) begin
-      note("the first write was refused, so CODE must keep its reset value");
-      code_after = 32'h0;
-    end
+      value = 32'h1000 | random_range(1, 32'hfff);
+      apb_access(1'b1, CODE, value, unused, first_error);
+      if (first_error && setup_edge > CORE_REFUSAL_EDGES)
+        fail($sformatf("CODE write set up at apb_pclk edge %0d after core_rst_n rose answered with apb_pslverr",
+                       setup_edge));
+      if (first_error) begin
+        refused++;
+        refused_edge = setup_edge;
+      end else begin
+        code_after = value;
+      end
+    end while (setup_edge <= CORE_REFUSAL_EDGES);
+    note($sformatf("%0d CODE writes refused after the release, the last refused set up at edge %0d", refused,
+                   refused_edge));
 
     // Reset values, and no refused write performed later
     reg_expect(CODE, code_after, "CODE after the first write");
@@ -1210,15 +1285,17 @@ module eliasite_srch_tb;
       reg_expect(LOAD, LOAD_RESET, "LOAD some cycles after the core reset");
     end
 
-    // Samples after the release are taken, each with the next frame position
+    // Samples after the early edges are taken, each with the next frame position
     stream_stop();
     pause_core_cycles(40);
     taken = valid_edges - edges_at_release;
     reg_read(FRAME_POS, value);
     reg_expect(SAMPLES, value, "SAMPLES against FRAME_POS after the core reset");
-    if (value > taken || value + 1 < taken)
-      fail($sformatf("%0d samples sent after core_rst_n rose, FRAME_POS advanced by %0d", taken, value));
-    note($sformatf("%0d samples sent after the release, %0d taken", taken, value));
+    if (value > taken || value < late_valid_edges)
+      fail($sformatf("%0d samples sent after core_rst_n rose, %0d of them after fe_clk edge %0d, FRAME_POS advanced by %0d",
+                     taken, late_valid_edges, CORE_DROPPED_EDGES, value));
+    note($sformatf("%0d samples sent after the release, %0d of them after fe_clk edge %0d, %0d taken", taken,
+                   late_valid_edges, CORE_DROPPED_EDGES, value));
     if (fgr_valid !== 1'b0) fail("a record is offered after the core reset");
 
     // The energy profile macro keeps its contents through the core reset
@@ -1242,8 +1319,7 @@ module eliasite_srch_tb;
     pause_core_cycles(100);
     status_expect((32'h1 << BUSY) | (32'h1 << ABORTED), 32'h1 << BUSY,
                   "a front-end reset after the search must leave the job running");
-    #(random_offset(fe_period));
-    fe_rst_n = 1'b1;
+    release_fe_reset();
     pause_core_cycles(50);
     ready_mode = READY_RANDOM;
     side_check_done = 1'b1;
@@ -1282,18 +1358,22 @@ module eliasite_srch_tb;
     reg_read(FRAME_POS, position);
     reg_write(STATUS, STICKY);
 
-    // First cycle after: the trigger is dropped for want of timing, two samples are dropped, the third taken
-    #(random_offset(fe_period));
-    fe_rst_n = 1'b1;
-    note("release fe_rst_n, trigger in the first APB cycle, samples at the first three fe_clk edges");
+    // First cycle after: the trigger is dropped for want of timing, and of samples at every edge only
+    // the one after the dropped edges is taken
+    release_fe_reset();
+    note($sformatf("release fe_rst_n, trigger in the first APB cycle, samples at the first %0d fe_clk edges",
+                   FE_DROPPED_EDGES + 1));
     reg_write(CMD, 32'h1);
-    pause_core_cycles(100);
+    while (stream_state != STREAM_IDLE) pause_core_cycles(20);
+    pause_core_cycles(40);
     status_expect(32'h0000_0707, 32'h1 << DROPPED,
                   "trigger after a front-end reset, before FRAME_POS is written, is dropped");
     reg_expect(DROPS, 32'h1, "DROPS after the dropped trigger");
     reg_expect(FRAME_POS, (position + 1) % FRAME_SAMPLES,
-               "FRAME_POS after samples at the first three fe_clk edges after the reset");
-    reg_expect(SAMPLES, 32'h1, "SAMPLES after samples at the first three fe_clk edges after the reset");
+               $sformatf("FRAME_POS after samples at the first %0d fe_clk edges after the reset",
+                         FE_DROPPED_EDGES + 1));
+    reg_expect(SAMPLES, 32'h1, $sformatf("SAMPLES after samples at the first %0d fe_clk edges after the reset",
+                                         FE_DROPPED_EDGES + 1));
     reg_write(STATUS, STICKY);
 
     // Both searches of the case from the sample that gives trigger 0 its window
@@ -1327,8 +1407,7 @@ module eliasite_srch_tb;
     reg_write(FRAME_POS, frame_pos_of(restart));
     status_expect(32'h0000_0707, 32'h1 << TIMING_VALID,
                   "FRAME_POS written while fe_rst_n is low sets timing_valid");
-    #(random_offset(fe_period));
-    fe_rst_n = 1'b1;
+    release_fe_reset();
     note($sformatf("released fe_rst_n, trigger %0d in the first APB cycle, samples from %0d", last, restart));
     trigger_sent[last] = 1'b0;
     send_trigger(last);
@@ -1350,8 +1429,7 @@ module eliasite_srch_tb;
     reg_write(FRAME_POS, case_frame_pos);
     status_expect(32'h1 << TIMING_VALID, 32'h1 << TIMING_VALID,
                   "FRAME_POS written while fe_rst_n is low sets timing_valid");
-    #(random_offset(fe_period));
-    fe_rst_n = 1'b1;
+    release_fe_reset();
     note("release fe_rst_n, trigger in the first APB cycle");
     reg_write(CMD, 32'h1);
     status_expect(32'h0000_0403, 32'h0000_0003, "trigger in the first APB cycle after a front-end reset");
@@ -1361,13 +1439,26 @@ module eliasite_srch_tb;
     fe_rst_n = 1'b0;
     pause_core_cycles(40);
     status_expect(32'h0000_0203, 32'h1 << ABORTED, "front-end reset while the job waits");
-    #(random_offset(fe_period));
-    fe_rst_n = 1'b1;
+    release_fe_reset();
   endtask
 
   // ----------------------------------------------------------------------------------------------
   // APB reset alone in mid-access
   // ----------------------------------------------------------------------------------------------
+
+  // Keep the slowest first access after an APB reset. It is judged at the end of the run, so that
+  // a slow release does not hide the checks that follow it.
+  int unsigned slowest_release = '0;
+  int unsigned releases = '0;
+  string slowest_release_what = "";
+
+  function automatic void release_latency_check(string what);
+    releases++;
+    if (ready_edge > slowest_release) begin
+      slowest_release = ready_edge;
+      slowest_release_what = what;
+    end
+  endfunction
 
   // Assert apb_presetn at the given point of the access in flight
   task automatic apb_reset_during(int point);
@@ -1400,6 +1491,7 @@ module eliasite_srch_tb;
     #(random_offset(apb_period));
     apb_presetn = 1'b1;
     apb_access(1'b1, address, second_value, unused, second_error, 1'b1);
+    release_latency_check("access in the first cycle after the APB reset");
   endtask
 
   localparam int APB_RESET_ITERATIONS = 7;
@@ -1627,6 +1719,422 @@ module eliasite_srch_tb;
   endtask
 
   // ----------------------------------------------------------------------------------------------
+  // Front-end reset while idle with valid timing
+  // ----------------------------------------------------------------------------------------------
+
+  localparam realtime IDLE_RESET_NS = 2000.0;
+  localparam int SAMPLES_AFTER_RESET = 1200;
+
+  task automatic run_fe_idle_reset(string name);
+    logic [31:0] position;
+    logic [31:0] drops_before;
+    realtime asserted_at;
+    int unsigned start;
+    int unsigned restart;
+    int unsigned taken;
+    int last;
+
+    ready_mode = READY_RANDOM;
+    load_case(chosen_case(name));
+    expect_case_records();
+    last = case_triggers - 1;
+    if (case_triggers != 2 || trigger_records[last] == 0 || trigger_records[last] == TRIGGER_DROPPED ||
+        !case_has_list)
+      fail("the case must have two triggers, records from the second and a list");
+
+    // Run the first search, which leaves the list for the second
+    start = late_start();
+    configure_case(1'b0, start);
+    arm_watchdog(case_samples * 8 * fe_period + 4.0e6);
+    stream_start(start, case_samples);
+    run_triggers(0, 0);
+    wait_job(32'hffff_ffff);
+    if (open_job >= 0) fail("the first job did not end");
+    status_expect(32'h0000_0707, 32'h1 << TIMING_VALID, "idle with valid timing before the front-end reset");
+
+    // Hold the reset for 2 us while samples keep coming
+    reg_read(DROPS, drops_before);
+    note("assert fe_rst_n for 2 us while idle, with timing valid and samples flowing");
+    #(random_offset(fe_period));
+    fe_rst_n = 1'b0;
+    asserted_at = $realtime;
+    stream_start(0, case_samples);
+    pause_core_cycles(40);
+    status_expect(32'h0000_0707, 32'h0, "front-end reset while idle clears timing_valid and aborts nothing");
+    reg_expect(SAMPLES, 32'h0, "SAMPLES during the front-end reset");
+    reg_read(FRAME_POS, position);
+    #(asserted_at + IDLE_RESET_NS - $realtime);
+    release_fe_reset();
+
+    // Check that every sample past the dropped edges is taken and counted
+    note($sformatf("released fe_rst_n, stream %0d more samples", SAMPLES_AFTER_RESET));
+    wait_samples(samples_sent + SAMPLES_AFTER_RESET);
+    stream_stop();
+    pause_core_cycles(40);
+    taken = valid_after_fe_window;
+    if (taken <= CONTIGUOUS_NEEDED) fail($sformatf("only %0d samples sent after the dropped edges", taken));
+    reg_expect(SAMPLES, taken, $sformatf("SAMPLES after %0d samples past fe_clk edge %0d", taken, FE_DROPPED_EDGES));
+    reg_expect(FRAME_POS, (position + taken) % FRAME_SAMPLES, "FRAME_POS runs on from its value in the reset");
+    status_expect(32'h0000_0707, 32'h0, "STATUS with enough samples but no FRAME_POS write since the reset");
+
+    // Trigger without writing FRAME_POS
+    note($sformatf("trigger with %0d contiguous samples and no FRAME_POS write since the reset", taken));
+    reg_write(CMD, 32'h1);
+    drops_expected++;
+    pause_core_cycles(40);
+    status_expect(32'h0000_0707, 32'h1 << DROPPED,
+                  "trigger after a front-end reset without a FRAME_POS write is dropped, the engine idle");
+    reg_expect(DROPS, (drops_before + 1) & 32'hffff, "DROPS after the trigger without timing");
+    pause_core_cycles(300);
+    status_expect(32'h0000_0707, 32'h1 << DROPPED, "engine still idle some cycles after the dropped trigger");
+    reg_expect(SEARCHES, (searches_base + searches_expected) & 32'hffff, "SEARCHES after the dropped trigger");
+    reg_write(STATUS, STICKY);
+
+    // Write FRAME_POS, then trigger again, which must run on the first search's list
+    restart = trigger_point[last] - CONTIGUOUS_NEEDED;
+    note($sformatf("write FRAME_POS for sample %0d and trigger %0d", restart, last));
+    reg_write(FRAME_POS, frame_pos_of(restart));
+    status_expect(32'h0000_0707, 32'h1 << TIMING_VALID, "FRAME_POS write after the reset sets timing_valid");
+    stream_start(restart, case_samples);
+    send_trigger(last);
+    open_job = last;
+    status_expect(32'h0000_0707, 32'h0000_0007, "trigger after the FRAME_POS write waits for samples");
+    wait_search_running($sformatf("trigger %0d", last));
+    compare_list("while the search after the front-end reset runs");
+    finish_case();
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
+  // APB reset alone between accesses
+  // ----------------------------------------------------------------------------------------------
+
+  localparam int ALONE_ITERATIONS = 20;
+  localparam int REPLAY_GAP_CYCLES = 30;
+
+  logic [13:0] config_address [5] = '{CTRL, CODE, FRAME_POS, SCALE, LOAD};
+  logic [31:0] expect_ctrl = '0;
+  logic [31:0] expect_code = '0;
+  logic [31:0] expect_scale = SCALE_RESET;
+  logic [31:0] expect_load = LOAD_RESET;
+  logic [31:0] frame_pos_written = '0;
+  longint unsigned frame_pos_edges_before = '0;
+  longint unsigned frame_pos_edges_after = '0;
+  bit frame_pos_known = '0;
+  bit waiting_phase = '0;
+  bit dropped_pending = '0;
+  int unsigned accesses_at_apb_reset = '0;
+  int unsigned alone_start = '0;
+
+  // The count restarts at a FRAME_POS write, so a replayed write shows as a shortfall
+  task automatic samples_since_write_expect(string when);
+    logic [31:0] count;
+    logic [31:0] position;
+    longint unsigned edges_first;
+    longint unsigned edges_last;
+    longint unsigned low;
+    longint unsigned high;
+    edges_first = valid_edges;
+    reg_read(SAMPLES, count);
+    reg_read(FRAME_POS, position);
+    edges_last = valid_edges;
+    low = edges_first > frame_pos_edges_after + 2 ? edges_first - frame_pos_edges_after - 2 : 0;
+    high = edges_last - frame_pos_edges_before;
+    if (count < low || count > high)
+      fail($sformatf("%s: SAMPLES %0d, expected %0d to %0d since the FRAME_POS write", when, count, low, high));
+    if ((position + FRAME_SAMPLES - frame_pos_written - count) % FRAME_SAMPLES > edges_last - edges_first + 1)
+      fail($sformatf("%s: FRAME_POS %0d with SAMPLES %0d after writing %0d", when, position, count,
+                     frame_pos_written));
+  endtask
+
+  task automatic alone_registers_expect(string when);
+    logic [31:0] status;
+    status = dropped_pending ? 32'h1 << DROPPED : 32'h0;
+    if (waiting_phase) status |= 32'h0000_0007;
+    else if (frame_pos_known) status |= 32'h1 << TIMING_VALID;
+    status_expect(32'h0000_0707, status, {"STATUS ", when});
+    reg_expect(DROPS, (drops_base + drops_expected) & 32'hffff, {"DROPS ", when});
+    reg_expect(SEARCHES, searches_base & 32'hffff, {"SEARCHES ", when});
+    reg_expect(CTRL, expect_ctrl, {"CTRL ", when});
+    reg_expect(CODE, expect_code, {"CODE ", when});
+    reg_expect(SCALE, expect_scale, {"SCALE ", when});
+    reg_expect(LOAD, expect_load, {"LOAD ", when});
+    reg_expect(CANDIDATES, 32'h0, {"CANDIDATES ", when});
+    if (waiting_phase) begin
+      reg_expect(SAMPLES, 32'h0, {"SAMPLES ", when});
+      reg_expect(FRAME_POS, frame_pos_of(alone_start), {"FRAME_POS ", when});
+    end else begin
+      samples_since_write_expect(when);
+    end
+  endtask
+
+  task automatic alone_frame_pos_write(logic [31:0] value);
+    frame_pos_edges_before = valid_edges;
+    reg_write(FRAME_POS, value);
+    frame_pos_edges_after = valid_edges;
+    frame_pos_written = value;
+    frame_pos_known = 1'b1;
+  endtask
+
+  task automatic alone_trigger();
+    reg_write(CMD, 32'h1);
+    drops_expected++;
+    dropped_pending = 1'b1;
+  endtask
+
+  // One APB reset after an odd or even count of accesses, the last a trigger or a config write
+  task automatic alone_iteration(int i);
+    bit odd;
+    bit last_trigger;
+    bit first_write;
+    int unsigned count;
+    logic [31:0] value;
+    logic [13:0] address;
+    string what;
+    string phase;
+
+    odd = i % 2;
+    phase = waiting_phase ? "job waiting" : "idle";
+    last_trigger = (i / 2) % 2;
+    first_write = (i / 4) % 2;
+
+    // Make the count since the last APB reset end up odd or even
+    count = u_apb.accesses - accesses_at_apb_reset + 1;
+    if (count % 2 != odd) reg_read(CAP, value);
+    count = u_apb.accesses - accesses_at_apb_reset + 1;
+
+    // Make the last access before the reset
+    address = config_address[random_range(0, 4)];
+    if (last_trigger) begin
+      what = "a trigger";
+      alone_trigger();
+    end else if (waiting_phase) begin
+      what = $sformatf("a refused write of 0x%03h", address);
+      reg_write_refused(address, random_next() & 32'h1_ffff, "config write while a job waits");
+    end else if (i % 3 != 2) begin
+      what = "a FRAME_POS write";
+      alone_frame_pos_write(random_range(0, FRAME_SAMPLES - 1));
+    end else begin
+      what = "a LOAD write";
+      expect_load = random_next();
+      reg_write(LOAD, expect_load);
+    end
+    if (u_apb.accesses - accesses_at_apb_reset != count) fail("the access count went astray");
+
+    // Leave a replayed FRAME_POS write far enough behind to show in SAMPLES
+    if (!last_trigger && !waiting_phase) repeat (REPLAY_GAP_CYCLES) @(posedge apb_pclk);
+    repeat (random_range(0, 5)) @(posedge apb_pclk);
+    @(posedge core_clk);
+    #(random_offset(core_period));
+    note($sformatf("APB reset alone after %0d accesses ending with %s (%s)", count, what, phase));
+    apb_presetn = 1'b0;
+    #(random_range(2, 6) * apb_period);
+    @(posedge apb_pclk);
+    #(random_offset(apb_period));
+    apb_presetn = 1'b1;
+    accesses_at_apb_reset = u_apb.accesses;
+
+    // Start the first access in the first cycle after the release
+    if (!first_write) begin
+      reg_expect(DROPS, (drops_base + drops_expected) & 32'hffff, "DROPS in the first access after the APB reset");
+    end else if (waiting_phase) begin
+      alone_trigger();
+    end else begin
+      expect_code = random_next() & 32'h1fff;
+      reg_write(CODE, expect_code);
+    end
+    release_latency_check("first access after the APB reset");
+
+    // Check that nothing changed, now and a little later
+    alone_registers_expect("after the APB reset");
+    pause_core_cycles(random_range(100, 300));
+    reg_expect(DROPS, (drops_base + drops_expected) & 32'hffff, "DROPS some cycles after the APB reset");
+    status_expect(32'h0000_0003, waiting_phase ? 32'h3 : 32'h0, "busy and waiting some cycles after the APB reset");
+    reg_write(STATUS, STICKY);
+    dropped_pending = 1'b0;
+  endtask
+
+  task automatic run_apb_reset_alone(string name);
+    ready_mode = READY_RANDOM;
+    load_case(chosen_case(name), 1);
+    expect_case_records();
+    arm_watchdog(case_samples * 4 * fe_period + 4.0e6);
+
+    // Reset the bridge while idle and disabled, so that every trigger is dropped and counted
+    note($sformatf("%0d APB resets alone while idle", ALONE_ITERATIONS));
+    waiting_phase = 1'b0;
+    searches_base = 0;
+    drops_base = 0;
+    drops_expected = 0;
+    stream_start(0, case_samples);
+    alone_frame_pos_write(case_frame_pos);
+    for (int i = 0; i < ALONE_ITERATIONS; i++) alone_iteration(i);
+    stream_stop();
+
+    // Repeat with a job that waits for samples that do not come
+    alone_start = late_start();
+    configure_case(1'b0, alone_start);
+    expect_ctrl = 32'h1;
+    expect_code = case_code;
+    expect_scale = case_scale;
+    expect_load = case_load;
+    send_trigger(0);
+    open_job = 0;
+    waiting_phase = 1'b1;
+    status_expect(32'h0000_0707, 32'h0000_0007, "job waiting for samples");
+    note($sformatf("%0d APB resets alone while a job waits", ALONE_ITERATIONS));
+    for (int i = 0; i < ALONE_ITERATIONS; i++) alone_iteration(i);
+
+    // Let the job run as if nothing had happened
+    note("stream the samples of the waiting job");
+    waiting_phase = 1'b0;
+    stream_start(alone_start, case_samples);
+    finish_case();
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
+  // Candidate lists around an aborted search
+  // ----------------------------------------------------------------------------------------------
+
+  localparam int ABORT_LATEST_CYCLES = 3000;
+
+  task automatic abort_search(int k);
+    logic [31:0] cycles_before;
+    int unsigned restart;
+    bit list_kept;
+
+    // The search after an aborted one keeps its list, so the case's list is this one's too
+    list_kept = k == case_triggers - 2 && case_has_list;
+    wait_search_running($sformatf("trigger %0d", k));
+    if (list_kept) compare_list($sformatf("while the search of trigger %0d runs", k));
+    reg_read(SEARCH_CYCLES, cycles_before);
+    pause_core_cycles(random_range(200, ABORT_LATEST_CYCLES));
+    status_expect(32'h0000_0003, 32'h0000_0001, "search running before the front-end reset");
+
+    // Abort the search, and write FRAME_POS for the next trigger's samples during the reset
+    restart = trigger_point[k + 1] - CONTIGUOUS_NEEDED;
+    note($sformatf("assert fe_rst_n in the search of trigger %0d, samples from %0d after it", k, restart));
+    #(random_offset(fe_period));
+    fe_rst_n = 1'b0;
+    stream_junk_then(restart, case_samples);
+    pause_core_cycles(120);
+    status_expect(32'h0000_0707, 32'h1 << ABORTED, $sformatf("front-end reset in the search of trigger %0d", k));
+    open_job = -1;
+    reg_expect(SEARCHES, (searches_base + searches_expected) & 32'hffff, "SEARCHES after the aborted search");
+    reg_expect(SEARCH_CYCLES, cycles_before, "SEARCH_CYCLES after the aborted search");
+    if (records_of_trigger[k] != 0) fail($sformatf("the aborted search of trigger %0d sent a record", k));
+    if (list_kept) compare_list("after the aborted search");
+    reg_write(STATUS, STICKY);
+    reg_write(FRAME_POS, frame_pos_of(restart));
+    release_fe_reset();
+  endtask
+
+  task automatic run_aborted_search(string name);
+    int unsigned start;
+    ready_mode = READY_RANDOM;
+    load_case(chosen_case(name));
+    expect_case_records();
+    if (case_aborted == 0 || case_aborted[case_triggers - 1] || !case_has_list || !case_has_profile)
+      fail("the case must abort a trigger before its last and have a profile and a list");
+    start = late_start();
+    configure_case(1'b0, start);
+    arm_watchdog(case_samples * 4 * fe_period + 4.0e6);
+    stream_start(start, case_samples);
+    for (int i = 0; i < case_triggers; i++) begin
+      run_triggers(i, i);
+      if (case_aborted[i]) abort_search(i);
+    end
+    wait_search_running($sformatf("trigger %0d", case_triggers - 1));
+    compare_list("while the search after the aborted one runs");
+    finish_case();
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
+  // Window reads between the end of a search and the end of its job
+  // ----------------------------------------------------------------------------------------------
+
+  localparam int MIN_REFUSED_READS = 30;
+
+  task automatic run_windows_after_search(string name);
+    logic [31:0] value;
+    logic [31:0] busy_status;
+    logic [31:0] cycles_before;
+    logic [13:0] address;
+    logic [13:0] window_address [$];
+    longint unsigned running_at;
+    int unsigned start;
+    int unsigned refused;
+    int unsigned served;
+    int unsigned polls;
+    bit error;
+    bit busy;
+    int last;
+
+    ready_mode = READY_RANDOM;
+    load_case(chosen_case(name));
+    expect_case_records();
+    last = case_triggers - 1;
+    if (case_triggers != 2 || trigger_records[last] == 0 || trigger_records[last] == TRIGGER_DROPPED ||
+        !case_has_profile)
+      fail("the case must have two triggers, records from the second and a profile");
+    start = late_start();
+    configure_case(1'b0, start);
+    arm_watchdog(case_samples * 4 * fe_period + 4.0e6);
+    stream_start(start, case_samples);
+    run_triggers(0);
+    wait_search_running($sformatf("trigger %0d", last));
+    running_at = core_cycle;
+    reg_read(SEARCH_CYCLES, cycles_before);
+
+    // Poll SEARCH_CYCLES back to back over the last cycles of the schedule
+    pause_core_cycles(schedule_cycles() - 600);
+    note($sformatf("poll SEARCH_CYCLES (now %0d) for the end of the search", cycles_before));
+    polls = 0;
+    do begin
+      reg_read(SEARCH_CYCLES, value);
+      status_read(busy_status);
+      polls++;
+      if (!busy_status[BUSY]) fail("the job ended before SEARCH_CYCLES changed");
+    end while (value == cycles_before);
+    note($sformatf("search ended after %0d polls, %0d cycles after it was seen running: SEARCH_CYCLES %0d",
+                   polls, core_cycle - running_at, value));
+
+    // Read the windows until busy falls. A read may be served only once busy has fallen.
+    refused = 0;
+    served = 0;
+    busy = 1'b1;
+    for (int i = 0; busy; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        address = j == 0 ? EP_WINDOW + 14'(4 * ((i * 37) % HYPOTHESES)) :
+                  j == 1 ? PS0_WINDOW + 14'(4 * ((i * 13) % 256)) : PS1_WINDOW + 14'(4 * ((i * 29 + 7) % 256));
+        apb_access(1'b0, address, '0, value, error);
+        window_address.push_back(address);
+        if (error && value !== 32'h0)
+          fail($sformatf("window read of 0x%04h refused with data 0x%08h", address, value));
+        if (error) refused++;
+        else served++;
+      end
+      status_read(value);
+      busy = value[BUSY];
+      if (busy && served > 0) fail("a window read was served while the job was busy");
+    end
+    note($sformatf("%0d window reads refused while busy, %0d served once busy fell", refused, served));
+    if (refused < MIN_REFUSED_READS)
+      fail($sformatf("only %0d window reads fell between the end of the search and the end of the job", refused));
+
+    // Finish the job, whose records were checked as they came, then read the same words while idle
+    finish_case();
+    note($sformatf("read the same %0d window words while idle", window_address.size()));
+    foreach (window_address[i]) begin
+      apb_access(1'b0, window_address[i], '0, value, error);
+      if (error) fail($sformatf("window read of 0x%04h while idle answered with apb_pslverr", window_address[i]));
+      if (window_address[i] < PS0_WINDOW && value !== case_words[profile_base + (window_address[i] - EP_WINDOW) / 4])
+        fail($sformatf("energy profile word %0d reads 0x%08h while idle, model 0x%08h",
+                       (window_address[i] - EP_WINDOW) / 4, value,
+                       case_words[profile_base + (window_address[i] - EP_WINDOW) / 4]));
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
   // Run selection
   // ----------------------------------------------------------------------------------------------
 
@@ -1654,8 +2162,20 @@ module eliasite_srch_tb;
       "frame_wrap": run_apb_errors("frame_wrap_load");
       "core_reset": run_core_reset();
       "fe_reset": run_fe_reset("adjacent_peaks");
+      "fe_idle_reset": run_fe_idle_reset("saturated_ties");
+      "apb_reset_alone": run_apb_reset_alone("zeros");
+      "aborted_third": run_aborted_search("aborted_third");
+      "aborted_second": run_aborted_search("aborted_second");
+      "windows_busy": run_windows_after_search("adjacent_peaks");
       default: fail($sformatf("no run named %s", test_name));
     endcase
+    if (releases > 0) begin
+      note($sformatf("slowest of %0d first accesses after an APB reset completed at apb_pclk edge %0d",
+                     releases, slowest_release));
+      if (slowest_release > APB_RELEASE_CYCLES)
+        fail($sformatf("%s completed at apb_pclk edge %0d after apb_presetn rose, later than edge %0d",
+                       slowest_release_what, slowest_release, APB_RELEASE_CYCLES));
+    end
     if (!failed) begin
       $display("BENCH PASS");
       $finish;

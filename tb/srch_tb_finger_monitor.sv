@@ -47,11 +47,6 @@ module srch_tb_finger_monitor (
     return random_state;
   endfunction
 
-  always @(seed) begin
-    random_state = seed ^ 32'h9e37_79b9;
-    if (random_state == 0) random_state = 1;
-  end
-
   // Outputs are judged from the first reset on, and a reset takes a waiting record away legally
   bit armed = '0;
 
@@ -89,8 +84,16 @@ module srch_tb_finger_monitor (
     end
   end
 
-  // Drive the ready of the rake block
+  // Drive the ready of the rake block. The seed is taken in this clocked block, because Verilator
+  // runs a block that waits on the seed alone as combinational logic, which holds the generator still.
+  logic [31:0] seed_taken = '0;
+
   always @(posedge clk) begin
+    if (seed !== seed_taken) begin
+      seed_taken = seed;
+      random_state = seed ^ 32'h9e37_79b9;
+      if (random_state == 0) random_state = 1;
+    end
     case (ready_mode)
       READY_ALWAYS: fgr_ready <= 1'b1;
       READY_HOLD: fgr_ready <= 1'b0;
