@@ -101,3 +101,73 @@ finding, and its state in this repository.
        sign-off's is recorded beside it.
      - runs/trial_placement.rst (46.0% and 49.2%), and sign-off's 49.6%
        beside the floorplan's 45.99% in every full run.
+
+Second review
+-------------
+
+A second review of the plan raised four more cases, R11 to R14. Each was
+tested on the design as it stood. R12 was a fault in the design and is fixed
+at its cause. The other three were already handled by the specification and
+the RTL, and the review's cases are now directed tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - The core counts air time in delivered samples, so samples lost in a
+       front-end reset would shift every later path delay if triggers were
+       still taken on the old frame timing.
+     - high
+     - Already handled: a front-end reset clears ``timing_valid``, and
+       triggers are dropped until ``FRAME_POS`` is written again. After
+       the reset the FIFO drops exactly 32 ``fe_clk`` edges, so software
+       knows which sample a ``FRAME_POS`` written during the reset names.
+     - Bench run ``fe_idle_reset`` (2 us reset while idle with valid
+       timing, 1,200 more samples, trigger dropped, accepted after a
+       ``FRAME_POS`` write) and ``fe_reset``. Passing.
+   * - R12
+     - One domain's reset cleared flops of another domain asynchronously:
+       ``apb_presetn`` the core-side request synchronizer and acknowledge,
+       ``core_rst_n`` the APB-side request and the FIFO's front-end side,
+       ``fe_rst_n`` the FIFO's core side. Cleared on either side of a
+       receiving edge, they could launch a repeated or partial register
+       access or pop a corrupt sample. RTL simulation clears them together
+       and timing does not check the assertion, so nothing showed it.
+     - high
+     - Fixed: every flop is cleared by its own domain's reset only. The
+       other domains learn of a reset from a notice held until its echo
+       returns, and toggles and pointers cross in four stages so that the
+       notice always stops them first (plan, Clocks, resets and modes).
+       Held data registers have no reset.
+     - Project check ``check-reset-domains`` on the synthesized netlist: the
+       netlist of b66161e fails with 369 flops (57 core, 307 front-end,
+       5 APB), the fixed one passes. Bench run ``apb_reset_alone`` (APB
+       resets at random phases after odd and even access counts, nothing in
+       the core changes), the bridge's and FIFO's unit benches. Passing.
+   * - R13
+     - After an aborted search, a swap at every trigger would make a stale
+       or never-filled candidate list active.
+     - high
+     - Already handled: a search start activates the list only when a
+       selection has completed since the last start, so an aborted search
+       leaves the last completed list active. The model now takes aborted
+       searches.
+     - Bench runs ``aborted_third`` (searches 1 and 2 complete, 3 aborted,
+       4 uses the list of 2) and ``aborted_second`` (2 aborted, 3 uses the
+       list of 1), records against the model. Passing.
+   * - R14
+     - Window reads after the search ends could take a port of EP, PS0 or
+       PS1 from the selection or the solver.
+     - medium
+     - Already handled: window reads are refused while ``busy`` is 1,
+       which lasts until the selection, solver and ranking have finished.
+       The interface page now says so in those words.
+     - Bench run ``windows_busy`` (reads from the end of the search until
+       ``busy`` falls are all refused, records still match the model, and
+       the same reads are served once idle). Passing.
