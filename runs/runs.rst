@@ -92,3 +92,13 @@ produce the figure.
      - 0
      - 605,646
      - final_signoff.rst
+   * - resets
+     - 6a905a0, clean checkout
+     - make signoff, SIGNOFF PASS, own clocks check failed
+     - +0.148
+     - 0
+     - +0.108
+     - 0 edges short
+     - 0
+     - 606,050
+     - reset_signoff.rst
