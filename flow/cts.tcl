@@ -13,9 +13,12 @@ set block [ord::get_db_block]
 set_max_transition -clock_path [flow_env FLOW_CLOCK_SLEW 0.19] [all_clocks]
 
 # Build the trees of core_clk, fe_clk and apb_pclk
-# Non-default rules stay off the tree, since they stopped later repair and global routing on this kit
+# Non-default rules stay off the tree, since they stopped later repair and global routing on this kit.
+# The tree leaves out clkbuf_2: with it the core clock's tree took 13 levels and 5.04 ns of insertion delay at
+# the deepest register, one level and 0.22 ns more than without it, for the same data slack.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $kit(clock_buffers) -root_buf $kit(clock_root) \
+set tree_buffers [lsearch -all -inline -not $kit(clock_buffers) *clkbuf_2]
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $kit(clock_root) \
     -max_skew [flow_env FLOW_CTS_MAX_SKEW 0.25] -apply_ndr none
 
 # Buffer every clock net that still reaches a register straight from its port or gate
