@@ -425,7 +425,11 @@ def main():
             miss(f"chain {index} is clocked by {sorted(c or '?' for c in clocks)}, not {expected} alone")
         if chain:
             last = chain[-1]
-            feeds = [inst for inst, pin in nets.get(pin_net.get((last, "Q")), []) if pin == "D"]
+            # A stage that feeds the next stage on its own clock is a first stage. A last stage
+            # may also launch the next crossing (a reset notice's echo), which is no first stage.
+            last_clock = clock_of(pin_net.get((last, "CLK")))
+            feeds = [inst for inst, pin in nets.get(pin_net.get((last, "Q")), []) if pin == "D"
+                     and clock_of(pin_net.get((inst, "CLK"))) == last_clock]
             if fnmatch.fnmatch(last, SYNCHRONIZER) and any(fnmatch.fnmatch(f, SYNCHRONIZER) for f in feeds):
                 miss(f"chain {index} ends on the first stage of a synchronizer, {last}")
         chained |= set(chain)
