@@ -102,3 +102,13 @@ produce the figure.
      - 0
      - 606,050
      - reset_signoff.rst
+   * - clocks
+     - 0e06eed, clean checkout
+     - make signoff, SIGNOFF PASS, own checks passed
+     - +0.180
+     - 0
+     - +0.102
+     - 0 edges short
+     - 0
+     - 611,490
+     - reset_signoff.rst
