@@ -84,14 +84,20 @@ domain releases its own reset through two flops. Keep ``scan_en`` and
 ``test_mode`` at 0 in functional use. Port budgets count from the mean clock
 arrival at the block's registers, so the chip's clock tree must deliver
 ``core_clk`` at the rake block's registers with that arrival in mind; the
-core clock's insertion delay inside the block is about 4.2 ns at
-ss_100C_1v60 (first full sign-off).
+core clock's mean insertion delay inside the block is about 4.4 ns at
+ss_100C_1v60 (run clocks).
+
+A reset clears only its own domain. The other domains learn of it through
+a synchronized notice and its echo, so both clocks of a pair must run for
+the block to come out of a reset completely. While the core clock stops,
+an APB reset keeps ``apb_pready`` low, and a front-end reset keeps the FIFO
+from taking samples.
 
 Scan
 ----
 
 Ten chains, each in one clock domain, go from ``scan_in[i]`` to
-``scan_out[i]``: chains 0 to 7 on ``core_clk`` with 1,103 flops each, chain 8
-on ``apb_pclk`` with 87 and chain 9 on ``fe_clk`` with 309 (layout of the
-first full sign-off). Shift at 25 MHz on all three clocks with ``scan_en`` and
+``scan_out[i]``: chains 0 to 7 on ``core_clk`` with 1,107 flops each, chain 8
+on ``apb_pclk`` with 100 and chain 9 on ``fe_clk`` with 333 (layout of run
+clocks). Shift at 25 MHz on all three clocks with ``scan_en`` and
 ``test_mode`` at 1.
