@@ -101,3 +101,16 @@ max = 1.05
 [[goal]]
 figure = "bench_slot_cycles"
 max = 52083
+
+# Outline fixed at RTL freeze: 46% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 5150000
+max = 5158000
+
+# Rectangle about 1.6:1, long side south
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.55
+max = 1.65
