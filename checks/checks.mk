@@ -34,10 +34,11 @@ define expect_failure
 endef
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-reset check-reset-bad check-correlation check-correlation-bad \
-    check-margins check-margins-bad check-clocks check-clocks-bad check-reset-domains check-reset-domains-bad
+    check-margins check-margins-bad check-clocks check-clocks-bad check-reset-domains check-reset-domains-bad \
+    check-reset-spread check-reset-spread-bad
 
-checks: check-scan check-reset check-correlation check-margins check-clocks check-reset-domains
-checks-bad: check-scan-bad check-reset-bad check-correlation-bad check-margins-bad check-clocks-bad check-reset-domains-bad
+checks: check-scan check-reset check-correlation check-margins check-clocks check-reset-domains check-reset-spread
+checks-bad: check-scan-bad check-reset-bad check-correlation-bad check-margins-bad check-clocks-bad check-reset-domains-bad check-reset-spread-bad
 
 # Scan shift through every chain of the routed netlist, or of the placed one before routing
 SCAN_NETLIST ?= $(if $(wildcard $(FLOW_BUILD)/route.v),$(FLOW_BUILD)/route.v,$(FLOW_BUILD)/place.v)
@@ -143,3 +144,22 @@ check-reset-domains-bad:
 	@mkdir -p $(CHECKS_BAD)
 	$(FAULT) reset-cross $(RESET_DOMAIN_NETLIST) $(CHECKS_BAD)/reset_cross.v
 	$(call expect_failure,$(RESET_DOMAINS) --netlist $(CHECKS_BAD)/reset_cross.v,in core_clk is reset by fe_rst_n,a core flop cleared by the front-end reset,reset_domains)
+
+# Reset assertion spread of each domain on the routed layout, at both corners, against the period of the
+# fastest clock that receives the domain's reset notice
+RESET_SPREAD_DOMAINS := core_rst_n core_clk {apb_pclk fe_clk} fe_rst_n fe_clk core_clk apb_presetn apb_pclk core_clk
+RESET_SPREAD = CHECK_KIT=$(KIT_DIR) CHECK_DEF=$(CLOCK_DEF) CHECK_SDC=$(CLOCK_SDC) CHECK_DOMAINS="$(RESET_SPREAD_DOMAINS)" \
+    CHECK_CORNER=$(1) CHECK_SPEF=$(2) $(PNR_RUN) checks/reset_spread.tcl
+
+check-reset-spread:
+	@mkdir -p $(CHECKS_BUILD)
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    $(call RESET_SPREAD,$$corner,$(SIGNOFF_SLACK_OUT)/parasitics/$$corner.spef) > $(CHECKS_BUILD)/reset_spread_$$corner.log 2>&1; \
+	    status=$$?; grep -e "^reset_spread" -e "^Error" $(CHECKS_BUILD)/reset_spread_$$corner.log; \
+	    [ $$status = 0 ] || exit 1; \
+	done
+
+check-reset-spread-bad:
+	@mkdir -p $(CHECKS_BAD)
+	$(FAULT) reset-net-slow $(SIGNOFF_SLACK_OUT)/parasitics/ss_100C_1v60.spef $(CHECKS_BAD)/reset_slow.spef
+	$(call expect_failure,$(call RESET_SPREAD,ss_100C_1v60,$(CHECKS_BAD)/reset_slow.spef),core_rst_n.*FAIL,a core reset leaf slowed 100000 times,reset_spread)

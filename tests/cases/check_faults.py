@@ -92,9 +92,26 @@ def reset_cross(source, target):
     print(f"check_faults: {target}: RESET_B of {flop.group(1)} moved from {old.strip()} to {synchronizer.group(1).strip()}")
 
 
+# Slow one leaf of the core reset tree in a copy of the extracted parasitics
+def reset_net_slow(source, target):
+    text = Path(source).read_text()
+    flop = re.search(r"^\*(\d+) u_sample_fifo\\\.read_gray\\\[0\\\]\\\$\S+$", text, re.MULTILINE)
+    if not flop:
+        sys.exit(f"check_faults: {source}: no flop u_sample_fifo.read_gray[0] in the name map")
+    net = re.search(r"^\*D_NET (\S+) [^\n]*\n\*CONN\n(?:(?!\*END).*\n)*?\*I \*" + flop.group(1) + r":RESET_B .*\n(?:.*\n)*?\*END",
+                    text, re.MULTILINE)
+    if not net:
+        sys.exit(f"check_faults: {source}: no net reaches RESET_B of u_sample_fifo.read_gray[0]")
+    body = re.sub(r"^(\d+ \S+ \S+ )(\S+)", lambda match: f"{match.group(1)}{float(match.group(2)) * 1e5:g}",
+                  net.group(0).split("*RES\n", 1)[1], flags=re.MULTILINE)
+    slowed = net.group(0).split("*RES\n", 1)[0] + "*RES\n" + body
+    Path(target).write_text(text[:net.start()] + slowed + text[net.end():])
+    print(f"check_faults: {target}: resistance of net {net.group(1)} to RESET_B of u_sample_fifo.read_gray[0] raised 100,000 times")
+
+
 FAULTS = {"chain-length": chain_length, "scan-swap": scan_swap, "reset-removed": reset_removed,
           "estimate-shift": estimate_shift, "stage-wns": stage_wns, "utilization": utilization,
-          "reset-cross": reset_cross}
+          "reset-cross": reset_cross, "reset-net-slow": reset_net_slow}
 
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()
