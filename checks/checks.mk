@@ -10,7 +10,6 @@ CHECKS_BUILD ?= $(BUILD)/checks
 CHECKS_BAD := $(CHECKS_BUILD)/bad
 FAULT := $(PYTHON) tests/cases/check_faults.py
 MARGINS := flow/margins.tcl
-VERILATOR ?= verilator
 
 # Sign-off's output folders: a full run holds every figure, or give the folders of --only runs
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(FLOW_TOP)
@@ -42,7 +41,7 @@ checks-bad: check-scan-bad check-reset-bad check-correlation-bad check-margins-b
 # Scan shift through every chain of the routed netlist, or of the placed one before routing
 SCAN_NETLIST ?= $(if $(wildcard $(FLOW_BUILD)/route.v),$(FLOW_BUILD)/route.v,$(FLOW_BUILD)/place.v)
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
-SCAN = $(PYTHON) checks/scan_shift.py --verilator $(VERILATOR) --models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS)
+SCAN = $(PYTHON) checks/scan_shift.py --simulator "$(SIM_RUN)" --models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS)
 
 check-scan:
 	$(SCAN) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --build $(CHECKS_BUILD)/scan
@@ -51,7 +50,7 @@ $(CHECKS_BAD)/scan_swapped.v: $(SCAN_NETLIST) tests/cases/check_faults.py
 	@mkdir -p $(dir $@)
 	$(FAULT) scan-swap $< $@
 
-SCAN_LONG = $(SCAN) --netlist $(SCAN_NETLIST) --chains $(CHECKS_BAD)/scan_chains_long.txt --build $(CHECKS_BUILD)/scan
+SCAN_LONG = $(SCAN) --netlist $(SCAN_NETLIST) --chains $(CHECKS_BAD)/scan_chains_long.txt --build $(CHECKS_BAD)/scan_long
 SCAN_SWAPPED = $(SCAN) --netlist $(CHECKS_BAD)/scan_swapped.v --chains $(SCAN_CHAINS) --build $(CHECKS_BAD)/scan
 
 check-scan-bad: $(CHECKS_BAD)/scan_swapped.v
