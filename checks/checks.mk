@@ -34,10 +34,12 @@ define expect_failure
 endef
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-reset check-reset-bad check-correlation check-correlation-bad \
-    check-margins check-margins-bad check-clocks check-clocks-bad check-reset-domains check-reset-domains-bad
+    check-margins check-margins-bad check-clocks check-clocks-bad check-reset-domains check-reset-domains-bad \
+    check-dead-registers check-dead-registers-bad
 
-checks: check-scan check-reset check-correlation check-margins check-clocks check-reset-domains
-checks-bad: check-scan-bad check-reset-bad check-correlation-bad check-margins-bad check-clocks-bad check-reset-domains-bad
+checks: check-scan check-reset check-correlation check-margins check-clocks check-reset-domains check-dead-registers
+checks-bad: check-scan-bad check-reset-bad check-correlation-bad check-margins-bad check-clocks-bad check-reset-domains-bad \
+    check-dead-registers-bad
 
 # Scan shift through every chain of the routed netlist, or of the placed one before routing
 SCAN_NETLIST ?= $(if $(wildcard $(FLOW_BUILD)/route.v),$(FLOW_BUILD)/route.v,$(FLOW_BUILD)/place.v)
@@ -143,3 +145,16 @@ check-reset-domains-bad:
 	@mkdir -p $(CHECKS_BAD)
 	$(FAULT) reset-cross $(RESET_DOMAIN_NETLIST) $(CHECKS_BAD)/reset_cross.v
 	$(call expect_failure,$(RESET_DOMAINS) --netlist $(CHECKS_BAD)/reset_cross.v,in core_clk is reset by fe_rst_n,a core flop cleared by the front-end reset,reset_domains)
+
+# Registers that reach no output port and no macro input
+# Read the synthesized netlist, because the scan chains of the layout carry every flop to scan_out.
+DEAD_REGISTER_NETLIST ?= $(SYNTH_DIR)/$(FLOW_TOP).v
+DEAD_REGISTERS = $(PYTHON) checks/dead_registers.py --liberty $(RESET_DOMAIN_LIBERTY)
+
+check-dead-registers:
+	$(DEAD_REGISTERS) --netlist $(DEAD_REGISTER_NETLIST)
+
+check-dead-registers-bad:
+	@mkdir -p $(CHECKS_BAD)
+	$(FAULT) dead-register $(DEAD_REGISTER_NETLIST) $(CHECKS_BAD)/dead_register.v
+	$(call expect_failure,$(DEAD_REGISTERS) --netlist $(CHECKS_BAD)/dead_register.v,u_sample_buf.written_end\[0\] reaches no port,a sample buffer flop that nothing reads,dead_registers)

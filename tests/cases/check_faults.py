@@ -92,9 +92,24 @@ def reset_cross(source, target):
     print(f"check_faults: {target}: RESET_B of {flop.group(1)} moved from {old.strip()} to {synchronizer.group(1).strip()}")
 
 
+# Add a sample buffer flop to a copy of the netlist whose output drives nothing
+def dead_register(source, target):
+    text = Path(source).read_text()
+    source_flop = re.search(r"\\u_sample_buf\.write_word\[0\]\S*\s+\([^;]*?\.Q\((.*?)\)", text)
+    if not source_flop:
+        sys.exit(f"check_faults: {source}: no flop u_sample_buf.write_word[0]")
+    net = source_flop.group(1).strip()
+    flop = ("  wire \\u_sample_buf.written_end[0] ;\n"
+            "  sky130_fd_sc_hd__dfrtp_1 \\u_sample_buf.written_end[0]$_DFF_PP0_  (\n"
+            f"    .CLK(core_clk),\n    .D({net}),\n    .Q(\\u_sample_buf.written_end[0] ),\n    .RESET_B(core_rst_n)\n  );\n")
+    text = replace_once(text, "endmodule", flop + "endmodule", "netlist end")
+    Path(target).write_text(text)
+    print(f"check_faults: {target}: u_sample_buf.written_end[0] added, loaded from {net} and read by nothing")
+
+
 FAULTS = {"chain-length": chain_length, "scan-swap": scan_swap, "reset-removed": reset_removed,
           "estimate-shift": estimate_shift, "stage-wns": stage_wns, "utilization": utilization,
-          "reset-cross": reset_cross}
+          "reset-cross": reset_cross, "dead-register": dead_register}
 
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()
