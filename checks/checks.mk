@@ -34,10 +34,12 @@ endef
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-reset check-reset-bad check-correlation check-correlation-bad \
     check-margins check-margins-bad check-clocks check-clocks-bad check-reset-domains check-reset-domains-bad \
-    check-reset-spread check-reset-spread-bad
+    check-reset-spread check-reset-spread-bad check-dead-registers check-dead-registers-bad
 
-checks: check-scan check-reset check-correlation check-margins check-clocks check-reset-domains check-reset-spread
-checks-bad: check-scan-bad check-reset-bad check-correlation-bad check-margins-bad check-clocks-bad check-reset-domains-bad check-reset-spread-bad
+checks: check-scan check-reset check-correlation check-margins check-clocks check-reset-domains check-reset-spread \
+    check-dead-registers
+checks-bad: check-scan-bad check-reset-bad check-correlation-bad check-margins-bad check-clocks-bad check-reset-domains-bad \
+    check-reset-spread-bad check-dead-registers-bad
 
 # Scan shift through every chain of the routed netlist, or of the placed one before routing
 SCAN_NETLIST ?= $(if $(wildcard $(FLOW_BUILD)/route.v),$(FLOW_BUILD)/route.v,$(FLOW_BUILD)/place.v)
@@ -162,3 +164,16 @@ check-reset-spread-bad:
 	@mkdir -p $(CHECKS_BAD)
 	$(FAULT) reset-net-slow $(SIGNOFF_SLACK_OUT)/parasitics/ss_100C_1v60.spef $(CHECKS_BAD)/reset_slow.spef
 	$(call expect_failure,$(call RESET_SPREAD,ss_100C_1v60,$(CHECKS_BAD)/reset_slow.spef),core_rst_n.*FAIL,a core reset leaf slowed 100000 times,reset_spread)
+
+# Registers that reach no output port and no macro input
+# Read the synthesized netlist, because the scan chains of the layout carry every flop to scan_out.
+DEAD_REGISTER_NETLIST ?= $(SYNTH_DIR)/$(FLOW_TOP).v
+DEAD_REGISTERS = $(PYTHON) checks/dead_registers.py --liberty $(RESET_DOMAIN_LIBERTY)
+
+check-dead-registers:
+	$(DEAD_REGISTERS) --netlist $(DEAD_REGISTER_NETLIST)
+
+check-dead-registers-bad:
+	@mkdir -p $(CHECKS_BAD)
+	$(FAULT) dead-register $(DEAD_REGISTER_NETLIST) $(CHECKS_BAD)/dead_register.v
+	$(call expect_failure,$(DEAD_REGISTERS) --netlist $(CHECKS_BAD)/dead_register.v,u_sample_buf.written_end\[0\] reaches no port,a sample buffer flop that nothing reads,dead_registers)
