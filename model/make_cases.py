@@ -214,14 +214,29 @@ def case_words(name, samples, settings, points, results, lanes):
               settings["scale"], settings["load"], len(points)]
     header += points + [0] * (MAX_TRIGGERS - len(points))
     header += counts + [0] * (MAX_TRIGGERS - len(counts))
-    header += [len(records), 1, 1, lanes, aborted_mask, 0, 0, 0, 0]
+    header += [len(records), 1, 1, lanes, aborted_mask, 1, 0, 0, 0]
     words = header + list(samples)
     for record in records:
         words += [record >> 64, (record >> 32) & 0xFFFFFFFF, record & 0xFFFFFFFF]
     words += [model.profile_word(*pair) for pair in results[-1]["profile"]]
     active = results[-1]["candidates"]
     words += [len(active)] + active + [0] * (model.PATHS - len(active))
+    words += path_store_table(results[-1]["path_words"])
     return words
+
+
+def path_store_table(path_words):
+    """Both path stores of the last search, four words a candidate and zeros past the list.
+
+    The search writes the words of its own candidates only, and the rest of
+    each store keeps what earlier searches left, so the bench compares the
+    candidates' words alone.
+    """
+    tables = []
+    for store in range(2):
+        table = [word for words in path_words for word in words[store]]
+        tables += table + [0] * (4 * model.PATHS - len(table))
+    return tables
 
 
 def write_case(name, words):

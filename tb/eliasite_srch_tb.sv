@@ -178,6 +178,8 @@ module eliasite_srch_tb;
   int unsigned record_base = '0;
   int unsigned profile_base = '0;
   int unsigned list_base = '0;
+  bit case_has_path_store = '0;
+  int unsigned path_store_base = '0;
 
   // Expected records and their check
   logic [79:0] expected_record [$];
@@ -581,8 +583,10 @@ module eliasite_srch_tb;
     case_has_list = case_words[25] == 1;
     case_lanes = case_words[26];
     case_aborted = case_words[27][MAX_TRIGGERS-1:0];
+    case_has_path_store = case_words[28] == 1;
     if (case_triggers > MAX_TRIGGERS) fail("case has more than eight triggers");
     if (case_words[27] >> case_triggers != 0) fail("case aborts a trigger that it does not have");
+    if (case_has_path_store && !case_has_list) fail("case has path stores but no candidate list");
     if (case_code > 32'h1fff || case_frame_pos >= FRAME_SAMPLES || (case_scale & ~32'h31f) != 0)
       fail("case registers out of their fields");
     total = 0;
@@ -604,8 +608,9 @@ module eliasite_srch_tb;
     record_base = HEADER_WORDS + case_samples;
     profile_base = record_base + 3 * case_records;
     list_base = profile_base + (case_has_profile ? HYPOTHESES : 0);
-    if (list_base + (case_has_list ? PATHS + 1 : 0) > CASE_WORDS) fail("case file larger than its array");
-    if (case_words[list_base + (case_has_list ? PATHS : -1)] === UNLOADED)
+    path_store_base = list_base + (case_has_list ? PATHS + 1 : 0);
+    if (path_store_base + (case_has_path_store ? 8 * PATHS : 0) > CASE_WORDS) fail("case file larger than its array");
+    if (case_words[path_store_base + (case_has_path_store ? 8 * PATHS : 0) - 1] === UNLOADED)
       fail("case file shorter than its header says");
 
     // The profile and the list belong to the last search, so they go with the later triggers
@@ -618,12 +623,13 @@ module eliasite_srch_tb;
       end
       case_has_profile = 1'b0;
       case_has_list = 1'b0;
+      case_has_path_store = 1'b0;
     end
 
     case_aborted &= (1 << case_triggers) - 1;
-    note($sformatf("case %s: %0d samples, %0d triggers, %0d records, profile %0d, list %0d, lanes %0d, aborted 0x%02h",
+    note($sformatf("case %s: %0d samples, %0d triggers, %0d records, profile %0d, list %0d, path stores %0d, lanes %0d, aborted 0x%02h",
                    name, case_samples, case_triggers, case_records, case_has_profile, case_has_list,
-                   case_lanes, case_aborted));
+                   case_has_path_store, case_lanes, case_aborted));
   endtask
 
   function automatic logic [79:0] case_record(int unsigned index);
@@ -901,6 +907,7 @@ module eliasite_srch_tb;
     status_expect(32'h0000_0703, 32'h0, "STATUS at the end of the case");
     if (case_has_profile) compare_profile();
     if (case_has_list) compare_list("after the last search");
+    if (case_has_path_store) compare_path_stores();
     stream_stop();
     note($sformatf("case %s passed: %0d records, %0d searches", case_name, records_checked,
                    searches_expected));
@@ -960,6 +967,36 @@ module eliasite_srch_tb;
       if (value !== case_words[list_base + 1 + i])
         fail($sformatf("candidate entry %0d reads 0x%08h, model 0x%08h (%s)", i, value,
                        case_words[list_base + 1 + i], when));
+    end
+  endtask
+
+  // Model's word of a path-store window address, for the words of the last search's candidates only
+  function automatic bit path_store_word(logic [13:0] address, output logic [31:0] expected);
+    int unsigned word;
+    int unsigned store;
+    store = address >= PS1_WINDOW;
+    word = (address - (store ? PS1_WINDOW : PS0_WINDOW)) / 4;
+    expected = case_words[path_store_base + store * 4 * PATHS + word];
+    return case_has_path_store && word < 4 * case_words[list_base];
+  endfunction
+
+  task automatic path_store_expect(logic [13:0] address, logic [31:0] value, string when);
+    logic [31:0] expected;
+    if (path_store_word(address, expected) && value !== expected)
+      fail($sformatf("path store %0d word %0d reads 0x%08h %s, model 0x%08h", address >= PS1_WINDOW,
+                     (address & 14'h3ff) / 4, value, when, expected));
+  endtask
+
+  task automatic compare_path_stores();
+    logic [31:0] value;
+    int unsigned words;
+    words = 4 * case_words[list_base];
+    note($sformatf("compare the path store windows with the model (%0d words each)", words));
+    for (int w = 0; w < words; w++) begin
+      reg_read(PS0_WINDOW + 14'(4 * w), value);
+      path_store_expect(PS0_WINDOW + 14'(4 * w), value, "after the last search");
+      reg_read(PS1_WINDOW + 14'(4 * w), value);
+      path_store_expect(PS1_WINDOW + 14'(4 * w), value, "after the last search");
     end
   endtask
 
@@ -1710,8 +1747,10 @@ module eliasite_srch_tb;
       bit error;
       apb_access(1'b0, PS0_WINDOW + 14'(4 * w), '0, value, error);
       if (error) fail($sformatf("path store 0 word %0d read while idle answered with apb_pslverr", w));
+      path_store_expect(PS0_WINDOW + 14'(4 * w), value, "while idle");
       apb_access(1'b0, PS1_WINDOW + 14'(4 * w), '0, value, error);
       if (error) fail($sformatf("path store 1 word %0d read while idle answered with apb_pslverr", w));
+      path_store_expect(PS1_WINDOW + 14'(4 * w), value, "while idle");
     end
     reg_read(EP_WINDOW + 14'(4 * 7), value);
     reg_write_refused(EP_WINDOW + 14'(4 * 7), ~value, "energy profile window");
@@ -2131,6 +2170,7 @@ module eliasite_srch_tb;
         fail($sformatf("energy profile word %0d reads 0x%08h while idle, model 0x%08h",
                        (window_address[i] - EP_WINDOW) / 4, value,
                        case_words[profile_base + (window_address[i] - EP_WINDOW) / 4]));
+      if (window_address[i] >= PS0_WINDOW) path_store_expect(window_address[i], value, "while idle");
     end
   endtask
 

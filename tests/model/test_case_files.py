@@ -19,7 +19,8 @@ def read_case(path):
                 frame_position=header[3], scale=header[4], load=header[5],
                 points=header[7:7 + triggers], counts=header[15:15 + triggers],
                 record_total=header[23], has_profile=header[24], has_list=header[25], lanes=header[26],
-                aborted=[index for index in range(triggers) if header[27] >> index & 1], reserved=header[28:])
+                aborted=[index for index in range(triggers) if header[27] >> index & 1],
+                has_path_store=header[28], reserved=header[29:])
     position = 32
     case["samples"] = words[position:position + count]
     position += count
@@ -32,6 +33,10 @@ def read_case(path):
     if case["has_list"]:
         case["list"] = words[position:position + 1 + model.PATHS]
         position += 1 + model.PATHS
+    if case["has_path_store"]:
+        case["path_store"] = [words[position + store * 4 * model.PATHS:position + (store + 1) * 4 * model.PATHS]
+                              for store in range(2)]
+        position += 8 * model.PATHS
     case["rest"] = words[position:]
     return case
 
@@ -66,6 +71,11 @@ def test_case_matches_model(path):
     assert case["profile"] == [model.profile_word(*pair) for pair in last["profile"]]
     active = last["candidates"]
     assert case["list"] == [len(active)] + active + [0] * (model.PATHS - len(active))
+    assert case["has_path_store"] == 1
+    for store in range(2):
+        expected = [word for words in last["path_words"] for word in words[store]]
+        assert case["path_store"][store][:len(expected)] == expected
+        assert not any(case["path_store"][store][len(expected):])
     print(f"{path.stem}: {len(results)} searches, {len(case['records'])} records agree")
 
 
