@@ -161,19 +161,25 @@ def read_lanes():
     return int(match.group(1))
 
 
-def trigger_points(frame_position, count, spacing=SLOT_SAMPLES, aborted=()):
+def trigger_points(frame_position, count, spacing=SLOT_SAMPLES, aborted=(), replays=False):
     """Triggers whose window start holds for any start within the latency.
 
     The bench aborts a search within its first ABORT_SAMPLES samples and
     restarts the stream 1,088 samples before the next trigger, so a trigger
-    after an aborted one comes sooner.
+    after an aborted one comes sooner. Replays are triggers one sample apart,
+    which all search the same window because the bench restarts the stream
+    1,088 samples before each of them.
     """
+    residue = TRIGGER_RESIDUE - (count - 1 if replays else 0)
     first = FIRST_TRIGGER
-    while (frame_position + first - model.MIN_LEAD_SAMPLES) % 512 != TRIGGER_RESIDUE:
+    while (frame_position + first - model.MIN_LEAD_SAMPLES) % 512 != residue:
         first += 1
     points = [first]
     for index in range(1, count):
-        points.append(points[-1] + (ABORTED_GAP_SAMPLES if index - 1 in aborted else spacing))
+        if replays:
+            points.append(points[-1] + 1)
+        else:
+            points.append(points[-1] + (ABORTED_GAP_SAMPLES if index - 1 in aborted else spacing))
     for point in points:
         windows = {model.window_start(start, (frame_position + start) % model.FRAME_SAMPLES)
                    for start in range(point - LATENCY_SAMPLES, point + EARLY_SAMPLES + 1)}
@@ -339,6 +345,13 @@ def case_aborted_second(rng):
     return settings, 3, periods, noise_db, pulse
 
 
+def case_aborted_end(rng):
+    settings, _, periods, noise_db, pulse = case_workload(rng)
+    settings["aborted"] = (1,)
+    settings["replays"] = True
+    return settings, 3, periods, noise_db, pulse
+
+
 def case_zeros(rng):
     settings = dict(code=3, frame_position=int(rng.integers(0, model.FRAME_SAMPLES)),
                     scale=DEFAULT_SCALE, load=DEFAULT_LOAD)
@@ -437,6 +450,14 @@ def check_aborted(results):
     return any(result["aborted"] for result in results) and not results[-1]["aborted"]
 
 
+def check_aborted_end(results):
+    """Three searches of one window, the second aborted, the third on the list it kept."""
+    windows = {(result["t0"], result["symbol"]) for result in results}
+    aborted = [result["aborted"] for result in results]
+    return (len(windows) == 1 and aborted == [False, True, False]
+            and results[2]["candidates"] == results[0]["selected"] and results[2]["records"])
+
+
 def check_frame_wrap(results):
     return any(result["symbol"] + model.SEGMENTS > model.SYMBOLS_PER_FRAME and result["candidates"]
                for result in results)
@@ -454,6 +475,7 @@ CASE_BUILDERS = {
     "frame_wrap_load": (case_frame_wrap_load, 19, check_frame_wrap),
     "aborted_third": (case_aborted_third, 20, check_aborted),
     "aborted_second": (case_aborted_second, 21, check_aborted),
+    "aborted_end": (case_aborted_end, 22, check_aborted_end),
 }
 
 
@@ -462,8 +484,9 @@ def build_case(name, lanes):
     rng = np.random.default_rng(seed)
     settings, trigger_count, periods, noise_db, pulse = builder(rng)
     aborted = settings.get("aborted", ())
-    points = trigger_points(settings["frame_position"], trigger_count, aborted=aborted)
-    margin = check_spacing(points, lanes, aborted)
+    replays = settings.get("replays", False)
+    points = trigger_points(settings["frame_position"], trigger_count, aborted=aborted, replays=replays)
+    margin = None if replays else check_spacing(points, lanes, aborted)
     count = points[-1] + TAIL_SAMPLES
     starts = [model.window_start(point, (settings["frame_position"] + point) % model.FRAME_SAMPLES)[0]
               for point in points]

@@ -2175,6 +2175,126 @@ module eliasite_srch_tb;
   endtask
 
   // ----------------------------------------------------------------------------------------------
+  // Front-end reset at the end of a search
+  // ----------------------------------------------------------------------------------------------
+
+  // The engine leaves waiting six core cycles after the first core edge that follows the fe_clk
+  // edge after the one taking the 1,088th sample: four pointer stages, the pop and the write.
+  // The core sees a front-end reset from the second core edge after fe_rst_n falls.
+  localparam int START_LATENCY_CYCLES = 6;
+  localparam int NOTICE_EDGES = 2;
+
+  int unsigned start_samples_left = '0;
+  bit start_next_edge = '0;
+  bit start_known = '0;
+  longint unsigned start_cycle = '0;
+
+  // Casts to an integer round to the nearest picosecond
+  function automatic longint unsigned core_half_ps();
+    return longint'(core_period * 500.0);
+  endfunction
+
+  // Core edges up to now, counted as core_cycle counts them
+  function automatic longint unsigned core_edges_by_now();
+    return (longint'($realtime * 1000.0) + core_half_ps()) / (2 * core_half_ps());
+  endfunction
+
+  // Note the core cycle in which a search started by the stream leaves waiting
+  always @(posedge fe_clk) begin
+    if (start_next_edge) begin
+      start_next_edge = 1'b0;
+      start_cycle = core_edges_by_now() + 1 + START_LATENCY_CYCLES;
+      start_known = 1'b1;
+    end
+    if (start_samples_left > 0 && fe_valid === 1'b1) begin
+      start_samples_left--;
+      if (start_samples_left == 0) start_next_edge = 1'b1;
+    end
+  end
+
+  // Restart the stream 1,088 samples before trigger i, sending the trigger while the job waits
+  task automatic replay_trigger(int i);
+    int unsigned restart;
+    restart = trigger_point[i] - CONTIGUOUS_NEEDED;
+    stream_stop();
+    pause_core_cycles(40);
+    reg_write(FRAME_POS, frame_pos_of(restart));
+    samples_sent = restart;
+    send_trigger(i);
+    open_job = i;
+    status_expect(32'h0000_0003, 32'h0000_0003, $sformatf("trigger %0d waits for samples", i));
+    start_known = 1'b0;
+    start_samples_left = CONTIGUOUS_NEEDED;
+    stream_start(restart, case_samples);
+    wait (start_known);
+  endtask
+
+  // Assert fe_rst_n so that the core sees it from the given core cycle on
+  task automatic fe_reset_seen_at(longint unsigned cycle);
+    longint unsigned edge_ps;
+    longint unsigned half_ps;
+    half_ps = core_half_ps();
+    edge_ps = (2 * (cycle - NOTICE_EDGES) - 1) * half_ps;
+    if (edge_ps <= longint'($realtime * 1000.0)) fail($sformatf("core cycle %0d already passed", cycle));
+    #((edge_ps + 1 + random_next() % (2 * half_ps - 2)) / 1000.0 - $realtime);
+    fe_rst_n = 1'b0;
+  endtask
+
+  // Three searches of one window: the first gives the length, the second is aborted in its last
+  // cycle and the third, on the list kept, meets the reset in the cycle after its end
+  task automatic run_end_abort(string name);
+    logic [31:0] value;
+    longint unsigned end_cycle;
+    int unsigned search_cycles;
+
+    ready_mode = READY_RANDOM;
+    load_case(chosen_case(name));
+    expect_case_records();
+    if (case_triggers != 3 || case_aborted != 8'h02 || trigger_point[2] != trigger_point[0] + 2 ||
+        trigger_records[2] == 0 || !case_has_list || !case_has_profile)
+      fail("the case must have three triggers a sample apart, abort the second and have a profile and a list");
+    configure_case(1'b0, trigger_point[0] - CONTIGUOUS_NEEDED);
+    arm_watchdog(6 * (CONTIGUOUS_NEEDED * 4 * fe_period + schedule_cycles() * core_period));
+
+    // Take the window's search length
+    replay_trigger(0);
+    wait_job(32'hffff_ffff);
+    if (open_job >= 0) fail("the job of trigger 0 did not end");
+    reg_read(SEARCH_CYCLES, value);
+    search_cycles = value[19:0];
+
+    // Abort the second search in its last cycle
+    replay_trigger(1);
+    end_cycle = start_cycle + search_cycles;
+    note($sformatf("the search of trigger 1 leaves waiting in core cycle %0d and ends in %0d, reset seen in %0d",
+                   start_cycle, end_cycle, end_cycle - 1));
+    fe_reset_seen_at(end_cycle - 1);
+    pause_core_cycles(120);
+    status_expect(32'h0000_0707, 32'h1 << ABORTED, "front-end reset seen in the last cycle of the search");
+    open_job = -1;
+    reg_expect(SEARCHES, (searches_base + searches_expected) & 32'hffff, "SEARCHES after the aborted search");
+    reg_expect(SEARCH_CYCLES, search_cycles, "SEARCH_CYCLES after the aborted search");
+    if (records_of_trigger[1] != 0) fail("the aborted search of trigger 1 sent a record");
+    compare_list("after the search aborted in its last cycle");
+    reg_write(STATUS, STICKY);
+    release_fe_reset();
+    repeat (FE_DROPPED_EDGES + 2) @(posedge fe_clk);
+
+    // Let the third search end just before the core sees the reset
+    replay_trigger(2);
+    end_cycle = start_cycle + search_cycles;
+    note($sformatf("the search of trigger 2 leaves waiting in core cycle %0d and ends in %0d, reset seen in %0d",
+                   start_cycle, end_cycle, end_cycle));
+    fe_reset_seen_at(end_cycle);
+    pause_core_cycles(100);
+    status_expect((32'h1 << BUSY) | (32'h1 << ABORTED), 32'h1 << BUSY,
+                  "front-end reset seen in the cycle after the search leaves the job running");
+    release_fe_reset();
+    finish_case();
+    reg_expect(SEARCH_CYCLES, search_cycles, "SEARCH_CYCLES of the same window");
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
   // Run selection
   // ----------------------------------------------------------------------------------------------
 
@@ -2207,6 +2327,7 @@ module eliasite_srch_tb;
       "aborted_third": run_aborted_search("aborted_third");
       "aborted_second": run_aborted_search("aborted_second");
       "windows_busy": run_windows_after_search("adjacent_peaks");
+      "end_abort": run_end_abort("aborted_end");
       default: fail($sformatf("no run named %s", test_name));
     endcase
     if (releases > 0) begin
