@@ -86,7 +86,8 @@
       "+test=aborted_third +seed=1",
       "+test=aborted_second +seed=1",
       "+test=windows_busy +seed=1",
-      "+test=end_abort +seed=1"
+      "+test=end_abort +seed=1",
+      "+test=fe_release_edge +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

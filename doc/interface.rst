@@ -401,9 +401,13 @@ No port accepts a transfer while the logic behind it is in reset:
 
 * Samples while ``fe_rst_n`` or ``core_rst_n`` is low are dropped. After
   ``fe_rst_n`` rises, the samples at exactly the first 32 rising edges of
-  ``fe_clk`` are dropped, or 33 where ``fe_rst_n`` rises within a setup time
-  of an edge. After ``core_rst_n`` rises, samples at up to the first 16
-  rising edges of ``fe_clk`` can be dropped. Later samples are taken.
+  ``fe_clk`` are dropped. Where ``fe_rst_n`` rises within the recovery or
+  removal time of an edge, that edge counts as the first, and the sample at
+  the 33rd edge can be dropped or taken. A ``FRAME_POS`` written during the
+  reset names the first sample taken, so a front end that cannot keep the
+  release clear of ``fe_clk`` edges must keep ``fe_valid`` low at the 33rd
+  edge. After ``core_rst_n`` rises, samples at up to the first 16 rising
+  edges of ``fe_clk`` can be dropped. Later samples are taken.
 * ``fgr_valid`` is low while the core is in reset.
 * ``apb_pready`` is low while the bridge is in reset and until the core has
   seen the reset's notice. An access whose access phase is pending when the

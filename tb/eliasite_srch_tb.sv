@@ -2295,6 +2295,113 @@ module eliasite_srch_tb;
   endtask
 
   // ----------------------------------------------------------------------------------------------
+  // Front-end release at an fe_clk edge
+  // ----------------------------------------------------------------------------------------------
+
+  // Zero-delay simulation has no recovery or removal time, so only a release at the instant of the
+  // edge met may leave the sample at its 33rd edge either dropped or taken
+  localparam int RELEASE_LEAD_EDGES = 10;
+  localparam int RELEASE_LAST_EDGE = 45;
+  localparam int DOUBTFUL_EDGE = FE_DROPPED_EDGES + 1;
+
+  // Release phases against the edge met, in picoseconds, the last half an fe_clk period
+  int release_phase_ps [$] = '{0, -1, 1, -400, 400, -16276};
+
+  int release_edge = '0;
+  bit release_counting = '0;
+  bit release_valid [1:RELEASE_LAST_EDGE];
+
+  // Index the fe_clk edges from the edge met, which is 1, and note the edges with a sample
+  always @(posedge fe_clk) begin
+    if (release_counting) begin
+      release_edge++;
+      if (release_edge >= 1 && release_edge <= RELEASE_LAST_EDGE) release_valid[release_edge] = fe_valid === 1'b1;
+    end
+  end
+
+  task automatic release_edge_wait(int index);
+    while (release_edge < index) begin
+      @(posedge fe_clk);
+      #1;
+    end
+  endtask
+
+  // One release at the given phase from an edge, with samples at every fourth edge from the first
+  task automatic release_at_edge(int phase_ps, int first, output bit doubtful, output bit doubtful_taken);
+    logic [31:0] position;
+    logic [31:0] count;
+    realtime anchor;
+    int unsigned taken;
+    string outcome;
+
+    // Name the first sample taken during the reset
+    #(random_offset(fe_period));
+    fe_rst_n = 1'b0;
+    pause_core_cycles(20);
+    position = random_range(0, FRAME_SAMPLES - 1);
+    reg_write(FRAME_POS, position);
+    status_expect(32'h0000_0707, 32'h1 << TIMING_VALID, "FRAME_POS written during the front-end reset");
+    reg_expect(SAMPLES, 32'h0, "SAMPLES during the front-end reset");
+
+    // Release at the phase, the stream starting a few edges before
+    @(posedge fe_clk);
+    anchor = $realtime;
+    #1;
+    foreach (release_valid[i]) release_valid[i] = 1'b0;
+    release_edge = 1 - RELEASE_LEAD_EDGES;
+    release_counting = 1'b1;
+    fork
+      begin
+        #(anchor + RELEASE_LEAD_EDGES * fe_period + phase_ps / 1000.0 - $realtime);
+        fe_rst_n = 1'b1;
+      end
+    join_none
+    // Start the stream so that its samples fall at edge first and every fourth edge before it
+    release_edge_wait(first - 2 - 4 * ((first - 3 + RELEASE_LEAD_EDGES) / 4));
+    stream_start(0, case_samples);
+    release_edge_wait(RELEASE_LAST_EDGE - 1);
+    stream_state = STREAM_IDLE;
+    release_edge_wait(RELEASE_LAST_EDGE);
+    release_counting = 1'b0;
+    pause_core_cycles(40);
+
+    // Count the samples that must be taken, from the 33rd edge for a release before the edge met and
+    // from the 34th for a release at or after it
+    taken = 0;
+    for (int i = phase_ps < 0 ? DOUBTFUL_EDGE : DOUBTFUL_EDGE + 1; i <= RELEASE_LAST_EDGE; i++)
+      taken += release_valid[i];
+    doubtful = phase_ps == 0 && release_valid[DOUBTFUL_EDGE];
+    reg_read(SAMPLES, count);
+    if (count < taken || count > taken + doubtful)
+      fail($sformatf("release %0d ps from an edge, samples at every fourth edge from edge %0d: SAMPLES %0d, expected %0d%s",
+                     phase_ps, first, count, taken, doubtful ? $sformatf(" or %0d", taken + 1) : ""));
+    doubtful_taken = doubtful && count == taken + 1;
+    reg_expect(FRAME_POS, (position + count) % FRAME_SAMPLES,
+               $sformatf("FRAME_POS after %0d samples from the one it named", count));
+    outcome = !doubtful ? "" : doubtful_taken ? ", the 33rd edge's among them" : ", the 33rd edge's dropped";
+    note($sformatf("release %0d ps from an edge, samples at every fourth edge from edge %0d: %0d taken%s", phase_ps,
+                   first, count, outcome));
+  endtask
+
+  task automatic run_fe_release_edge(string name);
+    bit doubtful;
+    bit doubtful_taken;
+    int unsigned met;
+    int unsigned met_taken;
+    load_case(chosen_case(name), 1);
+    met = 0;
+    met_taken = 0;
+    foreach (release_phase_ps[p]) begin
+      for (int first = 1; first <= 4; first++) begin
+        release_at_edge(release_phase_ps[p], first, doubtful, doubtful_taken);
+        met += doubtful;
+        met_taken += doubtful_taken;
+      end
+    end
+    note($sformatf("%0d releases met the edge with a sample at the 33rd, which was taken %0d times", met, met_taken));
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
   // Run selection
   // ----------------------------------------------------------------------------------------------
 
@@ -2328,6 +2435,7 @@ module eliasite_srch_tb;
       "aborted_second": run_aborted_search("aborted_second");
       "windows_busy": run_windows_after_search("adjacent_peaks");
       "end_abort": run_end_abort("aborted_end");
+      "fe_release_edge": run_fe_release_edge("zeros");
       default: fail($sformatf("no run named %s", test_name));
     endcase
     if (releases > 0) begin
