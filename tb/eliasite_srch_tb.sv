@@ -178,6 +178,8 @@ module eliasite_srch_tb;
   int unsigned record_base = '0;
   int unsigned profile_base = '0;
   int unsigned list_base = '0;
+  bit case_has_path_store = '0;
+  int unsigned path_store_base = '0;
 
   // Expected records and their check
   logic [79:0] expected_record [$];
@@ -581,8 +583,10 @@ module eliasite_srch_tb;
     case_has_list = case_words[25] == 1;
     case_lanes = case_words[26];
     case_aborted = case_words[27][MAX_TRIGGERS-1:0];
+    case_has_path_store = case_words[28] == 1;
     if (case_triggers > MAX_TRIGGERS) fail("case has more than eight triggers");
     if (case_words[27] >> case_triggers != 0) fail("case aborts a trigger that it does not have");
+    if (case_has_path_store && !case_has_list) fail("case has path stores but no candidate list");
     if (case_code > 32'h1fff || case_frame_pos >= FRAME_SAMPLES || (case_scale & ~32'h31f) != 0)
       fail("case registers out of their fields");
     total = 0;
@@ -604,8 +608,9 @@ module eliasite_srch_tb;
     record_base = HEADER_WORDS + case_samples;
     profile_base = record_base + 3 * case_records;
     list_base = profile_base + (case_has_profile ? HYPOTHESES : 0);
-    if (list_base + (case_has_list ? PATHS + 1 : 0) > CASE_WORDS) fail("case file larger than its array");
-    if (case_words[list_base + (case_has_list ? PATHS : -1)] === UNLOADED)
+    path_store_base = list_base + (case_has_list ? PATHS + 1 : 0);
+    if (path_store_base + (case_has_path_store ? 8 * PATHS : 0) > CASE_WORDS) fail("case file larger than its array");
+    if (case_words[path_store_base + (case_has_path_store ? 8 * PATHS : 0) - 1] === UNLOADED)
       fail("case file shorter than its header says");
 
     // The profile and the list belong to the last search, so they go with the later triggers
@@ -618,12 +623,13 @@ module eliasite_srch_tb;
       end
       case_has_profile = 1'b0;
       case_has_list = 1'b0;
+      case_has_path_store = 1'b0;
     end
 
     case_aborted &= (1 << case_triggers) - 1;
-    note($sformatf("case %s: %0d samples, %0d triggers, %0d records, profile %0d, list %0d, lanes %0d, aborted 0x%02h",
+    note($sformatf("case %s: %0d samples, %0d triggers, %0d records, profile %0d, list %0d, path stores %0d, lanes %0d, aborted 0x%02h",
                    name, case_samples, case_triggers, case_records, case_has_profile, case_has_list,
-                   case_lanes, case_aborted));
+                   case_has_path_store, case_lanes, case_aborted));
   endtask
 
   function automatic logic [79:0] case_record(int unsigned index);
@@ -901,6 +907,7 @@ module eliasite_srch_tb;
     status_expect(32'h0000_0703, 32'h0, "STATUS at the end of the case");
     if (case_has_profile) compare_profile();
     if (case_has_list) compare_list("after the last search");
+    if (case_has_path_store) compare_path_stores();
     stream_stop();
     note($sformatf("case %s passed: %0d records, %0d searches", case_name, records_checked,
                    searches_expected));
@@ -960,6 +967,36 @@ module eliasite_srch_tb;
       if (value !== case_words[list_base + 1 + i])
         fail($sformatf("candidate entry %0d reads 0x%08h, model 0x%08h (%s)", i, value,
                        case_words[list_base + 1 + i], when));
+    end
+  endtask
+
+  // Model's word of a path-store window address, for the words of the last search's candidates only
+  function automatic bit path_store_word(logic [13:0] address, output logic [31:0] expected);
+    int unsigned word;
+    int unsigned store;
+    store = address >= PS1_WINDOW;
+    word = (address - (store ? PS1_WINDOW : PS0_WINDOW)) / 4;
+    expected = case_words[path_store_base + store * 4 * PATHS + word];
+    return case_has_path_store && word < 4 * case_words[list_base];
+  endfunction
+
+  task automatic path_store_expect(logic [13:0] address, logic [31:0] value, string when);
+    logic [31:0] expected;
+    if (path_store_word(address, expected) && value !== expected)
+      fail($sformatf("path store %0d word %0d reads 0x%08h %s, model 0x%08h", address >= PS1_WINDOW,
+                     (address & 14'h3ff) / 4, value, when, expected));
+  endtask
+
+  task automatic compare_path_stores();
+    logic [31:0] value;
+    int unsigned words;
+    words = 4 * case_words[list_base];
+    note($sformatf("compare the path store windows with the model (%0d words each)", words));
+    for (int w = 0; w < words; w++) begin
+      reg_read(PS0_WINDOW + 14'(4 * w), value);
+      path_store_expect(PS0_WINDOW + 14'(4 * w), value, "after the last search");
+      reg_read(PS1_WINDOW + 14'(4 * w), value);
+      path_store_expect(PS1_WINDOW + 14'(4 * w), value, "after the last search");
     end
   endtask
 
@@ -1710,8 +1747,10 @@ module eliasite_srch_tb;
       bit error;
       apb_access(1'b0, PS0_WINDOW + 14'(4 * w), '0, value, error);
       if (error) fail($sformatf("path store 0 word %0d read while idle answered with apb_pslverr", w));
+      path_store_expect(PS0_WINDOW + 14'(4 * w), value, "while idle");
       apb_access(1'b0, PS1_WINDOW + 14'(4 * w), '0, value, error);
       if (error) fail($sformatf("path store 1 word %0d read while idle answered with apb_pslverr", w));
+      path_store_expect(PS1_WINDOW + 14'(4 * w), value, "while idle");
     end
     reg_read(EP_WINDOW + 14'(4 * 7), value);
     reg_write_refused(EP_WINDOW + 14'(4 * 7), ~value, "energy profile window");
@@ -2131,7 +2170,235 @@ module eliasite_srch_tb;
         fail($sformatf("energy profile word %0d reads 0x%08h while idle, model 0x%08h",
                        (window_address[i] - EP_WINDOW) / 4, value,
                        case_words[profile_base + (window_address[i] - EP_WINDOW) / 4]));
+      if (window_address[i] >= PS0_WINDOW) path_store_expect(window_address[i], value, "while idle");
     end
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
+  // Front-end reset at the end of a search
+  // ----------------------------------------------------------------------------------------------
+
+  // The engine leaves waiting six core cycles after the first core edge that follows the fe_clk
+  // edge after the one taking the 1,088th sample: four pointer stages, the pop and the write.
+  // The core sees a front-end reset from the second core edge after fe_rst_n falls.
+  localparam int START_LATENCY_CYCLES = 6;
+  localparam int NOTICE_EDGES = 2;
+
+  int unsigned start_samples_left = '0;
+  bit start_next_edge = '0;
+  bit start_known = '0;
+  longint unsigned start_cycle = '0;
+
+  // Casts to an integer round to the nearest picosecond
+  function automatic longint unsigned core_half_ps();
+    return longint'(core_period * 500.0);
+  endfunction
+
+  // Core edges up to now, counted as core_cycle counts them
+  function automatic longint unsigned core_edges_by_now();
+    return (longint'($realtime * 1000.0) + core_half_ps()) / (2 * core_half_ps());
+  endfunction
+
+  // Note the core cycle in which a search started by the stream leaves waiting
+  always @(posedge fe_clk) begin
+    if (start_next_edge) begin
+      start_next_edge = 1'b0;
+      start_cycle = core_edges_by_now() + 1 + START_LATENCY_CYCLES;
+      start_known = 1'b1;
+    end
+    if (start_samples_left > 0 && fe_valid === 1'b1) begin
+      start_samples_left--;
+      if (start_samples_left == 0) start_next_edge = 1'b1;
+    end
+  end
+
+  // Restart the stream 1,088 samples before trigger i, sending the trigger while the job waits
+  task automatic replay_trigger(int i);
+    int unsigned restart;
+    restart = trigger_point[i] - CONTIGUOUS_NEEDED;
+    stream_stop();
+    pause_core_cycles(40);
+    reg_write(FRAME_POS, frame_pos_of(restart));
+    samples_sent = restart;
+    send_trigger(i);
+    open_job = i;
+    status_expect(32'h0000_0003, 32'h0000_0003, $sformatf("trigger %0d waits for samples", i));
+    start_known = 1'b0;
+    start_samples_left = CONTIGUOUS_NEEDED;
+    stream_start(restart, case_samples);
+    wait (start_known);
+  endtask
+
+  // Assert fe_rst_n so that the core sees it from the given core cycle on
+  task automatic fe_reset_seen_at(longint unsigned cycle);
+    longint unsigned edge_ps;
+    longint unsigned half_ps;
+    half_ps = core_half_ps();
+    edge_ps = (2 * (cycle - NOTICE_EDGES) - 1) * half_ps;
+    if (edge_ps <= longint'($realtime * 1000.0)) fail($sformatf("core cycle %0d already passed", cycle));
+    #((edge_ps + 1 + random_next() % (2 * half_ps - 2)) / 1000.0 - $realtime);
+    fe_rst_n = 1'b0;
+  endtask
+
+  // Three searches of one window: the first gives the length, the second is aborted in its last
+  // cycle and the third, on the list kept, meets the reset in the cycle after its end
+  task automatic run_end_abort(string name);
+    logic [31:0] value;
+    longint unsigned end_cycle;
+    int unsigned search_cycles;
+
+    ready_mode = READY_RANDOM;
+    load_case(chosen_case(name));
+    expect_case_records();
+    if (case_triggers != 3 || case_aborted != 8'h02 || trigger_point[2] != trigger_point[0] + 2 ||
+        trigger_records[2] == 0 || !case_has_list || !case_has_profile)
+      fail("the case must have three triggers a sample apart, abort the second and have a profile and a list");
+    configure_case(1'b0, trigger_point[0] - CONTIGUOUS_NEEDED);
+    arm_watchdog(6 * (CONTIGUOUS_NEEDED * 4 * fe_period + schedule_cycles() * core_period));
+
+    // Take the window's search length
+    replay_trigger(0);
+    wait_job(32'hffff_ffff);
+    if (open_job >= 0) fail("the job of trigger 0 did not end");
+    reg_read(SEARCH_CYCLES, value);
+    search_cycles = value[19:0];
+
+    // Abort the second search in its last cycle
+    replay_trigger(1);
+    end_cycle = start_cycle + search_cycles;
+    note($sformatf("the search of trigger 1 leaves waiting in core cycle %0d and ends in %0d, reset seen in %0d",
+                   start_cycle, end_cycle, end_cycle - 1));
+    fe_reset_seen_at(end_cycle - 1);
+    pause_core_cycles(120);
+    status_expect(32'h0000_0707, 32'h1 << ABORTED, "front-end reset seen in the last cycle of the search");
+    open_job = -1;
+    reg_expect(SEARCHES, (searches_base + searches_expected) & 32'hffff, "SEARCHES after the aborted search");
+    reg_expect(SEARCH_CYCLES, search_cycles, "SEARCH_CYCLES after the aborted search");
+    if (records_of_trigger[1] != 0) fail("the aborted search of trigger 1 sent a record");
+    compare_list("after the search aborted in its last cycle");
+    reg_write(STATUS, STICKY);
+    release_fe_reset();
+    repeat (FE_DROPPED_EDGES + 2) @(posedge fe_clk);
+
+    // Let the third search end just before the core sees the reset
+    replay_trigger(2);
+    end_cycle = start_cycle + search_cycles;
+    note($sformatf("the search of trigger 2 leaves waiting in core cycle %0d and ends in %0d, reset seen in %0d",
+                   start_cycle, end_cycle, end_cycle));
+    fe_reset_seen_at(end_cycle);
+    pause_core_cycles(100);
+    status_expect((32'h1 << BUSY) | (32'h1 << ABORTED), 32'h1 << BUSY,
+                  "front-end reset seen in the cycle after the search leaves the job running");
+    release_fe_reset();
+    finish_case();
+    reg_expect(SEARCH_CYCLES, search_cycles, "SEARCH_CYCLES of the same window");
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
+  // Front-end release at an fe_clk edge
+  // ----------------------------------------------------------------------------------------------
+
+  // Zero-delay simulation has no recovery or removal time, so only a release at the instant of the
+  // edge met may leave the sample at its 33rd edge either dropped or taken
+  localparam int RELEASE_LEAD_EDGES = 10;
+  localparam int RELEASE_LAST_EDGE = 45;
+  localparam int DOUBTFUL_EDGE = FE_DROPPED_EDGES + 1;
+
+  // Release phases against the edge met, in picoseconds, the last half an fe_clk period
+  int release_phase_ps [$] = '{0, -1, 1, -400, 400, -16276};
+
+  int release_edge = '0;
+  bit release_counting = '0;
+  bit release_valid [1:RELEASE_LAST_EDGE];
+
+  // Index the fe_clk edges from the edge met, which is 1, and note the edges with a sample
+  always @(posedge fe_clk) begin
+    if (release_counting) begin
+      release_edge++;
+      if (release_edge >= 1 && release_edge <= RELEASE_LAST_EDGE) release_valid[release_edge] = fe_valid === 1'b1;
+    end
+  end
+
+  task automatic release_edge_wait(int index);
+    while (release_edge < index) begin
+      @(posedge fe_clk);
+      #1;
+    end
+  endtask
+
+  // One release at the given phase from an edge, with samples at every fourth edge from the first
+  task automatic release_at_edge(int phase_ps, int first, output bit doubtful, output bit doubtful_taken);
+    logic [31:0] position;
+    logic [31:0] count;
+    realtime anchor;
+    int unsigned taken;
+    string outcome;
+
+    // Name the first sample taken during the reset
+    #(random_offset(fe_period));
+    fe_rst_n = 1'b0;
+    pause_core_cycles(20);
+    position = random_range(0, FRAME_SAMPLES - 1);
+    reg_write(FRAME_POS, position);
+    status_expect(32'h0000_0707, 32'h1 << TIMING_VALID, "FRAME_POS written during the front-end reset");
+    reg_expect(SAMPLES, 32'h0, "SAMPLES during the front-end reset");
+
+    // Release at the phase, the stream starting a few edges before
+    @(posedge fe_clk);
+    anchor = $realtime;
+    #1;
+    foreach (release_valid[i]) release_valid[i] = 1'b0;
+    release_edge = 1 - RELEASE_LEAD_EDGES;
+    release_counting = 1'b1;
+    fork
+      begin
+        #(anchor + RELEASE_LEAD_EDGES * fe_period + phase_ps / 1000.0 - $realtime);
+        fe_rst_n = 1'b1;
+      end
+    join_none
+    // Start the stream so that its samples fall at edge first and every fourth edge before it
+    release_edge_wait(first - 2 - 4 * ((first - 3 + RELEASE_LEAD_EDGES) / 4));
+    stream_start(0, case_samples);
+    release_edge_wait(RELEASE_LAST_EDGE - 1);
+    stream_state = STREAM_IDLE;
+    release_edge_wait(RELEASE_LAST_EDGE);
+    release_counting = 1'b0;
+    pause_core_cycles(40);
+
+    // Count the samples that must be taken, from the 33rd edge for a release before the edge met and
+    // from the 34th for a release at or after it
+    taken = 0;
+    for (int i = phase_ps < 0 ? DOUBTFUL_EDGE : DOUBTFUL_EDGE + 1; i <= RELEASE_LAST_EDGE; i++)
+      taken += release_valid[i];
+    doubtful = phase_ps == 0 && release_valid[DOUBTFUL_EDGE];
+    reg_read(SAMPLES, count);
+    if (count < taken || count > taken + doubtful)
+      fail($sformatf("release %0d ps from an edge, samples at every fourth edge from edge %0d: SAMPLES %0d, expected %0d%s",
+                     phase_ps, first, count, taken, doubtful ? $sformatf(" or %0d", taken + 1) : ""));
+    doubtful_taken = doubtful && count == taken + 1;
+    reg_expect(FRAME_POS, (position + count) % FRAME_SAMPLES,
+               $sformatf("FRAME_POS after %0d samples from the one it named", count));
+    outcome = !doubtful ? "" : doubtful_taken ? ", the 33rd edge's among them" : ", the 33rd edge's dropped";
+    note($sformatf("release %0d ps from an edge, samples at every fourth edge from edge %0d: %0d taken%s", phase_ps,
+                   first, count, outcome));
+  endtask
+
+  task automatic run_fe_release_edge(string name);
+    bit doubtful;
+    bit doubtful_taken;
+    int unsigned met;
+    int unsigned met_taken;
+    load_case(chosen_case(name), 1);
+    met = 0;
+    met_taken = 0;
+    foreach (release_phase_ps[p]) begin
+      for (int first = 1; first <= 4; first++) begin
+        release_at_edge(release_phase_ps[p], first, doubtful, doubtful_taken);
+        met += doubtful;
+        met_taken += doubtful_taken;
+      end
+    end
+    note($sformatf("%0d releases met the edge with a sample at the 33rd, which was taken %0d times", met, met_taken));
   endtask
 
   // ----------------------------------------------------------------------------------------------
@@ -2167,6 +2434,8 @@ module eliasite_srch_tb;
       "aborted_third": run_aborted_search("aborted_third");
       "aborted_second": run_aborted_search("aborted_second");
       "windows_busy": run_windows_after_search("adjacent_peaks");
+      "end_abort": run_end_abort("aborted_end");
+      "fe_release_edge": run_fe_release_edge("zeros");
       default: fail($sformatf("no run named %s", test_name));
     endcase
     if (releases > 0) begin
