@@ -55,6 +55,10 @@ proc extract_corners {} {
         write_spef $flow(build)/route_$corner.spef
         read_spef -corner $corner $flow(build)/route_$corner.spef
     }
+
+    # Restore each corner's wire values for the estimates that follow. Extraction leaves
+    # them on the last rules file read, the fast corner's, which the slow corner then used.
+    set_wire_values $flow(corners)
 }
 
 # Pins, places and cells on every signal net, to find the nets that a repair changed

@@ -48,7 +48,12 @@ proc read_stage_at_corners {stage corners} {
     read_db $flow(build)/$stage.odb
     set_dont_use $kit(dont_use)
 
-    # Give each line of a corner's wire values that corner, since the kit's files name none
+    set_wire_values $corners
+}
+
+# Give each line of a corner's wire values that corner, since the kit's files name none
+proc set_wire_values {corners} {
+    global kit
     foreach corner $corners {
         set file [open $kit(rc,$corner)]
         foreach line [split [read $file] "\n"] {
