@@ -1,7 +1,7 @@
 Routed slack estimate against sign-off
 ======================================
 
-The route stage's slack estimate at ss_100C_1v60 (build/flow/reports/route_rc_estimate_max_ss_100C_1v60.tsv) was compared with sign-off's extracted setup slack in the func mode (build/signoff/eliasite_srch/timing/func/ss_100C_1v60/sta.tsv), on the flow's 500 worst endpoints. The estimate uses the per-layer RC that the kit setup takes from the extraction rules. The check ran on commit 0e06eed with uncommitted changes.
+The route stage's slack estimate at ss_100C_1v60 (build/flow/reports/route_rc_estimate_max_ss_100C_1v60.tsv) was compared with sign-off's extracted setup slack in the func mode (build/signoff/eliasite_srch/timing/func/ss_100C_1v60/sta.tsv), on the flow's 500 worst endpoints. The estimate uses the per-layer RC that the kit setup takes from the extraction rules. The check ran on commit 7b9e466.
 
 .. list-table::
    :header-rows: 1
@@ -13,15 +13,15 @@ The route stage's slack estimate at ss_100C_1v60 (build/flow/reports/route_rc_es
    * - Limit per endpoint
      - 0.640 ns
    * - Largest difference
-     - 0.496 ns
+     - 0.598 ns
    * - Mean difference
-     - 0.217 ns
+     - 0.141 ns
    * - Mean of estimate minus sign-off
-     - +0.217 ns
+     - -0.055 ns
    * - Endpoints over the limit
      - 0
    * - Sign-off's 500 worst also in the flow's list
-     - 466
+     - 435
 
 The ten largest differences:
 
@@ -32,45 +32,143 @@ The ten largest differences:
      - Estimate (ns)
      - Sign-off (ns)
      - Difference (ns)
-   * - ``u_solver.g_multiplier[1].u_multiplier.partial_high[13]$_DFF_PP0_/D``
-     - 1.005
-     - 0.509
-     - +0.496
-   * - ``u_solver.g_multiplier[1].u_multiplier.partial_high[12]$_DFF_PP0_/D``
-     - 1.161
-     - 0.685
-     - +0.476
-   * - ``u_solver.g_multiplier[5].u_multiplier.partial_low[20]$_DFF_PP0_/D``
-     - 1.221
-     - 0.750
-     - +0.471
-   * - ``u_solver.g_multiplier[1].u_multiplier.partial_high[15]$_DFF_PP0_/D``
-     - 1.043
-     - 0.578
-     - +0.465
-   * - ``u_solver.g_multiplier[5].u_multiplier.partial_low[21]$_DFF_PP0_/D``
-     - 1.078
-     - 0.620
-     - +0.457
-   * - ``u_solver.g_multiplier[1].u_multiplier.partial_high[17]$_DFF_PP0_/D``
-     - 0.814
-     - 0.365
-     - +0.450
-   * - ``u_solver.g_multiplier[1].u_multiplier.partial_high[10]$_DFF_PP0_/D``
-     - 1.217
-     - 0.771
-     - +0.445
-   * - ``u_solver.g_multiplier[1].u_multiplier.partial_high[18]$_DFF_PP0_/D``
-     - 1.262
-     - 0.822
-     - +0.441
-   * - ``u_solver.g_multiplier[1].u_multiplier.partial_high[11]$_DFF_PP0_/D``
-     - 1.063
-     - 0.622
-     - +0.441
-   * - ``u_solver.g_multiplier[1].u_multiplier.partial_high[21]$_DFF_PP0_/D``
+   * - ``u_estimator.u_multiplier.partial_high[22]$_DFF_PP0_/D``
+     - 0.876
+     - 1.474
+     - -0.598
+   * - ``u_estimator.u_multiplier.partial_high[21]$_DFF_PP0_/D``
+     - 0.876
+     - 1.474
+     - -0.598
+   * - ``u_estimator.u_multiplier.partial_high[20]$_DFF_PP0_/D``
+     - 0.876
+     - 1.474
+     - -0.598
+   * - ``u_estimator.ps0_wdata[31]$_DFF_PP0_/D``
+     - 0.702
+     - 1.256
+     - -0.554
+   * - ``u_estimator.ps0_wdata[30]$_DFF_PP0_/D``
      - 0.865
-     - 0.425
-     - +0.440
+     - 1.376
+     - -0.511
+   * - ``u_solver.g_multiplier[2].u_multiplier.partial_low[17]$_DFF_PP0_/D``
+     - 0.465
+     - 0.937
+     - -0.472
+   * - ``u_solver.g_multiplier[2].u_multiplier.partial_low[13]$_DFF_PP0_/D``
+     - 0.426
+     - 0.869
+     - -0.442
+   * - ``u_solver.g_multiplier[1].u_multiplier.result[34]$_DFF_PP0_/D``
+     - 0.944
+     - 1.370
+     - -0.427
+   * - ``u_solver.g_multiplier[2].u_multiplier.partial_low[26]$_DFF_PP0_/D``
+     - 0.352
+     - 0.771
+     - -0.419
+   * - ``u_solver.g_multiplier[2].u_multiplier.partial_low[27]$_DFF_PP0_/D``
+     - 0.352
+     - 0.771
+     - -0.419
 
 Result: PASS.
+
+Estimate against sign-off, before and after the RC fix
+------------------------------------------------------
+
+Before the fix, the route stage's estimate was optimistic by 0.217 ns on average (commit 3b67e6d, THREADS=4). Two causes were found by comparing the endpoint ``u_solver.g_multiplier[1].u_multiplier.partial_high[13]$_DFF_PP0_/D`` stage by stage, once with the estimate and once with sign-off's SPEF read into the same session. With sign-off's SPEF, the flow's timer gave the endpoint's slack within 2 ps of sign-off's. Cell delays, slews and derates agreed wherever the loads agreed, and the corner and SDC derates were the same in both.
+
+The first cause was in the kit setup. The extraction rules give coupling, fringe and resistance for each edge of a wire, and the setup took one edge as the whole wire. Per-layer capacitance came out at 0.11 to 0.14 fF/um, against 0.19 fF/um that sign-off extracted per routed micron, and resistance was half the whole-wire value. On the compared path the clock nets were up to 40% light (the clock root's net read 0.097 pF against 0.158 pF), so the launch clock arrived 0.69 ns early in the estimate, and one data net read 0.016 pF against 0.042 pF.
+
+The second cause was in the route stage. After each extraction, the estimates that follow were left on the last rules file read, which is the fast corner's. The estimate that this record checks, and the routed repairs' estimates of the nets they change, used the fast corner's rules at the slow corner. The route stage now gives each corner its own per-layer values back after every extraction.
+
+On the 3b67e6d layout, global routes were longer than the routes they became, 2.3 times on nets under 2 fF and 1.1 times on nets over 0.1 pF. With whole-wire values and half the tracks beside each wire in use, the estimate on the global routes of the 3b67e6d layout was 0.625 ns pessimistic on average, although a Steiner-tree estimate with the same values read +0.055 ns. The kit setup therefore prices a lone wire (both edges' fringe, no coupling) and the whole-wire resistance. On the 3b67e6d layout that estimate read -0.049 ns on average.
+
+The after column was run on commit 7b9e466 with THREADS=4. Slacks are in ns. The groute and route rows are the flow's own summaries at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (3b67e6d)
+     - After (7b9e466)
+   * - Mean of estimate minus sign-off
+     - +0.217
+     - -0.055
+   * - Mean difference
+     - 0.217
+     - 0.141
+   * - Largest difference
+     - 0.496
+     - 0.598
+   * - Sign-off's 500 worst also in the flow's list
+     - 466
+     - 435
+   * - Global route estimate, setup WNS
+     - +0.447
+     - +0.369
+   * - Global route estimate, hold WNS
+     - +0.101
+     - +0.100
+   * - Route stage, extracted setup WNS
+     - +0.032
+     - +0.008
+   * - Route stage, extracted hold WNS
+     - +0.104
+     - +0.101
+   * - Route stage's checked estimate, setup WNS
+     - +0.418
+     - +0.076
+   * - Sign-off setup WNS (func, ss_100C_1v60)
+     - +0.180
+     - +0.177
+   * - Sign-off hold WNS (func, ff_n40C_1v95)
+     - +0.102
+     - +0.102
+
+The compared endpoint, split into the launch clock at the start register, the data path, the capture clock at the end register, the clock reconvergence credit and the setup time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (ns)
+     - Estimate before
+     - Sign-off before
+     - Estimate after
+     - Sign-off after
+   * - Launch clock
+     - 4.017
+     - 4.711
+     - 4.189
+     - 4.380
+   * - Data path
+     - 10.647
+     - 11.024
+     - 11.840
+     - 11.722
+   * - Capture clock
+     - 3.659
+     - 4.186
+     - 4.679
+     - 4.824
+   * - Reconvergence credit
+     - 0.290
+     - 0.340
+     - 0.225
+     - 0.235
+   * - Setup time
+     - 0.676
+     - 0.682
+     - 0.663
+     - 0.663
+   * - Slack
+     - 1.008
+     - 0.508
+     - 0.610
+     - 0.695
+
+The repairs changed the path between the two runs, so the columns before and after describe different layouts. The estimate was read in a separate session on the saved route database, which gave 1.008 ns where the flow's own list gave 1.005 ns before and the same 0.610 ns after.
+
+Note that the fix also moves the earlier stages, because placement and the clock tree use the same per-layer values. The placement WNS went from +0.065 to -0.080 ns and the clock tree's from +0.699 to +0.616 ns, both within their margins. A Steiner-tree estimate with the lone-wire values read +0.374 ns on the 3b67e6d layout, so placement and clock-tree estimates are still optimistic. That was not changed here. The overlap with sign-off's 500 worst endpoints fell from 466 to 435. The short nets' loads, which the estimate now puts above their extracted values, are the likely reason, but this was not checked. The hold estimate at ff_n40C_1v95 was not compared with sign-off. The route stage's own extraction still reads below sign-off (setup WNS +0.008 against +0.177), which is outside this item.
