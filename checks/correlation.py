@@ -145,7 +145,17 @@ def write_record(args, rows, misses, largest, mean, bias, overlap):
     for pin, flow_slack, signoff_slack, difference in rows[:10]:
         lines += [f"   * - ``{pin}``", f"     - {flow_slack:.3f}", f"     - {signoff_slack:.3f}", f"     - {difference:+.3f}"]
     lines += ["", f"Result: {'FAIL' if misses else 'PASS'}."]
-    Path(args.record).write_text("\n".join(lines) + "\n")
+
+    # Keep the record's later sections, which the check does not write
+    record = Path(args.record)
+    kept = []
+    if record.exists():
+        old = record.read_text().splitlines()
+        for index in range(1, len(old) - 1):
+            if old[index] and set(old[index + 1]) == {"-"} and len(old[index + 1]) == len(old[index]):
+                kept = [""] + old[index:]
+                break
+    record.write_text("\n".join(lines + kept) + "\n")
 
 
 if __name__ == "__main__":

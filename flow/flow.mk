@@ -62,11 +62,13 @@ $(SYNTH_DIR)/$(FLOW_TOP).v: $(SYNTH_DIR)/synth.inputs
 -include $(KIT_DIR)/kit.mk
 
 # Layout stages: each reads the previous stage's database
+# The stamp also takes the wire values that kit.tcl only names, so that new values rerun the layout.
+KIT_WIRE_VALUES = $(foreach corner,ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80,$(KIT_DIR)/rc_$(corner).tcl)
 # $(call layout_stage,STAGE,PREVIOUS,SCRIPTS)
 define layout_stage
 $(1): $$(FLOW_BUILD)/$(1).odb
 $$(FLOW_BUILD)/$(1).inputs: $(2) $(3) flow/setup.tcl $$(KIT_DIR)/kit.tcl $$(FLOW_SDC) FORCE
-	$$(call input_stamp,$$@,$(2) $(3) flow/setup.tcl $$(KIT_DIR)/kit.tcl $$(FLOW_SDC),$$(FLOW_ENV))
+	$$(call input_stamp,$$@,$(2) $(3) flow/setup.tcl $$(KIT_DIR)/kit.tcl $$(KIT_WIRE_VALUES) $$(FLOW_SDC),$$(FLOW_ENV))
 $$(FLOW_BUILD)/$(1).odb: $$(FLOW_BUILD)/$(1).inputs
 	@echo "flow: $(1)"
 	@mkdir -p $$(FLOW_BUILD)/logs
