@@ -28,13 +28,41 @@ set flow(sdc) $view_sdc
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Put the project's own title line in place of any comment line that the writer put first
+# The title names no date or commit, so that a rebuild of the same layout gives the same file
+proc retitle {path comment title} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {[string match "$comment*" $text]} { set text [string range $text [string first "\n" $text]+1 end] }
+    set file [open $path w]
+    puts -nonewline $file "$title\n$text"
+    close $file
+}
+
 # Write the timing view of this corner
-write_timing_model -corner $corner -library_name eliasite_srch_$corner $views/eliasite_srch_$corner.lib
-puts "views: wrote $views/eliasite_srch_$corner.lib and its SPEF"
+set lib $views/eliasite_srch_$corner.lib
+write_timing_model -corner $corner -library_name eliasite_srch_$corner $lib
+
+# Give the view the die's area in place of its cells' sum, because a top sized from Liberty areas
+# would otherwise leave the block half the room it takes
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+set file [open $lib]
+set text [read $file]
+close $file
+if {[regsub -line {^(    area : )[0-9.]+;$} $text "\\1$area;" text] != 1} { error "views: $lib has no cell area line" }
+set file [open $lib w]
+puts -nonewline $file $text
+close $file
+retitle $lib "/*" "/* eliasite_srch timing view at $corner, written by make views */"
+puts "views: wrote $lib and its SPEF"
 
 # Write the abstract, the netlist and the constraints once, with the slow corner
 if {$corner eq "ss_100C_1v60"} {
     write_abstract_lef -bloat_occupied_layers $views/eliasite_srch.lef
+    retitle $views/eliasite_srch.lef "#" "# eliasite_srch abstract, written by make views"
     write_verilog $views/eliasite_srch.v
     foreach sdc [glob constraints/eliasite_srch_*.sdc] { file copy -force $sdc $views/ }
     puts "views: wrote $views/eliasite_srch.lef, the netlist and the SDC"
