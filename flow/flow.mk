@@ -203,3 +203,56 @@ views: $(FLOW_BUILD)/route.odb
 	    || { tail -20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
 	@ls $(FLOW_BUILD)/views
+
+# Committed hand-off views: the abstract and the timing views, which sign-off compares with a rebuild
+VIEWS_DIR := views
+.PHONY: views-release
+views-release: views
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_BUILD)/views/$(FLOW_TOP).lef $(patsubst %,$(FLOW_BUILD)/views/$(FLOW_TOP)_%.lib,$(VIEW_CORNERS)) $(VIEWS_DIR)/
+	@echo "flow: copied the abstract and $(words $(VIEW_CORNERS)) timing views to $(VIEWS_DIR)/, ready to commit"
+
+# The views against sign-off's timing of the same port paths, at the slow and the fast corner
+# The paths are timed in OpenROAD from sign-off's database, parasitics and constraints, because the
+# router's timer counts an output budget from the early arrival at its reference pin where sign-off takes the late one
+VIEW_TIMER ?= openroad -no_init -no_splash -exit -threads $(THREADS)
+VIEW_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+VIEW_CHECK_PORTS := fe_valid fe_data[0] fe_data[31] fgr_ready fgr_valid fgr_data[0] fgr_data[40] fgr_data[79] \
+    apb_psel apb_pwrite apb_paddr[2] apb_pwdata[0] apb_pwdata[31] apb_prdata[0] apb_prdata[31] apb_pready apb_pslverr \
+    scan_in[0] scan_out[0] scan_in[8] scan_out[8] scan_in[9] scan_out[9]
+VIEW_CHECK_BUILD := $(BUILD)/checks/views
+VIEW_SIGNOFF_TIMING = $(SIGNOFF_OUT)/timing/func
+VIEW_TOLERANCE_NS := 0.002
+# The views carry the router's extraction, whose clock-to-output delays at ss_100C_1v60 came out up to 0.124 ns
+# below sign-off's on the longest outputs, so a view may be that much optimistic and a little more, but no further
+VIEW_LIMIT_NS := 0.15
+VIEW_COMPARE = $(PYTHON) checks/view_timing.py --tolerance $(VIEW_TOLERANCE_NS) --limit $(VIEW_LIMIT_NS)
+VIEW_ABSTRACT = $(PYTHON) checks/view_abstract.py --top $(FLOW_TOP) --def $(FLOW_BUILD)/final.def
+VIEW_FAULT = $(PYTHON) checks/view_faults.py
+
+$(VIEW_CHECK_BUILD)/paths_%.rpt: $(FLOW_BUILD)/views/$(FLOW_TOP)_%.lib checks/view_paths.tcl FORCE
+	@mkdir -p $(dir $@)
+	@test -f $(VIEW_SIGNOFF_TIMING)/$*/effective.sdc || { echo "views: no sign-off timing at $*, run its timing group into $(SIGNOFF_OUT)"; exit 1; }
+	@echo "views: port paths at $* from sign-off's layout and parasitics"
+	@CHECK_KIT=$(KIT_DIR) CHECK_CORNER=$* CHECK_ODB=$(SIGNOFF_OUT)/layout/final.odb CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/$*.spef \
+	    CHECK_SDC=$(VIEW_SIGNOFF_TIMING)/$*/effective.sdc CHECK_PORTS='$(VIEW_CHECK_PORTS)' CHECK_OUT=$@.new \
+	    $(VIEW_TIMER) checks/view_paths.tcl > $(VIEW_CHECK_BUILD)/paths_$*.log 2>&1 || { tail -20 $(VIEW_CHECK_BUILD)/paths_$*.log; exit 1; }
+	@mv -f $@.new $@
+
+VIEW_CHECK_INPUTS = $(foreach corner,$(VIEW_CHECK_CORNERS),\
+    --corner $(corner):$(1)/$(FLOW_TOP)_$(corner).lib:$(VIEW_CHECK_BUILD)/paths_$(corner).rpt:$(VIEW_SIGNOFF_TIMING)/$(corner)/sta.tsv)
+
+.PHONY: check-views check-views-bad
+check-views: $(patsubst %,$(VIEW_CHECK_BUILD)/paths_%.rpt,$(VIEW_CHECK_CORNERS))
+	$(VIEW_ABSTRACT) --lef $(FLOW_BUILD)/views/$(FLOW_TOP).lef
+	$(VIEW_COMPARE) $(call VIEW_CHECK_INPUTS,$(FLOW_BUILD)/views) --table $(VIEW_CHECK_BUILD)/comparison.csv
+
+# The same checks on a copy of the abstract with one pin moved to the north edge, and on copies of the
+# timing views with one setup table 0.3 ns lower: each must fail
+check-views-bad: $(patsubst %,$(VIEW_CHECK_BUILD)/paths_%.rpt,$(VIEW_CHECK_CORNERS))
+	@mkdir -p $(CHECKS_BAD)/views
+	$(VIEW_FAULT) pin-north $(FLOW_BUILD)/views/$(FLOW_TOP).lef $(CHECKS_BAD)/views/$(FLOW_TOP).lef fgr_valid
+	$(call expect_failure,$(VIEW_ABSTRACT) --lef $(CHECKS_BAD)/views/$(FLOW_TOP).lef,FAIL fgr_valid,a pin on the north edge,abstract)
+	$(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_FAULT) setup-lowered --ns 0.3 \
+	    $(FLOW_BUILD)/views/$(FLOW_TOP)_$(corner).lib $(CHECKS_BAD)/views/$(FLOW_TOP)_$(corner).lib 'fe_data[0]' &&) true
+	$(call expect_failure,$(VIEW_COMPARE) $(call VIEW_CHECK_INPUTS,$(CHECKS_BAD)/views),fe_data\[0\] rise setup.*FAIL,a setup 0.3 ns lower,timing_view)
