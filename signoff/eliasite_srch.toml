@@ -105,3 +105,12 @@ reason = "registers are word-aligned and the interface page ignores address bits
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the bridge starts an access on apb_psel and answers at the earliest in the fifth cycle, which always lies in the access phase, so apb_penable carries nothing that it needs"
+
+# Hand-off views, committed by make views-release and rebuilt by make views
+[[rebuilt]]
+committed = "views/eliasite_srch.lef"
+built = "build/flow/views/eliasite_srch.lef"
+
+[[rebuilt]]
+committed = "views/eliasite_srch_*.lib"
+built = "build/flow/views/eliasite_srch_*.lib"
