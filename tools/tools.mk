@@ -26,6 +26,9 @@ EQUIV_IN = cd $(1) && $(EQUIV) --config job.yaml
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 
+# Port paths for the timing views' comparison
+VIEW_TIMER ?= $(VIEWER) -no_init -no_splash -exit -threads $(THREADS)
+
 # Show where synthesis relaxed a clock because one path missed it by far
 SYNTH_REPORT_RELAXED = @grep -h "FLOW-042" $(SYNTH_DIR)/synth.log || true
 
