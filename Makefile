@@ -57,7 +57,7 @@ ci-early: place
 SIGNOFF_OUT ?= build/signoff/eliasite_srch
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
-signoff: final
+signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || true
 	$(MAKE) checks SIGNOFF_OUT=$(SIGNOFF_OUT)
 	@grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json || { echo "signoff: not signed off, see $(SIGNOFF_OUT)"; exit 1; }

@@ -217,7 +217,6 @@ views-release: views
 # The views against sign-off's timing of the same port paths, at the slow and the fast corner
 # The paths are timed in OpenROAD from sign-off's database, parasitics and constraints, because the
 # router's timer counts an output budget from the early arrival at its reference pin where sign-off takes the late one
-VIEW_TIMER ?= openroad -no_init -no_splash -exit -threads $(THREADS)
 VIEW_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 VIEW_CHECK_PORTS := fe_valid fe_data[0] fe_data[31] fgr_ready fgr_valid fgr_data[0] fgr_data[40] fgr_data[79] \
     apb_psel apb_pwrite apb_paddr[2] apb_pwdata[0] apb_pwdata[31] apb_prdata[0] apb_prdata[31] apb_pready apb_pslverr \
