@@ -36,7 +36,7 @@ endef
     check-margins check-margins-bad check-clocks check-clocks-bad check-reset-domains check-reset-domains-bad \
     check-reset-spread check-reset-spread-bad check-dead-registers check-dead-registers-bad
 
-checks: check-scan check-reset check-correlation check-margins check-clocks check-reset-domains check-reset-spread \
+checks: check-scan check-reset check-correlation check-margins check-clocks check-reset-domains check-reset-spread check-views \
     check-dead-registers
 checks-bad: check-scan-bad check-reset-bad check-correlation-bad check-margins-bad check-clocks-bad check-reset-domains-bad \
     check-reset-spread-bad check-dead-registers-bad
