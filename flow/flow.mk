@@ -105,6 +105,11 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/picture.tcl
 	$(FLOW_ENV) $(VIEWER_RUN) flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture.log; exit 1; }
 	@echo "flow: wrote $@"
 
+# Count the cells added after synthesis, by origin and stage
+.PHONY: added-cells
+added-cells: $(FLOW_BUILD)/route.odb
+	$(PYTHON) flow/added_cells.py --build $(FLOW_BUILD) --netlist $(FLOW_NETLIST) --out $(FLOW_BUILD)/reports/added_cells.txt
+
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(FLOW_BUILD)/place.odb
 	$(PYTHON) flow/check_floorplan.py --def $(FLOW_BUILD)/place.def --floorplan-def $(FLOW_BUILD)/floorplan.def \
