@@ -79,7 +79,7 @@ def origin(name, master, stage):
         return "antenna repair"
     if re.match(r"(load_slew|max_cap|max_length|fanout|wire)\d+$", name):
         return "design repair"
-    if re.match(r"(rebuffer|split|clone|gate_clone)\d+$", name):
+    if re.match(r"(rebuffer|split|clone|gate_clone|remap)\d+$", name):
         return "placement repair" if stage == "place" else "setup repair"
     return "other"
 
@@ -107,8 +107,12 @@ def count(build, netlist):
                 added[stage][kind] = added[stage].get(kind, 0) + 1
         for name, master in previous.items():
             if name not in current:
-                kind = origin(name, master, first_seen.get(name, "synthesis"))
-                kind = "synthesis buffers" if name not in first_seen else kind
+                if name in first_seen:
+                    kind = origin(name, master, first_seen[name])
+                elif re.search(r"__(buf|inv|clkbuf|clkinv|bufbuf|bufinv)_\d+$", master):
+                    kind = "synthesis buffers"
+                else:
+                    kind = "synthesis logic"
                 removed[stage][kind] = removed[stage].get(kind, 0) + 1
 
         # Count the cells without taps and fillers
