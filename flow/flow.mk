@@ -80,7 +80,7 @@ $(eval $(call layout_stage,pdn,$(FLOW_BUILD)/floorplan.odb,flow/pdn.tcl))
 $(eval $(call layout_stage,place,$(FLOW_BUILD)/pdn.odb,flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/checks.tcl))
 
 $(eval $(call layout_stage,cts,$(FLOW_BUILD)/place.odb,flow/cts.tcl flow/checks.tcl))
-$(eval $(call layout_stage,route,$(FLOW_BUILD)/cts.odb,flow/route.tcl flow/checks.tcl))
+$(eval $(call layout_stage,route,$(FLOW_BUILD)/cts.odb,flow/route.tcl flow/scan_restitch.tcl flow/checks.tcl))
 
 flow-trial: place picture check-floorplan
 

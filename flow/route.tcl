@@ -9,6 +9,11 @@ set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 set reports $flow(build)/reports
 file mkdir $reports
 
+# Restitch the scan chains along the clock leaves
+# Chains stitched before the tree change clock leaf about 6,000 times, and each change puts
+# a shift path across the skew between two leaves.
+source flow/scan_restitch.tcl
+
 # Route signals and clocks on met1 to met4
 set_routing_layers -signal met1-met4 -clock met3-met4
 
