@@ -39,7 +39,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin [flow_env FLOW_ROUTE_SLEW_MARGIN 30] -cap_margin 20
 read_constraints
 set_propagated_clock [all_clocks]
-repair_timing -setup -hold -hold_margin [flow_env FLOW_HOLD_MARGIN 0.1]
+# Pad only the ends that miss the hold margin. Repair otherwise also pads ends that meet it, for
+# coupling that sign-off does not time, which took 295 buffers in one run.
+repair_timing -setup -hold -hold_margin [flow_env FLOW_HOLD_MARGIN 0.1] -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
 
@@ -99,6 +101,10 @@ for {set round 1} {$round <= [flow_env FLOW_ROUTE_ROUNDS 3]} {incr round} {
         $round $antennas $electrical $setup $hold]
     if {!$antennas && !$electrical && $setup >= 0 && $hold >= 0} break
 
+    # Repair setup on the failing paths alone, and broadly only after a round that left setup failing
+    # The broad repair buffered about 1,300 nets that met, to mend five ends that missed by 0.1 ns.
+    set scope [expr {$round > 1 && $setup < 0 ? "" : "-few_cells"}]
+
     set before [net_connections]
     global_route -start_incremental
     if {$antennas} {
@@ -109,7 +115,7 @@ for {set round 1} {$round <= [flow_env FLOW_ROUTE_ROUNDS 3]} {incr round} {
     read_constraints
     set_propagated_clock [all_clocks]
     repair_timing -setup -hold -setup_margin [flow_env FLOW_ROUTED_SETUP_MARGIN 0.05] \
-        -hold_margin [flow_env FLOW_ROUTED_HOLD_MARGIN 0.05]
+        -hold_margin [flow_env FLOW_ROUTED_HOLD_MARGIN 0.05] -hold_missed_only {*}$scope
     detailed_placement
     check_placement -verbose
 
