@@ -82,7 +82,7 @@ $(eval $(call layout_stage,pdn,$(FLOW_BUILD)/floorplan.odb,flow/pdn.tcl))
 $(eval $(call layout_stage,place,$(FLOW_BUILD)/pdn.odb,flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/checks.tcl))
 
 $(eval $(call layout_stage,cts,$(FLOW_BUILD)/place.odb,flow/cts.tcl flow/checks.tcl))
-$(eval $(call layout_stage,route,$(FLOW_BUILD)/cts.odb,flow/route.tcl flow/checks.tcl))
+$(eval $(call layout_stage,route,$(FLOW_BUILD)/cts.odb,flow/route.tcl flow/scan_restitch.tcl flow/checks.tcl))
 
 flow-trial: place picture check-floorplan
 
@@ -106,6 +106,11 @@ picture: $(FLOW_BUILD)/place.png
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/picture.tcl
 	$(FLOW_ENV) $(VIEWER_RUN) flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/picture.log; exit 1; }
 	@echo "flow: wrote $@"
+
+# Count the cells added after synthesis, by origin and stage
+.PHONY: added-cells
+added-cells: $(FLOW_BUILD)/route.odb
+	$(PYTHON) flow/added_cells.py --build $(FLOW_BUILD) --netlist $(FLOW_NETLIST) --out $(FLOW_BUILD)/reports/added_cells.txt
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(FLOW_BUILD)/place.odb

@@ -9,6 +9,11 @@ set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 set reports $flow(build)/reports
 file mkdir $reports
 
+# Restitch the scan chains along the clock leaves
+# Chains stitched before the tree change clock leaf about 6,000 times, and each change puts
+# a shift path across the skew between two leaves.
+source flow/scan_restitch.tcl
+
 # Route signals and clocks on met1 to met4
 set_routing_layers -signal met1-met4 -clock met3-met4
 
@@ -34,7 +39,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin [flow_env FLOW_ROUTE_SLEW_MARGIN 30] -cap_margin 20
 read_constraints
 set_propagated_clock [all_clocks]
-repair_timing -setup -hold -hold_margin [flow_env FLOW_HOLD_MARGIN 0.1]
+# Pad only the ends that miss the hold margin. Repair otherwise also pads ends that meet it, for
+# coupling that sign-off does not time, which took 295 buffers in one run.
+repair_timing -setup -hold -hold_margin [flow_env FLOW_HOLD_MARGIN 0.1] -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
 
@@ -98,6 +105,10 @@ for {set round 1} {$round <= [flow_env FLOW_ROUTE_ROUNDS 3]} {incr round} {
         $round $antennas $electrical $setup $hold]
     if {!$antennas && !$electrical && $setup >= 0 && $hold >= 0} break
 
+    # Repair setup on the failing paths alone, and broadly only after a round that left setup failing
+    # The broad repair buffered about 1,300 nets that met, to mend five ends that missed by 0.1 ns.
+    set scope [expr {$round > 1 && $setup < 0 ? "" : "-few_cells"}]
+
     set before [net_connections]
     global_route -start_incremental
     if {$antennas} {
@@ -108,7 +119,7 @@ for {set round 1} {$round <= [flow_env FLOW_ROUTE_ROUNDS 3]} {incr round} {
     read_constraints
     set_propagated_clock [all_clocks]
     repair_timing -setup -hold -setup_margin [flow_env FLOW_ROUTED_SETUP_MARGIN 0.05] \
-        -hold_margin [flow_env FLOW_ROUTED_HOLD_MARGIN 0.05]
+        -hold_margin [flow_env FLOW_ROUTED_HOLD_MARGIN 0.05] -hold_missed_only {*}$scope
     detailed_placement
     check_placement -verbose
 
