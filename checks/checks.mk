@@ -43,7 +43,7 @@ checks-bad: check-scan-bad check-reset-bad check-correlation-bad check-margins-b
 
 # Scan shift through every chain of the routed netlist, or of the placed one before routing
 SCAN_NETLIST ?= $(if $(wildcard $(FLOW_BUILD)/route.v),$(FLOW_BUILD)/route.v,$(FLOW_BUILD)/place.v)
-SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+SCAN_CHAINS ?= $(if $(wildcard $(FLOW_BUILD)/route.v),$(FLOW_BUILD)/scan_chains_route.txt,$(FLOW_BUILD)/scan_chains.txt)
 SCAN = $(PYTHON) checks/scan_shift.py --simulator "$(SIM_RUN)" --models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS)
 
 check-scan:

@@ -2,38 +2,46 @@
 
 set block [ord::get_db_block]
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk apb_pclk fe_clk}
-set report [open $flow(build)/scan_chains.txt w]
+set report [open $flow(build)/scan_chains_route.txt w]
 
-# Follow a net through buffers to the scan inputs and output ports that it reaches
+# Follow a net through buffers and inverter pairs to the scan inputs and output ports that it reaches
+# Setup repair can put an inverter pair on a flop's output that also feeds the next scan input.
 proc scan_reach {net} {
     set pins {}
-    set queue [list $net]
+    set queue [list [list $net 0]]
     while {[llength $queue]} {
-        set queue [lassign $queue current]
+        set queue [lassign $queue entry]
+        lassign $entry current inverted
         foreach bterm [$current getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} { lappend pins [list port $bterm $current] }
+            if {[$bterm getIoType] eq "OUTPUT" && !$inverted} { lappend pins [list port $bterm $current] }
         }
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set output [buffer_output $iterm]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
+                if {$inverted} { error "scan_restitch: [[$iterm getInst] getName] takes its scan input inverted" }
                 lappend pins [list scan $iterm $current]
             } elseif {$output ne "NULL"} {
-                lappend queue $output
+                lappend queue [list $output [expr {$inverted ^ [is_inverter [$iterm getInst]]}]]
             }
         }
     }
     return $pins
 }
 
-# Give the output net of a buffer whose input is this pin, or NULL
+# Give the output net of a buffer or inverter whose input is this pin, or NULL
 proc buffer_output {iterm} {
     set inst [$iterm getInst]
-    if {![regexp {__(buf|clkbuf|dlygate\w*)_\d+$} [[$inst getMaster] getName]]} { return NULL }
-    return [[$inst findITerm X] getNet]
+    if {![regexp {__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv)_\d+$} [[$inst getMaster] getName]]} { return NULL }
+    set output [expr {[is_inverter $inst] ? "Y" : "X"}]
+    return [[$inst findITerm $output] getNet]
 }
 
-# Remove hold buffers that were left without loads, back towards the chain
+proc is_inverter {inst} {
+    return [regexp {__(clk)?inv_\d+$} [[$inst getMaster] getName]]
+}
+
+# Remove buffers and inverters that were left without loads, back towards the chain
 proc drop_idle_buffers {net} {
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
         set loads 0
@@ -43,7 +51,7 @@ proc drop_idle_buffers {net} {
         set driver [$net getFirstOutput]
         if {$loads || $driver eq "NULL"} return
         set inst [$driver getInst]
-        if {![regexp {^hold\d+$} [$inst getName]]} return
+        if {![regexp {__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv)_\d+$} [[$inst getMaster] getName]]} return
         set upstream [[$inst findITerm A] getNet]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
