@@ -533,10 +533,52 @@ on every full run.
        no endpoint's estimate may move further than that from its extracted
        slack
 
-The clock tree is held to 0.64 ns of arrival spread among the registers
-behind one clock gate or root net, which repair absorbs, and to 5.0 ns of
-insertion delay at ss_100C_1v60. Below a third of the tree is unshared after
-pessimism removal, so the 5% derates then cost at most 0.17 ns.
+Clock tree
+~~~~~~~~~~
+
+The core clock enters at ``core_clk`` on the south edge, at x = 1,394 um.
+It clocks 8,856 registers and the 14 SRAM clock pins. The south band holds
+5,096 of the registers, with their centroid at (1,838, 252) um, and the lane
+band 3,744, with their centroid at (1,444, 1,115) um. The pin therefore sits
+close to the south band, and the lane band lies 1,100 um to the north behind
+the lower macro row.
+
+The tree's root buffer is placed at the pin. Its trunk runs north through the
+channel between SB3 and PS0 (x = 1,537 um), which is the channel nearest to
+both centroids. It branches in that channel, inside the lower macro row
+(y = 588 um), into the lane band to the north and back into the south band,
+so that the two bands' branches are about equally long. The tree builder builds the whole tree from the clock gates, registers
+and SRAM pins, with clkbuf_4, 8 and 16, and balances the branches behind the
+gates against the rest. SRAM clock pins are balanced against the registers
+that capture their read data, within 0.3 ns, because a read has only half a
+period.
+
+There are 177 clock gates (``srch_clock_gate``), and 8,142 of the 8,870
+clock pins lie behind them. The placer puts each gate where its enable and
+clock nets pull it, up to 900 um from the centroid of the registers that it
+clocks. The largest gates
+(the delay line's two gates of 448 registers, the selection's gate of 576 and
+the finger record's gate of 80) clock registers spread over 1,200 to 1,600
+um, so their own trees are four to five levels deep and set the depth of the
+whole tree. The tree has 12 levels from the pin to every register, with the
+gate counted as one of them on gated branches.
+
+The bounds follow from the 12.8 ns period:
+
+* Skew, 0.64 ns, is 5% of the period, taken as the arrival spread among the
+  registers behind one clock gate or root net. Setup repair after the tree
+  absorbs it, and hold repair at the fast corner covers it.
+* Insertion delay, 5.0 ns at ss_100C_1v60. The 5% late and early derates
+  act on the part of the launch and capture paths that the two do not share.
+  Below a third of the tree is unshared after pessimism removal, so a path
+  loses at most 0.10 x 5.0 / 3 = 0.17 ns, about a quarter of the 0.64 ns
+  correlation budget.
+* The port budgets count from the mean arrival at the registers, so the rake
+  block must deliver ``core_clk`` to its own registers at the block's mean
+  insertion delay (4.40 ns at ss_100C_1v60 in run clocks). Sign-off holds
+  the registers on port paths within 0.3 ns of that mean. A tree that moves
+  the mean by more than that must be given to integration before it is
+  merged.
 
 Power grid
 ~~~~~~~~~~
