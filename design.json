@@ -85,7 +85,8 @@
       "+test=apb_reset_alone +seed=1",
       "+test=aborted_third +seed=1",
       "+test=aborted_second +seed=1",
-      "+test=windows_busy +seed=1"
+      "+test=windows_busy +seed=1",
+      "+test=apb_reset_phases +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

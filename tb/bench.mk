@@ -16,6 +16,7 @@ CORE_PERIOD_NS := 12.8
 
 BENCH_RUNS := workload interferer moving_paths frame_wrap core_reset fe_reset fe_idle_reset apb_reset_alone \
 	aborted_third aborted_second windows_busy
+BENCH_RUNS += apb_reset_phases
 
 # Package first, then the rest of the RTL and the bench
 RTL_FILES := rtl/srch_pkg.sv $(filter-out rtl/srch_pkg.sv,$(sort $(wildcard rtl/*.sv)))

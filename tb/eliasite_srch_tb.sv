@@ -2135,6 +2135,287 @@ module eliasite_srch_tb;
   endtask
 
   // ----------------------------------------------------------------------------------------------
+  // APB reset in the setup and access phases
+  // ----------------------------------------------------------------------------------------------
+
+  typedef enum int {CUT_CMD, CUT_FRAME_POS, CUT_LOAD, CUT_READ} cut_target_t;
+
+  localparam int CUT_COMBINATIONS = 16;
+
+  logic [31:0] kept_ctrl = '0;
+  logic [31:0] kept_code = '0;
+  logic [31:0] kept_scale = SCALE_RESET;
+  logic [31:0] kept_load = LOAD_RESET;
+  logic [31:0] kept_frame_pos = '0;
+  logic [31:0] kept_samples = '0;
+  bit phases_busy = '0;
+
+  // Access-phase edges of the last access that completed, to place a reset before its response
+  int unsigned access_phase_edges = '0;
+  int unsigned last_access_wait = '0;
+
+  always @(posedge apb_pclk) begin
+    if (apb_psel === 1'b1 && apb_penable === 1'b1) begin
+      if (apb_pready === 1'b1) last_access_wait = access_phase_edges;
+      access_phase_edges++;
+    end else begin
+      access_phase_edges = 0;
+    end
+  end
+
+  // Assert apb_presetn in the setup phase of the access just started, or in its access phase
+  // after the given edges. The signals are looked at 1 ns after each edge, when they have settled.
+  task automatic apb_reset_in_access(bit in_setup, int unsigned edges);
+    do begin
+      @(posedge apb_pclk);
+      #1;
+    end while (apb_psel !== 1'b1 || apb_penable !== !in_setup);
+    repeat (edges) begin
+      @(posedge apb_pclk);
+      #1;
+    end
+    if (apb_pready !== 1'b0) fail($sformatf("apb_pready already high %0d edges into the access phase", edges));
+    #(random_offset(apb_period - 2.0));
+    apb_presetn = 1'b0;
+  endtask
+
+  task automatic apb_release_after_cycles();
+    #(random_range(2, 6) * apb_period);
+    @(posedge apb_pclk);
+    #(random_offset(apb_period));
+    apb_presetn = 1'b1;
+  endtask
+
+  // FRAME_POS follows the stream while busy, read with the bus held
+  task automatic phases_frame_pos_expect(string what);
+    logic [31:0] value;
+    int unsigned sent_before;
+    int unsigned low;
+    int unsigned high;
+    sent_before = samples_sent;
+    reg_read(FRAME_POS, value, 1'b1);
+    high = (case_frame_pos + samples_sent) % FRAME_SAMPLES;
+    low = (case_frame_pos + sent_before + FRAME_SAMPLES - 3) % FRAME_SAMPLES;
+    if (low <= high ? (value < low || value > high) : (value < low && value > high))
+      fail($sformatf("%s: FRAME_POS %0d, expected %0d to %0d", what, value, low, high));
+  endtask
+
+  task automatic phases_registers_expect(string when);
+    reg_expect(CTRL, kept_ctrl, {"CTRL ", when}, 1'b1);
+    reg_expect(CODE, kept_code, {"CODE ", when}, 1'b1);
+    reg_expect(SCALE, kept_scale, {"SCALE ", when}, 1'b1);
+    reg_expect(LOAD, kept_load, {"LOAD ", when}, 1'b1);
+    reg_expect(DROPS, (drops_base + drops_expected) & 32'hffff, {"DROPS ", when}, 1'b1);
+    reg_expect(SEARCHES, (searches_base + searches_expected) & 32'hffff, {"SEARCHES ", when}, 1'b1);
+    if (phases_busy) begin
+      status_expect(32'h0000_0301, 32'h0000_0001, {"busy, not done or aborted, ", when}, 1'b1);
+      phases_frame_pos_expect({"FRAME_POS ", when});
+    end else begin
+      status_expect(32'h0000_0307, 32'h1 << TIMING_VALID, {"idle with timing ", when}, 1'b1);
+      reg_expect(FRAME_POS, kept_frame_pos, {"FRAME_POS ", when}, 1'b1);
+      reg_expect(SAMPLES, kept_samples, {"SAMPLES ", when}, 1'b1);
+    end
+  endtask
+
+  // A written value of a cut write is either all old or all new
+  function automatic logic [31:0] resolved(logic [31:0] value, logic [31:0] old_value, logic [31:0] cut_value,
+                                           string what);
+    if (value !== old_value && value !== cut_value)
+      report_failure($sformatf("%s reads 0x%08h after a cut write of 0x%08h over 0x%08h", what, value, cut_value,
+                               old_value));
+    return value;
+  endfunction
+
+  // One access cut by an APB reset in its setup or access phase, then an access in the first
+  // apb_pclk cycle after the release. Idle config writes land, busy ones are refused.
+  task automatic cut_iteration(cut_target_t target, bit in_setup, bit first_write);
+    logic [13:0] address;
+    logic [13:0] first_address;
+    logic [31:0] cut_value;
+    logic [31:0] first_value;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] drops_before;
+    logic [31:0] delta;
+    int unsigned edges;
+    bit cut_write;
+    bit refused;
+    bit error;
+    bit aborted;
+    bit hung;
+    string what;
+    string where;
+    string then;
+
+    u_apb.lock_bus();
+    status_read(value, 1'b1);
+    if (value[BUSY] !== phases_busy)
+      fail($sformatf("engine %s at a cut access (STATUS 0x%08h)", value[BUSY] ? "busy" : "idle", value));
+    reg_read(DROPS, drops_before, 1'b1);
+    edges = in_setup ? 0 : random_range(0, last_access_wait > 3 ? last_access_wait - 3 : 0);
+
+    // Pick the cut access and a first access that differs from it
+    cut_write = target != CUT_READ;
+    case (target)
+      CUT_CMD: begin
+        address = CMD;
+        old_value = '0;
+        cut_value = 32'h1;
+        first_value = 32'h1;
+      end
+      CUT_FRAME_POS: begin
+        address = FRAME_POS;
+        old_value = kept_frame_pos;
+        cut_value = ~kept_frame_pos & 32'hffff;
+        first_value = (kept_frame_pos + FRAME_SAMPLES / 3 + random_range(1, 1000)) % FRAME_SAMPLES;
+      end
+      CUT_LOAD: begin
+        address = LOAD;
+        old_value = kept_load;
+        cut_value = ~kept_load;
+        first_value = kept_load ^ (random_next() | 32'h0001_0001);
+        if (first_value == cut_value) first_value ^= 32'h2;
+      end
+      default: begin
+        address = !phases_busy && !in_setup ? EP_WINDOW + 14'(4 * random_range(0, HYPOTHESES - 1)) : LOAD;
+        old_value = '0;
+        cut_value = '0;
+        first_value = kept_load ^ (random_next() | 32'h0001_0001);
+      end
+    endcase
+    first_address = target == CUT_READ ? LOAD : address;
+    if (cut_write) what = $sformatf("write of 0x%04h", address);
+    else what = $sformatf("read of 0x%04h", address);
+    if (in_setup) where = "setup phase";
+    else where = $sformatf("access phase at edge %0d", edges + 1);
+    if (first_write) then = $sformatf("write of 0x%04h", first_address);
+    else then = "read of CODE";
+
+    // Leave another read's answer in the bridge, and time the access phase by it
+    reg_expect(CAP, {8'd0, 8'(PATHS), 8'(FINGERS), 8'(lanes)}, "CAP before a cut access", 1'b1);
+    note($sformatf("APB reset in the %s of a %s while %s, then a %s", where, what,
+                   phases_busy ? "busy" : "idle", then));
+    fork
+      begin
+        logic [31:0] unused;
+        u_apb.access(cut_write, address, cut_value, unused, error, aborted, hung);
+      end
+      apb_reset_in_access(in_setup, edges);
+    join
+    if (!aborted) fail($sformatf("the %s completed before the APB reset cut it", what));
+    apb_release_after_cycles();
+
+    // Make the first access in the first cycle after the release
+    if (first_write) begin
+      logic [31:0] unused;
+      refused = phases_busy && target != CUT_CMD;
+      apb_access(1'b1, first_address, first_value, unused, error, 1'b1);
+      if (error != refused)
+        fail($sformatf("write of 0x%08h to 0x%04h in the first cycle after the APB reset %s apb_pslverr",
+                       first_value, first_address, error ? "answered with" : "completed without"));
+    end else begin
+      apb_access(1'b0, CODE, '0, value, error, 1'b1);
+      if (error || value !== kept_code)
+        fail($sformatf("read of CODE in the first cycle after the APB reset gave 0x%08h%s, expected 0x%08h",
+                       value, error ? " with apb_pslverr" : "", kept_code));
+    end
+    release_latency_check($sformatf("first access after a reset in a %s", what));
+
+    // Check that the cut write landed once or not at all, and never in part
+    reg_read(DROPS, value, 1'b1);
+    delta = value - drops_before;
+    if (delta > (target == CUT_CMD ? 1 : 0) + (first_write && target == CUT_CMD ? 1 : 0) ||
+        delta < (first_write && target == CUT_CMD ? 1 : 0))
+      fail($sformatf("DROPS went from %0d to %0d over the cut %s and the first access", drops_before, value, what));
+    drops_expected += delta;
+    if (!phases_busy) begin
+      if (target == CUT_FRAME_POS) begin
+        reg_read(FRAME_POS, value, 1'b1);
+        kept_frame_pos = first_write ? first_value : resolved(value, old_value, cut_value, "FRAME_POS");
+      end else if (target == CUT_LOAD) begin
+        reg_read(LOAD, value, 1'b1);
+        kept_load = first_write ? first_value : resolved(value, old_value, cut_value, "LOAD");
+      end else if (target == CUT_READ && first_write) begin
+        kept_load = first_value;
+      end
+    end
+    phases_registers_expect($sformatf("after a reset in a %s", what));
+
+    // Check again once anything late would have landed
+    pause_core_cycles(random_range(60, 160));
+    phases_registers_expect($sformatf("some cycles after a reset in a %s", what));
+    reg_write(STATUS, 32'h1 << DROPPED, 1'b1);
+    u_apb.unlock_bus();
+  endtask
+
+  // Targets, phases and first accesses, in turn from a random start
+  task automatic cut_round(int count);
+    int first;
+    first = random_range(0, CUT_COMBINATIONS - 1);
+    for (int i = 0; i < count; i++) begin
+      int k;
+      k = (first + i) % CUT_COMBINATIONS;
+      pause_core_cycles(random_range(10, 60));
+      cut_iteration(cut_target_t'(k % 4), (k / 4) % 2, (k / 8) % 2);
+    end
+  endtask
+
+  task automatic run_apb_reset_phases(string name);
+    int unsigned start;
+    int last;
+
+    ready_mode = READY_RANDOM;
+    load_case(chosen_case(name));
+    expect_case_records();
+    last = case_triggers - 1;
+    if (case_triggers != 2 || trigger_records[0] != 0 || trigger_records[last] == 0 ||
+        trigger_records[last] == TRIGGER_DROPPED || !case_has_list)
+      fail("the case must have two triggers, records from the second only and a list");
+    arm_watchdog(case_samples * 4 * fe_period + 4.0e6);
+
+    // Cut accesses while idle and disabled, so that a cut trigger is dropped and counted
+    note($sformatf("%0d APB resets in accesses while idle", CUT_COMBINATIONS));
+    phases_busy = 1'b0;
+    drops_base = 0;
+    drops_expected = 0;
+    searches_base = 0;
+    searches_expected = 0;
+    kept_ctrl = 32'h0;
+    kept_code = 32'h1000 | random_range(1, 32'hfff);
+    kept_scale = SCALE_RESET;
+    kept_load = 32'h8000_0000 | random_next();
+    kept_frame_pos = random_range(0, FRAME_SAMPLES - 1);
+    kept_samples = 32'h0;
+    reg_write(CODE, kept_code);
+    reg_write(LOAD, kept_load);
+    reg_write(FRAME_POS, kept_frame_pos);
+    cut_round(CUT_COMBINATIONS);
+
+    // Run both jobs of the case, with cut accesses in each
+    start = late_start();
+    configure_case(1'b0, start);
+    kept_ctrl = 32'h1;
+    kept_code = case_code;
+    kept_scale = case_scale;
+    kept_load = case_load;
+    stream_start(start, case_samples);
+    run_triggers(0, 0);
+    phases_busy = 1'b1;
+    note($sformatf("%0d APB resets in accesses during the job of trigger 0", CUT_COMBINATIONS));
+    cut_round(CUT_COMBINATIONS);
+    phases_busy = 1'b0;
+    run_triggers(1);
+    wait_search_running($sformatf("trigger %0d", last));
+    compare_list("while the last search runs");
+    phases_busy = 1'b1;
+    note($sformatf("%0d APB resets in accesses during the search of trigger %0d", CUT_COMBINATIONS / 2, last));
+    cut_round(CUT_COMBINATIONS / 2);
+
+    phases_busy = 1'b0;
+    finish_case();
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
   // Run selection
   // ----------------------------------------------------------------------------------------------
 
@@ -2167,6 +2448,7 @@ module eliasite_srch_tb;
       "aborted_third": run_aborted_search("aborted_third");
       "aborted_second": run_aborted_search("aborted_second");
       "windows_busy": run_windows_after_search("adjacent_peaks");
+      "apb_reset_phases": run_apb_reset_phases("plateau");
       default: fail($sformatf("no run named %s", test_name));
     endcase
     if (releases > 0) begin
