@@ -2135,12 +2135,14 @@ module eliasite_srch_tb;
   endtask
 
   // ----------------------------------------------------------------------------------------------
-  // APB reset in the setup and access phases
+  // APB reset in the setup and access phases, shorter than three core cycles, and in a core reset
   // ----------------------------------------------------------------------------------------------
 
   typedef enum int {CUT_CMD, CUT_FRAME_POS, CUT_LOAD, CUT_READ} cut_target_t;
 
   localparam int CUT_COMBINATIONS = 16;
+  localparam int SHORT_RESET_PHASES = 8;
+  localparam int SHORT_RESET_ROUNDS = 4;
 
   logic [31:0] kept_ctrl = '0;
   logic [31:0] kept_code = '0;
@@ -2149,6 +2151,7 @@ module eliasite_srch_tb;
   logic [31:0] kept_frame_pos = '0;
   logic [31:0] kept_samples = '0;
   bit phases_busy = '0;
+  int unsigned accesses_at_short_reset = '0;
 
   // Access-phase edges of the last access that completed, to place a reset before its response
   int unsigned access_phase_edges = '0;
@@ -2360,6 +2363,104 @@ module eliasite_srch_tb;
     end
   endtask
 
+  // An APB reset shorter than three core cycles, asserted at the given eighth of the core period
+  // and after an odd or even count of accesses, then an access in the first cycle after it. An odd
+  // count leaves the core's acknowledge at 1, which the bridge must not take for the next access.
+  task automatic short_reset_iteration(int phase, bit odd, bit first_write);
+    logic [31:0] value;
+    logic [31:0] unused;
+    realtime width;
+    int unsigned count;
+    bit error;
+
+    u_apb.lock_bus();
+
+    // Make the count odd or even, ending with a read of LOAD
+    count = u_apb.accesses - accesses_at_short_reset + 1;
+    if (count % 2 != odd) reg_read(CAP, value, 1'b1);
+    count = u_apb.accesses - accesses_at_short_reset + 1;
+    reg_expect(LOAD, kept_load, "LOAD before a short APB reset", 1'b1);
+
+    // Assert at the chosen phase of core_clk
+    width = 1.0 + random_offset(2.5 * core_period - 1.0);
+    @(posedge core_clk);
+    #(phase * core_period / SHORT_RESET_PHASES + random_offset(core_period / SHORT_RESET_PHASES));
+    note($sformatf("APB reset of %0.3f ns at %0d/%0d of the core period after %0d accesses, then a %s", width,
+                   phase, SHORT_RESET_PHASES, count, first_write ? "trigger" : "SCALE read"));
+    apb_presetn = 1'b0;
+    #(width);
+    apb_presetn = 1'b1;
+    accesses_at_short_reset = u_apb.accesses;
+
+    // Make the first access in the first cycle after the release
+    if (first_write) begin
+      apb_access(1'b1, CMD, 32'h1, unused, error, 1'b1);
+      if (error) fail("trigger in the first cycle after a short APB reset answered with apb_pslverr");
+      drops_expected++;
+    end else begin
+      apb_access(1'b0, SCALE, '0, value, error, 1'b1);
+      if (error || value !== kept_scale)
+        fail($sformatf("read of SCALE in the first cycle after a short APB reset gave 0x%08h%s, expected 0x%08h",
+                       value, error ? " with apb_pslverr" : "", kept_scale));
+    end
+    release_latency_check("first access after a short APB reset");
+
+    // Check that nothing else changed, now and a little later
+    phases_registers_expect("after a short APB reset");
+    pause_core_cycles(random_range(30, 90));
+    reg_expect(DROPS, (drops_base + drops_expected) & 32'hffff, "DROPS some cycles after a short APB reset", 1'b1);
+    if (first_write) reg_write(STATUS, 32'h1 << DROPPED, 1'b1);
+    u_apb.unlock_bus();
+  endtask
+
+  // Accesses during a core reset that an APB reset has joined must still be refused, and promptly,
+  // although the core cannot see the APB reset's notice until it leaves its own reset
+  localparam int REFUSED_IN_CORE_RESET = 6;
+  localparam int CORE_RESET_HOLD_CYCLES = 400;
+
+  task automatic apb_reset_in_core_reset();
+    logic [31:0] unused;
+    int unsigned answered;
+    bit error;
+
+    note("assert core_rst_n, then apb_presetn during it, then accesses while the core stays in reset");
+    #(random_offset(core_period));
+    core_rst_n = 1'b0;
+    pause_core_cycles(random_range(10, 40));
+    u_apb.lock_bus();
+    @(posedge apb_pclk);
+    #(random_offset(apb_period));
+    apb_presetn = 1'b0;
+    apb_release_after_cycles();
+
+    // Hold the core in reset until the accesses are answered, or for a bounded time
+    answered = 0;
+    fork
+      begin
+        for (int i = 0; i < REFUSED_IN_CORE_RESET; i++) begin
+          apb_access(i % 2, i % 2 ? SCALE : CAP, 32'h1f, unused, error, 1'b1);
+          if (!error) fail($sformatf("access %0d while core_rst_n is low completed without apb_pslverr", i));
+          answered++;
+        end
+      end
+      begin
+        repeat (CORE_RESET_HOLD_CYCLES) @(posedge apb_pclk);
+        if (answered < REFUSED_IN_CORE_RESET)
+          fail($sformatf("%0d of %0d accesses answered in %0d apb_pclk cycles while core_rst_n was low", answered,
+                         REFUSED_IN_CORE_RESET, CORE_RESET_HOLD_CYCLES));
+      end
+    join
+    note($sformatf("%0d accesses refused while core_rst_n was low, release it", answered));
+
+    // Release the core, then check that no refused write landed
+    #(random_offset(core_period));
+    core_rst_n = 1'b1;
+    repeat (CORE_REFUSAL_EDGES + 1) @(posedge apb_pclk);
+    reg_expect(SCALE, SCALE_RESET, "SCALE after writes refused in the core reset", 1'b1);
+    reg_expect(CTRL, 32'h0, "CTRL after the core reset", 1'b1);
+    u_apb.unlock_bus();
+  endtask
+
   task automatic run_apb_reset_phases(string name);
     int unsigned start;
     int last;
@@ -2411,8 +2512,17 @@ module eliasite_srch_tb;
     note($sformatf("%0d APB resets in accesses during the search of trigger %0d", CUT_COMBINATIONS / 2, last));
     cut_round(CUT_COMBINATIONS / 2);
 
+    // Drive short resets in the same search, with a trigger as the write, which a busy engine counts
+    accesses_at_short_reset = u_apb.accesses;
+    note($sformatf("%0d APB resets shorter than three core cycles during the search of trigger %0d",
+                   SHORT_RESET_ROUNDS * SHORT_RESET_PHASES, last));
+    for (int i = 0; i < SHORT_RESET_ROUNDS * SHORT_RESET_PHASES; i++) begin
+      pause_core_cycles(random_range(10, 60));
+      short_reset_iteration(i % SHORT_RESET_PHASES, (i / SHORT_RESET_PHASES) % 2, i / (2 * SHORT_RESET_PHASES));
+    end
     phases_busy = 1'b0;
     finish_case();
+    apb_reset_in_core_reset();
   endtask
 
   // ----------------------------------------------------------------------------------------------
