@@ -2053,6 +2053,26 @@ module eliasite_srch_tb;
   // ----------------------------------------------------------------------------------------------
 
   localparam int MIN_REFUSED_READS = 30;
+  localparam int READS_AS_BUSY_FALLS = 24;
+
+  // Read the profile window back to back from the cycle that busy falls in a job without records.
+  // Its solver ends at once, so a busy that fell with the solver would leave the selection reading
+  // the profile, and a window read then would be lost.
+  task automatic profile_reads_as_busy_falls(int k);
+    logic [31:0] value;
+    bit error;
+    wait_search_running($sformatf("trigger %0d", k));
+    pause_core_cycles(schedule_cycles() - 600);
+    note($sformatf("poll STATUS for the end of the job of trigger %0d, which sends no records", k));
+    do status_read(value); while (value[BUSY]);
+    note($sformatf("read %0d profile words as busy falls", READS_AS_BUSY_FALLS));
+    for (int i = 0; i < READS_AS_BUSY_FALLS; i++) begin
+      int h;
+      h = (i * 61) % HYPOTHESES;
+      apb_access(1'b0, EP_WINDOW + 14'(4 * h), '0, value, error);
+      if (error) fail($sformatf("profile word %0d read as busy fell answered with apb_pslverr", h));
+    end
+  endtask
 
   task automatic run_windows_after_search(string name);
     logic [31:0] value;
@@ -2073,14 +2093,16 @@ module eliasite_srch_tb;
     load_case(chosen_case(name));
     expect_case_records();
     last = case_triggers - 1;
-    if (case_triggers != 2 || trigger_records[last] == 0 || trigger_records[last] == TRIGGER_DROPPED ||
-        !case_has_profile)
-      fail("the case must have two triggers, records from the second and a profile");
+    if (case_triggers != 2 || trigger_records[0] != 0 || trigger_records[last] == 0 ||
+        trigger_records[last] == TRIGGER_DROPPED || !case_has_profile)
+      fail("the case must have two triggers, records from the second only and a profile");
     start = late_start();
     configure_case(1'b0, start);
     arm_watchdog(case_samples * 4 * fe_period + 4.0e6);
     stream_start(start, case_samples);
-    run_triggers(0);
+    run_triggers(0, 0);
+    profile_reads_as_busy_falls(0);
+    run_triggers(1);
     wait_search_running($sformatf("trigger %0d", last));
     running_at = core_cycle;
     reg_read(SEARCH_CYCLES, cycles_before);
