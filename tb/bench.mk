@@ -18,6 +18,32 @@ BENCH_RUNS := workload interferer moving_paths frame_wrap core_reset fe_reset fe
 	aborted_third aborted_second windows_busy
 BENCH_RUNS += apb_reset_phases
 
+# Equivalent mutants. Three changes from sign-off's mutant draw can reach no output or register
+# that the interface specifies, so no run is meant to catch them.
+#
+# Equivalent mutant: u_apb_bridge.u_notice_apb_reset.u_sync_notice.meta is never reset
+# (rtl/srch_sync_bit.sv). The flop is in the core domain. Without its reset it keeps sampling the
+# APB side's hold while core_rst_n holds the core, so after the core's release the APB reset's
+# notice reaches the core one cycle early, or for one extra cycle where hold fell in that cycle.
+# In the core the notice clears pending and acknowledge, which the core reset has just cleared,
+# and blocks launch, which core_wait blocks for longer after the core's own reset. On the APB side
+# its echo can end the bridge's wait one apb_pclk cycle early, or hold it a few cycles longer right
+# after core_rst_n rises. That moves only the edge at which an access started in the refusal
+# window after core_rst_n is answered, and the interface bounds that edge for no such access.
+#
+# Equivalent mutant: search_start stuck at 1 where it loads segment_start_next in PHASE_IDLE
+# (rtl/srch_search_seq.sv). segment_start then follows window_start in every idle cycle instead of
+# at the search start only, where both load window_start, which changes only at begin_search. The
+# sequencer leaves PHASE_IDLE only on search_start, so every other phase sees the same
+# segment_start. In PHASE_IDLE read_en and shift_next are 0, and segment_start reaches only the
+# sample buffer's macro addresses while their ports are disabled, its routing registers, whose
+# data the delay line takes only on a shift that a read enabled, and read_index_q, which feeds
+# only assertions.
+#
+# Equivalent mutant: u_solver.result_path is never reset (rtl/srch_solver.sv). It is loaded on
+# every stage[23] cycle, at the same edge at which result_valid rises, and the ranker takes it
+# only with result_valid, so the value that the reset would set is never used.
+
 # Package first, then the rest of the RTL and the bench
 RTL_FILES := rtl/srch_pkg.sv $(filter-out rtl/srch_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_FILES := tb/srch_tb_apb_master.sv tb/srch_tb_finger_monitor.sv tb/eliasite_srch_tb.sv
