@@ -2092,6 +2092,26 @@ module eliasite_srch_tb;
   // ----------------------------------------------------------------------------------------------
 
   localparam int MIN_REFUSED_READS = 30;
+  localparam int READS_AS_BUSY_FALLS = 24;
+
+  // Read the profile window back to back from the cycle that busy falls in a job without records.
+  // Its solver ends at once, so a busy that fell with the solver would leave the selection reading
+  // the profile, and a window read then would be lost.
+  task automatic profile_reads_as_busy_falls(int k);
+    logic [31:0] value;
+    bit error;
+    wait_search_running($sformatf("trigger %0d", k));
+    pause_core_cycles(schedule_cycles() - 600);
+    note($sformatf("poll STATUS for the end of the job of trigger %0d, which sends no records", k));
+    do status_read(value); while (value[BUSY]);
+    note($sformatf("read %0d profile words as busy falls", READS_AS_BUSY_FALLS));
+    for (int i = 0; i < READS_AS_BUSY_FALLS; i++) begin
+      int h;
+      h = (i * 61) % HYPOTHESES;
+      apb_access(1'b0, EP_WINDOW + 14'(4 * h), '0, value, error);
+      if (error) fail($sformatf("profile word %0d read as busy fell answered with apb_pslverr", h));
+    end
+  endtask
 
   task automatic run_windows_after_search(string name);
     logic [31:0] value;
@@ -2112,14 +2132,16 @@ module eliasite_srch_tb;
     load_case(chosen_case(name));
     expect_case_records();
     last = case_triggers - 1;
-    if (case_triggers != 2 || trigger_records[last] == 0 || trigger_records[last] == TRIGGER_DROPPED ||
-        !case_has_profile)
-      fail("the case must have two triggers, records from the second and a profile");
+    if (case_triggers != 2 || trigger_records[0] != 0 || trigger_records[last] == 0 ||
+        trigger_records[last] == TRIGGER_DROPPED || !case_has_profile)
+      fail("the case must have two triggers, records from the second only and a profile");
     start = late_start();
     configure_case(1'b0, start);
     arm_watchdog(case_samples * 4 * fe_period + 4.0e6);
     stream_start(start, case_samples);
-    run_triggers(0);
+    run_triggers(0, 0);
+    profile_reads_as_busy_falls(0);
+    run_triggers(1);
     wait_search_running($sformatf("trigger %0d", last));
     running_at = core_cycle;
     reg_read(SEARCH_CYCLES, cycles_before);
@@ -2402,6 +2424,397 @@ module eliasite_srch_tb;
   endtask
 
   // ----------------------------------------------------------------------------------------------
+  // APB reset in the setup and access phases, shorter than three core cycles, and in a core reset
+  // ----------------------------------------------------------------------------------------------
+
+  typedef enum int {CUT_CMD, CUT_FRAME_POS, CUT_LOAD, CUT_READ} cut_target_t;
+
+  localparam int CUT_COMBINATIONS = 16;
+  localparam int SHORT_RESET_PHASES = 8;
+  localparam int SHORT_RESET_ROUNDS = 4;
+
+  logic [31:0] kept_ctrl = '0;
+  logic [31:0] kept_code = '0;
+  logic [31:0] kept_scale = SCALE_RESET;
+  logic [31:0] kept_load = LOAD_RESET;
+  logic [31:0] kept_frame_pos = '0;
+  logic [31:0] kept_samples = '0;
+  bit phases_busy = '0;
+  int unsigned accesses_at_short_reset = '0;
+
+  // Access-phase edges of the last access that completed, to place a reset before its response
+  int unsigned access_phase_edges = '0;
+  int unsigned last_access_wait = '0;
+
+  always @(posedge apb_pclk) begin
+    if (apb_psel === 1'b1 && apb_penable === 1'b1) begin
+      if (apb_pready === 1'b1) last_access_wait = access_phase_edges;
+      access_phase_edges++;
+    end else begin
+      access_phase_edges = 0;
+    end
+  end
+
+  // Assert apb_presetn in the setup phase of the access just started, or in its access phase
+  // after the given edges. The signals are looked at 1 ns after each edge, when they have settled.
+  task automatic apb_reset_in_access(bit in_setup, int unsigned edges);
+    do begin
+      @(posedge apb_pclk);
+      #1;
+    end while (apb_psel !== 1'b1 || apb_penable !== !in_setup);
+    repeat (edges) begin
+      @(posedge apb_pclk);
+      #1;
+    end
+    if (apb_pready !== 1'b0) fail($sformatf("apb_pready already high %0d edges into the access phase", edges));
+    #(random_offset(apb_period - 2.0));
+    apb_presetn = 1'b0;
+  endtask
+
+  task automatic apb_release_after_cycles();
+    #(random_range(2, 6) * apb_period);
+    @(posedge apb_pclk);
+    #(random_offset(apb_period));
+    apb_presetn = 1'b1;
+  endtask
+
+  // FRAME_POS follows the stream while busy, read with the bus held
+  task automatic phases_frame_pos_expect(string what);
+    logic [31:0] value;
+    int unsigned sent_before;
+    int unsigned low;
+    int unsigned high;
+    sent_before = samples_sent;
+    reg_read(FRAME_POS, value, 1'b1);
+    high = (case_frame_pos + samples_sent) % FRAME_SAMPLES;
+    low = (case_frame_pos + sent_before + FRAME_SAMPLES - 3) % FRAME_SAMPLES;
+    if (low <= high ? (value < low || value > high) : (value < low && value > high))
+      fail($sformatf("%s: FRAME_POS %0d, expected %0d to %0d", what, value, low, high));
+  endtask
+
+  task automatic phases_registers_expect(string when);
+    reg_expect(CTRL, kept_ctrl, {"CTRL ", when}, 1'b1);
+    reg_expect(CODE, kept_code, {"CODE ", when}, 1'b1);
+    reg_expect(SCALE, kept_scale, {"SCALE ", when}, 1'b1);
+    reg_expect(LOAD, kept_load, {"LOAD ", when}, 1'b1);
+    reg_expect(DROPS, (drops_base + drops_expected) & 32'hffff, {"DROPS ", when}, 1'b1);
+    reg_expect(SEARCHES, (searches_base + searches_expected) & 32'hffff, {"SEARCHES ", when}, 1'b1);
+    if (phases_busy) begin
+      status_expect(32'h0000_0301, 32'h0000_0001, {"busy, not done or aborted, ", when}, 1'b1);
+      phases_frame_pos_expect({"FRAME_POS ", when});
+    end else begin
+      status_expect(32'h0000_0307, 32'h1 << TIMING_VALID, {"idle with timing ", when}, 1'b1);
+      reg_expect(FRAME_POS, kept_frame_pos, {"FRAME_POS ", when}, 1'b1);
+      reg_expect(SAMPLES, kept_samples, {"SAMPLES ", when}, 1'b1);
+    end
+  endtask
+
+  // A written value of a cut write is either all old or all new
+  function automatic logic [31:0] resolved(logic [31:0] value, logic [31:0] old_value, logic [31:0] cut_value,
+                                           string what);
+    if (value !== old_value && value !== cut_value)
+      report_failure($sformatf("%s reads 0x%08h after a cut write of 0x%08h over 0x%08h", what, value, cut_value,
+                               old_value));
+    return value;
+  endfunction
+
+  // One access cut by an APB reset in its setup or access phase, then an access in the first
+  // apb_pclk cycle after the release. Idle config writes land, busy ones are refused.
+  task automatic cut_iteration(cut_target_t target, bit in_setup, bit first_write);
+    logic [13:0] address;
+    logic [13:0] first_address;
+    logic [31:0] cut_value;
+    logic [31:0] first_value;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] drops_before;
+    logic [31:0] delta;
+    int unsigned edges;
+    bit cut_write;
+    bit refused;
+    bit error;
+    bit aborted;
+    bit hung;
+    string what;
+    string where;
+    string then;
+
+    u_apb.lock_bus();
+    status_read(value, 1'b1);
+    if (value[BUSY] !== phases_busy)
+      fail($sformatf("engine %s at a cut access (STATUS 0x%08h)", value[BUSY] ? "busy" : "idle", value));
+    reg_read(DROPS, drops_before, 1'b1);
+    edges = in_setup ? 0 : random_range(0, last_access_wait > 3 ? last_access_wait - 3 : 0);
+
+    // Pick the cut access and a first access that differs from it
+    cut_write = target != CUT_READ;
+    case (target)
+      CUT_CMD: begin
+        address = CMD;
+        old_value = '0;
+        cut_value = 32'h1;
+        first_value = 32'h1;
+      end
+      CUT_FRAME_POS: begin
+        address = FRAME_POS;
+        old_value = kept_frame_pos;
+        cut_value = ~kept_frame_pos & 32'hffff;
+        first_value = (kept_frame_pos + FRAME_SAMPLES / 3 + random_range(1, 1000)) % FRAME_SAMPLES;
+      end
+      CUT_LOAD: begin
+        address = LOAD;
+        old_value = kept_load;
+        cut_value = ~kept_load;
+        first_value = kept_load ^ (random_next() | 32'h0001_0001);
+        if (first_value == cut_value) first_value ^= 32'h2;
+      end
+      default: begin
+        address = !phases_busy && !in_setup ? EP_WINDOW + 14'(4 * random_range(0, HYPOTHESES - 1)) : LOAD;
+        old_value = '0;
+        cut_value = '0;
+        first_value = kept_load ^ (random_next() | 32'h0001_0001);
+      end
+    endcase
+    first_address = target == CUT_READ ? LOAD : address;
+    if (cut_write) what = $sformatf("write of 0x%04h", address);
+    else what = $sformatf("read of 0x%04h", address);
+    if (in_setup) where = "setup phase";
+    else where = $sformatf("access phase at edge %0d", edges + 1);
+    if (first_write) then = $sformatf("write of 0x%04h", first_address);
+    else then = "read of CODE";
+
+    // Leave another read's answer in the bridge, and time the access phase by it
+    reg_expect(CAP, {8'd0, 8'(PATHS), 8'(FINGERS), 8'(lanes)}, "CAP before a cut access", 1'b1);
+    note($sformatf("APB reset in the %s of a %s while %s, then a %s", where, what,
+                   phases_busy ? "busy" : "idle", then));
+    fork
+      begin
+        logic [31:0] unused;
+        u_apb.access(cut_write, address, cut_value, unused, error, aborted, hung);
+      end
+      apb_reset_in_access(in_setup, edges);
+    join
+    if (!aborted) fail($sformatf("the %s completed before the APB reset cut it", what));
+    apb_release_after_cycles();
+
+    // Make the first access in the first cycle after the release
+    if (first_write) begin
+      logic [31:0] unused;
+      refused = phases_busy && target != CUT_CMD;
+      apb_access(1'b1, first_address, first_value, unused, error, 1'b1);
+      if (error != refused)
+        fail($sformatf("write of 0x%08h to 0x%04h in the first cycle after the APB reset %s apb_pslverr",
+                       first_value, first_address, error ? "answered with" : "completed without"));
+    end else begin
+      apb_access(1'b0, CODE, '0, value, error, 1'b1);
+      if (error || value !== kept_code)
+        fail($sformatf("read of CODE in the first cycle after the APB reset gave 0x%08h%s, expected 0x%08h",
+                       value, error ? " with apb_pslverr" : "", kept_code));
+    end
+    release_latency_check($sformatf("first access after a reset in a %s", what));
+
+    // Check that the cut write landed once or not at all, and never in part
+    reg_read(DROPS, value, 1'b1);
+    delta = value - drops_before;
+    if (delta > (target == CUT_CMD ? 1 : 0) + (first_write && target == CUT_CMD ? 1 : 0) ||
+        delta < (first_write && target == CUT_CMD ? 1 : 0))
+      fail($sformatf("DROPS went from %0d to %0d over the cut %s and the first access", drops_before, value, what));
+    drops_expected += delta;
+    if (!phases_busy) begin
+      if (target == CUT_FRAME_POS) begin
+        reg_read(FRAME_POS, value, 1'b1);
+        kept_frame_pos = first_write ? first_value : resolved(value, old_value, cut_value, "FRAME_POS");
+      end else if (target == CUT_LOAD) begin
+        reg_read(LOAD, value, 1'b1);
+        kept_load = first_write ? first_value : resolved(value, old_value, cut_value, "LOAD");
+      end else if (target == CUT_READ && first_write) begin
+        kept_load = first_value;
+      end
+    end
+    phases_registers_expect($sformatf("after a reset in a %s", what));
+
+    // Check again once anything late would have landed
+    pause_core_cycles(random_range(60, 160));
+    phases_registers_expect($sformatf("some cycles after a reset in a %s", what));
+    reg_write(STATUS, 32'h1 << DROPPED, 1'b1);
+    u_apb.unlock_bus();
+  endtask
+
+  // Targets, phases and first accesses, in turn from a random start
+  task automatic cut_round(int count);
+    int first;
+    first = random_range(0, CUT_COMBINATIONS - 1);
+    for (int i = 0; i < count; i++) begin
+      int k;
+      k = (first + i) % CUT_COMBINATIONS;
+      pause_core_cycles(random_range(10, 60));
+      cut_iteration(cut_target_t'(k % 4), (k / 4) % 2, (k / 8) % 2);
+    end
+  endtask
+
+  // An APB reset shorter than three core cycles, asserted at the given eighth of the core period
+  // and after an odd or even count of accesses, then an access in the first cycle after it. An odd
+  // count leaves the core's acknowledge at 1, which the bridge must not take for the next access.
+  task automatic short_reset_iteration(int phase, bit odd, bit first_write);
+    logic [31:0] value;
+    logic [31:0] unused;
+    realtime width;
+    int unsigned count;
+    bit error;
+
+    u_apb.lock_bus();
+
+    // Make the count odd or even, ending with a read of LOAD
+    count = u_apb.accesses - accesses_at_short_reset + 1;
+    if (count % 2 != odd) reg_read(CAP, value, 1'b1);
+    count = u_apb.accesses - accesses_at_short_reset + 1;
+    reg_expect(LOAD, kept_load, "LOAD before a short APB reset", 1'b1);
+
+    // Assert at the chosen phase of core_clk
+    width = 1.0 + random_offset(2.5 * core_period - 1.0);
+    @(posedge core_clk);
+    #(phase * core_period / SHORT_RESET_PHASES + random_offset(core_period / SHORT_RESET_PHASES));
+    note($sformatf("APB reset of %0.3f ns at %0d/%0d of the core period after %0d accesses, then a %s", width,
+                   phase, SHORT_RESET_PHASES, count, first_write ? "trigger" : "SCALE read"));
+    apb_presetn = 1'b0;
+    #(width);
+    apb_presetn = 1'b1;
+    accesses_at_short_reset = u_apb.accesses;
+
+    // Make the first access in the first cycle after the release
+    if (first_write) begin
+      apb_access(1'b1, CMD, 32'h1, unused, error, 1'b1);
+      if (error) fail("trigger in the first cycle after a short APB reset answered with apb_pslverr");
+      drops_expected++;
+    end else begin
+      apb_access(1'b0, SCALE, '0, value, error, 1'b1);
+      if (error || value !== kept_scale)
+        fail($sformatf("read of SCALE in the first cycle after a short APB reset gave 0x%08h%s, expected 0x%08h",
+                       value, error ? " with apb_pslverr" : "", kept_scale));
+    end
+    release_latency_check("first access after a short APB reset");
+
+    // Check that nothing else changed, now and a little later
+    phases_registers_expect("after a short APB reset");
+    pause_core_cycles(random_range(30, 90));
+    reg_expect(DROPS, (drops_base + drops_expected) & 32'hffff, "DROPS some cycles after a short APB reset", 1'b1);
+    if (first_write) reg_write(STATUS, 32'h1 << DROPPED, 1'b1);
+    u_apb.unlock_bus();
+  endtask
+
+  // Accesses during a core reset that an APB reset has joined must still be refused, and promptly,
+  // although the core cannot see the APB reset's notice until it leaves its own reset
+  localparam int REFUSED_IN_CORE_RESET = 6;
+  localparam int CORE_RESET_HOLD_CYCLES = 400;
+
+  task automatic apb_reset_in_core_reset();
+    logic [31:0] unused;
+    int unsigned answered;
+    bit error;
+
+    note("assert core_rst_n, then apb_presetn during it, then accesses while the core stays in reset");
+    #(random_offset(core_period));
+    core_rst_n = 1'b0;
+    pause_core_cycles(random_range(10, 40));
+    u_apb.lock_bus();
+    @(posedge apb_pclk);
+    #(random_offset(apb_period));
+    apb_presetn = 1'b0;
+    apb_release_after_cycles();
+
+    // Hold the core in reset until the accesses are answered, or for a bounded time
+    answered = 0;
+    fork
+      begin
+        for (int i = 0; i < REFUSED_IN_CORE_RESET; i++) begin
+          apb_access(i % 2, i % 2 ? SCALE : CAP, 32'h1f, unused, error, 1'b1);
+          if (!error) fail($sformatf("access %0d while core_rst_n is low completed without apb_pslverr", i));
+          answered++;
+        end
+      end
+      begin
+        repeat (CORE_RESET_HOLD_CYCLES) @(posedge apb_pclk);
+        if (answered < REFUSED_IN_CORE_RESET)
+          fail($sformatf("%0d of %0d accesses answered in %0d apb_pclk cycles while core_rst_n was low", answered,
+                         REFUSED_IN_CORE_RESET, CORE_RESET_HOLD_CYCLES));
+      end
+    join
+    note($sformatf("%0d accesses refused while core_rst_n was low, release it", answered));
+
+    // Release the core, then check that no refused write landed
+    #(random_offset(core_period));
+    core_rst_n = 1'b1;
+    repeat (CORE_REFUSAL_EDGES + 1) @(posedge apb_pclk);
+    reg_expect(SCALE, SCALE_RESET, "SCALE after writes refused in the core reset", 1'b1);
+    reg_expect(CTRL, 32'h0, "CTRL after the core reset", 1'b1);
+    u_apb.unlock_bus();
+  endtask
+
+  task automatic run_apb_reset_phases(string name);
+    int unsigned start;
+    int last;
+
+    ready_mode = READY_RANDOM;
+    load_case(chosen_case(name));
+    expect_case_records();
+    last = case_triggers - 1;
+    if (case_triggers != 2 || trigger_records[0] != 0 || trigger_records[last] == 0 ||
+        trigger_records[last] == TRIGGER_DROPPED || !case_has_list)
+      fail("the case must have two triggers, records from the second only and a list");
+    arm_watchdog(case_samples * 4 * fe_period + 4.0e6);
+
+    // Cut accesses while idle and disabled, so that a cut trigger is dropped and counted
+    note($sformatf("%0d APB resets in accesses while idle", CUT_COMBINATIONS));
+    phases_busy = 1'b0;
+    drops_base = 0;
+    drops_expected = 0;
+    searches_base = 0;
+    searches_expected = 0;
+    kept_ctrl = 32'h0;
+    kept_code = 32'h1000 | random_range(1, 32'hfff);
+    kept_scale = SCALE_RESET;
+    kept_load = 32'h8000_0000 | random_next();
+    kept_frame_pos = random_range(0, FRAME_SAMPLES - 1);
+    kept_samples = 32'h0;
+    reg_write(CODE, kept_code);
+    reg_write(LOAD, kept_load);
+    reg_write(FRAME_POS, kept_frame_pos);
+    cut_round(CUT_COMBINATIONS);
+
+    // Run both jobs of the case, with cut accesses in each
+    start = late_start();
+    configure_case(1'b0, start);
+    kept_ctrl = 32'h1;
+    kept_code = case_code;
+    kept_scale = case_scale;
+    kept_load = case_load;
+    stream_start(start, case_samples);
+    run_triggers(0, 0);
+    phases_busy = 1'b1;
+    note($sformatf("%0d APB resets in accesses during the job of trigger 0", CUT_COMBINATIONS));
+    cut_round(CUT_COMBINATIONS);
+    phases_busy = 1'b0;
+    run_triggers(1);
+    wait_search_running($sformatf("trigger %0d", last));
+    compare_list("while the last search runs");
+    phases_busy = 1'b1;
+    note($sformatf("%0d APB resets in accesses during the search of trigger %0d", CUT_COMBINATIONS / 2, last));
+    cut_round(CUT_COMBINATIONS / 2);
+
+    // Drive short resets in the same search, with a trigger as the write, which a busy engine counts
+    accesses_at_short_reset = u_apb.accesses;
+    note($sformatf("%0d APB resets shorter than three core cycles during the search of trigger %0d",
+                   SHORT_RESET_ROUNDS * SHORT_RESET_PHASES, last));
+    for (int i = 0; i < SHORT_RESET_ROUNDS * SHORT_RESET_PHASES; i++) begin
+      pause_core_cycles(random_range(10, 60));
+      short_reset_iteration(i % SHORT_RESET_PHASES, (i / SHORT_RESET_PHASES) % 2, i / (2 * SHORT_RESET_PHASES));
+    end
+    phases_busy = 1'b0;
+    finish_case();
+    apb_reset_in_core_reset();
+  endtask
+
+  // ----------------------------------------------------------------------------------------------
   // Run selection
   // ----------------------------------------------------------------------------------------------
 
@@ -2436,6 +2849,7 @@ module eliasite_srch_tb;
       "windows_busy": run_windows_after_search("adjacent_peaks");
       "end_abort": run_end_abort("aborted_end");
       "fe_release_edge": run_fe_release_edge("zeros");
+      "apb_reset_phases": run_apb_reset_phases("plateau");
       default: fail($sformatf("no run named %s", test_name));
     endcase
     if (releases > 0) begin
