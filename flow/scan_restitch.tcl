@@ -32,13 +32,13 @@ proc scan_reach {net} {
 # Give the output net of a buffer or inverter whose input is this pin, or NULL
 proc buffer_output {iterm} {
     set inst [$iterm getInst]
-    if {![regexp {__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv)_\d+$} [[$inst getMaster] getName]]} { return NULL }
+    if {![regexp {__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv|clkinvlp|bufinv)_\d+$} [[$inst getMaster] getName]]} { return NULL }
     set output [expr {[is_inverter $inst] ? "Y" : "X"}]
     return [[$inst findITerm $output] getNet]
 }
 
 proc is_inverter {inst} {
-    return [regexp {__(clk)?inv_\d+$} [[$inst getMaster] getName]]
+    return [regexp {__((clk)?inv(lp)?|bufinv)_\d+$} [[$inst getMaster] getName]]
 }
 
 # Remove buffers and inverters that were left without loads, back towards the chain
@@ -51,7 +51,7 @@ proc drop_idle_buffers {net} {
         set driver [$net getFirstOutput]
         if {$loads || $driver eq "NULL"} return
         set inst [$driver getInst]
-        if {![regexp {__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv)_\d+$} [[$inst getMaster] getName]]} return
+        if {![regexp {__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv|clkinvlp|bufinv)_\d+$} [[$inst getMaster] getName]]} return
         set upstream [[$inst findITerm A] getNet]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
