@@ -412,7 +412,11 @@ No port accepts a transfer while the logic behind it is in reset:
 * ``apb_pready`` is low while the bridge is in reset and until the core has
   seen the reset's notice. An access whose access phase is pending when the
   bridge leaves reset is then served, and it completes by the 30th rising
-  edge of ``apb_pclk`` after ``apb_presetn`` rises.
+  edge of ``apb_pclk`` after ``apb_presetn`` rises. Where ``apb_presetn``
+  rises while ``core_rst_n`` is still low, the core cannot see the notice,
+  and the core's own notice rules instead: every access is refused with
+  ``apb_pslverr`` and no effect until the core leaves reset, and each
+  completes within 400 rising edges of ``apb_pclk``.
 * An access that starts within 12 ``apb_pclk`` cycles after ``core_rst_n``
   rises can still be refused with ``apb_pslverr``. It then has no effect.
   Later accesses are served.
