@@ -128,9 +128,12 @@ the RTL, and the review's cases are now directed tests.
        triggers are dropped until ``FRAME_POS`` is written again. After
        the reset the FIFO drops exactly 32 ``fe_clk`` edges, so software
        knows which sample a ``FRAME_POS`` written during the reset names.
-     - Bench run ``fe_idle_reset`` (2 us reset while idle with valid
+       A release that meets an edge may take or drop the sample at the
+       33rd, and the interface page says how a front end avoids that.
+     - Bench runs ``fe_idle_reset`` (2 us reset while idle with valid
        timing, 1,200 more samples, trigger dropped, accepted after a
-       ``FRAME_POS`` write) and ``fe_reset``. Passing.
+       ``FRAME_POS`` write), ``fe_reset`` and ``fe_release_edge`` (release
+       at six phases around an edge). Passing.
    * - R12
      - One domain's reset cleared flops of another domain asynchronously:
        ``apb_presetn`` the core-side request synchronizer and acknowledge,
