@@ -10,8 +10,13 @@ Hand-off views
 --------------
 
 ``make final`` builds the layout, ``make views`` writes the hand-off views
-from it, and ``make signoff`` runs the sign-off. The views are built, not
-committed.
+from it, and ``make signoff`` runs the sign-off. The LEF abstract and the
+Liberty views of the signed-off layout are also committed under ``views/``
+(``make views-release`` copies them there), and sign-off confirms that they
+match the rebuilt ones. The GDS, netlist, SPEF and SDC copies are built, not
+committed. ``make check-views`` compares the abstract with the routed layout
+and the Liberty views' setup, hold and clock-to-output with sign-off's timing
+of the same port paths (runs/views.rst).
 
 .. list-table::
    :header-rows: 1
