@@ -171,3 +171,19 @@ On ``leaf``, ``make check-scan`` shifted every chain at its length and
 ``base``, so ``make equiv-place`` was not run again. Sign-off's timing
 (``--only timing``) passed all eight of its checks on ``leaf`` and on
 ``keep0``. The full sign-off was not run on either.
+
+Integration with the new wire values
+------------------------------------
+
+On main, with the route stage's new wire values (commit 31e68bb, THREADS=8),
+the restitch first stopped on chains that setup repair had routed through an
+inverter pair, a ``bufbuf_8`` and, in ``keep0``, a ``bufinv_8``. It now
+follows every buffer, delay cell and inverter kind, and drops any that the
+new order leaves without loads. The count at THREADS=4 on that commit gave
+50,628 routed cells (+21.5%): 5,468 from the placer's repair, 1,559 clock
+tree, 1,146 setup repair, 48 hold buffers.
+
+``keep0`` was tried again on commit 31e68bb at THREADS=8. It routed 49,413
+cells (+18.6%), because setup repair then added 3,215 cells where the placer
+no longer did, and the floorplan check failed it with 80 netlist cells in the
+macro channels against 44 allowed. It stays out.
