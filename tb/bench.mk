@@ -4,6 +4,9 @@
 #   make -f tb/bench.mk bench          every run in Verilator
 #   make -f tb/bench.mk bench-fe_reset one run in Verilator
 #   make -f tb/bench.mk bench-sim      every run in the simulator
+#
+# A run can hold several tests, named with commas between them, and each test can also run alone
+# (bench-fe_release_edge).
 
 include tools/tools.mk
 
@@ -14,10 +17,13 @@ BENCH_TOP := eliasite_srch_tb
 BENCH_SEED ?= 1
 CORE_PERIOD_NS := 12.8
 
-BENCH_RUNS := workload interferer moving_paths frame_wrap core_reset fe_reset fe_idle_reset apb_reset_alone \
-	aborted_third aborted_second windows_busy
-BENCH_RUNS += end_abort fe_release_edge
-BENCH_RUNS += apb_reset_phases
+# Sign-off allows twelve runs, so the short reset tests share runs in pairs
+BENCH_RUNS := workload interferer moving_paths frame_wrap core_reset fe_reset fe_idle_reset,fe_release_edge \
+	apb_reset_alone,apb_reset_phases aborted_third aborted_second windows_busy end_abort
+
+comma := ,
+BENCH_TESTS := $(subst $(comma), ,$(BENCH_RUNS))
+BENCH_TARGETS := $(sort $(BENCH_RUNS) $(BENCH_TESTS))
 
 # Equivalent mutants. Three changes from sign-off's mutant draw can reach no output or register
 # that the interface specifies, so no run is meant to catch them.
@@ -65,7 +71,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
 	--top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o $(BENCH_TOP) -j 8 $(KIT_DEFINES)
 BENCH_BIN := $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-sim $(addprefix bench-,$(BENCH_RUNS)) $(addprefix bench-sim-,$(BENCH_RUNS))
+.PHONY: bench bench-build bench-sim $(addprefix bench-,$(BENCH_TARGETS)) $(addprefix bench-sim-,$(BENCH_TARGETS))
 
 bench-build: $(BENCH_BIN)
 
@@ -87,9 +93,9 @@ define bench_run
 	echo "$(2) $$seconds" >> $(BENCH_DIR)/logs/$(3)times; \
 	if [ "$$(cat $$log.status)" = 0 ] && [ "$$(grep -e "^BENCH " -e "^FIGURE " -e "^\[" $$log | tail -n 1)" = "BENCH PASS" ] \
 		&& ! grep -q "BENCH FAIL" $$log; then \
-		printf "%-13s pass %6.1f s\n" $(2) $$seconds; \
+		printf "%-32s pass %6.1f s\n" $(2) $$seconds; \
 	else \
-		printf "%-13s FAIL %6.1f s  %s\n" $(2) $$seconds \
+		printf "%-32s FAIL %6.1f s  %s\n" $(2) $$seconds \
 			"$$(grep -m 1 -e "BENCH FAIL" -e "%Error" -e "Error:" $$log || tail -n 1 $$log)"; \
 		touch $(BENCH_DIR)/logs/$(3)failed; \
 	fi
@@ -101,7 +107,7 @@ define newline
 endef
 
 define bench_total
-	@awk '{ total += $$2 } END { printf "all runs     %6.1f s\n", total }' $(BENCH_DIR)/logs/$(1)times
+	@awk '{ total += $$2 } END { printf "%-32s      %6.1f s\n", "all runs", total }' $(BENCH_DIR)/logs/$(1)times
 	@test ! -e $(BENCH_DIR)/logs/$(1)failed
 endef
 
@@ -111,7 +117,7 @@ bench: $(BENCH_BIN)
 	@grep -h "^FIGURE" $(BENCH_DIR)/logs/workload.log || true
 	$(call bench_total,)
 
-$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
+$(addprefix bench-,$(BENCH_TARGETS)): bench-%: $(BENCH_BIN)
 	@rm -f $(BENCH_DIR)/logs/failed $(BENCH_DIR)/logs/times
 	$(call bench_run,$(BENCH_BIN),$*,)
 	$(call bench_total,)
@@ -129,7 +135,7 @@ bench-sim: $(SIM_FILE_LIST)
 	$(foreach run,$(BENCH_RUNS),$(call bench_run,$(SIM_BENCH),$(run),sim-)$(newline))
 	$(call bench_total,sim-)
 
-$(addprefix bench-sim-,$(BENCH_RUNS)): bench-sim-%: $(SIM_FILE_LIST)
+$(addprefix bench-sim-,$(BENCH_TARGETS)): bench-sim-%: $(SIM_FILE_LIST)
 	@rm -f $(BENCH_DIR)/logs/sim-failed $(BENCH_DIR)/logs/sim-times
 	$(call bench_run,$(SIM_BENCH),$*,sim-)
 	$(call bench_total,sim-)

@@ -285,11 +285,14 @@ module eliasite_srch_tb;
   // Clocks and watchdog
   // ----------------------------------------------------------------------------------------------
 
+  realtime clock_origin = 0.0;
+
   task automatic start_clocks();
     realtime fe_phase;
     realtime apb_phase;
     fe_phase = random_offset(fe_period);
     apb_phase = random_offset(apb_period);
+    clock_origin = $realtime;
     fork
       forever #(core_period / 2.0) core_clk = ~core_clk;
       begin
@@ -309,9 +312,11 @@ module eliasite_srch_tb;
     watchdog_limit = $realtime + span;
   endtask
 
+  localparam realtime WATCHDOG_POLL_NS = 20000.0;
+
   initial begin
     forever begin
-      #20000;
+      #(WATCHDOG_POLL_NS);
       if ($realtime > watchdog_limit) report_failure("watchdog expired, the run did not progress");
     end
   end
@@ -2216,9 +2221,13 @@ module eliasite_srch_tb;
     return longint'(core_period * 500.0);
   endfunction
 
+  function automatic longint unsigned clock_time_ps();
+    return longint'(($realtime - clock_origin) * 1000.0);
+  endfunction
+
   // Core edges up to now, counted as core_cycle counts them
   function automatic longint unsigned core_edges_by_now();
-    return (longint'($realtime * 1000.0) + core_half_ps()) / (2 * core_half_ps());
+    return (clock_time_ps() + core_half_ps()) / (2 * core_half_ps());
   endfunction
 
   // Note the core cycle in which a search started by the stream leaves waiting
@@ -2257,8 +2266,8 @@ module eliasite_srch_tb;
     longint unsigned half_ps;
     half_ps = core_half_ps();
     edge_ps = (2 * (cycle - NOTICE_EDGES) - 1) * half_ps;
-    if (edge_ps <= longint'($realtime * 1000.0)) fail($sformatf("core cycle %0d already passed", cycle));
-    #((edge_ps + 1 + random_next() % (2 * half_ps - 2)) / 1000.0 - $realtime);
+    if (edge_ps <= clock_time_ps()) fail($sformatf("core cycle %0d already passed", cycle));
+    #((edge_ps + 1 + random_next() % (2 * half_ps - 2) - clock_time_ps()) / 1000.0);
     fe_rst_n = 1'b0;
   endtask
 
@@ -2818,14 +2827,8 @@ module eliasite_srch_tb;
   // Run selection
   // ----------------------------------------------------------------------------------------------
 
-  initial begin
-    string text;
-    $timeformat(-9, 1, " ns", 12);
-    if ($value$plusargs("test=%s", text)) test_name = text;
-    if ($value$plusargs("case=%s", text)) case_override = text;
-    if (!$value$plusargs("triggers=%d", trigger_limit)) trigger_limit = 0;
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 12.8;
+  // Power-on reset, then one test with the seed's own random draws
+  task automatic run_test();
     random_state = seed * 32'h2545_f491 + 32'h6d2b_79f5;
     if (random_state == 0) random_state = 1;
     monitor_seed = random_next();
@@ -2858,6 +2861,166 @@ module eliasite_srch_tb;
       if (slowest_release > APB_RELEASE_CYCLES)
         fail($sformatf("%s completed at apb_pclk edge %0d after apb_presetn rose, later than edge %0d",
                        slowest_release_what, slowest_release, APB_RELEASE_CYCLES));
+    end
+  endtask
+
+  // Put the bench back as it stands at time zero, so that the next test runs exactly as it does
+  // alone. The DUT's SRAMs keep their contents, because the bench cannot reach them.
+  task automatic restart_bench();
+    note("stop the clocks and clear the bench for the next test");
+    arm_watchdog(2.0 * WATCHDOG_POLL_NS);
+    if (u_apb.locked || u_apb.in_access) fail("APB bus still in use at the end of the test");
+
+    // Quiet the stream and the ready
+    stream_state = STREAM_IDLE;
+    ready_mode = READY_HOLD;
+    repeat (2) @(posedge fe_clk);
+    repeat (2) @(posedge core_clk);
+
+    // Stop the clocks while all three are low, so that stopping makes no edge. This also ends
+    // anything that the last test left running.
+    wait (core_clk === 1'b0 && fe_clk === 1'b0 && apb_pclk === 1'b0);
+    disable fork;
+
+    // Start on a watchdog poll, so that the watchdog looks at the same times as in a run alone
+    #((($rtoi($realtime) / $rtoi(WATCHDOG_POLL_NS)) + 1) * WATCHDOG_POLL_NS - $realtime);
+    arm_watchdog(2.0e6);
+    step = "start";
+    core_cycle = 0;
+
+    // Clear the case
+    case_name = "";
+    case_samples = 0;
+    case_code = '0;
+    case_frame_pos = '0;
+    case_scale = '0;
+    case_load = '0;
+    case_triggers = 0;
+    trigger_point = '{default: '0};
+    trigger_records = '{default: '0};
+    case_records = 0;
+    case_has_profile = 1'b0;
+    case_has_list = 1'b0;
+    case_lanes = 0;
+    case_aborted = '0;
+    record_base = 0;
+    profile_base = 0;
+    list_base = 0;
+    case_has_path_store = 1'b0;
+    path_store_base = 0;
+
+    // Clear the expected records and counters
+    expected_record.delete();
+    expected_trigger.delete();
+    records_checked = 0;
+    records_of_trigger = '{default: '0};
+    trigger_cycle = '{default: '0};
+    trigger_sent = '{default: '0};
+    discards_at_trigger = '{default: '0};
+    samples_at_trigger = '{default: '0};
+    triggers_sent = 0;
+    open_job = -1;
+    searches_expected = 0;
+    drops_expected = 0;
+    searches_base = 0;
+    drops_base = 0;
+    lanes = 0;
+    max_search_cycles = 0;
+    max_slot_cycles = 0;
+
+    // Clear the stream and the edge counts
+    fe_data = '0;
+    stream_index = 0;
+    stream_end = 0;
+    stream_gap = 0;
+    stream_driven = -1;
+    junk_edges_after_release = 0;
+    samples_sent = 0;
+    valid_edges = 0;
+    apb_edges_after_core = 0;
+    apb_edges_after_apb = 0;
+    setup_edge = 0;
+    ready_edge = 0;
+    fe_edges_after_core = 0;
+    fe_edges_after_fe = 0;
+    late_valid_edges = 0;
+    valid_after_fe_window = 0;
+
+    // Clear the state of each test
+    side_check_done = 1'b0;
+    busy_iterations = 0;
+    idle_iterations = 0;
+    slowest_release = 0;
+    releases = 0;
+    slowest_release_what = "";
+    expect_ctrl = '0;
+    expect_code = '0;
+    expect_scale = SCALE_RESET;
+    expect_load = LOAD_RESET;
+    frame_pos_written = '0;
+    frame_pos_edges_before = 0;
+    frame_pos_edges_after = 0;
+    frame_pos_known = 1'b0;
+    waiting_phase = 1'b0;
+    dropped_pending = 1'b0;
+    accesses_at_apb_reset = 0;
+    alone_start = 0;
+    start_samples_left = 0;
+    start_next_edge = 1'b0;
+    start_known = 1'b0;
+    start_cycle = 0;
+    release_edge = 0;
+    release_counting = 1'b0;
+    release_valid = '{default: 1'b0};
+    kept_ctrl = '0;
+    kept_code = '0;
+    kept_scale = SCALE_RESET;
+    kept_load = LOAD_RESET;
+    kept_frame_pos = '0;
+    kept_samples = '0;
+    phases_busy = 1'b0;
+    accesses_at_short_reset = 0;
+    access_phase_edges = 0;
+    last_access_wait = 0;
+
+    // Clear the APB master and the record sink. A cleared seed_taken makes the sink take the
+    // seed again at its first edge.
+    u_apb.accesses = 0;
+    u_apb.pwrite = 1'b0;
+    u_apb.paddr = '0;
+    u_apb.pwdata = '0;
+    u_fingers.seed_taken = '0;
+    u_fingers.stall_left = 0;
+    u_fingers.wait_cycles = 0;
+    u_fingers.longest_wait = 0;
+  endtask
+
+  initial begin
+    string text;
+    string tests [$];
+    int first;
+    $timeformat(-9, 1, " ns", 12);
+    if ($value$plusargs("test=%s", text)) test_name = text;
+    if ($value$plusargs("case=%s", text)) case_override = text;
+    if (!$value$plusargs("triggers=%d", trigger_limit)) trigger_limit = 0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 12.8;
+
+    // Split the test list at its commas
+    text = test_name;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        tests.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+
+    // Run the tests in turn, each from a power-on reset
+    foreach (tests[i]) begin
+      if (i > 0) restart_bench();
+      test_name = tests[i];
+      run_test();
     end
     if (!failed) begin
       $display("BENCH PASS");
