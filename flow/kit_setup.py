@@ -125,17 +125,21 @@ def read_rc_rules(path):
     return tables
 
 
-def layer_rc(tables, level):
+def layer_rc(tables, level, pitch):
     # Whole-wire resistance from the RESOVER table, since the other tables give half a wire's
     width, rows = tables[(level, "RESOVER", 0)]
     resistance = rows[0][3]
 
-    # Price a lone wire over the layer below, both edges' fringe and no coupling.
-    # Global routes come out 1.1 to 2.3 times as long as the routes they become, and on
-    # the short nets that set slack that excess makes up for the neighbours' coupling.
+    # Capacitance of a minimum-width wire over the layer below, with a neighbour on one
+    # side at one track's spacing (half the tracks beside it in use).
+    # A lone wire (fringe on both edges) centred the routed estimate's mean but put three
+    # endpoints 0.69 ns pessimistic, because global routes overstate short nets 2.3 times
+    # and long nets 1.1 times, so no one value per micron fits both.
     below = max(key[2] for key in tables if key[0] == level and key[1] == "OVER")
     width, rows = tables[(level, "OVER", below)]
-    capacitance = 2 * rows[-1][2]
+    spacing = pitch - width
+    row = min(rows, key=lambda r: abs(r[0] - spacing))
+    capacitance = row[1] + row[2]
     return resistance, capacitance
 
 
@@ -205,7 +209,8 @@ def main():
         with open(out / f"rc_{corner}.tcl", "w") as file:
             file.write(f"# From rules.openrcx.sky130A.{rules}.calibre; kohm and pF per um\n")
             for level, layer in enumerate(LAYERS, start=1):
-                resistance, capacitance = layer_rc(tables, level)
+                pitch = min(tracks[layer]["X"][1], tracks[layer]["Y"][1])
+                resistance, capacitance = layer_rc(tables, level, pitch)
                 file.write(f"set_layer_rc -layer {layer} -resistance {resistance:.6g} -capacitance {capacitance:.6g}\n")
             for via, resistance in vias.items():
                 file.write(f"set_layer_rc -via {via} -resistance {resistance:.6g}\n")

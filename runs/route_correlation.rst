@@ -80,11 +80,11 @@ Estimate against sign-off, before and after the RC fix
 
 Before the fix, the route stage's estimate was optimistic by 0.217 ns on average (commit 3b67e6d, THREADS=4). Two causes were found by comparing the endpoint ``u_solver.g_multiplier[1].u_multiplier.partial_high[13]$_DFF_PP0_/D`` stage by stage, once with the estimate and once with sign-off's SPEF read into the same session. With sign-off's SPEF, the flow's timer gave the endpoint's slack within 2 ps of sign-off's. Cell delays, slews and derates agreed wherever the loads agreed, and the corner and SDC derates were the same in both.
 
-The first cause was in the kit setup. The extraction rules give coupling, fringe and resistance for each edge of a wire, and the setup took one edge as the whole wire. Per-layer capacitance came out at 0.11 to 0.14 fF/um, against 0.19 fF/um that sign-off extracted per routed micron, and resistance was half the whole-wire value. On the compared path the clock nets were up to 40% light (the clock root's net read 0.097 pF against 0.158 pF), so the launch clock arrived 0.69 ns early in the estimate, and one data net read 0.016 pF against 0.042 pF.
+The first cause was in the kit setup. The extraction rules give coupling, fringe and resistance for each edge of a wire, and the setup took one edge's resistance as the whole wire's, half the whole-wire value. Per-layer capacitance came out at 0.11 to 0.14 fF/um, against 0.19 fF/um that sign-off extracted per routed micron. On the compared path the clock nets were up to 40% light (the clock root's net read 0.097 pF against 0.158 pF), so the launch clock arrived 0.69 ns early in the estimate, and one data net read 0.016 pF against 0.042 pF.
 
 The second cause was in the route stage. After each extraction, the estimates that follow were left on the last rules file read, which is the fast corner's. The estimate that this record checks, and the routed repairs' estimates of the nets they change, used the fast corner's rules at the slow corner. The route stage now gives each corner its own per-layer values back after every extraction.
 
-On the 3b67e6d layout, global routes were longer than the routes they became, 2.3 times on nets under 2 fF and 1.1 times on nets over 0.1 pF. With whole-wire values and half the tracks beside each wire in use, the estimate on the global routes of the 3b67e6d layout was 0.625 ns pessimistic on average, although a Steiner-tree estimate with the same values read +0.055 ns. The kit setup therefore prices a lone wire (both edges' fringe, no coupling) and the whole-wire resistance. On the 3b67e6d layout that estimate read -0.049 ns on average.
+On the 3b67e6d layout, global routes were longer than the routes they became, 2.3 times on nets under 2 fF and 1.1 times on nets over 0.1 pF. With whole-wire values and half the tracks beside each wire in use, the estimate on the global routes of the 3b67e6d layout was 0.625 ns pessimistic on average, although a Steiner-tree estimate with the same values read +0.055 ns. The kit setup was therefore first changed to price a lone wire (both edges' fringe, no coupling) with the whole-wire resistance. On the 3b67e6d layout that estimate read -0.049 ns on average, and the table below gives it on commit 7b9e466.
 
 The after column was run on commit 7b9e466 with THREADS=4. Slacks are in ns. The groute and route rows are the flow's own summaries at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold).
 
@@ -172,3 +172,57 @@ The compared endpoint, split into the launch clock at the start register, the da
 The repairs changed the path between the two runs, so the columns before and after describe different layouts. The estimate was read in a separate session on the saved route database, which gave 1.008 ns where the flow's own list gave 1.005 ns before and the same 0.610 ns after.
 
 Note that the fix also moves the earlier stages, because placement and the clock tree use the same per-layer values. The placement WNS went from +0.065 to -0.080 ns and the clock tree's from +0.699 to +0.616 ns, both within their margins. A Steiner-tree estimate with the lone-wire values read +0.374 ns on the 3b67e6d layout, so placement and clock-tree estimates are still optimistic. That was not changed here. The overlap with sign-off's 500 worst endpoints fell from 466 to 435. The short nets' loads, which the estimate now puts above their extracted values, are the likely reason, but this was not checked. The hold estimate at ff_n40C_1v95 was not compared with sign-off. The route stage's own extraction still reads below sign-off (setup WNS +0.008 against +0.177), which is outside this item.
+
+Capacitance model kept
+~~~~~~~~~~~~~~~~~~~~~~
+
+Once the other changes of this closure had landed, the lone-wire values put
+three endpoints over the limit on commit 31e68bb (THREADS=8). All three were
+``u_solver.g_multiplier[5].u_multiplier.result[35]`` to ``[37]``, estimated
+0.65 to 0.69 ns pessimistic. Timed in one session on the same route
+database, the endpoint ``result[36]`` read 0.670 ns by the estimate and
+1.364 ns with sign-off's SPEF. The clock paths nearly cancelled, and the data
+path took 11.005 ns against 10.339 ns, spread as about 19 ps over each of its
+35 short nets, whose estimated loads were 20 to 40% above the extracted ones
+(0.004 against 0.003 pF, 0.013 against 0.010 pF). The global routes'
+excess length on short nets is what the lone wire overprices there, while it
+prices the long clock nets low (0.081 against 0.105 pF), so no single value
+per micron centres both. The kit setup therefore keeps the whole-wire
+resistance and the fast-corner fix, and goes back to the capacitance of a
+wire with one neighbour at a track's spacing. A third model, the mean of the
+two, was run once on a scratch copy and is not kept.
+
+.. list-table:: Capacitance models at THREADS=8, sign-off's timing group on each layout
+   :header-rows: 1
+
+   * - Capacitance model
+     - Commit
+     - Mean of estimate minus sign-off
+     - Largest difference
+     - Over 0.64 ns
+     - Sign-off setup, hold
+   * - Lone wire
+     - 31e68bb
+     - -0.065 ns
+     - 0.694 ns
+     - 3
+     - +0.279, +0.029 ns
+   * - Mean of the two (scratch)
+     - 09e5c03 with the mean
+     - +0.105 ns
+     - 0.632 ns
+     - 0
+     - +0.158, +0.050 ns
+   * - One neighbour at a track (kept)
+     - 09e5c03 with the model that the kit setup now holds
+     - +0.144 ns
+     - 0.623 ns
+     - 0
+     - +0.225, +0.021 ns
+
+The kept estimate is still optimistic by about 0.14 ns on average, against
+0.217 ns before the resistance and corner fixes. Centring it would need an
+estimate that does not overstate short nets' lengths, for example one read
+from the detailed routes, which this closure did not build. The generated
+part of this record, above, comes from the closing sign-off run.
+
