@@ -6,9 +6,9 @@ set report [open $flow(build)/scan_chains_route.txt w]
 
 # Follow a net through buffers and inverter pairs to the scan inputs and output ports that it reaches
 # Setup repair can put an inverter pair on a flop's output that also feeds the next scan input.
-proc scan_reach {net} {
+proc scan_reach {net {inverted 0}} {
     set pins {}
-    set queue [list [list $net 0]]
+    set queue [list [list $net $inverted]]
     while {[llength $queue]} {
         set queue [lassign $queue entry]
         lassign $entry current inverted
@@ -126,14 +126,20 @@ foreach chain_clock $chain_clocks {
     }
 
     # Find the pin on the last flop's Q net that leads to the scan output
+    # Move a buffer's input rather than the port where there is one, since a port moved off its net
+    # leaves the port's buffer driving a net of the port's name.
     set last_q $net
-    set tail_pin $scan_out
+    set tail_pin ""
+    if {[$scan_out getNet] eq $last_q} { set tail_pin $scan_out }
     foreach iterm [$last_q getITerms] {
         set output [expr {[$iterm isInputSignal] ? [buffer_output $iterm] : "NULL"}]
-        if {$output ne "NULL" && [lsearch -index 1 [scan_reach $output] $scan_out] >= 0} {
+        if {$output ne "NULL" && [lsearch -index 1 [scan_reach $output [is_inverter [$iterm getInst]]] $scan_out] >= 0} {
             set tail_pin $iterm
             break
         }
+    }
+    if {$tail_pin eq ""} {
+        error "scan_restitch: no pin on the Q net of chain $index's last flop leads to scan_out\[$index\]"
     }
 
     # Group the flops into units, then the units by clock net
