@@ -125,22 +125,15 @@ foreach chain_clock $chain_clocks {
         error "scan_restitch: chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
     }
 
-    # Find the pin on the last flop's Q net that leads to the scan output
-    # Move a buffer's input rather than the port where there is one, since a port moved off its net
-    # leaves the port's buffer driving a net of the port's name.
+    # Take the input of the port's own buffer
+    # Buffers and inverters nearer the flop can also drive logic, so they stay where they are.
     set last_q $net
-    set tail_pin ""
-    if {[$scan_out getNet] eq $last_q} { set tail_pin $scan_out }
-    foreach iterm [$last_q getITerms] {
-        set output [expr {[$iterm isInputSignal] ? [buffer_output $iterm] : "NULL"}]
-        if {$output ne "NULL" && [lsearch -index 1 [scan_reach $output [is_inverter [$iterm getInst]]] $scan_out] >= 0} {
-            set tail_pin $iterm
-            break
-        }
+    set driver [[$scan_out getNet] getFirstOutput]
+    if {$driver eq "NULL" || [is_inverter [$driver getInst]]
+            || [buffer_output [[$driver getInst] findITerm A]] ne [$scan_out getNet]} {
+        error "scan_restitch: scan_out\[$index\] is not driven by a buffer"
     }
-    if {$tail_pin eq ""} {
-        error "scan_restitch: no pin on the Q net of chain $index's last flop leads to scan_out\[$index\]"
-    }
+    set tail_pin [[$driver getInst] findITerm A]
 
     # Group the flops into units, then the units by clock net
     set units {}
@@ -209,8 +202,10 @@ foreach chain_clock $chain_clocks {
 
     # Move the scan output onto the new last flop
     if {$feeding ne $last_q} {
+        set old_tail [$tail_pin getNet]
         $tail_pin disconnect
         $tail_pin connect $feeding
+        drop_idle_buffers $old_tail
     }
     puts $report "chain $index clock $chain_clock flops [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
     incr index
