@@ -9,7 +9,7 @@ FLOW_TOP ?= eliasite_srch
 CHECKS_BUILD ?= $(BUILD)/checks
 CHECKS_BAD := $(CHECKS_BUILD)/bad
 FAULT := $(PYTHON) tests/cases/check_faults.py
-MARGINS := flow/margins.tcl
+MARGINS := $(BLOCK_DIR)/margins.tcl
 
 # Sign-off's output folders: a full run holds every figure, or give the folders of --only runs
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(FLOW_TOP)

@@ -145,7 +145,7 @@ def table(synthesized, added, removed, totals):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/flow", help="folder of the stages' DEFs")
-    parser.add_argument("--netlist", default="build/synth/eliasite_srch.v", help="synthesized netlist")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--out", help="file for the table")
     args = parser.parse_args()
 

@@ -1,25 +1,21 @@
-# Clock tree: trees, port budgets, repair at both corners
+# Clock tree
 
 source flow/setup.tcl
+source $flow(block)/clock.tcl
 read_stage_at_corners place $flow(corners)
 read_constraints
-set_routing_layers -signal met1-met4 -clock met3-met4
+set_routing_layers {*}$flow(routing_layers)
 set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 set block [ord::get_db_block]
 
 # Bound the clock slew at the registers
-# The tree builder aims at about 0.77 of this slow-corner limit (0.146 ns), and the typical corner reads about
-# 0.8 of the slow corner's slew, which keeps every sink near 0.12 ns there, under sign-off's 0.15 ns
-set_max_transition -clock_path [flow_env FLOW_CLOCK_SLEW 0.19] [all_clocks]
+set_max_transition -clock_path $flow(clock_slew) [all_clocks]
 
-# Build the trees of core_clk, fe_clk and apb_pclk
+# Build the trees
 # Non-default rules stay off the tree, since they stopped later repair and global routing on this kit.
-# The tree leaves out clkbuf_2: with it the core clock's tree took 13 levels and 5.04 ns of insertion delay at
-# the deepest register, one level and 0.22 ns more than without it, for the same data slack.
 estimate_parasitics -placement
-set tree_buffers [lsearch -all -inline -not $kit(clock_buffers) *clkbuf_2]
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $kit(clock_root) \
-    -max_skew [flow_env FLOW_CTS_MAX_SKEW 0.25] -apply_ndr none
+clock_tree_synthesis -buf_list $flow(tree_buffers) -root_buf $kit(clock_root) \
+    -max_skew $flow(tree_skew) -apply_ndr none
 
 # Buffer every clock net that still reaches a register straight from its port or gate
 # The tree builder can leave a clock of ten registers or fewer without a tree
@@ -38,14 +34,14 @@ foreach name [dict keys $bare_nets] {
 }
 puts "cts: [dict size $bare_nets] clock nets without a tree mended"
 
-# Give scan_en a buffer tree and buffer test_mode
-# Repair leaves nets under case analysis alone, so both ports are freed for this one repair
-unset_case_analysis [get_ports {scan_en test_mode}]
+# Give the scan enable a buffer tree and buffer the other test ports
+# Repair leaves nets under case analysis alone, so the ports are freed for this one repair.
+unset_case_analysis [get_ports $flow(test_ports)]
 estimate_parasitics -placement
 repair_design
 
-# Count the buffers below scan_en and the largest fanout among them
-set scan_nets [list [[$block findBTerm scan_en] getNet]]
+# Count the buffers below the scan enable and the largest fanout among them
+set scan_nets [list [[$block findBTerm $flow(scan_enable)] getNet]]
 set scan_buffers 0
 set scan_sinks 0
 set scan_fanout 0
@@ -67,21 +63,21 @@ while {[llength $scan_nets]} {
     }
     set scan_fanout [expr {max($scan_fanout, $loads)}]
 }
-puts "cts: scan_en reaches $scan_sinks pins through $scan_buffers buffers, largest fanout $scan_fanout"
-if {$scan_buffers == 0 || $scan_fanout > [flow_env FLOW_SCAN_EN_FANOUT 64]} {
-    error "cts: scan_en has no buffer tree fit for its $scan_sinks loads"
+puts "cts: $flow(scan_enable) reaches $scan_sinks pins through $scan_buffers buffers, largest fanout $scan_fanout"
+if {$scan_buffers == 0 || $scan_fanout > $flow(scan_enable_fanout)} {
+    error "cts: $flow(scan_enable) has no buffer tree fit for its $scan_sinks loads"
 }
 
-# Time ports against the built tree: the SDC's port budgets now count from the mean register latency
+# Time ports against the built tree, since the SDC's port budgets count from the mean register latency
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Compare each SRAM's clock pins with the registers that capture its read data, by late rising arrival
+# Compare each macro's clock pins with the registers that capture its read data, by late rising arrival
 set reports $flow(build)/reports
 file mkdir $reports
-set balance [open $reports/cts_sram_clock.txt w]
+set balance [open $reports/cts_macro_clock.txt w]
 set worst_offset 0.0
 set compared 0
 foreach inst [$block getInsts] {
@@ -107,14 +103,14 @@ foreach inst [$block getInsts] {
     }
 }
 close $balance
-puts [format "cts: SRAM clock pins lie at most %+.3f ns from their capture registers" $worst_offset]
-if {!$compared || abs($worst_offset) > [flow_env FLOW_SRAM_CLOCK_OFFSET 0.3]} {
-    error "cts: an SRAM clock pin is [format %.3f $worst_offset] ns from the registers that capture its read data"
+puts [format "cts: macro clock pins lie at most %+.3f ns from their capture registers" $worst_offset]
+if {!$compared || abs($worst_offset) > $flow(macro_clock_offset)} {
+    error "cts: a macro clock pin is [format %.3f $worst_offset] ns from the registers that capture its read data"
 }
 
 # Repair slew after the tree, then setup and hold at both corners
 repair_design
-repair_timing -setup -hold -hold_margin [flow_env FLOW_HOLD_MARGIN 0.1]
+repair_timing -setup -hold -hold_margin $flow(hold_margin)
 
 # Legalize the new cells
 detailed_placement

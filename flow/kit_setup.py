@@ -15,7 +15,6 @@ OPENLANE = KIT / "libs.tech" / "openlane"
 
 CORNERS = ["ss_100C_1v60", "ff_n40C_1v95", "tt_025C_1v80"]
 RC_RULES = {"ss_100C_1v60": "max", "ff_n40C_1v95": "min", "tt_025C_1v80": "nom"}
-MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
 MACRO_ANTENNA_GATE_AREA = 0.06
 
 # Routing layers in the order of the extraction rules (rule layer 1 is li1)
@@ -166,6 +165,7 @@ def read_tracks(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/kit")
+    parser.add_argument("--macros", nargs="+", required=True, help="the block's SRAM macros")
     args = parser.parse_args()
     out = Path(args.out)
     for folder in ("lef", "lib"):
@@ -174,10 +174,10 @@ def main():
     # Technology and cell views
     tech_lef = need(CELLS / "techlef" / "sky130_fd_sc_hd__nom.tlef")
     cell_lefs = [os.path.abspath(copy_cell_lef(out)), need(CELLS / "lef" / "sky130_ef_sc_hd.lef")]
-    macro_lefs = [copy_macro_lef(name, out) for name in MACROS]
-    macro_libs = [copy_macro_lib(name, out) for name in MACROS]
+    macro_lefs = [copy_macro_lef(name, out) for name in args.macros]
+    macro_libs = [copy_macro_lib(name, out) for name in args.macros]
     cell_gds = need(CELLS / "gds" / "sky130_fd_sc_hd.gds")
-    macro_gds = [need(SRAMS / "gds" / f"{name}.gds") for name in MACROS]
+    macro_gds = [need(SRAMS / "gds" / f"{name}.gds") for name in args.macros]
     layer_map = need(KIT / "libs.tech" / "klayout" / "tech" / "sky130A.map")
     corner_libs = {corner: [need(CELLS / "lib" / f"sky130_fd_sc_hd__{corner}.lib")] + macro_libs
                    for corner in CORNERS}
@@ -239,7 +239,7 @@ def main():
         file.write(f"set kit(tie_cell) {TIE_CELL}\n")
         file.write(f"set kit(diode_cell) {DIODE_CELL}\n")
         file.write(f"set kit(fill_cells) {tcl_list(FILL_CELLS)}\n")
-        file.write(f"set kit(macros) {tcl_list(MACROS)}\n")
+        file.write(f"set kit(macros) {tcl_list(args.macros)}\n")
 
     with open(out / "kit.mk", "w") as file:
         file.write(f"KIT_TECH_LEF := {tech_lef}\n")

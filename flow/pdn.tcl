@@ -1,30 +1,29 @@
-# Power grid: met1 rails, met4 and met5 straps, a met4/met5 core ring
+# Power grid
 
 source flow/setup.tcl
 read_stage floorplan
 
-# Connect every supply pin, the SRAMs' vccd1 and vssd1 included
+# Connect every supply pin, the macros' own supplies included
+lassign $flow(macro_supplies) macro_power macro_ground
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPWR$} -power
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPB$}
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^vccd1$}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern "^$macro_power\$"
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VGND$} -ground
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VNB$}
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^vssd1$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern "^$macro_ground\$"
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid; the ring is the block's only supply pins
+# Build the core grid, whose ring is the block's only supply pins
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {met4 met5} -widths {5.0 5.0} -spacings {2.0 2.0} -core_offsets {2.0 2.0}
-add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57 -extend_to_core_ring
-add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_core_ring
-add_pdn_connect -grid core -layers {met1 met4}
-add_pdn_connect -grid core -layers {met4 met5}
+add_pdn_ring -grid core {*}$flow(ring)
+add_pdn_stripe -grid core {*}$flow(rails)
+foreach strap $flow(straps) { add_pdn_stripe -grid core {*}$strap }
+foreach layers $flow(grid_connects) { add_pdn_connect -grid core -layers $layers }
 
-# SRAMs: the met5 straps cross them and drop onto their met4 supply stripes
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $kit(macros) -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_connect -grid sram -layers {met4 met5}
+# Drop the top straps onto the macros' own supply stripes
+define_pdn_grid -name macro -voltage_domains CORE -macro -cells $kit(macros) -halo $flow(macro_halo) -grid_over_boundary
+foreach layers $flow(macro_connects) { add_pdn_connect -grid macro -layers $layers }
 
 pdngen
 

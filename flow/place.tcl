@@ -1,4 +1,4 @@
-# Placement: scan flops, global placement, scan chains, repair, detailed placement
+# Placement
 
 source flow/setup.tcl
 read_stage pdn
@@ -6,10 +6,10 @@ read_stage pdn
 # Swap flops for their scan twins, then read the constraints, which name the new cells
 source flow/scan_replace.tcl
 set_timing_context
-set_routing_layers -signal met1-met4 -clock met3-met4
+set_routing_layers {*}$flow(routing_layers)
 
 # Place globally, then stitch the chains by the flops' places
-global_placement -timing_driven -density [flow_env FLOW_PLACE_DENSITY 0.60]
+global_placement -timing_driven -density $flow(place_density)
 source flow/scan_stitch.tcl
 
 # Buffer the ports and repair slew, capacitance and fanout
@@ -54,6 +54,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 10 -sort_by_sl
     puts "place: $line"
 }
 close $worst
+
 # Count placed cells and area without taps, as sign-off does
 set block [ord::get_db_block]
 set cells 0

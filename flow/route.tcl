@@ -1,4 +1,4 @@
-# Routing: global route, antennas, detailed route, repair on extracted routes, fill
+# Routing
 
 source flow/setup.tcl
 read_stage_at_corners cts $flow(corners)
@@ -14,34 +14,28 @@ file mkdir $reports
 # a shift path across the skew between two leaves.
 source flow/scan_restitch.tcl
 
-# Route signals and clocks on met1 to met4
-set_routing_layers -signal met1-met4 -clock met3-met4
-
-# Take capacity off the lower layers for the global route alone
-# The placer never reads these, so it does not inflate the cells for them
-set_global_routing_layer_adjustment met1 [flow_env FLOW_GRT_MET1 0.45]
-set_global_routing_layer_adjustment met2 [flow_env FLOW_GRT_MET2 0.35]
-set_global_routing_layer_adjustment met3-met4 [flow_env FLOW_GRT_MET3_MET4 0.10]
+# Set the routing layers and the global route's layer adjustments
+set_routing_layers {*}$flow(routing_layers)
+foreach {layers adjustment} $flow(groute_adjustments) { set_global_routing_layer_adjustment $layers $adjustment }
 
 # Route globally
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 
 # Repair antennas on the global routes, with diodes and a margin below the ratios
-repair_antennas $kit(diode_cell) -iterations 5 -ratio_margin 30
+repair_antennas $kit(diode_cell) -iterations $flow(antenna_iterations) -ratio_margin $flow(antenna_ratio_margin)
 check_placement -verbose
 
-# Repair on the global routes, keeping slew margin for the antenna cells that detailed routing adds
-# The margin also covers the estimate, which read 0.83 ns on a long scan input net that sign-off put at 1.10
-# Repair leaves nets under case analysis alone, so the scan and test paths are freed for the slew repair
+# Repair on the global routes
+# Repair leaves nets under case analysis alone, so the test ports are freed for the slew repair.
 estimate_parasitics -global_routing
 global_route -start_incremental
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin [flow_env FLOW_ROUTE_SLEW_MARGIN 30] -cap_margin 20
+unset_case_analysis [get_ports $flow(test_ports)]
+repair_design -slew_margin $flow(groute_slew_margin) -cap_margin $flow(groute_cap_margin)
 read_constraints
 set_propagated_clock [all_clocks]
 # Pad only the ends that miss the hold margin. Repair otherwise also pads ends that meet it, for
 # coupling that sign-off does not time, which took 295 buffers in one run.
-repair_timing -setup -hold -hold_margin [flow_env FLOW_HOLD_MARGIN 0.1] -hold_missed_only
+repair_timing -setup -hold -hold_margin $flow(hold_margin) -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
 
@@ -51,7 +45,7 @@ report_stage groute
 save_stage groute
 
 # Route in detail
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt {*}$flow(route_layers) -verbose 1
 
 # Extract the routes with each corner's rules, as sign-off does, and time them from the result
 proc extract_corners {} {
@@ -92,10 +86,10 @@ proc electrical_misses {} {
 # Each round frees the scan and test ports for the slew repair, as at global route, since
 # sign-off holds their trees to the same limits
 set block [ord::get_db_block]
-for {set round 1} {$round <= [flow_env FLOW_ROUTE_ROUNDS 3]} {incr round} {
+for {set round 1} {$round <= $flow(eco_rounds)} {incr round} {
     extract_corners
     set antennas [check_antennas]
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    unset_case_analysis [get_ports $flow(test_ports)]
     set electrical [electrical_misses]
     read_constraints
     set_propagated_clock [all_clocks]
@@ -112,14 +106,14 @@ for {set round 1} {$round <= [flow_env FLOW_ROUTE_ROUNDS 3]} {incr round} {
     set before [net_connections]
     global_route -start_incremental
     if {$antennas} {
-        repair_antennas $kit(diode_cell) -ratio_margin [flow_env FLOW_ANTENNA_MARGIN 20]
+        repair_antennas $kit(diode_cell) -ratio_margin $flow(eco_antenna_margin)
     }
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design -slew_margin [flow_env FLOW_ROUTED_SLEW_MARGIN 10] -cap_margin 10
+    unset_case_analysis [get_ports $flow(test_ports)]
+    repair_design -slew_margin $flow(eco_slew_margin) -cap_margin $flow(eco_cap_margin)
     read_constraints
     set_propagated_clock [all_clocks]
-    repair_timing -setup -hold -setup_margin [flow_env FLOW_ROUTED_SETUP_MARGIN 0.05] \
-        -hold_margin [flow_env FLOW_ROUTED_HOLD_MARGIN 0.05] -hold_missed_only {*}$scope
+    repair_timing -setup -hold -setup_margin $flow(eco_setup_margin) \
+        -hold_margin $flow(eco_hold_margin) -hold_missed_only {*}$scope
     detailed_placement
     check_placement -verbose
 
@@ -136,7 +130,7 @@ for {set round 1} {$round <= [flow_env FLOW_ROUTE_ROUNDS 3]} {incr round} {
     }
     puts "route: round $round: $rerouted routed nets changed and rerouted"
     global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
-    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    detailed_route -output_drc $reports/route_drc.rpt {*}$flow(route_layers) -verbose 1
 }
 
 # Stop on any antenna violation left, by the rules that sign-off reads

@@ -1,8 +1,8 @@
-# Scan flop replacement: each flop becomes its scan twin, scan_en on SCE
+# Scan flop replacement
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable [[$block findBTerm $flow(scan_enable)] getNet]
 
 # Find a master by name in the loaded libraries
 proc find_master {name} {

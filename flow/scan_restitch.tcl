@@ -1,7 +1,8 @@
 # Scan chains by clock leaf
 
 set block [ord::get_db_block]
-set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk apb_pclk fe_clk}
+set chain_clocks $flow(scan_chains)
+lassign $flow(scan_ports) scan_in_port scan_out_port
 set report [open $flow(build)/scan_chains_route.txt w]
 
 # Follow a net through buffers and inverter pairs to the scan inputs and output ports that it reaches
@@ -62,7 +63,7 @@ proc drop_idle_buffers {net} {
 
 # Tell whether a synchronizer stage takes its D from the Q of the flop before it
 proc follows {previous inst} {
-    if {![regexp {u_sync|reset_sync|\.stage[12]} [$inst getName]]} { return 0 }
+    if {![regexp $::flow(synchronizers) [$inst getName]]} { return 0 }
     set q [[$previous findITerm Q] getNet]
     return [expr {$q ne "NULL" && [[$inst findITerm D] getNet] eq $q}]
 }
@@ -105,8 +106,8 @@ set hops_before 0
 set hops_after 0
 set index 0
 foreach chain_clock $chain_clocks {
-    set scan_in [$block findBTerm "scan_in\[$index\]"]
-    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set scan_in [$block findBTerm "$scan_in_port\[$index\]"]
+    set scan_out [$block findBTerm "$scan_out_port\[$index\]"]
 
     # Trace the chain from its scan input to its scan output
     set flops {}
@@ -122,7 +123,7 @@ foreach chain_clock $chain_clocks {
         set net [[[$iterm getInst] findITerm Q] getNet]
     }
     if {![llength $flops] || [lsearch -index 1 [scan_reach $net] $scan_out] < 0} {
-        error "scan_restitch: chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
+        error "scan_restitch: chain $index does not run from $scan_in_port\[$index\] to $scan_out_port\[$index\]"
     }
 
     # Find the pin on the last flop's Q net that leads to the scan output

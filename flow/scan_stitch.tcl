@@ -1,7 +1,8 @@
-# Scan stitching by location: chains 0 to 7 on core_clk, 8 on apb_pclk, 9 on fe_clk
+# Scan stitching by location
 
 set block [ord::get_db_block]
-set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk apb_pclk fe_clk}
+set chain_clocks $flow(scan_chains)
+lassign $flow(scan_ports) scan_in_port scan_out_port
 set report [open $flow(build)/scan_chains.txt w]
 
 # Trace a clock net back through gates, buffers and inverters to its port
@@ -40,8 +41,7 @@ foreach inst [$block getInsts] {
 }
 
 # Keep each synchronizer stage ahead of the stage that it feeds, so no chain ends on a first stage
-# Synchronizer flops: srch_sync_bit instances (u_sync*) and the stages of srch_reset_sync
-set synchronizer_names {u_sync|reset_sync|\.stage[12]}
+set synchronizer_names $flow(synchronizers)
 proc synchronizer_next {inst} {
     if {![regexp $::synchronizer_names [$inst getName]]} { return NULL }
     set net [[$inst findITerm Q] getNet]
@@ -153,21 +153,28 @@ proc free_output {bterm} {
     }
 }
 
-set band [expr {60 * [$block getDbUnitsPerMicron]}]
+# Give each clock its chains, in the order of the block's list
+set band [expr {$flow(scan_band) * [$block getDbUnitsPerMicron]}]
 set chains {}
-set core_chains [split_chains [units_of [dict get $flops core_clk]] 8]
-foreach chain $core_chains { lappend chains [serpentine $chain $band] }
-lappend chains [serpentine [units_of [dict get $flops apb_pclk]] $band]
-lappend chains [serpentine [units_of [dict get $flops fe_clk]] $band]
+foreach clock [lsort -unique $chain_clocks] { set chain_count($clock) [llength [lsearch -all $chain_clocks $clock]] }
+foreach clock $chain_clocks {
+    if {[info exists seen($clock)]} continue
+    set seen($clock) 1
+    if {$chain_count($clock) == 1} {
+        lappend chains [serpentine [units_of [dict get $flops $clock]] $band]
+        continue
+    }
+    foreach chain [split_chains [units_of [dict get $flops $clock]] $chain_count($clock)] { lappend chains [serpentine $chain $band] }
+}
 
-# Wire each chain from scan_in through SCD and Q to scan_out
+# Wire each chain from its scan input through SCD and Q to its scan output
 set index 0
 foreach chain $chains {
-    set scan_in [$block findBTerm "scan_in\[$index\]"]
-    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set scan_in [$block findBTerm "$scan_in_port\[$index\]"]
+    set scan_out [$block findBTerm "$scan_out_port\[$index\]"]
     set previous [$scan_in getNet]
     if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in_$index"]
+        set previous [odb::dbNet_create $block "${scan_in_port}_$index"]
         $scan_in connect $previous
     }
     set count 0

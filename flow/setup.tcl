@@ -1,18 +1,27 @@
-# Flow setup, read by every stage
+# Flow setup
 
 proc flow_env {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
 }
 
+# Stop when make left out a setting that names the block or its files
+proc flow_need {name} {
+    set value [flow_env $name ""]
+    if {$value eq ""} { error "flow: $name is not set, run the stage through make" }
+    return $value
+}
+
 set flow(build) [flow_env FLOW_BUILD build/flow]
 set flow(kit) [flow_env FLOW_KIT build/kit]
-set flow(top) [flow_env FLOW_TOP eliasite_srch]
-set flow(corner) [flow_env FLOW_CORNER ss_100C_1v60]
-set flow(sdc) [flow_env FLOW_SDC constraints/eliasite_srch_func.sdc]
+set flow(block) [flow_need FLOW_BLOCK_DIR]
+set flow(top) [flow_need FLOW_TOP]
+set flow(sdc) [flow_need FLOW_SDC]
 set flow(threads) [flow_env THREADS 4]
-set flow(corners) {ss_100C_1v60 ff_n40C_1v95}
 source $flow(kit)/kit.tcl
+
+# Read the block's settings, which give the corners and each stage's values
+source $flow(block)/setup.tcl
 
 set_thread_count $flow(threads)
 

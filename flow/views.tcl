@@ -3,7 +3,7 @@
 source flow/setup.tcl
 
 # Take one corner a session, because a view written with several corners loaded takes the slow corner's clock-to-output
-set corner [flow_env FLOW_VIEW_CORNER ss_100C_1v60]
+set corner [flow_env FLOW_VIEW_CORNER [lindex $flow(corners) 0]]
 set views $flow(build)/views
 file mkdir $views
 read_stage_at_corners route [list $corner]
@@ -11,8 +11,8 @@ read_stage_at_corners route [list $corner]
 # Extract the routed wires with the corner's rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit(rules,$corner)
-write_spef $views/eliasite_srch_$corner.spef
-read_spef -corner $corner $views/eliasite_srch_$corner.spef
+write_spef $views/$flow(top)_$corner.spef
+read_spef -corner $corner $views/$flow(top)_$corner.spef
 
 # Time the block with its functional constraints and the built tree, without
 # the driving cells, because the timing model would count the clock port's
@@ -41,8 +41,8 @@ proc retitle {path comment title} {
 }
 
 # Write the timing view of this corner
-set lib $views/eliasite_srch_$corner.lib
-write_timing_model -corner $corner -library_name eliasite_srch_$corner $lib
+set lib $views/$flow(top)_$corner.lib
+write_timing_model -corner $corner -library_name $flow(top)_$corner $lib
 
 # Give the view the die's area in place of its cells' sum, because a top sized from Liberty areas
 # would otherwise leave the block half the room it takes
@@ -56,14 +56,14 @@ if {[regsub -line {^(    area : )[0-9.]+;$} $text "\\1$area;" text] != 1} { erro
 set file [open $lib w]
 puts -nonewline $file $text
 close $file
-retitle $lib "/*" "/* eliasite_srch timing view at $corner, written by make views */"
+retitle $lib "/*" "/* $flow(top) timing view at $corner, written by make views */"
 puts "views: wrote $lib and its SPEF"
 
 # Write the abstract, the netlist and the constraints once, with the slow corner
-if {$corner eq "ss_100C_1v60"} {
-    write_abstract_lef -bloat_occupied_layers $views/eliasite_srch.lef
-    retitle $views/eliasite_srch.lef "#" "# eliasite_srch abstract, written by make views"
-    write_verilog $views/eliasite_srch.v
-    foreach sdc [glob constraints/eliasite_srch_*.sdc] { file copy -force $sdc $views/ }
-    puts "views: wrote $views/eliasite_srch.lef, the netlist and the SDC"
+if {$corner eq [lindex $flow(corners) 0]} {
+    write_abstract_lef -bloat_occupied_layers $views/$flow(top).lef
+    retitle $views/$flow(top).lef "#" "# $flow(top) abstract, written by make views"
+    write_verilog $views/$flow(top).v
+    foreach sdc [flow_need FLOW_SDCS] { file copy -force $sdc $views/ }
+    puts "views: wrote $views/$flow(top).lef, the netlist and the SDC"
 }

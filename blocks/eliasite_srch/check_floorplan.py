@@ -192,7 +192,7 @@ def main():
     parser.add_argument("--macro-lefs", nargs="+", required=True)
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--place-script", default="flow/place.tcl")
+    parser.add_argument("--settings", default="blocks/eliasite_srch/setup.tcl", help="the block's flow settings")
     args = parser.parse_args()
 
     say(f"reading {args.def_path}")
@@ -344,10 +344,10 @@ def main():
 
     # Routing layers: the flow's settings and the layout
     say("routing layers")
-    script = read(args.place_script)
-    setting = re.search(r"set_routing_layers -signal (\S+)-(\S+) -clock (\S+)-(\S+)", script)
+    script = read(args.settings)
+    setting = re.search(r"set flow\(routing_layers\) \{-signal (\S+)-(\S+) -clock (\S+)-(\S+)\}", script)
     if not setting:
-        fail_input(f"{args.place_script}: no set_routing_layers")
+        fail_input(f"{args.settings}: no routing layers")
     if not set(setting.groups()) <= SIGNAL_LAYERS:
         miss(f"routing layers {setting.group(0)} reach beyond met1 to met4")
     for net, layers in design["net_layers"].items():
