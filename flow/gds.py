@@ -69,7 +69,10 @@ def main():
         if count:
             say(f"{name}: {count} pin shapes copied to drawing")
 
-    layout.write(args.out)
+    # Write zero timestamps, so that the same layout always gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     say(f"wrote {args.out}")
 
 
