@@ -42,8 +42,8 @@ checks-bad: check-scan-bad check-reset-bad check-correlation-bad check-margins-b
     check-reset-spread-bad check-dead-registers-bad
 
 # Scan shift through every chain of the routed netlist, or of the placed one before routing
-SCAN_NETLIST ?= $(if $(wildcard $(FLOW_BUILD)/route.v),$(FLOW_BUILD)/route.v,$(FLOW_BUILD)/place.v)
-SCAN_CHAINS ?= $(if $(wildcard $(FLOW_BUILD)/route.v),$(FLOW_BUILD)/scan_chains_route.txt,$(FLOW_BUILD)/scan_chains.txt)
+SCAN_NETLIST ?= $(if $(wildcard $(FLOW_BUILD)/final.v),$(FLOW_BUILD)/final.v,$(FLOW_BUILD)/place.v)
+SCAN_CHAINS ?= $(if $(wildcard $(FLOW_BUILD)/final.v),$(FLOW_BUILD)/scan_chains_route.txt,$(FLOW_BUILD)/scan_chains.txt)
 SCAN = $(PYTHON) checks/scan_shift.py --simulator "$(SIM_RUN)" --models $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS)
 
 check-scan:
@@ -78,7 +78,7 @@ check-reset-bad:
 	$(call expect_failure,$(RESET_NO_VALID),FAIL fgr_valid unknown,fgr_valid without a reset,reset)
 
 # Routed slack estimate against sign-off's extracted slack, 500 worst endpoints
-CORRELATION_ESTIMATE ?= $(FLOW_BUILD)/reports/route_rc_estimate_max_ss_100C_1v60.tsv
+CORRELATION_ESTIMATE ?= $(FLOW_BUILD)/reports/final_rc_estimate_max_ss_100C_1v60.tsv
 CORRELATION_SIGNOFF ?= $(SIGNOFF_SLACK_OUT)/timing/func/ss_100C_1v60/sta.tsv
 CORRELATION_LIMIT = $(shell sed -n 's/^set correlation(limit_ns) //p' $(MARGINS))
 CORRELATION = $(PYTHON) checks/correlation.py --limit $(CORRELATION_LIMIT) --signoff $(CORRELATION_SIGNOFF)
@@ -109,7 +109,7 @@ check-margins-bad:
 	$(call expect_failure,$(MARGIN_RAISED),more than the margin after cts,a clock tree WNS 2 ns too high,margins)
 
 # Utilization, skew and insertion delay, with sign-off's extracted parasitics on the routed layout
-CLOCK_DEF ?= $(FLOW_BUILD)/route.def
+CLOCK_DEF ?= $(FLOW_BUILD)/final.def
 CLOCK_SPEF ?= $(SIGNOFF_SLACK_OUT)/parasitics/ss_100C_1v60.spef
 CLOCK_SDC ?= constraints/eliasite_srch_func.sdc
 FLOORPLAN_LOG ?= $(FLOW_BUILD)/logs/floorplan.log

@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-STAGES = ["floorplan", "place", "cts", "groute", "route"]
+STAGES = ["floorplan", "place", "cts", "groute", "route", "final"]
 
 ORIGINS = [
     "port buffers",

@@ -82,20 +82,40 @@ $(eval $(call layout_stage,floorplan,$(FLOW_NETLIST),flow/floorplan.tcl $(BLOCK_
 $(eval $(call layout_stage,pdn,$(FLOW_BUILD)/floorplan.odb,flow/pdn.tcl))
 $(eval $(call layout_stage,place,$(FLOW_BUILD)/pdn.odb,flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/checks.tcl))
 $(eval $(call layout_stage,cts,$(FLOW_BUILD)/place.odb,flow/cts.tcl $(BLOCK_DIR)/clock.tcl flow/checks.tcl))
-$(eval $(call layout_stage,route,$(FLOW_BUILD)/cts.odb,flow/route.tcl flow/scan_restitch.tcl flow/checks.tcl))
+$(eval $(call layout_stage,route,$(FLOW_BUILD)/cts.odb,flow/route.tcl flow/scan_restitch.tcl flow/repair.tcl $(BLOCK_DIR)/eco.tcl))
+
+# ECO on the routed database: patches from eco/, then the block's own repairs, written as the final database
+# ECO_REPAIRS=0 leaves the block's repairs out, for a change that must keep the base layers.
+ECO_PATCHES ?=
+ECO_REPAIRS ?= 1
+ECO_PATCH_FILES = $(foreach patch,$(ECO_PATCHES),eco/$(patch).tcl)
+ECO_INPUTS = $(FLOW_BUILD)/route.odb flow/eco.tcl flow/repair.tcl $(BLOCK_DIR)/eco.tcl flow/checks.tcl $(ECO_PATCH_FILES) $(BLOCK_SETUP) \
+    $(KIT_DIR)/kit.tcl $(FLOW_SDC)
+.PHONY: eco
+eco: $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/eco.inputs: $(ECO_INPUTS) FORCE
+	$(call input_stamp,$@,$(ECO_INPUTS) $(KIT_WIRE_VALUES),$(FLOW_ENV) $(ECO_PATCHES) $(ECO_REPAIRS))
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.inputs
+	@echo "flow: eco$(if $(ECO_PATCHES), with $(ECO_PATCHES))"
+	@mkdir -p $(FLOW_BUILD)/logs
+	@start=$$(date +%s); \
+	$(FLOW_ENV) FLOW_ECO_PATCHES="$(ECO_PATCH_FILES)" FLOW_ECO_REPAIRS=$(ECO_REPAIRS) $(PNR_RUN) flow/eco.tcl \
+	    > $(FLOW_BUILD)/logs/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/eco.log; exit 1; }; \
+	grep "^eco: \(cells\|routed\|before\|after\)" $(FLOW_BUILD)/logs/eco.log; \
+	echo "flow: eco took $$(( $$(date +%s) - start )) s"
 
 flow-trial: place picture check-floorplan
 
 # GDS of the routed layout, every cell from its own GDS and the block's pins on drawing metal
 GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
-GDS_INPUTS = $(FLOW_BUILD)/route.def flow/gds.py $(KIT_DIR)/kit.mk $(KIT_CELL_GDS) $(KIT_MACRO_GDS) $(KIT_LAYER_MAP)
+GDS_INPUTS = $(FLOW_BUILD)/final.def flow/gds.py $(KIT_DIR)/kit.mk $(KIT_CELL_GDS) $(KIT_MACRO_GDS) $(KIT_LAYER_MAP)
 .PHONY: final
 final: $(FLOW_BUILD)/final.gds
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.odb flow/gds.py $(KIT_DIR)/kit.mk FORCE
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/final.odb flow/gds.py $(KIT_DIR)/kit.mk FORCE
 	$(call input_stamp,$@,$(GDS_INPUTS),$(FLOW_TOP))
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.inputs
 	@echo "flow: final"
-	@start=$$(date +%s); cp $(FLOW_BUILD)/route.def $(FLOW_BUILD)/final.def; \
+	@start=$$(date +%s); \
 	$(GDS_PYTHON) flow/gds.py --def $(FLOW_BUILD)/final.def --top $(FLOW_TOP) \
 	    --lefs $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --gds $(KIT_CELL_GDS) $(KIT_MACRO_GDS) \
 	    --map $(KIT_LAYER_MAP) --out $@ > $(FLOW_BUILD)/logs/final.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/final.log; exit 1; }; \
@@ -109,7 +129,7 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/picture.tcl
 
 # Count the cells added after synthesis, by origin and stage
 .PHONY: added-cells
-added-cells: $(FLOW_BUILD)/route.odb
+added-cells: $(FLOW_BUILD)/final.odb
 	$(PYTHON) flow/added_cells.py --build $(FLOW_BUILD) --netlist $(FLOW_NETLIST) --out $(FLOW_BUILD)/reports/added_cells.txt
 
 # The block's own checks of the flow
@@ -146,7 +166,7 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.inputs flow/picture.tcl
 # Hand-off views: LEF abstract, netlist, SDC, and a Liberty view and SPEF for each corner, one session a corner
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 .PHONY: views
-views: $(FLOW_BUILD)/route.odb
+views: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(FLOW_BUILD)/logs
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "flow: views at $$corner"; \

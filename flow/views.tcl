@@ -6,7 +6,7 @@ source flow/setup.tcl
 set corner [flow_env FLOW_VIEW_CORNER [lindex $flow(corners) 0]]
 set views $flow(build)/views
 file mkdir $views
-read_stage_at_corners route [list $corner]
+read_stage_at_corners final [list $corner]
 
 # Extract the routed wires with the corner's rules
 define_process_corner -ext_model_index 0 X

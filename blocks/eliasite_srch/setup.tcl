@@ -63,11 +63,3 @@ set flow(groute_cap_margin) 20
 
 # Detailed route
 set flow(route_layers) {-bottom_routing_layer met1 -top_routing_layer met4}
-
-# Repair on the routed layout
-set flow(eco_rounds) 3
-set flow(eco_antenna_margin) 20
-set flow(eco_slew_margin) 10
-set flow(eco_cap_margin) 10
-set flow(eco_setup_margin) 0.05
-set flow(eco_hold_margin) 0.05
