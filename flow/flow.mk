@@ -1,7 +1,8 @@
 # Flow stages
 #
 # Each stage keeps a stamp of its inputs' content (sha256) and reruns only when
-# that stamp changes, so a touched but unchanged file rebuilds nothing.
+# that stamp changes, so a touched but unchanged file rebuilds nothing. The stamp
+# names files in the build folder relative to it, so a copy of the folder is not rebuilt.
 
 THREADS ?= 4
 PYTHON ?= python3
@@ -35,7 +36,7 @@ FORCE:
 # $(call input_stamp,STAMP,FILES,SETTINGS)
 define input_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo "settings: $(3)"; } > $(1).new
+	@{ sha256sum $(2) | sed 's|  $(FLOW_BUILD)/|  FLOW_BUILD/|'; echo "settings: $(subst $(FLOW_BUILD),FLOW_BUILD,$(3))"; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "flow: inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
