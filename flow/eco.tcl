@@ -103,7 +103,7 @@ set removed [llength [lmap name [dict keys $cells_before] { if {[dict exists $ce
 set change [open $reports/eco_changes.txt w]
 set lines [list "patches: [expr {[llength $patches] ? $patches : "none"}]" \
     "cells added $added, removed $removed, resized $resized" \
-    "routed nets changed and rerouted $flow(rerouted)"]
+    "nets changed and rerouted $flow(rerouted)"]
 if {[info exists flow(status_before)]} {
     dict with flow(status_before) {
         lappend lines [format "before: %d antenna nets, %d slew or load misses, setup WNS %.3f, hold WNS %.3f ns" \

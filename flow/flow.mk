@@ -102,7 +102,7 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.inputs
 	@start=$$(date +%s); \
 	$(FLOW_ENV) FLOW_ECO_PATCHES="$(ECO_PATCH_FILES)" FLOW_ECO_REPAIRS=$(ECO_REPAIRS) $(PNR_RUN) flow/eco.tcl \
 	    > $(FLOW_BUILD)/logs/eco.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/eco.log; exit 1; }; \
-	grep "^eco: \(cells\|routed\|before\|after\)" $(FLOW_BUILD)/logs/eco.log; \
+	grep "^eco: \(cells\|nets\|before\|after\)" $(FLOW_BUILD)/logs/eco.log; \
 	echo "flow: eco took $$(( $$(date +%s) - start )) s"
 
 flow-trial: place picture check-floorplan

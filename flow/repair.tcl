@@ -49,22 +49,25 @@ proc net_connections {} {
 }
 
 # Take the wires off every net that changed since the given connections, then route those nets again
-# Call this after global_route -start_incremental and the change.
+# Call this after global_route -start_incremental and the change. Repair and insert_buffer take the wires
+# off some nets themselves, and new nets have none, so those are rerouted without being unwired here.
 proc reroute_changed {before label} {
     global flow
     set block [ord::get_db_block]
     set reports $flow(build)/reports
-    set rerouted 0
+    set changed 0
+    set unwired 0
     dict for {name pins} [net_connections] {
         if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        incr changed
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
-            incr rerouted
+            incr unwired
         }
     }
-    incr flow(rerouted) $rerouted
-    puts "$flow(stage): $label: $rerouted routed nets changed and rerouted"
+    incr flow(rerouted) $changed
+    puts "$flow(stage): $label: $changed nets changed and rerouted, $unwired of them with wires taken off here"
     global_route -end_incremental -congestion_report_file $reports/$flow(stage)_congestion.rpt
     detailed_route -output_drc $reports/$flow(stage)_drc.rpt {*}$flow(route_layers) -verbose 1
 }
