@@ -30,8 +30,9 @@ Layout
 ------
 
 The restructured stages run the same tool commands with the same values in
-the same order, so every DEF from the floorplan to the global route came out
-byte-identical to the reference. Two builds of one DEF still gave different
+the same order (only the macro power grid's name changed), and every DEF
+from the floorplan to the global route came out byte-identical to the
+reference. Two builds of one DEF still gave different
 GDS files, because the writer stamped the date into every library and cell
 record. The GDS is now written with zero dates. With the dates zeroed, the
 reference's GDS hashes to the value that the library run writes.
