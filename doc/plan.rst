@@ -547,7 +547,7 @@ Timing margins
 ~~~~~~~~~~~~~~
 
 Setup slack may fall from each stage of the flow to sign-off by less than
-that stage's margin. The margins are held in ``flow/margins.tcl`` and checked
+that stage's margin. The margins are held in ``blocks/eliasite_srch/margins.tcl`` and checked
 on every full run.
 
 .. list-table::
