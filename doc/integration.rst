@@ -1,108 +1,440 @@
 Eliasite-SRCH integration notes
 ===============================
 
-These notes are for the chip team that places ``eliasite_srch`` beside the
-front end and the rake block. The ports and registers are given in the
-Eliasite-SRCH interface page, and the plan gives the clocks, the floorplan
-and the timing budgets.
+``eliasite_srch`` is the path searcher of the modem, one flat sky130hd block
+with seven SRAM macros. You place it as a hard block between the front end,
+which sends it samples on ``fe_clk``, and the rake block, which takes its
+finger records on ``core_clk``. Software reaches its registers over APB on
+``apb_pclk``. The ports and registers are described in the Eliasite-SRCH
+interface page, and the clocks, modes and floorplan in the Eliasite-SRCH plan.
+
+The figures on this page come from the closing run (``make signoff
+THREADS=8`` on commit 953bd9a) unless another run is named. Positions are in
+um from the origin of the block.
+
+Outline and origin
+------------------
+
+The block is a rectangle of 2,857.98 x 1,803.36 um (5.154 mm2), 1.58 times
+as wide as high. Its origin is the south-west corner of the outline, and the
+abstract is a ``CLASS BLOCK`` macro with its ``FOREIGN`` origin at (0, 0).
+
+The core lies from (20.24, 21.76) to (2,837.74, 1,781.60) um, which makes it
+2,817.50 x 1,759.84 um. It was fixed at RTL freeze, so that the cells and
+macros of the frozen netlist (2,280,505 um2) fill 46% of it at 1.6 times as wide
+as high. The outline adds 20.24 um (44 sites) to the east and west and
+21.76 um (8 rows) to the north and south for the supply ring.
+
+Every signal pin is on the south edge, so place the block with that edge
+facing the front end, the rake block and the APB bridge. The pin centres lie
+at 0.23 um plus a multiple of 0.46 um from the origin, on the met2 tracks.
+An origin whose x is a multiple of 0.46 um keeps them on your own met2
+tracks.
+
+Pins
+----
+
+Every signal pin is a met2 shape of 0.28 x 1.0 um at the south edge, from
+y = 0 to 1 um. The pins form three groups, each under the logic that it
+serves. The front end spans 4% to 30% of the core width, the finger records
+and test controls 36% to 66%, and APB 70% to 96%. Within a group the pins
+are spread evenly and each is moved to the nearest met2 track, which is why
+the pitch takes two values. The table gives the pin centres of the committed
+abstract from west to east. The floorplan places them from the block's pin
+order file (``pin_order.cfg``), which holds the order and the spans.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, west to east
+     - Direction
+     - Centre x (um)
+   * - ``fe_rst_n``, ``fe_clk``, ``fe_valid``
+     - in
+     - 133.17, 153.41, 173.65
+   * - ``fe_data[0]`` to ``fe_data[31]``
+     - in
+     - 193.89 to 825.01, pitch 20.24 or 20.70
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - in, out
+     - 845.25, 865.49
+   * - ``fgr_valid``, ``fgr_ready``
+     - out, in
+     - 1,034.77, 1,043.05
+   * - ``fgr_data[0]`` to ``fgr_data[39]``
+     - out
+     - 1,051.33 to 1,377.47, pitch 8.28 or 8.74
+   * - ``core_rst_n``, ``core_clk``
+     - in
+     - 1,386.21, 1,394.49
+   * - ``fgr_data[40]`` to ``fgr_data[79]``
+     - out
+     - 1,402.77 to 1,729.37, pitch 8.28 or 8.74
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1,737.65, 1,745.93
+   * - ``scan_in[0]`` to ``scan_in[7]``
+     - in
+     - 1,754.21 to 1,812.63, pitch 8.28 or 8.74
+   * - ``scan_out[0]`` to ``scan_out[7]``
+     - out
+     - 1,821.37 to 1,879.79, pitch 8.28 or 8.74
+   * - ``apb_presetn``, ``apb_pclk``
+     - in
+     - 1,992.49, 2,001.23
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 2,009.51, 2,018.25, 2,026.53
+   * - ``apb_paddr[0]`` to ``apb_paddr[13]``
+     - in
+     - 2,035.27 to 2,145.67, pitch 8.28 or 8.74
+   * - ``apb_pwdata[0]`` to ``apb_pwdata[31]``
+     - in
+     - 2,154.41 to 2,418.45, pitch 8.28 or 8.74
+   * - ``apb_prdata[0]`` to ``apb_prdata[31]``
+     - out
+     - 2,426.73 to 2,690.77, pitch 8.28 or 8.74
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 2,699.51, 2,707.79
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - in, out
+     - 2,716.53, 2,724.81
+
+Supply and blockages
+--------------------
+
+The block's only supply pins are ``VDD`` and ``VSS``. Each is a ring of four
+shapes 5 um wide around the core, on met5 along the south and north sides and
+on met4 along the west and east sides, with ``VDD`` outside. The met5 sides
+run the full width of their ring and the met4 sides its full height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - met5 sides, y (um)
+     - met4 sides, x (um)
+   * - ``VDD``
+     - 7.76 to 12.76 and 1,790.60 to 1,795.60
+     - 6.24 to 11.24 and 2,846.74 to 2,851.74
+   * - ``VSS``
+     - 14.76 to 19.76 and 1,783.60 to 1,788.60
+     - 13.24 to 18.24 and 2,839.74 to 2,844.74
+
+Inside the ring, met1 rails are joined to vertical met4 straps, 1.6 um wide at
+a 27.14 um pitch, and those to horizontal met5 straps, 1.6 um wide at a
+27.2 um pitch. The 129 met5 straps alternate between ``VSS`` and ``VDD`` every
+13.6 um from y = 35.36 um to 1,776.16 um. They run from ring to ring across
+the whole core, SRAMs included, and feed the SRAMs' met4 supply stripes.
+Signals route on met1 to met4.
+
+The abstract obstructs li1, met1 to met5, nwell and pwell over the whole
+outline, and on met5 it must, because of these straps. Place no met5 and route nothing over the block. Bring your
+grid to the ring instead and join it at the ring pins, on met5 along the
+north and south sides and on met4 along the east and west sides.
+
+IR drop
+~~~~~~~
+
+Sign-off feeds the block at the met5 sides of the ring and finds the static
+drop inside it at the workload's power, at tt_025C_1v80 in the functional
+mode. In run final (commit e5ae93e, the same grid) the drop was 0.66%
+(11.9 mV) at 94.8 mW. That leaves 2.34% of the specification's 3% for your
+grid up to the ring. The SRAMs count in that power at the specification's
+6 mW each plus their typical view, so both figures are estimates.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. The port budgets count from
+each clock's mean arrival at the block's registers, measured midway between
+early and late from the clock edge at the input of the
+``sky130_fd_sc_hd__buf_2`` that drives the clock pin. Each port is timed
+against the register whose arrival is nearest that mean. Your clock tree must
+deliver each clock to the registers on your side of the ports at the same
+arrival, from the same source.
+
+.. list-table:: Mean clock arrival at the registers (ns), closing run
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``core_clk``
+     - 8,856
+     - 4.307
+     - 2.383
+     - 1.577
+   * - ``fe_clk``
+     - 333
+     - 1.594
+     - 0.878
+     - 0.588
+   * - ``apb_pclk``
+     - 100
+     - 1.522
+     - 0.838
+     - 0.561
+
+The shift mode has the same arrivals.
+
+Port budgets
+------------
+
+A budget is the share of the period that your side of a port may use,
+counted from the clock's mean arrival. For an input it is the latest time
+after the edge at which your logic may change the pin. For an output it is
+the time that your logic needs before the next edge. Every minimum is 0, which
+means that an input must hold until the edge and that an output changes only
+after it. Sign-off drives every input with ``sky130_fd_sc_hd__buf_2`` and loads
+every output with 20 fF, in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+     - Share
+   * - func
+     - ``fe_valid``, ``fe_data``
+     - ``fe_clk``
+     - 14.6
+     -
+     - 45%
+   * - func
+     - ``fgr_ready`` in, ``fgr_valid`` and ``fgr_data`` out
+     - ``core_clk``
+     - 5.1
+     - 5.1
+     - 40%
+   * - func
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata`` in, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+       out
+     - ``apb_pclk``
+     - 11.0
+     - 11.0
+     - 55%
+   * - func
+     - ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+     - ``core_clk``
+     - 5.1
+     - 5.1
+     - 40%
+   * - func
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``apb_pclk``
+     - 8.0
+     - 8.0
+     - 40%
+   * - func
+     - ``scan_in[9]``, ``scan_out[9]``
+     - ``fe_clk``
+     - 13.0
+     - 13.0
+     - 40%
+   * - shift
+     - front-end ports, ``scan_in[9]``, ``scan_out[9]``
+     - ``fe_clk``
+     - 16.0
+     - 16.0
+     - 40% of 40 ns
+   * - shift
+     - finger-record ports, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to
+       ``[7]``
+     - ``core_clk``
+     - 16.0
+     - 16.0
+     - 40% of 40 ns
+   * - shift
+     - APB ports, ``scan_in[8]``, ``scan_out[8]``
+     - ``apb_pclk``
+     - 16.0
+     - 16.0
+     - 40% of 40 ns
+
+In the functional mode ``scan_en`` keeps the scan ports off the functional
+paths, and they are budgeted only so that no endpoint is left open.
+The constraints hold ``scan_en`` and ``test_mode`` at 0 in the functional mode
+and at 1 in the shift mode, so a change of either is not timed. The reset pins have no budget. Each is
+bounded to 12.8 ns, one core period, up to its reset synchronizer in the
+functional mode and up to every register in the shift mode, and has no hold
+check.
+
+Resets
+------
+
+Each domain has its own active-low reset (``core_rst_n``, ``fe_rst_n`` and
+``apb_presetn``). You can assert and release each one at any time, with no
+relation to any clock. The block asserts it at once and releases it through
+two flops of the domain's own clock. A reset clears only its own domain. The
+other domains learn of it through a synchronized notice and its echo, so
+both clocks of a pair must run for the block to come out of a reset
+completely. While the core clock stops, an APB reset keeps ``apb_pready``
+low, and a front-end reset keeps the sample FIFO from taking samples.
+
+The ports follow these rules around a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Ports
+   * - ``fe_rst_n`` or ``core_rst_n`` low
+     - Samples are dropped
+   * - ``core_rst_n`` low
+     - ``fgr_valid`` is low
+   * - ``fe_rst_n`` rises
+     - The samples at exactly the first 32 rising edges of ``fe_clk`` are
+       dropped. Where the release falls within the recovery or removal time
+       of an edge, the sample at the 33rd edge can be dropped or taken
+   * - ``core_rst_n`` rises
+     - The samples at up to the first 16 rising edges of ``fe_clk`` can be
+       dropped. An APB access that starts within 12 ``apb_pclk`` cycles can
+       be refused with ``apb_pslverr``, with no effect
+   * - ``apb_presetn`` rises while the core is out of reset
+     - ``apb_pready`` stays low until the core has seen the reset's notice.
+       An access pending then is served and completes by the 30th rising edge
+       of ``apb_pclk``
+   * - ``apb_presetn`` rises while ``core_rst_n`` is low
+     - Every access is refused with ``apb_pslverr`` and no effect until the
+       core leaves reset, and each completes within 400 rising edges of
+       ``apb_pclk``
+
+A start-up order that meets these rules is as follows:
+
+#. Start all three clocks with the three resets low.
+#. Release ``core_rst_n`` and ``apb_presetn``.
+#. Start the first APB access at least 12 ``apb_pclk`` cycles after
+   ``core_rst_n`` rises.
+#. Write ``FRAME_POS`` with the frame position of the first sample to be
+   taken while ``fe_rst_n`` is still low.
+#. Release ``fe_rst_n``. The first valid sample from the 33rd rising edge of
+   ``fe_clk`` on is taken with that position. If you cannot keep the release
+   clear of ``fe_clk`` edges, hold ``fe_valid`` low at the 33rd edge.
+
+What a reset does to a search in progress and to the registers is given in
+the interface page, section "Resets".
+
+Scan
+----
+
+Ten scan chains, each in one clock domain, run from ``scan_in[i]`` to
+``scan_out[i]``. They are stitched after placement, so the RTL ties
+``scan_out`` low and only the netlist of the layout holds the chains. The table
+gives the chains of the routed layout, 9,289 flops in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0 to 7
+     - ``core_clk``
+     - 1,107
+   * - 8
+     - ``apb_pclk``
+     - 100
+   * - 9
+     - ``fe_clk``
+     - 333
+
+To shift, run all three clocks at 25 MHz (40 ns) with ``scan_en`` and
+``test_mode`` at 1, and hold the three resets high. ``test_mode`` bypasses the
+reset synchronizers, so a low reset pin clears its domain's flops at once. The
+clock gates take ``scan_en`` on their test enable and pass the clock while
+shifting. Keep ``scan_en`` and ``test_mode`` at 0 in functional use.
 
 Hand-off views
 --------------
 
-``make final`` builds the layout, ``make views`` writes the hand-off views
-from it, and ``make signoff`` runs the sign-off. The LEF abstract and the
-Liberty views of the signed-off layout are also committed under ``views/``
-(``make views-release`` copies them there), and sign-off confirms that they
-match the rebuilt ones. The GDS, netlist, SPEF and SDC copies are built, not
-committed. ``make check-views`` compares the abstract with the routed layout
-and the Liberty views' setup, hold and clock-to-output with sign-off's timing
-of the same port paths (runs/views.rst).
+``make final`` builds the layout and its GDS, and ``make views`` writes the
+other views from the routed layout. ``make signoff`` runs both and then the
+sign-off. The abstract and the Liberty views of the closing layout are
+committed under ``views/`` (``make views-release`` copies them there), and
+sign-off checks that each rebuild gives the same files. The GDS, netlist,
+SPEF and SDC are built, not committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Built file
+     - Make target
+     - File
+     - Corner
+     - Mode
    * - GDS
+     - ``make final``
      - ``build/flow/final.gds``
+     -
+     -
    * - LEF abstract
-     - ``build/flow/views/eliasite_srch.lef``
-   * - Netlist
+     - ``make views``
+     - ``views/eliasite_srch.lef``, built as
+       ``build/flow/views/eliasite_srch.lef``
+     -
+     -
+   * - Netlist, with the scan chains
+     - ``make views``
      - ``build/flow/views/eliasite_srch.v``
-   * - Liberty, one for each corner
-     - ``build/flow/views/eliasite_srch_CORNER.lib`` for ss_100C_1v60,
-       tt_025C_1v80 and ff_n40C_1v95
-   * - SPEF, one for each corner
+     -
+     -
+   * - Liberty
+     - ``make views``
+     - ``views/eliasite_srch_CORNER.lib``, built under ``build/flow/views/``
+     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+     - func
+   * - SPEF
+     - ``make views``
      - ``build/flow/views/eliasite_srch_CORNER.spef``
-   * - SDC by mode
+     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+     -
+   * - SDC
+     - ``make views``
      - ``build/flow/views/eliasite_srch_func.sdc`` and ``_shift.sdc``
+     - every corner
+     - func, shift
 
 Each Liberty view is written in a session that loads only its own corner,
 because a view written with several corners loaded takes the slow corner's
-clock-to-output. The Liberty views hold the functional mode only. They are
-timed without the SDC's input driving cells, because the timing model would
-count the clock port's driver into every arc and show a better hold than the
-block has. Give the block's ports the drivers of your own level.
+clock-to-output. The views carry the block's built clock tree and the die's
+area. They are timed without the SDC's input driving cells, because the
+timing model would count the clock pin's driver into every arc and show a
+better hold than the block has, so give the ports the drivers of your own
+level. The SPEF is the router's extraction with the kit's rules for each
+corner. Sign-off times the block on its own extraction instead.
 
-Outline and pins
-----------------
+The SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off command, which
+finds the register nearest each clock's mean arrival. Where that file is not
+available, take sign-off's resolved constraints of each mode and corner
+(``timing/MODE/CORNER/effective.sdc`` in sign-off's output), which name the
+reference register of every port.
 
-The block is a rectangle 1.6 times as wide as high with its long side to the
-south. Every signal pin lies on the south edge, in three groups from west to
-east, each under the logic that it serves.
+``make check-views`` compares the abstract with the routed layout, and the
+setup, hold and clock-to-output of the Liberty views with the timing of the
+same port paths in sign-off at ss_100C_1v60 and ff_n40C_1v95. It allows a view to be at
+most 0.15 ns optimistic.
 
-.. list-table::
-   :header-rows: 1
+Estimates
+---------
 
-   * - Span of the south edge
-     - Pins, west to east
-   * - 4% to 30%
-     - ``fe_rst_n``, ``fe_clk``, ``fe_valid``, ``fe_data[0]`` to
-       ``fe_data[31]``, ``scan_in[9]``, ``scan_out[9]``
-   * - 36% to 66%
-     - ``fgr_valid``, ``fgr_ready``, ``fgr_data[0]`` to ``fgr_data[39]``,
-       ``core_rst_n``, ``core_clk``, ``fgr_data[40]`` to ``fgr_data[79]``,
-       ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[7]``,
-       ``scan_out[0]`` to ``scan_out[7]``
-   * - 70% to 96%
-     - the APB ports and clock, ``apb_presetn``, ``scan_in[8]``,
-       ``scan_out[8]``
+The SRAMs have a typical timing view only. The figures that rest on it are
+estimates:
 
-``flow/pin_order.cfg`` holds the exact order. Pins are on met2.
+* the block's power and its IR drop, which count each SRAM at the
+  specification's 6 mW plus its typical view,
+* the timing of every internal path that starts or ends at an SRAM, which
+  sign-off derates by 10% in place of 5%, and the Liberty views' minimum
+  periods wherever such a path sets them.
 
-Power
------
-
-The block's only supply pins are its met4/met5 core ring (VDD and VSS). The
-grid inside is met4 vertical and met5 horizontal straps over met1 rails, and
-the met5 straps cross the SRAMs. Connect the chip grid to the ring on met5.
-Signals use met1 to met4, so met5 above the block is free for the chip's
-straps apart from the ring. The static drop inside the block was 0.64% at the
-workload's power (first full sign-off), which leaves most of the
-specification's 3% to the chip grid above it.
-
-Clocks and resets
------------------
-
-The three clocks are asynchronous. Drive each reset asynchronously; each
-domain releases its own reset through two flops. Keep ``scan_en`` and
-``test_mode`` at 0 in functional use. Port budgets count from the mean clock
-arrival at the block's registers, so the chip's clock tree must deliver
-``core_clk`` at the rake block's registers with that arrival in mind; the
-core clock's mean insertion delay inside the block is about 4.4 ns at
-ss_100C_1v60 (run clocks).
-
-A reset clears only its own domain. The other domains learn of it through
-a synchronized notice and its echo, so both clocks of a pair must run for
-the block to come out of a reset completely. While the core clock stops,
-an APB reset keeps ``apb_pready`` low, and a front-end reset keeps the FIFO
-from taking samples.
-
-Scan
-----
-
-Ten chains, each in one clock domain, go from ``scan_in[i]`` to
-``scan_out[i]``: chains 0 to 7 on ``core_clk`` with 1,107 flops each, chain 8
-on ``apb_pclk`` with 100 and chain 9 on ``fe_clk`` with 333 (layout of run
-clocks). Shift at 25 MHz on all three clocks with ``scan_en`` and
-``test_mode`` at 1.
+No port path passes through an SRAM, because every SRAM input comes from a
+register and every output goes straight into one. The port budgets, the
+Liberty views' port arcs and the clock arrivals do not rest on the typical
+view.
