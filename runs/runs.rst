@@ -112,3 +112,43 @@ produce the figure.
      - 0
      - 611,490
      - reset_signoff.rst
+   * - route-rc
+     - 7b9e466, THREADS=4
+     - sign-off timing group
+     - +0.177
+     - 0
+     - +0.102
+     - -
+     - -
+     - -
+     - route_correlation.rst
+   * - leaf
+     - e00dbdb, THREADS=4
+     - sign-off timing group
+     - +0.219
+     - 0
+     - +0.053
+     - -
+     - -
+     - -
+     - added_cells.rst
+   * - lone-wire
+     - 31e68bb
+     - sign-off timing group
+     - +0.279
+     - 0
+     - +0.029
+     - -
+     - -
+     - -
+     - route_correlation.rst
+   * - one-neighbour
+     - 09e5c03 with the kit change of 12d7629
+     - sign-off timing group
+     - +0.225
+     - 0
+     - +0.021
+     - -
+     - -
+     - -
+     - route_correlation.rst
