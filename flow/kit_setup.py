@@ -129,16 +129,17 @@ def layer_rc(tables, level, pitch):
     width, rows = tables[(level, "RESOVER", 0)]
     resistance = rows[0][3]
 
-    # Capacitance of a minimum-width wire over the layer below, with a neighbour on one
-    # side at one track's spacing (half the tracks beside it in use).
-    # A lone wire (fringe on both edges) centred the routed estimate's mean but put three
-    # endpoints 0.69 ns pessimistic, because global routes overstate short nets 2.3 times
-    # and long nets 1.1 times, so no one value per micron fits both.
+    # Capacitance over the layer below: the mean of a wire with one neighbour at a track's
+    # spacing and of a lone wire (fringe on both edges, no coupling).
+    # Global routes overstate short nets 2.3 times and long nets 1.1 times. The lone wire
+    # then overprices the short nets and the one-neighbour wire underprices the long ones,
+    # and each put endpoints past the correlation limit on one layout, so the estimate
+    # takes the mean of the two.
     below = max(key[2] for key in tables if key[0] == level and key[1] == "OVER")
     width, rows = tables[(level, "OVER", below)]
     spacing = pitch - width
     row = min(rows, key=lambda r: abs(r[0] - spacing))
-    capacitance = row[1] + row[2]
+    capacitance = (row[1] + row[2] + 2 * rows[-1][2]) / 2
     return resistance, capacitance
 
 
