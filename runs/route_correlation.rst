@@ -184,19 +184,30 @@ database, the endpoint ``result[36]`` read 0.670 ns by the estimate and
 1.364 ns with sign-off's SPEF. The clock paths nearly cancelled, and the data
 path took 11.005 ns against 10.339 ns, spread as about 19 ps over each of its
 35 short nets, whose estimated loads were 20 to 40% above the extracted ones
-(0.004 against 0.003 pF, 0.013 against 0.010 pF). The global routes'
-excess length on short nets is what the lone wire overprices there, while it
-prices the long clock nets low (0.081 against 0.105 pF), so no single value
-per micron centres both. The kit setup therefore keeps the whole-wire
-resistance and the fast-corner fix, and goes back to the capacitance of a
-wire with one neighbour at a track's spacing. A third model, the mean of the
-two, was run once on a scratch copy and is not kept.
+(0.004 against 0.003 pF, 0.013 against 0.010 pF).
 
-.. list-table:: Capacitance models at THREADS=8, sign-off's timing group on each layout
+The kit setup then went back to the capacitance of a wire with one neighbour
+at a track's spacing. On the closing run of commit 953bd9a (run closing-1,
+SIGNOFF PASS) that estimate was 0.264 ns optimistic on average and 17
+endpoints were over the limit, up to 0.784 ns at ``u_solver.sinr_exp[7]``.
+There the data path took 10.524 ns by the estimate and 11.150 ns with
+sign-off's SPEF, and most of the difference sat on nets with fanout: the
+launching register's output (0.059 against 0.090 pF), a repair inverter
+(0.046 against 0.072 pF) and two more (0.028 against 0.034, 0.015 against
+0.029 pF).
+
+The global routes' excess length is what the lone wire overprices on short
+nets, and the one-neighbour wire underprices long nets with fanout, so no
+single value per micron fits both. The kit setup now takes the mean of the
+two, with the whole-wire resistance and the route stage's corner fix. This is
+a calibration on this block, chosen from the runs below, and not a model of
+the wires.
+
+.. list-table:: Capacitance models at THREADS=8, sign-off's timing on each layout
    :header-rows: 1
 
    * - Capacitance model
-     - Commit
+     - Layout
      - Mean of estimate minus sign-off
      - Largest difference
      - Over 0.64 ns
@@ -207,22 +218,39 @@ two, was run once on a scratch copy and is not kept.
      - 0.694 ns
      - 3
      - +0.279, +0.029 ns
-   * - Mean of the two (scratch)
-     - 09e5c03 with the mean
+   * - Mean of the two
+     - 09e5c03 with the mean (scratch)
      - +0.105 ns
      - 0.632 ns
      - 0
      - +0.158, +0.050 ns
-   * - One neighbour at a track (kept)
-     - 09e5c03 with the model that the kit setup now holds
+   * - One neighbour at a track
+     - 09e5c03 with that model (scratch)
      - +0.144 ns
      - 0.623 ns
      - 0
      - +0.225, +0.021 ns
+   * - One neighbour at a track
+     - 953bd9a, run closing-1
+     - +0.264 ns
+     - 0.784 ns
+     - 17
+     - +0.164, +0.023 ns
+   * - Lone wire
+     - 9872f5f with that model (scratch)
+     - -0.029 ns
+     - 1.124 ns
+     - 9
+     - +0.110, +0.041 ns
+   * - Mean of the two
+     - 9872f5f with the mean (scratch), the model of 684bbfe
+     - +0.091 ns
+     - 0.587 ns
+     - 0
+     - +0.156, +0.037 ns
 
-The kept estimate is still optimistic by about 0.14 ns on average, against
-0.217 ns before the resistance and corner fixes. Centring it would need an
-estimate that does not overstate short nets' lengths, for example one read
-from the detailed routes, which this closure did not build. The generated
-part of this record, above, comes from the closing sign-off run.
-
+The layouts differ only by small repairs, yet the same model's mean moved by
+0.12 ns between them, so the margin to the limit is not large. Centring the
+estimate with a narrower spread would need an estimate that does not
+overstate short nets' lengths, which this closure did not build. The
+generated part of this record, above, comes from the closing sign-off run.
