@@ -7,6 +7,8 @@
 THREADS ?= 4
 PYTHON ?= python3
 BUILD ?= build
+PDK_ROOT ?= /opt/pdk
+PDK ?= sky130A
 KIT_DIR := $(BUILD)/kit
 SYNTH_DIR := $(BUILD)/synth
 FLOW_BUILD ?= $(BUILD)/flow
