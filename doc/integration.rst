@@ -9,7 +9,7 @@ finger records on ``core_clk``. Software reaches its registers over APB on
 interface page, and the clocks, modes and floorplan in the Eliasite-SRCH plan.
 
 The figures on this page come from the closing run (``make signoff
-THREADS=8`` on commit 953bd9a) unless another run is named. Positions are in
+THREADS=8`` on commit 1261985) unless another run is named. Positions are in
 um from the origin of the block.
 
 Outline and origin
@@ -139,8 +139,8 @@ IR drop
 
 Sign-off feeds the block at the met5 sides of the ring and finds the static
 drop inside it at the workload's power, at tt_025C_1v80 in the functional
-mode. In run final (commit e5ae93e, the same grid) the drop was 0.66%
-(11.9 mV) at 94.8 mW. That leaves 2.34% of the specification's 3% for your
+mode. In the closing run the drop was 0.66%
+(11.8 mV) at 94.9 mW. That leaves 2.34% of the specification's 3% for your
 grid up to the ring. The SRAMs count in that power at the specification's
 6 mW each plus their typical view, so both figures are estimates.
 
@@ -165,19 +165,19 @@ arrival, from the same source.
      - ff_n40C_1v95
    * - ``core_clk``
      - 8,856
-     - 4.307
-     - 2.383
-     - 1.577
+     - 4.406
+     - 2.434
+     - 1.612
    * - ``fe_clk``
      - 333
-     - 1.594
-     - 0.878
-     - 0.588
+     - 1.644
+     - 0.906
+     - 0.606
    * - ``apb_pclk``
      - 100
-     - 1.522
-     - 0.838
-     - 0.561
+     - 1.597
+     - 0.879
+     - 0.586
 
 The shift mode has the same arrivals.
 

@@ -65,15 +65,15 @@ skew. Static timing stops at a register's clear pin, so the bound ends at the
 synchronizers' own clear pins (recovery checks) and at the test-mode mux, and
 never follows the assertion through the clear-to-output arc into the reset
 tree. Both the flow's timing and sign-off's report only those endpoints (for
-example ``fe_rst_n`` to ``u_fe_reset.stage2``, 0.907 ns against a required
-14.489 ns at ss_100C_1v60). The project's own check ``make
+example ``fe_rst_n`` to ``u_fe_reset.stage2``, 0.814 ns against a required
+14.346 ns at ss_100C_1v60, a slack of 13.531 ns in run closing). The project's own check ``make
 check-reset-spread`` therefore times the assertion through those arcs on the
 routed layout with sign-off's extracted parasitics, at ss_100C_1v60 and
 ff_n40C_1v95, and fails when the arrivals at a domain's clear and preset pins
 spread over the period of the fastest clock that receives the domain's
 notice.
 
-.. list-table:: Reset assertion spread, run reset-spread on commit 3b67e6d
+.. list-table:: Reset assertion spread, run closing on commit 1261985
    :header-rows: 1
 
    * - Reset
@@ -83,18 +83,18 @@ notice.
      - Receiving period
    * - ``core_rst_n``
      - 8,823
-     - 11.16 ns
-     - 3.78 ns
+     - 10.37 ns
+     - 3.58 ns
      - 20.0 ns (``apb_pclk``)
    * - ``fe_rst_n``
      - 45
-     - 2.06 ns
-     - 0.65 ns
+     - 2.28 ns
+     - 0.74 ns
      - 12.8 ns (``core_clk``)
    * - ``apb_presetn``
      - 55
-     - 2.00 ns
-     - 0.70 ns
+     - 1.87 ns
+     - 0.64 ns
      - 12.8 ns (``core_clk``)
 
 After a front-end reset the FIFO takes no sample for a fixed count of

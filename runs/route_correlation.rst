@@ -1,7 +1,7 @@
 Routed slack estimate against sign-off
 ======================================
 
-The route stage's slack estimate at ss_100C_1v60 (build/flow/reports/route_rc_estimate_max_ss_100C_1v60.tsv) was compared with sign-off's extracted setup slack in the func mode (build/signoff/eliasite_srch/timing/func/ss_100C_1v60/sta.tsv), on the flow's 500 worst endpoints. The estimate uses the per-layer RC that the kit setup takes from the extraction rules. The check ran on commit 7b9e466.
+The route stage's slack estimate at ss_100C_1v60 (build/flow/reports/final_rc_estimate_max_ss_100C_1v60.tsv) was compared with sign-off's extracted setup slack in the func mode (build/signoff/eliasite_srch/timing/func/ss_100C_1v60/sta.tsv), on the flow's 500 worst endpoints. The estimate uses the per-layer RC that the kit setup takes from the extraction rules. The check ran on commit 1261985.
 
 .. list-table::
    :header-rows: 1
@@ -13,15 +13,15 @@ The route stage's slack estimate at ss_100C_1v60 (build/flow/reports/route_rc_es
    * - Limit per endpoint
      - 0.640 ns
    * - Largest difference
-     - 0.598 ns
+     - 0.587 ns
    * - Mean difference
-     - 0.141 ns
+     - 0.183 ns
    * - Mean of estimate minus sign-off
-     - -0.055 ns
+     - +0.091 ns
    * - Endpoints over the limit
      - 0
    * - Sign-off's 500 worst also in the flow's list
-     - 435
+     - 431
 
 The ten largest differences:
 
@@ -32,46 +32,46 @@ The ten largest differences:
      - Estimate (ns)
      - Sign-off (ns)
      - Difference (ns)
-   * - ``u_estimator.u_multiplier.partial_high[22]$_DFF_PP0_/D``
-     - 0.876
-     - 1.474
-     - -0.598
-   * - ``u_estimator.u_multiplier.partial_high[21]$_DFF_PP0_/D``
-     - 0.876
-     - 1.474
-     - -0.598
    * - ``u_estimator.u_multiplier.partial_high[20]$_DFF_PP0_/D``
+     - 0.563
+     - 1.150
+     - -0.587
+   * - ``u_estimator.u_multiplier.partial_high[21]$_DFF_PP0_/D``
+     - 0.563
+     - 1.150
+     - -0.587
+   * - ``u_estimator.u_multiplier.partial_high[22]$_DFF_PP0_/D``
+     - 0.563
+     - 1.150
+     - -0.587
+   * - ``u_estimator.u_multiplier.partial_high[19]$_DFF_PP0_/D``
+     - 0.736
+     - 1.216
+     - -0.481
+   * - ``u_solver.g_multiplier[1].u_multiplier.result[37]$_DFF_PP0_/D``
+     - 0.735
+     - 1.209
+     - -0.474
+   * - ``u_delay_line.g_lane[4].u_lane.sums[1][15]$_DFF_PP0_/D``
+     - 0.617
+     - 0.156
+     - +0.461
+   * - ``u_delay_line.g_lane[4].u_lane.sums[1][16]$_DFF_PP0_/D``
+     - 0.835
+     - 0.375
+     - +0.460
+   * - ``u_delay_line.g_lane[4].u_lane.sums[1][14]$_DFF_PP0_/D``
+     - 0.962
+     - 0.511
+     - +0.451
+   * - ``u_delay_line.g_lane[4].u_lane.hold_sums[33]$_DFF_PP0_/D``
+     - 0.659
+     - 0.212
+     - +0.447
+   * - ``u_delay_line.g_lane[4].u_lane.hold_sums[34]$_DFF_PP0_/D``
      - 0.876
-     - 1.474
-     - -0.598
-   * - ``u_estimator.ps0_wdata[31]$_DFF_PP0_/D``
-     - 0.702
-     - 1.256
-     - -0.554
-   * - ``u_estimator.ps0_wdata[30]$_DFF_PP0_/D``
-     - 0.865
-     - 1.376
-     - -0.511
-   * - ``u_solver.g_multiplier[2].u_multiplier.partial_low[17]$_DFF_PP0_/D``
-     - 0.465
-     - 0.937
-     - -0.472
-   * - ``u_solver.g_multiplier[2].u_multiplier.partial_low[13]$_DFF_PP0_/D``
-     - 0.426
-     - 0.869
-     - -0.442
-   * - ``u_solver.g_multiplier[1].u_multiplier.result[34]$_DFF_PP0_/D``
-     - 0.944
-     - 1.370
-     - -0.427
-   * - ``u_solver.g_multiplier[2].u_multiplier.partial_low[26]$_DFF_PP0_/D``
-     - 0.352
-     - 0.771
-     - -0.419
-   * - ``u_solver.g_multiplier[2].u_multiplier.partial_low[27]$_DFF_PP0_/D``
-     - 0.352
-     - 0.771
-     - -0.419
+     - 0.433
+     - +0.444
 
 Result: PASS.
 
@@ -244,6 +244,12 @@ the wires.
      - +0.110, +0.041 ns
    * - Mean of the two
      - 9872f5f with the mean (scratch), the model of 684bbfe
+     - +0.091 ns
+     - 0.587 ns
+     - 0
+     - +0.156, +0.037 ns
+   * - Mean of the two
+     - 1261985, run closing
      - +0.091 ns
      - 0.587 ns
      - 0

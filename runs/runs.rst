@@ -152,3 +152,23 @@ produce the figure.
      - -
      - -
      - route_correlation.rst
+   * - closing-1
+     - 953bd9a, clean checkout
+     - make signoff, SIGNOFF PASS, correlation failed
+     - +0.164
+     - 0
+     - +0.023
+     - 350 against the adjusted tracks
+     - 0
+     - 600,251
+     - closure_signoff.rst
+   * - closing
+     - 1261985, clean checkout
+     - make signoff, SIGNOFF PASS, every own check passed
+     - +0.156
+     - 0
+     - +0.037
+     - 694 against the adjusted tracks
+     - 0
+     - 601,763
+     - closure_signoff.rst
