@@ -172,3 +172,13 @@ produce the figure.
      - 0
      - 601,763
      - closure_signoff.rst
+   * - release
+     - 39e1ce6, clean checkout, tag v1.0
+     - make signoff --release, SIGNOFF PASS, every own check passed
+     - +0.156
+     - 0
+     - +0.037
+     - 694 against the adjusted tracks
+     - 0
+     - 601,763
+     - release_signoff.rst
