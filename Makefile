@@ -13,6 +13,7 @@
 -include checks/checks.mk
 -include tests/unit/search.mk
 -include tests/unit/profile.mk
+-include eco/eco.mk
 
 PYTHON ?= python3
 
