@@ -82,11 +82,12 @@ CORRELATION_ESTIMATE ?= $(FLOW_BUILD)/reports/final_rc_estimate_max_ss_100C_1v60
 CORRELATION_SIGNOFF ?= $(SIGNOFF_SLACK_OUT)/timing/func/ss_100C_1v60/sta.tsv
 CORRELATION_LIMIT = $(shell sed -n 's/^set correlation(limit_ns) //p' $(MARGINS))
 CORRELATION = $(PYTHON) checks/correlation.py --limit $(CORRELATION_LIMIT) --signoff $(CORRELATION_SIGNOFF)
+CORRELATION_RECORD ?= runs/route_correlation.rst
 
 check-correlation:
 	@test -n "$(CORRELATION_LIMIT)" || { echo "checks: $(MARGINS) sets no correlation(limit_ns)"; exit 1; }
 	@mkdir -p $(CHECKS_BUILD)
-	$(CORRELATION) --estimate $(CORRELATION_ESTIMATE) --table $(CHECKS_BUILD)/correlation.csv --record runs/route_correlation.rst
+	$(CORRELATION) --estimate $(CORRELATION_ESTIMATE) --table $(CHECKS_BUILD)/correlation.csv $(if $(CORRELATION_RECORD),--record $(CORRELATION_RECORD))
 
 CORRELATION_SHIFTED = $(CORRELATION) --estimate $(CHECKS_BAD)/route_estimate.tsv
 
@@ -98,9 +99,10 @@ check-correlation-bad:
 # Setup WNS of each stage against sign-off's
 MARGIN_REPORTS ?= $(FLOW_BUILD)/reports
 MARGIN_CHECK = $(PYTHON) checks/stage_margins.py --settings $(MARGINS) --signoff $(SIGNOFF_SLACK_OUT)/report.json
+MARGIN_RECORD ?= runs/stage_margins.rst
 
 check-margins:
-	$(MARGIN_CHECK) --reports $(MARGIN_REPORTS) --record runs/stage_margins.rst
+	$(MARGIN_CHECK) --reports $(MARGIN_REPORTS) $(if $(MARGIN_RECORD),--record $(MARGIN_RECORD))
 
 MARGIN_RAISED = $(MARGIN_CHECK) --reports $(CHECKS_BAD)/reports
 
