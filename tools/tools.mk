@@ -29,6 +29,9 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 # Port paths for the timing views' comparison
 VIEW_TIMER ?= $(VIEWER) -no_init -no_splash -exit -threads $(THREADS)
 
+# Parasitics of the hand-off views, from the extractor that sign-off runs
+VIEW_EXTRACT_RUN ?= $(VIEWER) -no_init -no_splash -exit -threads $(THREADS)
+
 # Show where synthesis relaxed a clock because one path missed it by far
 SYNTH_REPORT_RELAXED = @grep -h "FLOW-042" $(SYNTH_DIR)/synth.log || true
 
