@@ -167,12 +167,16 @@ $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.inputs flow/picture.tcl
 	@echo "flow: wrote $@"
 
 # Hand-off views: LEF abstract, netlist, SDC, and a Liberty view and SPEF for each corner, one session a corner
+# Each corner's SPEF comes from sign-off's extractor on the final DEF, and the router times the view on it.
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 .PHONY: views
 views: $(FLOW_BUILD)/final.odb
-	@mkdir -p $(FLOW_BUILD)/logs
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/views
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "flow: views at $$corner"; \
+	  rm -f $(FLOW_BUILD)/views/$(FLOW_TOP)_$$corner.spef; \
+	  $(FLOW_ENV) FLOW_VIEW_CORNER=$$corner $(VIEW_EXTRACT_RUN) flow/views_extract.tcl > $(FLOW_BUILD)/logs/views_extract_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/views_extract_$$corner.log; exit 1; }; \
 	  $(FLOW_ENV) FLOW_VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done

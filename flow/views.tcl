@@ -8,10 +8,9 @@ set views $flow(build)/views
 file mkdir $views
 read_stage_at_corners final [list $corner]
 
-# Extract the routed wires with the corner's rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit(rules,$corner)
-write_spef $views/$flow(top)_$corner.spef
+# Read the corner's parasitics, which make extracted beforehand with sign-off's extractor
+# The router's own extraction gave the top clock nets 5 to 9% less capacitance than sign-off's,
+# and the views up to 0.09 ns less clock-to-output.
 read_spef -corner $corner $views/$flow(top)_$corner.spef
 
 # Time the block with its functional constraints and the built tree, without
