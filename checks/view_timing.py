@@ -146,8 +146,11 @@ def read_liberty(path):
             pin_groups += [(arguments, sub) for kind, arguments, sub in body if kind == "pin" and sub]
         elif name == "pin" and body:
             pin_groups.append((arguments, body))
-    arcs = {}
+    arcs, capacitances = {}, {}
     for arguments, body in pin_groups:
+        pin_attributes = {key: value for key, value, sub in body if sub is None and not isinstance(value, list)}
+        plain = float(pin_attributes.get("capacitance", 0.0))
+        capacitances[arguments[0]] = {edge: float(pin_attributes.get(f"{edge}_capacitance", plain)) for edge in ("rise", "fall")}
         for group, _, timing in body:
             if group != "timing" or not timing:
                 continue
@@ -169,7 +172,7 @@ def read_liberty(path):
                 early = "sdf_cond" in attributes
                 arcs.setdefault((arguments[0], attributes.get("related_pin"), attributes.get("timing_type"), early), {})[key] = \
                     Table(axes, values[0])
-    return arcs
+    return arcs, capacitances
 
 
 # Paths: one block for each port, edge and side, as the router's timer reports them
@@ -256,7 +259,7 @@ def read_signoff(path):
 
 
 def compare(corner, liberty, paths, signoff, tolerance, limit):
-    arcs = read_liberty(liberty)
+    arcs, capacitances = read_liberty(liberty)
     slacks, loads, derates = read_signoff(signoff)
     rows, failures = [], 0
     for port in dict.fromkeys(key[0] for key in paths):
@@ -288,7 +291,8 @@ def compare(corner, liberty, paths, signoff, tolerance, limit):
                     measured = port_pin[4] - clock_pin[4]
                     if port not in loads:
                         fail(f"{where}: sign-off records no load on {port}")
-                    point = {"clock": clock_pin[3], "load": loads[port]}
+                    # A timer at the top adds the view's own pin capacitance, the block's port wire, to the load
+                    point = {"clock": clock_pin[3], "load": loads[port] + capacitances.get(port, {}).get(edge, 0.0)}
                     figure = "clock to output " + ("late" if side == "max" else "early")
                     arc = arcs.get((port, clock_pin[1], "rising_edge", side == "min"))
                     table_name = "cell_rise" if edge == "rise" else "cell_fall"

@@ -69,9 +69,9 @@ VIEW_CHECK_PORTS := fe_valid fe_data[0] fe_data[31] fgr_ready fgr_valid fgr_data
 VIEW_CHECK_BUILD := $(BUILD)/checks/views
 VIEW_SIGNOFF_TIMING = $(SIGNOFF_OUT)/timing/func
 VIEW_TOLERANCE_NS := 0.002
-# The views carry the router's extraction, whose clock-to-output delays at ss_100C_1v60 came out up to 0.124 ns
-# below sign-off's on the longest outputs, so a view may be that much optimistic and a little more, but no further
-VIEW_LIMIT_NS := 0.15
+# The views are timed on sign-off's extraction and came out within 0.0015 ns of sign-off on the optimistic side,
+# the error of reading their tables between index points, so a view may be optimistic by 5 ps and no more
+VIEW_LIMIT_NS := 0.005
 VIEW_COMPARE = $(PYTHON) checks/view_timing.py --tolerance $(VIEW_TOLERANCE_NS) --limit $(VIEW_LIMIT_NS)
 VIEW_ABSTRACT = $(PYTHON) checks/view_abstract.py --top $(FLOW_TOP) --def $(FLOW_BUILD)/final.def
 VIEW_FAULT = $(PYTHON) checks/view_faults.py
