@@ -9,7 +9,7 @@ file mkdir $views
 read_stage_at_corners final [list $corner]
 
 # Read the corner's parasitics, which make extracted beforehand with sign-off's extractor
-# The router's own extraction gave the top clock nets 5 to 9% less capacitance than sign-off's,
+# The router's own extraction gave the clock trunks 6 to 11% less capacitance than sign-off's,
 # and the views up to 0.09 ns less clock-to-output.
 read_spef -corner $corner $views/$flow(top)_$corner.spef
 
