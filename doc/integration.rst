@@ -408,8 +408,14 @@ clock-to-output. The views carry the block's built clock tree and the die's
 area. They are timed without the SDC's input driving cells, because the
 timing model would count the clock pin's driver into every arc and show a
 better hold than the block has, so give the ports the drivers of your own
-level. The SPEF is the router's extraction with the kit's rules for each
-corner. Sign-off times the block on its own extraction instead.
+level. Each corner's SPEF is extracted from the routed layout with the
+extractor and rules that sign-off uses, and that corner's Liberty view is
+timed on it.
+
+The tables of an output are indexed by the whole load on the pin, and the
+pin's capacitance in the view (1.8 to 4.1 fF) is the block's own wire to the
+port. Your timer must add it to the load of your net, as OpenSTA does.
+Without it, clock-to-output reads up to 0.03 ns early at ss_100C_1v60.
 
 The SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off command, which
 finds the register nearest each clock's mean arrival. Where that file is not
@@ -420,7 +426,44 @@ reference register of every port.
 ``make check-views`` compares the abstract with the routed layout, and the
 setup, hold and clock-to-output of the Liberty views with the timing of the
 same port paths in sign-off at ss_100C_1v60 and ff_n40C_1v95. It allows a view to be at
-most 0.15 ns optimistic.
+most 0.005 ns optimistic.
+
+Timing margin of the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives how far the views differ from sign-off's timing of the same
+23 port paths, as the view's figure minus sign-off's (run views-fix, see
+runs/views.rst). The view's clock-to-output is derated by the SDC's 1.05
+late and 0.95 early, as your level derates the block's arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss_100C_1v60 (ns)
+     - ff_n40C_1v95 (ns)
+     - Optimistic side
+   * - Setup
+     - -0.002 to +0.001
+     - -0.000 to +0.000
+     - below zero
+   * - Hold
+     - +0.000 to +0.002
+     - -0.000 to +0.001
+     - below zero
+   * - Clock to output, late
+     - +0.002 to +0.008
+     - +0.001 to +0.002
+     - below zero
+   * - Clock to output, early
+     - -0.005 to +0.001
+     - -0.001 to +0.000
+     - above zero
+
+The views read at most 0.002 ns better than sign-off (setup at
+ss_100C_1v60), which is the error of reading a table between its index
+points. Keep 0.002 ns of margin on the port paths that you budget from them.
+On late clock-to-output they are up to 0.008 ns pessimistic.
 
 Estimates
 ---------

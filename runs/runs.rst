@@ -182,3 +182,13 @@ produce the figure.
      - 0
      - 601,763
      - release_signoff.rst
+   * - views-fix
+     - layout of 22e3e4c, views of 4ad04d9
+     - make views, sign-off's timing group, 8 of 8 checks passed
+     - +0.156
+     - 0
+     - +0.037
+     - -
+     - -
+     - -
+     - views.rst
