@@ -81,6 +81,12 @@ eco-equiv: eco-final
 eco-views: eco-final
 	@$(MAKE) --no-print-directory views FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/final.odb
 
+# Committed hand-off views of release 1.1, which its sign-off compares with a rebuild
+ECO_VIEWS_DIR := views/v1.1
+.PHONY: eco-views-release
+eco-views-release: eco-views
+	@$(MAKE) --no-print-directory views-release FLOW_BUILD=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS_DIR) -o $(ECO_FLOW)/final.odb
+
 # The project's own checks on the changed layout
 ECO_SIGNOFF_CONFIG := signoff/eliasite_srch_eco.toml
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eliasite_srch_eco

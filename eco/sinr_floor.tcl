@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set prefix eco_sinr_floor
 set delta_netlist [flow_need FLOW_ECO_DELTA]
 set flop_master sky130_fd_sc_hd__sdfrtp_1
+set gate_master sky130_fd_sc_hd__sdlclkp_4
 set changes [open $flow(build)/reports/eco_sinr_floor.txt w]
 
 # Note the nets as released, to route what the change touched
@@ -53,7 +54,6 @@ proc input_register {port register {width 0}} {
 input_register reg_valid u_apb_bridge.reg_valid
 input_register reg_write u_apb_bridge.reg_write
 input_register reg_addr u_apb_bridge.reg_addr 12
-input_register reg_wdata u_apb_bridge.reg_wdata 16
 input_register ctrl_state u_ctrl.state 2
 input_register done_pulse u_ctrl.done_pulse
 input_register aborted_pulse u_ctrl.aborted_pulse
@@ -79,20 +79,26 @@ dict for {key iterm} $response_pins {
     $iterm disconnect
 }
 
-# Create the floor register, named as synthesis names it
+# Create the floor register behind its own clock gate, both named as synthesis names them
+set gate [odb::dbInst_create $block [[ord::get_db] findMaster $gate_master] u_regs.u_gate_sinr_min.u_cell]
+set gated_clock [odb::dbNet_create $block u_regs.sinr_min_clk]
+$gated_clock setSigType CLOCK
+[$gate findITerm GCLK] connect $gated_clock
 set master [[ord::get_db] findMaster $flop_master]
 set floor_flops {}
 for {set bit 0} {$bit < 16} {incr bit} {
     set flop [odb::dbInst_create $block $master "u_regs.sinr_min\\\[$bit\\\]\$_DFF_PP0_"]
     set q [odb::dbNet_create $block "u_regs.sinr_min\\\[$bit\\\]"]
     [$flop findITerm Q] connect $q
+    [$flop findITerm CLK] connect $gated_clock
+    [$flop findITerm D] connect [pin_net [register "u_apb_bridge.reg_wdata\[$bit\]"] Q]
     dict set inputs "sinr_min\[$bit\]" $q
     lappend floor_flops $flop
 }
 
 # Create the delta's cells and nets
 set outputs [dict create]
-set new_cells $floor_flops
+set new_cells [concat [list $gate] $floor_flops]
 foreach cell $cells {
     lassign $cell master_name name pins
     set master [[ord::get_db] findMaster $master_name]
@@ -113,10 +119,8 @@ foreach cell $cells {
 }
 puts $changes "cells from the delta netlist: [llength $cells], floor flops: [llength $floor_flops]"
 
-# Drive the floor flops and the response registers from the delta
-for {set bit 0} {$bit < 16} {incr bit} {
-    [[lindex $floor_flops $bit] findITerm D] connect [dict get $outputs "sinr_min_next\[$bit\]"]
-}
+# Drive the floor register's clock enable and the response registers from the delta
+[$gate findITerm GATE] connect [dict get $outputs write_sinr_min]
 dict for {key iterm} $response_pins {
     set port [string map {slverr slverr_next rdata_24 rdata_24_next} $key]
     if {[string match "rdata\\\[*" $key]} { set port [string map {rdata rdata_next} $key] }
@@ -205,37 +209,33 @@ proc spread {cells position fixed} {
 }
 set position [spread $new_cells [dict create] {}]
 
-# Clock each floor flop from the ungated core_clk leaf nearest to it, three new sinks a leaf at most,
-# and move the flop to that leaf's buffer. The leaf buffers keep their size and place, so only data
-# wires may run long.
+# Clock the floor register's gate from the ungated core_clk leaf nearest to where its logic draws it,
+# and put the gate and the flops at that leaf's buffer. The leaf buffers keep their size and place,
+# so only data wires may run long.
 set leaves [dict create]
 foreach net [$block getNets] {
     if {![regexp {^clknet_leaf_\d+_core_clk$} [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    dict set leaves [$net getName] [list $net [inst_center [$driver getInst]] 0]
+    dict set leaves [$net getName] [list $net [inst_center [$driver getInst]]]
 }
 if {![dict size $leaves]} { error "eco: core_clk has no leaf nets" }
-foreach flop $floor_flops {
-    lassign [dict get $position [$flop getName]] x y
-    set best ""
-    dict for {name leaf} $leaves {
-        lassign $leaf net center added_sinks
-        if {$added_sinks >= 3} continue
-        lassign $center lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $name
-            set best_distance $distance
-        }
+lassign [dict get $position [$gate getName]] x y
+set best ""
+dict for {name leaf} $leaves {
+    lassign $leaf net center
+    lassign $center lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
     }
-    lassign [dict get $leaves $best] net center added_sinks
-    dict set leaves $best [list $net $center [incr added_sinks]]
-    [$flop findITerm CLK] connect $net
-    dict set position [$flop getName] $center
-    puts $changes "[$flop getName]: clock $best, [format %.1f [expr {$best_distance / 1000.0}]] um from where its logic drew it"
 }
-set position [spread $new_cells $position $floor_flops]
+lassign [dict get $leaves $best] net center
+[$gate findITerm CLK] connect $net
+foreach inst [concat [list $gate] $floor_flops] { dict set position [$inst getName] $center }
+puts $changes "clock gate: leaf $best, [format %.1f [expr {$best_distance / 1000.0}]] um from where its logic drew it"
+set position [spread $new_cells $position [concat [list $gate] $floor_flops]]
 
 foreach inst $new_cells {
     if {![dict exists $position [$inst getName]]} { error "eco: [$inst getName] has no placed neighbour" }
@@ -254,7 +254,12 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Reset and scan enable from the nearest register-file flop
+# Scan enable of the gate from a register-file clock gate, reset and scan enable of the flops from the
+# nearest register-file flop
+set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] {u_regs.u_gate_*.u_cell}]
+set gates [lsearch -all -inline -exact -not $gates [$gate getName]]
+if {![llength $gates]} { error "eco: the register file has no clock gate" }
+[$gate findITerm SCE] connect [pin_net [$block findInst [lindex [lsort $gates] 0]] SCE]
 set neighbours {}
 dict for {name inst} $registers {
     if {[string match u_regs.* $name] && [$inst findITerm SCD] ne "NULL"} { lappend neighbours $inst }

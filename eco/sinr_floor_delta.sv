@@ -6,7 +6,6 @@ module sinr_floor_delta (
   input  logic        reg_valid,
   input  logic        reg_write,
   input  logic [11:0] reg_addr,
-  input  logic [15:0] reg_wdata,
   input  logic [1:0]  ctrl_state,
   input  logic        done_pulse,
   input  logic        aborted_pulse,
@@ -21,7 +20,7 @@ module sinr_floor_delta (
   input  logic        slverr_next_1v0,
   input  logic [15:0] rdata_next_1v0,
   input  logic        rdata_24_next_1v0,
-  output logic [15:0] sinr_min_next,
+  output logic        write_sinr_min,
   output logic        slverr_next,
   output logic [15:0] rdata_next,
   output logic        rdata_24_next,
@@ -32,7 +31,6 @@ module sinr_floor_delta (
   logic is_cap;
   logic busy;
   logic window_ack;
-  logic write_sinr_min;
 
   // Decode and engine state
   assign is_sinr_min = reg_addr == 12'h00E;
@@ -40,9 +38,8 @@ module sinr_floor_delta (
   assign busy = ctrl_state != 2'd0 || done_pulse || aborted_pulse;
   assign window_ack = (window_wait && (win_sel == 2'd0 ? energy_read_source == 2'd3 : ps_win_ack)) || list_wait;
 
-  // Floor register, written like the other config registers
+  // Floor register's clock enable, refused while busy like the other config registers
   assign write_sinr_min = reg_valid && reg_write && is_sinr_min && !busy;
-  assign sinr_min_next = write_sinr_min ? reg_wdata : sinr_min;
 
   // Answers at 0x038, which 1.0 refused. At that address the 1.0 error bit is set exactly when no
   // window data is due, so it stands in for the window acknowledge there.
