@@ -209,32 +209,32 @@ proc spread {cells position fixed} {
 }
 set position [spread $new_cells [dict create] {}]
 
-# Clock the floor register's gate from the ungated core_clk leaf nearest to where its logic draws it,
-# and put the gate and the flops at that leaf's buffer. The leaf buffers keep their size and place,
-# so only data wires may run long.
-set leaves [dict create]
-foreach net [$block getNets] {
-    if {![regexp {^clknet_leaf_\d+_core_clk$} [$net getName]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    dict set leaves [$net getName] [list $net [inst_center [$driver getInst]]]
+# Clock the floor register's gate from the core_clk leaf of the register file's gate nearest to where its
+# logic draws it, and put the gate and the flops beside that gate. Those leaves are the tree's early ones,
+# on which the tree builder balanced the register file's gated clocks with the rest.
+set register_gates {}
+foreach inst [$block getInsts] {
+    if {[string match u_regs.u_gate_*.u_cell [$inst getName]] && $inst ne $gate} { lappend register_gates $inst }
 }
-if {![dict size $leaves]} { error "eco: core_clk has no leaf nets" }
+if {![llength $register_gates]} { error "eco: the register file has no clock gate" }
 lassign [dict get $position [$gate getName]] x y
 set best ""
-dict for {name leaf} $leaves {
-    lassign $leaf net center
-    lassign $center lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+foreach inst $register_gates {
+    set net [pin_net $inst CLK]
+    if {![regexp {^clknet_leaf_\d+_core_clk$} [$net getName]]} continue
+    lassign [inst_center $inst] gx gy
+    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-        set best $name
+        set best $inst
         set best_distance $distance
     }
 }
-lassign [dict get $leaves $best] net center
-[$gate findITerm CLK] connect $net
-foreach inst [concat [list $gate] $floor_flops] { dict set position [$inst getName] $center }
-puts $changes "clock gate: leaf $best, [format %.1f [expr {$best_distance / 1000.0}]] um from where its logic drew it"
+if {$best eq ""} { error "eco: no register-file clock gate sits on a core_clk leaf" }
+set leaf [pin_net $best CLK]
+[$gate findITerm CLK] connect $leaf
+[$gate findITerm SCE] connect [pin_net $best SCE]
+foreach inst [concat [list $gate] $floor_flops] { dict set position [$inst getName] [inst_center $best] }
+puts $changes "clock gate: leaf [$leaf getName] beside [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from where its logic drew it"
 set position [spread $new_cells $position [concat [list $gate] $floor_flops]]
 
 foreach inst $new_cells {
@@ -254,12 +254,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Scan enable of the gate from a register-file clock gate, reset and scan enable of the flops from the
-# nearest register-file flop
-set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] {u_regs.u_gate_*.u_cell}]
-set gates [lsearch -all -inline -exact -not $gates [$gate getName]]
-if {![llength $gates]} { error "eco: the register file has no clock gate" }
-[$gate findITerm SCE] connect [pin_net [$block findInst [lindex [lsort $gates] 0]] SCE]
+# Reset and scan enable of the flops from the nearest register-file flop
 set neighbours {}
 dict for {name inst} $registers {
     if {[string match u_regs.* $name] && [$inst findITerm SCD] ne "NULL"} { lappend neighbours $inst }
