@@ -137,8 +137,11 @@ RESET_DOMAIN_NETLIST ?= $(SYNTH_DIR)/$(FLOW_TOP).v
 RESET_DOMAIN_LIBERTY := $(CHECK_KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
     $(CHECK_KIT_REF)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
     $(CHECK_KIT_REF)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+# A layout netlist also holds fill and tap cells, which no Liberty file has
+RESET_DOMAIN_BLACKBOXES ?=
 RESET_DOMAINS = $(PYTHON) checks/reset_domains.py --liberty $(RESET_DOMAIN_LIBERTY) \
-    --domain core_clk=core_rst_n --domain fe_clk=fe_rst_n --domain apb_pclk=apb_presetn
+    --domain core_clk=core_rst_n --domain fe_clk=fe_rst_n --domain apb_pclk=apb_presetn \
+    $(foreach cell,$(RESET_DOMAIN_BLACKBOXES),--blackbox $(cell))
 
 check-reset-domains:
 	$(RESET_DOMAINS) --netlist $(RESET_DOMAIN_NETLIST)

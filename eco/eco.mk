@@ -87,12 +87,15 @@ ECO_VIEWS_DIR := views/v1.1
 eco-views-release: eco-views
 	@$(MAKE) --no-print-directory views-release FLOW_BUILD=$(ECO_FLOW) VIEWS_DIR=$(ECO_VIEWS_DIR) -o $(ECO_FLOW)/final.odb
 
-# The project's own checks on the changed layout
+# The project's own checks on the changed layout. The reset domains are read from its netlist, since the
+# floor flops' clear pins were connected there by hand.
 ECO_SIGNOFF_CONFIG := signoff/eliasite_srch_eco.toml
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eliasite_srch_eco
 ECO_CHECK_SETTINGS = FLOW_BUILD=$(ECO_FLOW) SYNTH_DIR=$(ECO_SYNTH) RTL_SOURCES="$(ECO_RTL_SOURCES)" \
     SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) CHECKS_BUILD=$(ECO_BUILD)/checks VIEW_CHECK_BUILD=$(ECO_BUILD)/checks/views \
-    RESET_DOMAIN_NETLIST=$(ECO_FLOW)/final.v CORRELATION_RECORD= MARGIN_RECORD=
+    RESET_DOMAIN_NETLIST=$(ECO_FLOW)/final.v RESET_DOMAIN_BLACKBOXES="$(ECO_LAYOUT_ONLY_CELLS)" \
+    CORRELATION_RECORD= MARGIN_RECORD=
+ECO_LAYOUT_ONLY_CELLS := $(foreach cell,fill_1 fill_2 fill_4 fill_8 tapvpwrvgnd_1,sky130_fd_sc_hd__$(cell))
 
 .PHONY: eco-checks
 eco-checks:

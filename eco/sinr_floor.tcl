@@ -5,6 +5,7 @@ set prefix eco_sinr_floor
 set delta_netlist [flow_need FLOW_ECO_DELTA]
 set flop_master sky130_fd_sc_hd__sdfrtp_1
 set gate_master sky130_fd_sc_hd__sdlclkp_4
+set clock_buffer_master sky130_fd_sc_hd__clkbuf_16
 set changes [open $flow(build)/reports/eco_sinr_floor.txt w]
 
 # Note the nets as released, to route what the change touched
@@ -81,9 +82,17 @@ dict for {key iterm} $response_pins {
 
 # Create the floor register behind its own clock gate, both named as synthesis names them
 set gate [odb::dbInst_create $block [[ord::get_db] findMaster $gate_master] u_regs.u_gate_sinr_min.u_cell]
-set gated_clock [odb::dbNet_create $block u_regs.sinr_min_clk]
+set gate_output [odb::dbNet_create $block u_regs.sinr_min_clk]
+$gate_output setSigType CLOCK
+[$gate findITerm GCLK] connect $gate_output
+
+# Buffer the gated clock, as the tree builder did below the other register-file gates, to keep its slew
+# within the 150 ps limit at every corner
+set clock_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer_master] u_regs.sinr_min_clkbuf]
+set gated_clock [odb::dbNet_create $block u_regs.sinr_min_clk_buffered]
 $gated_clock setSigType CLOCK
-[$gate findITerm GCLK] connect $gated_clock
+[$clock_buffer findITerm A] connect $gate_output
+[$clock_buffer findITerm X] connect $gated_clock
 set master [[ord::get_db] findMaster $flop_master]
 set floor_flops {}
 for {set bit 0} {$bit < 16} {incr bit} {
@@ -98,7 +107,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
 
 # Create the delta's cells and nets
 set outputs [dict create]
-set new_cells [concat [list $gate] $floor_flops]
+set new_cells [concat [list $gate $clock_buffer] $floor_flops]
 foreach cell $cells {
     lassign $cell master_name name pins
     set master [[ord::get_db] findMaster $master_name]
@@ -233,9 +242,9 @@ if {$best eq ""} { error "eco: no register-file clock gate sits on a core_clk le
 set leaf [pin_net $best CLK]
 [$gate findITerm CLK] connect $leaf
 [$gate findITerm SCE] connect [pin_net $best SCE]
-foreach inst [concat [list $gate] $floor_flops] { dict set position [$inst getName] [inst_center $best] }
+foreach inst [concat [list $gate $clock_buffer] $floor_flops] { dict set position [$inst getName] [inst_center $best] }
 puts $changes "clock gate: leaf [$leaf getName] beside [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from where its logic drew it"
-set position [spread $new_cells $position [concat [list $gate] $floor_flops]]
+set position [spread $new_cells $position [concat [list $gate $clock_buffer] $floor_flops]]
 
 foreach inst $new_cells {
     if {![dict exists $position [$inst getName]]} { error "eco: [$inst getName] has no placed neighbour" }
