@@ -179,8 +179,14 @@ stands for zero. Fields compare as unsigned numbers in the same order as the
 values they stand for. A weight component stands for its field times
 2^``weight_exp``.
 
-A search with N candidates sends min(N, 12) records. A search with no
-candidates sends none.
+Every candidate of a search is solved. Of the N solved paths, the M whose
+``sinr`` field is at least ``SINR_MIN[15:0]`` are kept, and the best
+min(M, 12) of them are sent (added in 1.1). With ``SINR_MIN`` at its reset
+value of 0 every path is kept, so min(N, 12) records are sent as in release
+1.0. A search with no
+candidates, or with none that reaches the floor (added in 1.1), sends no
+record, and its job ends with ``done`` set and ``SEARCHES`` incremented as
+for any other search.
 
 Registers
 ---------
@@ -200,7 +206,8 @@ and ignore writes.
      - ``CAP``
      - RO
      - see fields
-     - [7:0] lanes, [15:8] fingers (12), [23:16] paths (64)
+     - [7:0] lanes, [15:8] fingers (12), [23:16] paths (64), [31:24]
+       ``revision`` (1, added in 1.1)
    * - 0x004
      - ``CTRL``
      - RW, config
@@ -268,6 +275,12 @@ and ignore writes.
      - RO
      - 0
      - [10:0] contiguous samples, saturating at 2,047
+   * - 0x038
+     - ``SINR_MIN``
+     - RW, config
+     - 0
+     - [15:0] floor for finger records, in the format of the ``sinr``
+       field (added in 1.1)
    * - 0x1000 + 4h
      - energy profile window
      - RO, window
@@ -298,6 +311,17 @@ sees it start, and the contiguous count stays 0 while it lasts. A
 ``FRAME_POS`` write during the reset gives the frame position of the first
 sample after it and sets ``timing_valid``, so a trigger in the first cycle
 after the reset ends is accepted.
+
+``SINR_MIN`` holds the floor below which a solved path gets no finger
+record. It compares with the ``sinr`` field as a 16-bit unsigned number. Bits
+above 15 are ignored and read 0. Like the other configuration registers it
+cannot be written while ``busy`` is 1, so the floor stays the same for the
+whole of a job. It returns to 0 on a core reset and keeps its value over a
+front-end or APB reset. The register was added in 1.1.
+
+``CAP[31:24]`` reads 1 from release 1.1 on and 0 on a 1.0 block, and this
+field is how software tells the two apart. A 1.0 block answers every access
+to 0x038 with ``apb_pslverr``, so that address is no version test.
 
 ``SEARCH_CYCLES`` counts from the cycle in which the engine leaves the
 waiting state to the cycle in which the last energy and path-store word of
@@ -345,7 +369,7 @@ Outcomes where requests meet
      - Dropped and counted, because the engine stays busy until the last
        record is transferred
    * - Write to a config register (``CTRL``, ``CODE``, ``FRAME_POS``,
-       ``SCALE``, ``LOAD``) while busy
+       ``SCALE``, ``LOAD``, and from 1.1 ``SINR_MIN``) while busy
      - Completes with ``apb_pslverr``, no effect
    * - Window read of the energy profile or a path store while busy
      - Completes with ``apb_pslverr``, read data 0
