@@ -174,3 +174,106 @@ the RTL, and the review's cases are now directed tests.
      - Bench run ``windows_busy`` (reads from the end of the search until
        ``busy`` falls are all refused, records still match the model, and
        the same reads are served once idle). Passing.
+
+Review of the SINR floor
+------------------------
+
+Release 1.1 adds the SINR floor for finger records (``SINR_MIN``, see the
+interface page). Its change was reviewed against the released specification
+and RTL before the bench work, and the review raised four cases, E1 to E4.
+The 1.1 sources are patches on the 1.0 tree, and the tests below run on the
+patched copy that ``make eco-tree`` builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ranker's kept count rises on ``result_valid`` alone, and its
+       entries are not cleared between searches. With the floor gating only
+       the entry enables, five results of 0x6000 to 0x6400 under a floor of
+       0x7000, right after a search that sent twelve records, write no entry
+       but count five, so five stale records of the earlier search are sent
+       and the search never ends without a record.
+     - high
+     - The compare gates ``result_valid`` at the ranker's input, which feeds
+       both the entry enables and the kept count.
+     - Bench run ``workload``, case ``workload_floor``: trigger 5 with the
+       floor one step above its best result, right after trigger 4 sent
+       twelve records (no record, ``done``, ``SEARCHES`` counts), then
+       trigger 6 with one record due. Seen to fail on a copy of the RTL
+       whose kept count still rises on ``result_valid``. Passing.
+   * - E2
+     - Two 1.0 bench checks conflict with the change. The ``frame_wrap`` run
+       expects a write to 0x038 to end with ``apb_pslverr``, and every run
+       expects ``CAP[31:24]`` to read 0.
+     - medium
+     - The bench expects ``revision`` 1 wherever it compares ``CAP`` (the
+       power-on check of every run and the read before each cut access in
+       ``apb_reset_phases``), and 0x038 leaves the list of unmapped
+       addresses, on which 0x03C stays. No other 1.0 check changes.
+     - All twelve runs of the 1.1 bench, whose 1.0 tests run with
+       ``SINR_MIN`` at 0. Passing.
+   * - E3
+     - Sign-off allows twelve bench runs and 1.0 uses all twelve, so the new
+       directed cases cannot have runs of their own.
+     - medium
+     - The new cases run as further tests in five existing runs, each after
+       the 1.0 test of its run.
+     - The bench check of the 1.1 sign-off configuration. Passing.
+   * - E4
+     - The first description of the change said that a 1.0 block reads 0 at
+       0x038. The address lies above the last 1.0 register, so a 1.0 block
+       answers it with ``apb_pslverr`` and it cannot tell the versions apart.
+     - low
+     - The interface page says that a 1.0 block refuses 0x038 and that
+       ``CAP[31:24]`` is the version test.
+     - The ``CAP`` read at power-on in every run, and bench run
+       ``frame_wrap``, which also checks the ``SINR_MIN`` field and that
+       0x03C still answers with ``apb_pslverr``. Passing.
+
+The other directed cases of the change run after the 1.0 tests as follows.
+Each floor case replays the last window of its run's 1.0 test, and its floors
+are set from the model's own results for that window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Run
+     - Case
+     - Checks
+   * - ``workload``
+     - ``workload_floor``
+     - Floor above every result (E1), then a floor between the best and the
+       second best record. A ``SINR_MIN`` write while busy is refused, and
+       writes back to back while the last record is released are refused
+       until busy falls, when the first one lands. Seen to fail with
+       ``SINR_MIN`` left out of the config decode.
+   * - ``fe_reset``
+     - ``adjacent_peaks_floor``
+     - Floor equal to the eleventh best ``sinr``, so that this record is sent
+       with ``last`` and the twelfth is not. A front-end reset while the
+       records wait, and a ``SINR_MIN`` read in the first APB cycle after it
+       that returns the floor. Seen to fail with a strict compare.
+   * - ``moving_paths``
+     - ``moving_paths_floor``
+     - Floor between the twelfth and thirteenth best record. APB resets in a
+       ``SINR_MIN`` write, once while idle and three times during the
+       search, each followed by an access in the first APB cycle after it.
+       The floor is kept.
+   * - ``core_reset``
+     -
+     - A core reset while samples flow and a ``SINR_MIN`` write is in flight,
+       with the floor at 0x7C01. Reads from the first APB cycle after it are
+       refused or return 0, and those set up after the refusal window return
+       0. Seen to fail with the register left out of the core reset.
+   * - ``frame_wrap``
+     -
+     - ``SINR_MIN`` reset value and field, other registers untouched by its
+       writes, and 0x03C unmapped.
