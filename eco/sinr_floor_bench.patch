@@ -1,6 +1,6 @@
 diff -ruN a/tb/eliasite_srch_tb.sv b/tb/eliasite_srch_tb.sv
 --- a/tb/eliasite_srch_tb.sv	2026-12-20 15:52:20.786795646 +0000
-+++ b/tb/eliasite_srch_tb.sv	2026-12-20 16:13:53.605156464 +0000
++++ b/tb/eliasite_srch_tb.sv	2026-12-20 16:43:23.032882987 +0000
 @@ -19,6 +19,7 @@
    localparam logic [13:0] DROPS = 14'h02c;
    localparam logic [13:0] SEARCH_CYCLES = 14'h030;
@@ -111,12 +111,12 @@ diff -ruN a/tb/eliasite_srch_tb.sv b/tb/eliasite_srch_tb.sv
      note($sformatf("APB reset in the %s of a %s while %s, then a %s", where, what,
                     phases_busy ? "busy" : "idle", then));
      fork
-@@ -2824,6 +2845,300 @@
+@@ -2824,6 +2845,312 @@
    endtask
  
    // ----------------------------------------------------------------------------------------------
-+  // SINR floor, added in 1.1. Each test follows the 1.0 test of its run and replays that test's
-+  // last window once for each floor of its case.
++  // SINR floor, added in 1.1. Each test follows the 1.0 test of its run, and the floor cases
++  // replay the last window of that test once for each floor.
 +  // ----------------------------------------------------------------------------------------------
 +
 +  localparam logic [31:0] FLOOR_BEFORE_CORE_RESET = 32'h0000_7c01;
@@ -193,7 +193,7 @@ diff -ruN a/tb/eliasite_srch_tb.sv b/tb/eliasite_srch_tb.sv
 +    accesses_before = u_apb.accesses;
 +    fork
 +      begin
-+        // Release the record at a random point of the second write
++        // Release the record at a random point of the second write, and note its transfer
 +        wait (u_apb.accesses == accesses_before + 1 && apb_psel === 1'b1);
 +        #(random_offset(8 * apb_period));
 +        ready_mode = READY_ALWAYS;
@@ -235,6 +235,7 @@ diff -ruN a/tb/eliasite_srch_tb.sv b/tb/eliasite_srch_tb.sv
 +      fail("the floor case must follow twelve records with a search of none and one of one");
 +    reg_expect(SINR_MIN, 32'h0, "SINR_MIN before the first write");
 +
++    // Set the floor above every result, right after twelve records
 +    ready_mode = READY_ALWAYS;
 +    floor_trigger(k);
 +    wait_search_running($sformatf("trigger %0d", k));
@@ -242,6 +243,7 @@ diff -ruN a/tb/eliasite_srch_tb.sv b/tb/eliasite_srch_tb.sv
 +    wait_job(32'hffff_ffff);
 +    if (open_job >= 0) fail($sformatf("the job of trigger %0d did not end", k));
 +
++    // Let one record through, and hold it while busy falls
 +    ready_mode = READY_HOLD;
 +    floor_trigger(k + 1);
 +    floor_writes_as_busy_falls(k + 1);
@@ -257,6 +259,8 @@ diff -ruN a/tb/eliasite_srch_tb.sv b/tb/eliasite_srch_tb.sv
 +    note("SINR_MIN field and reset value, and 0x03c unmapped");
 +    reg_expect(CAP, {8'(REVISION), 8'(PATHS), 8'(FINGERS), 8'(lanes)}, "CAP with the revision");
 +    reg_expect(SINR_MIN, 32'h0, "SINR_MIN reset value");
++
++    // Write each bit both ways, touching no other register
 +    snapshot(values);
 +    reg_write(SINR_MIN, 32'hffff_ffff);
 +    reg_expect(SINR_MIN, 32'h0000_ffff, "SINR_MIN field");
@@ -265,6 +269,8 @@ diff -ruN a/tb/eliasite_srch_tb.sv b/tb/eliasite_srch_tb.sv
 +    reg_write(SINR_MIN, 32'ha5a5_5a5a);
 +    reg_expect(SINR_MIN, 32'h0000_5a5a, "SINR_MIN field");
 +    snapshot_expect(values, "SINR_MIN writes");
++
++    // Check that the word after SINR_MIN is still unmapped
 +    reg_write_refused(14'h03c, 32'h0000_ffff, "unmapped");
 +    apb_access(1'b0, 14'h03c, '0, value, error);
 +    if (!error || value !== 32'h0)
@@ -286,6 +292,8 @@ diff -ruN a/tb/eliasite_srch_tb.sv b/tb/eliasite_srch_tb.sv
 +                   FLOOR_BEFORE_CORE_RESET));
 +    reg_expect(SINR_MIN, 32'h0, "SINR_MIN before the first write");
 +    floor_write(FLOOR_BEFORE_CORE_RESET, "SINR_MIN before the core reset");
++
++    // Assert core_rst_n in the access phase of the write, with samples flowing
 +    stream_start(0, case_samples);
 +    pause_core_cycles(40);
 +    fork
@@ -302,6 +310,7 @@ diff -ruN a/tb/eliasite_srch_tb.sv b/tb/eliasite_srch_tb.sv
 +    #(random_offset(core_period));
 +    core_rst_n = 1'b1;
 +
++    // Read back to back from the first APB cycle, past the refusal window
 +    refused = 0;
 +    served = 0;
 +    do begin
@@ -333,6 +342,8 @@ diff -ruN a/tb/eliasite_srch_tb.sv b/tb/eliasite_srch_tb.sv
 +    floor_trigger(k);
 +    wait_search_running($sformatf("trigger %0d", k));
 +    floor_write_refused(k);
++
++    // Reset the front end while the records wait and samples flow
 +    wait_record_offered();
 +    pause_core_cycles(20);
 +    note($sformatf("assert fe_rst_n while the records of trigger %0d wait", k));
@@ -395,6 +406,7 @@ diff -ruN a/tb/eliasite_srch_tb.sv b/tb/eliasite_srch_tb.sv
 +    if (case_triggers != 3 || trigger_records[k] != FINGERS)
 +      fail("the floor case must have a third trigger with twelve records");
 +
++    // Cut a write while idle, then cut refused writes during the search
 +    ready_mode = READY_RANDOM;
 +    point = random_range(0, 6);
 +    floor_cut_write(point, ~case_floor[k] & 32'hffff, case_floor[k], 1'b0);
@@ -412,7 +424,7 @@ diff -ruN a/tb/eliasite_srch_tb.sv b/tb/eliasite_srch_tb.sv
    // Run selection
    // ----------------------------------------------------------------------------------------------
  
-@@ -2862,6 +3177,16 @@
+@@ -2862,6 +3189,16 @@
          fail($sformatf("%s completed at apb_pclk edge %0d after apb_presetn rose, later than edge %0d",
                         slowest_release_what, slowest_release, APB_RELEASE_CYCLES));
      end
@@ -429,7 +441,7 @@ diff -ruN a/tb/eliasite_srch_tb.sv b/tb/eliasite_srch_tb.sv
    endtask
  
    // Put the bench back as it stands at time zero, so that the next test runs exactly as it does
-@@ -2908,6 +3233,8 @@
+@@ -2908,6 +3245,8 @@
      list_base = 0;
      case_has_path_store = 1'b0;
      path_store_base = 0;
