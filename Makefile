@@ -48,8 +48,8 @@ ci: tools-check model-test ci-signoff ci-eco ci-flow ci-early
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci-function
 
-# Release 1.1's patched sources: the locked limits, the design and the bench
-ci-eco: eco-tree
+# Release 1.1's patched sources: the model's tests, the locked limits, the design and the bench
+ci-eco: eco-model-test
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-eco
 
 ci-flow: place check-floorplan check-floorplan-bad check-place-faults equiv-place

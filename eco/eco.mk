@@ -27,6 +27,11 @@ $(ECO_TREE)/design.json: $(ECO_BUILD)/tree.inputs
 	@cd $(ECO_TREE) && $(PYTHON) model/make_cases.py > ../cases.log 2>&1 || { tail -20 ../cases.log; exit 1; }
 	@$(PYTHON) eco/tree_paths.py $(ECO_TREE)
 
+# The patched model's own tests
+.PHONY: eco-model-test
+eco-model-test: eco-tree
+	cd $(ECO_TREE) && $(PYTHON) -m pytest -q tests/model
+
 # Synthesis of the patched sources, which the sign-off compares the changed layout with
 ECO_SYNTH := $(ECO_BUILD)/synth
 ECO_RTL_SOURCES := $(patsubst rtl/%,$(ECO_TREE)/rtl/%,$(RTL_SOURCES))
