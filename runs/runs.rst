@@ -173,7 +173,7 @@ produce the figure.
      - 601,763
      - closure_signoff.rst
    * - release
-     - 39e1ce6, clean checkout, tag v1.0
+     - 39e1ce6, clean checkout
      - make signoff --release, SIGNOFF PASS, every own check passed
      - +0.156
      - 0
