@@ -62,9 +62,10 @@ $(ECO_FLOW)/route.odb: $(FLOW_BUILD)/final.odb
 	cp $< $@
 $(ECO_FLOW)/scan_chains_start.txt: $(FLOW_BUILD)/final.odb
 	@mkdir -p $(dir $@) $(ECO_FLOW)/reports $(ECO_FLOW)/logs
-	cp $(FLOW_BUILD)/scan_chains_route.txt $@
 	cp $(foreach stage,cts groute,$(FLOW_BUILD)/reports/$(stage)_summary.txt) $(FLOW_BUILD)/reports/place_worst_paths.txt $(ECO_FLOW)/reports/
 	cp $(FLOW_BUILD)/logs/floorplan.log $(ECO_FLOW)/logs/
+	cp $(FLOW_BUILD)/scan_chains_route.txt $@.new
+	mv -f $@.new $@
 endif
 
 .PHONY: eco-final
