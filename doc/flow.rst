@@ -160,8 +160,7 @@ netlist. Release 1.1 below does exactly that.
 Release 1.1 on the released layout
 ----------------------------------
 
-Release 1.1 adds the SINR floor for finger records (interface page, "SINR
-floor") as a change on the routed 1.0 database. The 1.0 sources, bench,
+Release 1.1 adds the SINR floor for finger records (interface page, "Finger records" and "Registers") as a change on the routed 1.0 database. The 1.0 sources, bench,
 constraints and layout scripts are not edited, so ``make final`` still
 rebuilds the 1.0 layout and ``signoff/eliasite_srch.toml`` still signs it
 off. Everything of 1.1 lives in ``eco/`` and is built under

@@ -355,8 +355,7 @@ shifting. Keep ``scan_en`` and ``test_mode`` at 0 in functional use.
 Release 1.1
 -----------
 
-Release 1.1 is the 1.0 layout with the SINR floor added as a change (interface
-page, "SINR floor"). The outline, every pin, the supply ring and every 1.0
+Release 1.1 is the 1.0 layout with the SINR floor added as a change (interface page, "Finger records" and "Registers"). The outline, every pin, the supply ring and every 1.0
 cell are where they were, so a chip floorplan made for 1.0 takes 1.1 as it
 is. Software tells the two apart by ``CAP[31:24]``, which reads 1 on 1.1 and
 0 on 1.0. A 1.0 block answers an access to ``SINR_MIN`` (0x038) with

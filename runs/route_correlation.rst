@@ -1,7 +1,7 @@
 Routed slack estimate against sign-off
 ======================================
 
-The route stage's slack estimate at ss_100C_1v60 (build/flow/reports/final_rc_estimate_max_ss_100C_1v60.tsv) was compared with sign-off's extracted setup slack in the func mode (build/signoff/eliasite_srch/timing/func/ss_100C_1v60/sta.tsv), on the flow's 500 worst endpoints. The estimate uses the per-layer RC that the kit setup takes from the extraction rules. The check ran on commit 39e1ce6.
+The route stage's slack estimate at ss_100C_1v60 (build/flow/reports/final_rc_estimate_max_ss_100C_1v60.tsv) was compared with sign-off's extracted setup slack in the func mode (build/signoff/eliasite_srch/timing/func/ss_100C_1v60/sta.tsv), on the flow's 500 worst endpoints. The estimate uses the per-layer RC that the kit setup takes from the extraction rules. The check ran on commit 6d84ad6.
 
 .. list-table::
    :header-rows: 1

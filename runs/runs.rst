@@ -192,3 +192,24 @@ produce the figure.
      - -
      - -
      - views.rst
+   * - release-1.1 (1.0)
+     - 6d84ad6, clean checkout, signoff/eliasite_srch.toml
+     - make signoff, SIGNOFF PASS, every own check passed
+     - +0.156
+     - 0
+     - +0.037
+     - -
+     - 0
+     - 601,763
+     - release_signoff.rst
+   * - release-1.1 (1.1)
+     - 6d84ad6, clean checkout, signoff/eliasite_srch_eco.toml
+     - make signoff, the change on the 1.0 layout, SIGNOFF PASS with
+       [frozen] judged, every own check passed
+     - +0.154
+     - 0
+     - +0.037
+     - -
+     - 0
+     - 603,209
+     - eco_sinr_floor.rst
