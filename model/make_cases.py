@@ -21,7 +21,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 PACKAGE = ROOT / "rtl" / "srch_pkg.sv"
 
-FORMAT_VERSION = 1
+FORMAT_VERSION = 2
 MAX_TRIGGERS = 8
 DEFAULT_SCALE = 0x210
 DEFAULT_LOAD = 0x10000
@@ -228,6 +228,7 @@ def case_words(name, samples, settings, points, results, lanes):
     active = results[-1]["candidates"]
     words += [len(active)] + active + [0] * (model.PATHS - len(active))
     words += path_store_table(results[-1]["path_words"])
+    words += [result["sinr_min"] for result in results] + [0] * (MAX_TRIGGERS - len(results))
     return words
 
 
@@ -266,9 +267,10 @@ def report(results):
             print(f"  search {index}: W={result['start']} t0={result['t0']} K={result['symbol']} "
                   f"candidates={len(result['candidates'])} aborted")
             continue
+        floor = f" SINR_MIN=0x{result['sinr_min']:04x}" if result["sinr_min"] else ""
         print(f"  search {index}: W={result['start']} t0={result['t0']} K={result['symbol']} "
               f"candidates={len(result['candidates'])} selected={len(result['selected'])} "
-              f"records={len(result['records'])}")
+              f"records={len(result['records'])}{floor}")
         for record in result["records"][:4]:
             fields = model.record_fields(record)
             print(f"    delay {fields['delay']:3d}  sinr {sinr_db(fields['sinr'])} dB  "
@@ -503,6 +505,69 @@ def build_case(name, lanes):
     return settings, samples, points, results, margin, signal
 
 
+# SINR floor cases
+#
+# Each takes a case as far as its run's 1.0 test goes, then replays that test's last window with
+# SINR_MIN set from the search's own results. ("above", k) puts the floor one step above the
+# (k + 1)-th best sinr field, so that exactly k records are due, and ("equal", k) puts it on the
+# k-th best field, so that the last record sent has exactly the floor.
+
+FLOOR_CASES = {
+    "workload_floor": ("workload", 5, (("above", 0), ("above", 1))),
+    "adjacent_peaks_floor": ("adjacent_peaks", 2, (("equal", 11),)),
+    "moving_paths_floor": ("moving_paths", 2, (("above", 12),)),
+}
+
+# A replayed trigger starts its search within this many samples of its point
+REPLAY_LATENCY_SAMPLES = 2
+
+
+def floor_for(solutions, rule):
+    """SINR_MIN that lets exactly the rule's count of records through, or None."""
+    kind, count = rule
+    fields = sorted((solution[0] for solution in solutions), reverse=True)
+    if kind == "above":
+        if len(fields) <= count or (count > 0 and fields[count] + 1 > fields[count - 1]):
+            return None
+        return fields[count] + 1
+    if not 0 < count <= len(fields) or (count < len(fields) and fields[count] == fields[count - 1]):
+        return None
+    return fields[count - 1]
+
+
+def build_floor_case(name, lanes):
+    base, used, rules = FLOOR_CASES[name]
+    settings, samples, points, _, _, signal = build_case(base, lanes)
+    settings = dict(settings, aborted=tuple(index for index in settings.get("aborted", ()) if index < used))
+    frame_position = settings["frame_position"]
+
+    # Replay the last window of the 1.0 test once for each floor
+    last = points[used - 1]
+    points = points[:used] + [last + 1 + index for index in range(len(rules))]
+    window = model.window_start(last, (frame_position + last) % model.FRAME_SAMPLES)
+    for point in points[used:]:
+        windows = {model.window_start(start, (frame_position + start) % model.FRAME_SAMPLES)
+                   for start in range(point, point + REPLAY_LATENCY_SAMPLES + 1)}
+        if windows != {window}:
+            raise SystemExit(f"make_cases: {name} replay at {point} leaves the window of {last}")
+
+    # Set each floor from the search's results without one, then search again with the floors
+    arguments = (samples, frame_position, settings["code"], settings["scale"], settings["load"], points,
+                 settings["aborted"])
+    plain = model.run_searches(*arguments)
+    floors = [0] * used + [floor_for(result["solutions"], rule) for result, rule in zip(plain[used:], rules)]
+    if None in floors:
+        raise SystemExit(f"make_cases: {name} has no floor for rule {rules[floors.index(None) - used]}")
+    results = model.run_searches(*arguments, floors)
+    for result, (kind, count) in zip(results[used:], rules):
+        if len(result["records"]) != count:
+            raise SystemExit(f"make_cases: {name} floor 0x{result['sinr_min']:04x} lets "
+                             f"{len(result['records'])} records through, not {count}")
+    if [result["records"] for result in results[:used]] != [result["records"] for result in plain[:used]]:
+        raise SystemExit(f"make_cases: {name} changes the records of {base}")
+    return settings, samples, points, results, None, signal
+
+
 # Study of the P-CCPCH case
 
 def pulse_energy(fraction, pulse):
@@ -623,8 +688,9 @@ def main():
 
     CASES.mkdir(parents=True, exist_ok=True)
     total = 0
-    for name in arguments.only or CASE_BUILDERS:
-        settings, samples, points, results, margin, signal = build_case(name, lanes)
+    for name in arguments.only or list(CASE_BUILDERS) + list(FLOOR_CASES):
+        builder = build_floor_case if name in FLOOR_CASES else build_case
+        settings, samples, points, results, margin, signal = builder(name, lanes)
         words = case_words(name, samples, settings, points, results, lanes)
         path = write_case(name, words)
         total += len(samples)

@@ -408,8 +408,9 @@ def weight_values(weight_exp, weights):
 
 # Ranking and records
 
-def rank_paths(candidates, solutions):
-    order = sorted(range(len(candidates)), key=lambda index: (-solutions[index][0], index))
+def rank_paths(candidates, solutions, sinr_min=0):
+    passing = [index for index in range(len(candidates)) if solutions[index][0] >= sinr_min]
+    order = sorted(passing, key=lambda index: (-solutions[index][0], index))
     return order[:FINGERS]
 
 
@@ -431,9 +432,9 @@ def record_fields(record):
                 weights=tuple(to_signed(record >> (36 - 12 * index), 12) for index in range(4)))
 
 
-def search_records(candidates, path_words, load):
+def search_records(candidates, path_words, load, sinr_min=0):
     solutions = [solve_path(ps0, ps1, load) for ps0, ps1 in path_words]
-    order = rank_paths(candidates, solutions)
+    order = rank_paths(candidates, solutions, sinr_min)
     records = []
     for rank, index in enumerate(order):
         sinr_field, weight_exp, weights = solutions[index]
@@ -449,12 +450,13 @@ def scale_fields(scale):
 
 
 def run_searches(sample_words, first_frame_position, code_number, scale, load, search_starts,
-                 aborted=()):
+                 aborted=(), floors=()):
     """Every search of a run after enable, one per start (stream index of W).
 
     A search whose index is in aborted was cut short after it started. Its
     start swaps the lists as usual, but it selects nothing and sends no
-    records, and its partial profile is not modelled.
+    records, and its partial profile is not modelled. floors gives SINR_MIN
+    for each search in turn, and 0 for the searches past its end.
     """
     samples = sample_array(sample_words)
     energy_shift, est_shift = scale_fields(scale)
@@ -469,17 +471,19 @@ def run_searches(sample_words, first_frame_position, code_number, scale, load, s
 
         next_frame_position = (first_frame_position + start) % FRAME_SAMPLES
         t0, symbol = window_start(start, next_frame_position)
+        sinr_min = floors[index] if index < len(floors) else 0
         if index in aborted:
             results.append(dict(start=start, t0=t0, symbol=symbol, candidates=list(active),
                                 aborted=True, profile=None, path_words=None, solutions=None,
-                                records=[], selected=None))
+                                records=[], selected=None, sinr_min=sinr_min))
             continue
 
         profile, path_words = search(samples, t0, symbol, code_number,
                                      energy_shift, est_shift, active)
-        records, solutions = search_records(active, path_words, load)
+        records, solutions = search_records(active, path_words, load, sinr_min)
         ready = select_candidates(profile)
         results.append(dict(start=start, t0=t0, symbol=symbol, candidates=list(active),
                             aborted=False, profile=profile, path_words=path_words,
-                            solutions=solutions, records=records, selected=list(ready)))
+                            solutions=solutions, records=records, selected=list(ready),
+                            sinr_min=sinr_min))
     return results

@@ -108,6 +108,7 @@ module eliasite_srch
   logic        lists_clear;
   logic        frame_pos_write;
   logic [16:0] frame_pos_value;
+  logic [15:0] sinr_min;
   logic        busy;
   logic        waiting;
   logic        done_pulse;
@@ -150,6 +151,7 @@ module eliasite_srch
     .lists_clear        (lists_clear),
     .frame_pos_write    (frame_pos_write),
     .frame_pos_value    (frame_pos_value),
+    .sinr_min           (sinr_min),
     .busy               (busy),
     .waiting            (waiting),
     .done_pulse         (done_pulse),
@@ -492,6 +494,7 @@ module eliasite_srch
     .result_sinr       (result_sinr),
     .result_weight_exp (result_weight_exp),
     .result_weights    (result_weights),
+    .sinr_min          (sinr_min),
     .rank_list_index   (rank_list_index),
     .rank_list_delay   (rank_list_delay),
     .fgr_valid         (fgr_valid),

@@ -15,6 +15,7 @@ module srch_ranker
   input  logic [5:0]              result_weight_exp,
   input  logic [3:0][11:0]        result_weights,
   input  logic                    solver_done,
+  input  logic [15:0]             sinr_min,
 
   // Delay of a path from the active list
   output logic [5:0]              rank_list_index,
@@ -46,6 +47,10 @@ module srch_ranker
   logic                    load;
   logic                    last_record;
   logic                    clk_record;
+  logic                    accepted;
+
+  // Drop results below the floor at the input, so that the kept count never counts them
+  assign accepted = result_valid && result_sinr >= sinr_min;
 
   assign incoming = '{sinr: result_sinr, path: result_path, weight_exp: result_weight_exp,
                       weights: result_weights};
@@ -64,7 +69,7 @@ module srch_ranker
 
     srch_clock_gate u_gate_entry (
       .clk       (clk),
-      .enable    (result_valid && below[i]),
+      .enable    (accepted && below[i]),
       .scan_en   (scan_en),
       .gated_clk (clk_entry)
     );
@@ -97,7 +102,7 @@ module srch_ranker
       kept <= '0;
     end else if (solve_start) begin
       kept <= '0;
-    end else if (result_valid && kept != COUNT_BITS'(FINGERS)) begin
+    end else if (accepted && kept != COUNT_BITS'(FINGERS)) begin
       kept <= kept + 1'b1;
     end
   end

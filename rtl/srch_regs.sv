@@ -26,6 +26,7 @@ module srch_regs
   output logic        lists_clear,
   output logic        frame_pos_write,
   output logic [16:0] frame_pos_value,
+  output logic [15:0] sinr_min,
 
   // Engine
   input  logic        busy,
@@ -71,13 +72,15 @@ module srch_regs
   localparam logic [11:0] ADDR_DROPS = 12'h00B;
   localparam logic [11:0] ADDR_SEARCH_CYCLES = 12'h00C;
   localparam logic [11:0] ADDR_SAMPLES = 12'h00D;
+  localparam logic [11:0] ADDR_SINR_MIN = 12'h00E;
 
   localparam logic [1:0] WINDOW_EP = 2'd0;
   localparam logic [1:0] WINDOW_PS0 = 2'd1;
   localparam logic [1:0] WINDOW_PS1 = 2'd2;
 
   localparam logic [16:0] FRAME_POS_LAST = 17'(FRAME_SAMPLES - 1);
-  localparam logic [31:0] CAP_VALUE = {8'd0, 8'(PATHS), 8'(FINGERS), 8'(LANES)};
+  localparam logic [7:0] REVISION = 8'd1;
+  localparam logic [31:0] CAP_VALUE = {REVISION, 8'(PATHS), 8'(FINGERS), 8'(LANES)};
 
   logic        done;
   logic        aborted;
@@ -106,8 +109,8 @@ module srch_regs
   assign is_window = is_ep | is_ps0 | is_ps1;
   assign is_list = reg_addr[11:6] == 6'b110000;
   assign is_config = reg_addr == ADDR_CTRL || reg_addr == ADDR_CODE || reg_addr == ADDR_FRAME_POS
-                     || reg_addr == ADDR_SCALE || reg_addr == ADDR_LOAD;
-  assign is_register = reg_addr <= ADDR_SAMPLES;
+                     || reg_addr == ADDR_SCALE || reg_addr == ADDR_LOAD || reg_addr == ADDR_SINR_MIN;
+  assign is_register = reg_addr <= ADDR_SINR_MIN;
 
   // Refusals
   logic frame_pos_bad;
@@ -118,7 +121,8 @@ module srch_regs
   logic start_window;
 
   assign frame_pos_bad = reg_addr == ADDR_FRAME_POS && reg_wdata[16:0] > FRAME_POS_LAST;
-  assign write_refused = !is_register || reg_addr == ADDR_CAP || (reg_addr >= ADDR_CANDIDATES)
+  assign write_refused = !is_register || reg_addr == ADDR_CAP
+                         || (reg_addr >= ADDR_CANDIDATES && reg_addr <= ADDR_SAMPLES)
                          || (is_config && busy) || frame_pos_bad;
   assign read_refused = !(is_register || is_window || is_list) || (is_window && busy);
   assign refused = reg_write ? write_refused : read_refused;
@@ -152,6 +156,7 @@ module srch_regs
       ADDR_DROPS: read_value[15:0] = drops;
       ADDR_SEARCH_CYCLES: read_value[19:0] = last_search_cycles;
       ADDR_SAMPLES: read_value[10:0] = contiguous;
+      ADDR_SINR_MIN: read_value[15:0] = sinr_min;
       default: read_value = '0;
     endcase
   end
@@ -326,6 +331,27 @@ module srch_regs
       frame_pos_value <= '0;
     end else begin
       frame_pos_value <= reg_wdata[16:0];
+    end
+  end
+
+  // SINR floor for finger records
+  logic write_sinr_min;
+  logic sinr_min_clk;
+
+  assign write_sinr_min = write_ok && reg_addr == ADDR_SINR_MIN;
+
+  srch_clock_gate u_gate_sinr_min (
+    .clk       (clk),
+    .enable    (write_sinr_min),
+    .scan_en   (scan_en),
+    .gated_clk (sinr_min_clk)
+  );
+
+  always_ff @(posedge sinr_min_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sinr_min <= '0;
+    end else begin
+      sinr_min <= reg_wdata[15:0];
     end
   end
 

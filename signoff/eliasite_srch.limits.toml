@@ -114,3 +114,13 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.55
 max = 1.65
+
+# Power and area recovery on the next base: the workload's power and the standard-cell area
+# below 1.1's 94.95 mW and 603,209 um2
+[[goal]]
+figure = "power_mw"
+max = 91.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 585000
