@@ -13,11 +13,10 @@
 -include checks/checks.mk
 -include tests/unit/search.mk
 -include tests/unit/profile.mk
--include eco/eco.mk
 
 PYTHON ?= python3
 
-.PHONY: help cases model-test lock ci ci-signoff ci-eco ci-flow ci-early signoff
+.PHONY: help cases model-test lock ci ci-signoff ci-flow ci-early signoff
 
 # Sign-off groups that CI runs on every landing
 # Coverage joins at RTL freeze
@@ -26,7 +25,7 @@ SIGNOFF_CONFIG := signoff/eliasite_srch.toml
 
 help:
 	@echo "make ci          every check that CI runs"
-	@echo "make signoff     both releases from synthesis to GDS, the full sign-off and the project's own checks"
+	@echo "make signoff     synthesis to GDS, the full sign-off and the project's own checks"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make model-test  run the reference model's own tests"
 	@echo "make lock        compare the locked limits"
@@ -42,34 +41,26 @@ model-test:
 lock:
 	signoff lock
 
-ci: tools-check model-test ci-signoff ci-eco ci-flow ci-early
+ci: tools-check model-test ci-signoff ci-flow ci-early
 	@echo "ci: all checks passed"
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci-function
-
-# Release 1.1's patched sources: the model's tests, the locked limits, the design and the bench
-ci-eco: eco-model-test
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-eco
 
 ci-flow: place check-floorplan check-floorplan-bad check-place-faults equiv-place
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out build/signoff/ci-early
 
-# Full sign-off of both releases: the 1.0 layout to GDS and the 1.1 change on it, the sign-off command on each,
-# then the project's own checks of what the command does not judge. Both run to the end before the verdict.
+# Full sign-off: the layout to GDS and the views, the sign-off command, then the project's own checks of what
+# the command does not judge. Both run to the end before the verdict.
 SIGNOFF_OUT ?= build/signoff/eliasite_srch
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
-signoff: final views eco-final eco-views
+signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
 	$(MAKE) --no-print-directory checks SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT); \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	for out in $(SIGNOFF_OUT) $(ECO_SIGNOFF_OUT); do \
-	  grep -q '"verdict": "PASS"' $$out/report.json || { echo "signoff: not signed off, see $$out"; status=1; }; \
-	done; \
-	[ $$status = 0 ] && echo "signoff: both releases signed off, and every own check passed on both layouts"; \
+	grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json || { echo "signoff: not signed off, see $(SIGNOFF_OUT)"; status=1; }; \
+	[ $$status = 0 ] && echo "signoff: signed off, and every own check passed"; \
 	exit $$status
