@@ -181,12 +181,10 @@ values they stand for. A weight component stands for its field times
 
 Every candidate of a search is solved. Of the N solved paths, the M whose
 ``sinr`` field is at least ``SINR_MIN[15:0]`` are kept, and the best
-min(M, 12) of them are sent (added in 1.1). With ``SINR_MIN`` at its reset
-value of 0 every path is kept, so min(N, 12) records are sent as in release
-1.0. A search with no
-candidates, or with none that reaches the floor (added in 1.1), sends no
-record, and its job ends with ``done`` set and ``SEARCHES`` incremented as
-for any other search.
+min(M, 12) of them are sent. With ``SINR_MIN`` at its reset value of 0
+every path is kept, so min(N, 12) records are sent. A search with no
+candidates, or with none that reaches the floor, sends no record, and its job
+ends with ``done`` set and ``SEARCHES`` incremented as for any other search.
 
 Registers
 ---------
@@ -207,7 +205,7 @@ and ignore writes.
      - RO
      - see fields
      - [7:0] lanes, [15:8] fingers (12), [23:16] paths (64), [31:24]
-       ``revision`` (1, added in 1.1)
+       ``revision`` (1)
    * - 0x004
      - ``CTRL``
      - RW, config
@@ -280,7 +278,7 @@ and ignore writes.
      - RW, config
      - 0
      - [15:0] floor for finger records, in the format of the ``sinr``
-       field (added in 1.1)
+       field
    * - 0x1000 + 4h
      - energy profile window
      - RO, window
@@ -317,11 +315,11 @@ record. It compares with the ``sinr`` field as a 16-bit unsigned number. Bits
 above 15 are ignored and read 0. Like the other configuration registers it
 cannot be written while ``busy`` is 1, so the floor stays the same for the
 whole of a job. It returns to 0 on a core reset and keeps its value over a
-front-end or APB reset. The register was added in 1.1.
+front-end or APB reset.
 
-``CAP[31:24]`` reads 1 from release 1.1 on and 0 on a 1.0 block, and this
-field is how software tells the two apart. A 1.0 block answers every access
-to 0x038 with ``apb_pslverr``, so that address is no version test.
+A block whose ``revision`` reads 0 has no floor and answers every access to
+0x038 with ``apb_pslverr``, so software must read the revision, not 0x038, to
+find out whether the floor is present.
 
 ``SEARCH_CYCLES`` counts from the cycle in which the engine leaves the
 waiting state to the cycle in which the last energy and path-store word of
@@ -369,7 +367,7 @@ Outcomes where requests meet
      - Dropped and counted, because the engine stays busy until the last
        record is transferred
    * - Write to a config register (``CTRL``, ``CODE``, ``FRAME_POS``,
-       ``SCALE``, ``LOAD``, and from 1.1 ``SINR_MIN``) while busy
+       ``SCALE``, ``LOAD``, ``SINR_MIN``) while busy
      - Completes with ``apb_pslverr``, no effect
    * - Window read of the energy profile or a path store while busy
      - Completes with ``apb_pslverr``, read data 0
