@@ -130,9 +130,10 @@ reports.
 Patches
 ~~~~~~~
 
-A later functional or metal-only change is a Tcl patch in ``eco/``. You
-apply it on a copy of the build folder, so that the signed-off layout stays
-as it is::
+A later functional or metal-only change on a signed-off layout is a Tcl
+patch that you put in ``eco/``, a folder that exists only while such a
+change is built. You apply the patch on a copy of the build folder, so that
+the signed-off layout stays as it is::
 
     cp -a build/flow build/eco_fix
     make final FLOW_BUILD=build/eco_fix ECO_PATCHES="fix" THREADS=4
@@ -155,68 +156,12 @@ change is possible.
 A functional patch also changes the netlist that sign-off compares with
 the RTL. You must synthesize the new RTL, bring the changed logic into the
 database in the patch, and point sign-off's synthesized netlist at the new
-netlist. Release 1.1 below does exactly that.
+netlist. The change then needs a sign-off configuration of its own, whose
+``[frozen]`` table against the released ``final.def`` shows that the
+released cells, pins and clock tree stay where they were.
 
-Release 1.1 on the released layout
-----------------------------------
-
-Release 1.1 adds the SINR floor for finger records (interface page, "Finger records" and "Registers") as a change on the routed 1.0 database. The 1.0 sources, bench,
-constraints and layout scripts are not edited, so ``make final`` still
-rebuilds the 1.0 layout and ``signoff/eliasite_srch.toml`` still signs it
-off. Everything of 1.1 lives in ``eco/`` and is built under
-``build/v1.1/``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - What it builds
-   * - ``make eco-tree``
-     - a copy of ``rtl/``, ``tb/``, ``model/``, ``tests/`` and
-       ``design.json`` in ``build/v1.1/tree``, with every
-       ``eco/sinr_floor_*.patch`` applied in name order, the cases
-       generated again by the patched model, and the copy's
-       ``design.json`` pointed at the copy
-   * - ``make eco-synth``
-     - the synthesized netlist of the patched RTL in ``build/v1.1/synth``,
-       which sign-off's ``equiv`` check compares with the layout
-   * - ``make eco-delta``
-     - the cells of the change: ``eco/sinr_floor_delta.sv`` synthesized
-       on its own
-   * - ``make eco-final``
-     - the ECO stage on a copy of ``build/flow/final.odb`` in
-       ``build/v1.1/flow``, with ``eco/sinr_floor.tcl`` as its patch and
-       the block's repairs left out, then the GDS
-   * - ``make eco-views``, ``eco-views-release``
-     - the 1.1 hand-off views, committed in ``views/v1.1``
-   * - ``make eco-equiv``
-     - the equivalence check of the changed layout's netlist against the
-       patched RTL, with scan held off
-   * - ``make eco-checks``
-     - the project's own checks on the changed layout, with the 1.1
-       sign-off's output
-
-The delta module holds only the changed logic. Its inputs are outputs of
-1.0 registers (the bridge's access registers, the control state, the window
-acknowledges, the solver's result) and the 1.0 next-state nets of the
-response registers, and its outputs are the new next states, the floor
-register's clock enable and the ranker's ``accepted``. The patch reads the
-delta's netlist, creates its cells and the floor register behind its own
-clock gate, and rewires the response registers' D pins and the loads of
-``result_valid`` whose fan-out ends only at ranker registers. It places
-every new cell at the mean of its neighbours' pins and legalizes with every
-released cell locked. The clock gate shares the leaf of the nearest
-register-file clock gate, because those leaves are the tree's early ones,
-and the floor flops sit beside it. The flops take their reset and scan
-enable from the nearest register-file flop and join that flop's scan chain
-just ahead of it, and the patch writes the longer chain into
-``scan_chains_route.txt``. It then routes the nets it changed, extracts,
-and repairs slew, load and missed hold with every released cell marked
-don't-touch, after which the stage legalizes and routes the repair's cells.
-
-``signoff/eliasite_srch_eco.toml`` signs off the changed layout. It includes
-the locked limits and the settings common to both releases
-(``signoff/eliasite_srch.common.toml``), names the patched copy's RTL and
-bench, and holds a ``[frozen]`` table against ``build/flow/final.def`` with
-goals on the change's own figures. ``make signoff`` builds and signs off
-both layouts, and runs the project's own checks on each.
+Release 1.1 added the SINR floor this way on the 1.0 layout. Commit 6d84ad6
+holds its patch, the delta module that carried the changed logic and was
+synthesized on its own, and its sign-off configuration. From release 1.2 on
+the floor is part of the sources, so ``make final`` builds it with the rest
+of the block and the ECO stage runs with no patch.
