@@ -352,23 +352,27 @@ reset synchronizers, so a low reset pin clears its domain's flops at once. The
 clock gates take ``scan_en`` on their test enable and pass the clock while
 shifting. Keep ``scan_en`` and ``test_mode`` at 0 in functional use.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is the 1.0 layout with the SINR floor added as a change (interface page, "Finger records" and "Registers"). The outline, every pin, the supply ring and every 1.0
-cell are where they were, so a chip floorplan made for 1.0 takes 1.1 as it
-is. Software tells the two apart by ``CAP[31:24]``, which reads 1 on 1.1 and
-0 on 1.0. A 1.0 block answers an access to ``SINR_MIN`` (0x038) with
-``apb_pslverr``.
+Release 1.1 (commit 6d84ad6) is the 1.0 layout with the SINR floor added as
+a change (interface page, "Finger records" and "Registers"). The outline,
+every pin, the supply ring and every 1.0 cell are where they were, so a chip
+floorplan made for 1.0 takes 1.1 as it is. Software tells the two apart by
+``CAP[31:24]``, which reads 1 on 1.1 and 0 on 1.0. A 1.0 block answers an
+access to ``SINR_MIN`` (0x038) with ``apb_pslverr``.
 
-``make eco-final`` and ``make eco-views`` build the 1.1 GDS and views under
-``build/v1.1/flow/``, with the same files and names as the table below. The
-1.1 abstract and Liberty views are committed under ``views/v1.1``. The
-abstract equals 1.0's. The timing views differ from 1.0's most on core_clk's
-minimum clock tree path, which is 0.108 ns shorter at ss_100C_1v60 because
-the floor register's gated clock is the tree's earliest, and by up to 0.055 ns
-on the ``fgr_data`` clock-to-output arcs at ss_100C_1v60. Take the 1.1 views
-for a 1.1 block.
+Release 1.1's abstract and Liberty views are committed in its own commit,
+and ``make signoff`` from a clean checkout of that commit builds them again.
+The abstract equals 1.0's. The timing views differ from 1.0's most on
+core_clk's minimum clock tree path, which is 0.108 ns shorter at
+ss_100C_1v60 because the floor register's gated clock is the tree's
+earliest, and by up to 0.055 ns on the ``fgr_data`` clock-to-output arcs at
+ss_100C_1v60. Take the 1.1 views for a 1.1 block.
+
+From release 1.2 on, the floor is part of the sources and the layout is
+built from them as a whole. The figures on this page and the views committed
+under ``views/`` are those of the 1.0 layout.
 
 Hand-off views
 --------------
