@@ -34,7 +34,7 @@ endef
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-reset check-reset-bad check-correlation check-correlation-bad \
     check-margins check-margins-bad check-clocks check-clocks-bad check-reset-domains check-reset-domains-bad \
-    check-reset-spread check-reset-spread-bad check-dead-registers check-dead-registers-bad
+    check-reset-spread check-reset-spread-bad check-dead-registers check-dead-registers-bad power-groups power-groups-bad
 
 checks: check-scan check-reset check-correlation check-margins check-clocks check-reset-domains check-reset-spread check-views \
     check-dead-registers
@@ -110,27 +110,60 @@ check-margins-bad:
 	$(FAULT) stage-wns $(MARGIN_REPORTS) $(CHECKS_BAD)/reports
 	$(call expect_failure,$(MARGIN_RAISED),more than the margin after cts,a clock tree WNS 2 ns too high,margins)
 
-# Utilization, skew and insertion delay, with sign-off's extracted parasitics on the routed layout
+# Utilization, skew, insertion delay and the core clock tree's cells, with sign-off's extracted parasitics on
+# the routed layout
 CLOCK_DEF ?= $(FLOW_BUILD)/final.def
 CLOCK_SPEF ?= $(SIGNOFF_SLACK_OUT)/parasitics/ss_100C_1v60.spef
 CLOCK_SDC ?= constraints/eliasite_srch_func.sdc
 FLOORPLAN_LOG ?= $(FLOW_BUILD)/logs/floorplan.log
-CLOCK_ARRIVALS := $(CHECKS_BUILD)/clock/arrivals.tsv
-CLOCK_CHECK = $(PYTHON) checks/clock_floorplan.py --settings $(MARGINS) --signoff $(SIGNOFF_PLACEMENT_OUT)/report.json \
-    --arrivals $(CLOCK_ARRIVALS)
+CLOCK_BUILD := $(CHECKS_BUILD)/clock
+CLOCK_ARRIVALS := $(CLOCK_BUILD)/arrivals.tsv
+CLOCK_TREE_CELLS := $(CLOCK_BUILD)/tree_cells.tsv
+CLOCK_SINKS := $(CLOCK_BUILD)/sinks.tsv
+CLOCK_MACROS := $(CLOCK_BUILD)/macro_clocks.tsv
+CLOCK_OUTPUTS := $(CLOCK_ARRIVALS) $(CLOCK_TREE_CELLS) $(CLOCK_SINKS) $(CLOCK_MACROS)
+CLOCK_CHECK = $(PYTHON) checks/clock_floorplan.py --signoff $(SIGNOFF_PLACEMENT_OUT)/report.json --arrivals $(CLOCK_ARRIVALS) \
+    --tree-cells $(CLOCK_TREE_CELLS) --sinks $(CLOCK_SINKS) --macro-clocks $(CLOCK_MACROS)
 
-$(CLOCK_ARRIVALS): $(CLOCK_DEF) $(CLOCK_SPEF) $(CLOCK_SDC) checks/clock_tree.tcl
-	@mkdir -p $(dir $@)
-	@echo "checks: clock arrival at every register of $(CLOCK_DEF)"
-	CHECK_KIT=$(KIT_DIR) CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF) CHECK_SDC=$(CLOCK_SDC) CHECK_OUT=$@ \
-	    $(PNR_RUN) checks/clock_tree.tcl > $(dir $@)clock_tree.log 2>&1 || { tail -20 $(dir $@)clock_tree.log; rm -f $@; exit 1; }
+# Walk the clock trees of a layout into a folder
+# $(call CLOCK_WALK,DEF,FOLDER)
+CLOCK_WALK = CHECK_KIT=$(KIT_DIR) CHECK_DEF=$(1) CHECK_SPEF=$(CLOCK_SPEF) CHECK_SDC=$(CLOCK_SDC) CHECK_OUT=$(2)/arrivals.tsv \
+    CHECK_TREE_CELLS=$(2)/tree_cells.tsv CHECK_SINKS=$(2)/sinks.tsv CHECK_MACRO_CLOCKS=$(2)/macro_clocks.tsv \
+    $(PNR_RUN) checks/clock_tree.tcl
 
-check-clocks: $(CLOCK_ARRIVALS)
-	$(CLOCK_CHECK) --floorplan-log $(FLOORPLAN_LOG)
+$(CLOCK_OUTPUTS) &: $(CLOCK_DEF) $(CLOCK_SPEF) $(CLOCK_SDC) checks/clock_tree.tcl
+	@mkdir -p $(CLOCK_BUILD)
+	@echo "checks: clock trees and register arrivals of $(CLOCK_DEF)"
+	$(call CLOCK_WALK,$(CLOCK_DEF),$(CLOCK_BUILD)) > $(CLOCK_BUILD)/clock_tree.log 2>&1 || \
+	    { tail -20 $(CLOCK_BUILD)/clock_tree.log; rm -f $(CLOCK_OUTPUTS); exit 1; }
 
-check-clocks-bad: $(CLOCK_ARRIVALS)
+check-clocks: $(CLOCK_OUTPUTS)
+	$(CLOCK_CHECK) --settings $(MARGINS) --floorplan-log $(FLOORPLAN_LOG)
+
+check-clocks-bad: $(CLOCK_OUTPUTS)
+	@mkdir -p $(CHECKS_BAD)/clock
 	$(FAULT) utilization $(FLOORPLAN_LOG) $(CHECKS_BAD)/floorplan.log
-	$(call expect_failure,$(CLOCK_CHECK) --floorplan-log $(CHECKS_BAD)/floorplan.log,48.00%.*FAIL,a starting utilization of 48%,clocks)
+	$(call expect_failure,$(CLOCK_CHECK) --settings $(MARGINS) --floorplan-log $(CHECKS_BAD)/floorplan.log,48.00%.*FAIL,a starting utilization of 48%,clocks)
+	$(FAULT) tree-cell-bound $(CLOCK_TREE_CELLS) $(CHECKS_BAD)/tree_cell_bound.tcl
+	$(call expect_failure,$(CLOCK_CHECK) --settings $(MARGINS) $(CHECKS_BAD)/tree_cell_bound.tcl --floorplan-log $(FLOORPLAN_LOG),core_clk tree cells .*FAIL,a tree-cell bound one below the count,clock_tree_cells)
+	$(FAULT) clock-and $(CLOCK_DEF) $(CHECKS_BAD)/clock_and.def
+	$(call expect_failure,$(call CLOCK_WALK,$(CHECKS_BAD)/clock_and.def,$(CHECKS_BAD)/clock),unknown cell on a clock: .*and2_4,an AND gate at the core clock's root,clock_and)
+	@rm -f $(CHECKS_BAD)/clock_and.def
+
+# Power by clock tree, registers, macros and other logic, from sign-off's power run
+# Not part of make checks: it needs a sign-off run with power, and it judges nothing but its inputs.
+POWER_INSTANCES ?= $(SIGNOFF_OUT)/power/instances.tsv
+POWER_GROUPS = $(PYTHON) checks/power_groups.py --tree-cells $(CLOCK_TREE_CELLS) --limits signoff/eliasite_srch.limits.toml \
+    --liberty $(CHECK_KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+    --lef $(wildcard $(KIT_DIR)/lef/*.lef) $(CHECK_KIT_REF)/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef
+
+power-groups: $(CLOCK_TREE_CELLS)
+	$(POWER_GROUPS) --power $(POWER_INSTANCES) --signoff $(SIGNOFF_OUT)/report.json
+
+power-groups-bad: $(CLOCK_TREE_CELLS)
+	@mkdir -p $(CHECKS_BAD)
+	sed '3s/\t[^\t]*$$//' $(POWER_INSTANCES) > $(CHECKS_BAD)/power_short_row.tsv
+	$(call expect_failure,$(POWER_GROUPS) --power $(CHECKS_BAD)/power_short_row.tsv,cannot parse line 3,a power row without its total,power_groups)
 
 # Asynchronous clear and preset of every flop from its own domain's reset pin only
 RESET_DOMAIN_NETLIST ?= $(SYNTH_DIR)/$(FLOW_TOP).v

@@ -1,4 +1,4 @@
-# Clock arrival at every register of the routed layout
+# Clock trees of the routed layout
 
 source $::env(CHECK_KIT)/kit.tcl
 set corner ss_100C_1v60
@@ -61,3 +61,119 @@ foreach clock [all_clocks] {
 }
 close $out
 puts "clock_tree: wrote $::env(CHECK_OUT)"
+
+# Note the register clock pins and the masters that own them
+set register_clocks [dict create]
+set sequential [dict create]
+foreach pin [all_registers -clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    dict set register_clocks [string map {\\ {}} [get_full_name $pin]] 1
+    dict set sequential [[[$iterm getInst] getMaster] getName] 1
+}
+
+# Walk each clock from its port through buffers, inverters and clock gates, one level a cell
+# Any other cell that the clock reaches is a use that this walk cannot time or count, so it fails the check.
+set cells_out [open $::env(CHECK_TREE_CELLS) w]
+puts $cells_out "clock\tinstance\tmaster\tkind\tlevel"
+set sinks_out [open $::env(CHECK_SINKS) w]
+puts $sinks_out "clock\tpin\tmaster\tkind\tlevel"
+set unknown {}
+set miscounted {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set nets {}
+    foreach source [get_property $clock sources] {
+        lappend nets [[$block findBTerm [get_full_name $source]] getNet] 0
+    }
+    set cells 0
+    set registers 0
+    while {[llength $nets]} {
+        set nets [lassign $nets net level]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                puts $sinks_out [join [list $name [$bterm getName] - "output port" $level] \t]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set instance [string map {\\ {}} [$inst getName]]
+            set pin $instance/[[$iterm getMTerm] getName]
+
+            # Classify the master once
+            if {![info exists kind_of($master)]} {
+                set lib_cell [get_lib_cells -quiet */$master]
+                if {[regexp {__s?dlclkp_\d+$} $master]} {
+                    set kind_of($master) gate
+                } elseif {[llength $lib_cell] == 1 && ([$lib_cell is_buffer] || [$lib_cell is_inverter])} {
+                    set kind_of($master) tree
+                } else {
+                    set kind_of($master) other
+                }
+            }
+
+            # Pass through a tree cell, or a gate by its clock pin
+            set kind $kind_of($master)
+            if {$kind eq "tree" || ($kind eq "gate" && [[$iterm getMTerm] getName] eq "CLK")} {
+                puts $cells_out [join [list $name $instance $master $kind [expr {$level + 1}]] \t]
+                incr cells
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] [expr {$level + 1}] }
+                }
+                continue
+            }
+
+            # End the walk at a register, macro or diode
+            if {[dict exists $register_clocks $pin]} {
+                set kind [expr {[[$inst getMaster] isBlock] ? "SRAM clock" : "register clock"}]
+                incr registers
+            } elseif {[dict exists $sequential $master]} {
+                set kind "register data"
+            } elseif {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+                set kind "antenna diode"
+            } else {
+                lappend unknown "$name at $pin ($master)"
+                continue
+            }
+            puts $sinks_out [join [list $name $pin $master $kind $level] \t]
+        }
+    }
+    puts "clock_tree: $name: $cells tree cells and gates, $registers register and macro clock pins reached from the port"
+
+    # Compare the walk with the timer's own list of the clock's registers
+    set timed [llength [all_registers -clock $clock -clock_pins]]
+    if {$registers != $timed} {
+        puts "clock_tree: $name reaches $registers register clock pins through its tree, but the timer counts $timed"
+        lappend miscounted $name
+    }
+}
+close $cells_out
+close $sinks_out
+foreach entry [lrange $unknown 0 19] { puts "clock_tree: unknown cell on a clock: $entry" }
+if {[llength $unknown] || [llength $miscounted]} {
+    error "clock_tree: [llength $unknown] clock loads of unknown cells, [llength $miscounted] clocks miscounted"
+}
+puts "clock_tree: wrote $::env(CHECK_TREE_CELLS) and $::env(CHECK_SINKS)"
+
+# Compare each macro's clock pins with the registers that capture its read data, by late rising arrival
+set macros_out [open $::env(CHECK_MACRO_CLOCKS) w]
+puts $macros_out "instance\tpin\tlatency_ns\tcapture_registers\tcapture_mean_ns\toffset_ns"
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set read_pins [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set capture_times {}
+    foreach cell [get_fanout -from $read_pins -endpoints_only -only_cells] {
+        foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] { lappend capture_times [get_property $pin arrival_max_rise] }
+    }
+    if {![llength $capture_times]} { error "clock_tree: no register captures the read data of $name" }
+    set capture_mean [expr {[tcl::mathop::+ {*}$capture_times] / [llength $capture_times]}]
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        puts $macros_out [format "%s\t%s\t%.4f\t%d\t%.4f\t%+.4f" [string map {\\ {}} $name] [get_property $pin lib_pin_name] $arrival \
+            [llength $capture_times] $capture_mean [expr {$arrival - $capture_mean}]]
+    }
+}
+close $macros_out
+puts "clock_tree: wrote $::env(CHECK_MACRO_CLOCKS)"

@@ -17,9 +17,11 @@ set margin(cts) 0.94
 # Widest spread of clock arrival among the registers behind one clock gate or root net: 5% of the core period,
 # which setup repair after the tree absorbs and hold repair at the fast corner covers
 set clock(skew_ns) 0.64
-# Longest insertion delay at the slow corner: below a third of the tree is unshared after pessimism removal, so
-# up to 5.0 ns the 5% derates cost at most 0.17 ns, a quarter of the 0.64 ns correlation budget
-set clock(latency_ns) 5.0
+# Longest insertion delay at the slow corner, derived in the Clock tree section of the Eliasite-SRCH plan
+set clock(latency_ns) 4.0
+# Most buffers and inverters in the core clock tree, gates apart: half of the 1,369 that the clock check counts
+# on the layout of release 1.1 (run release-1.1)
+set clock(tree_cells) 684
 
 # Global route
 # Setup WNS may fall this far from global route to sign-off: the correlation limit below, since no endpoint's

@@ -124,9 +124,35 @@ def dead_register(source, target):
     print(f"check_faults: {target}: u_sample_buf.written_end[0] added, loaded from {net} and read by nothing")
 
 
+# Put an AND gate in place of the core clock's root buffer in a copy of the routed layout
+def clock_and(source, target):
+    text = Path(source).read_text()
+    nets = text.index("\nNETS ")
+    root = re.compile(r"^    - core_clk \( PIN core_clk \)[^;]*?\( (\S+) A \)", re.MULTILINE).search(text, nets)
+    if not root:
+        sys.exit(f"check_faults: {source}: no cell on the core_clk port's net")
+    component = re.compile(rf"^    - {re.escape(root.group(1))} (sky130_fd_sc_hd__\w+) ", re.MULTILINE).search(text)
+    if not component or component.start() > nets:
+        sys.exit(f"check_faults: {source}: no component {root.group(1)}")
+    text = text[:component.start(1)] + "sky130_fd_sc_hd__and2_4" + text[component.end(1):]
+    Path(target).write_text(text)
+    print(f"check_faults: {target}: {root.group(1)} turned from {component.group(1)} into sky130_fd_sc_hd__and2_4")
+
+
+# Write a bound on the core clock's tree cells one below their count
+def tree_cell_bound(source, target):
+    lines = Path(source).read_text().splitlines()
+    count = sum(1 for line in lines[1:] if line.split("\t")[0] == "core_clk" and line.split("\t")[3] == "tree")
+    if not count:
+        sys.exit(f"check_faults: {source}: no tree cells of core_clk")
+    Path(target).write_text(f"set clock(tree_cells) {count - 1}\n")
+    print(f"check_faults: {target}: {count - 1} core_clk tree cells allowed, {count} counted")
+
+
 FAULTS = {"chain-length": chain_length, "scan-swap": scan_swap, "reset-removed": reset_removed,
           "estimate-shift": estimate_shift, "stage-wns": stage_wns, "utilization": utilization,
-          "reset-cross": reset_cross, "reset-net-slow": reset_net_slow, "dead-register": dead_register}
+          "reset-cross": reset_cross, "reset-net-slow": reset_net_slow, "dead-register": dead_register,
+          "clock-and": clock_and, "tree-cell-bound": tree_cell_bound}
 
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()
