@@ -22,6 +22,9 @@ EQUIV_JOB_WRITER := tools/eqcheck_job.py
 EQUIV_PREPARE = $(PYTHON) $(EQUIV_JOB_WRITER)
 EQUIV_IN = cd $(1) && $(EQUIV) --config job.yaml
 
+# The second job of a netlist with clock gate copies (--gate-copies): the netlist against its merged copy
+EQUIV_COPIES_IN = cd $(1) && $(EQUIV) --config copies.yaml
+
 # Pictures of layouts
 VIEWER := openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
