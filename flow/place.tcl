@@ -12,6 +12,49 @@ set_routing_layers {*}$flow(routing_layers)
 global_placement -timing_driven -density $flow(place_density)
 source flow/scan_stitch.tcl
 
+# Move the netlist's cells that global placement left on soft blockages to the nearest free place
+# Legalization keeps them there otherwise, and the floorplan keeps the macro channels for taps and buffers.
+set block [ord::get_db_block]
+set blocked {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { lappend blocked [[$blockage getBBox] getBox] }
+}
+proc blocked_at {x y} {
+    foreach box $::blocked {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { return $box }
+    }
+    return ""
+}
+set cleared 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    if {[blocked_at $x $y] eq ""} continue
+
+    # Step out of the blockages in each of the four directions and take the shortest way
+    set best {}
+    foreach {dx dy} {-1 0 1 0 0 -1 0 1} {
+        set nx $x
+        set ny $y
+        while {[set inside [blocked_at $nx $ny]] ne ""} {
+            if {$dx < 0} { set nx [expr {[$inside xMin] - 1000}] } elseif {$dx > 0} { set nx [expr {[$inside xMax] + 1000}] }
+            if {$dy < 0} { set ny [expr {[$inside yMin] - 1000}] } elseif {$dy > 0} { set ny [expr {[$inside yMax] + 1000}] }
+        }
+        set core [$block getCoreArea]
+        if {$nx < [$core xMin] || $nx > [$core xMax] || $ny < [$core yMin] || $ny > [$core yMax]} continue
+        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $nx $ny] }
+    }
+    if {![llength $best]} continue
+    lassign $best distance nx ny
+    lassign [$inst getLocation] left bottom
+    $inst setLocation [expr {$left + $nx - $x}] [expr {$bottom + $ny - $y}]
+    incr cleared
+}
+puts "place: $cleared cells moved off the soft blockages"
+
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports
