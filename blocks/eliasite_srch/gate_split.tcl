@@ -1,9 +1,11 @@
 # Eliasite-SRCH clock gate split
 
-# Split the core clock's gates whose sinks spread further than this, in um, across or up
-# As placed, 160 of the core clock's 178 gates keep their sinks within 400 um, so only the far-spread ones are split.
+# Split the core clock's gates whose sinks spread further than 250 um either way, or number more than 48
+# A gate drives its leaves without a buffer only up to two leaves at the slew bound, and a leaf at each end
+# of a 400 um region took a repair buffer behind the gate, one stage more for its registers.
 set split_clock core_clk
-set split_span 400
+set split_span 250
+set split_sinks 48
 
 set dbu [$block getDbUnitsPerMicron]
 
@@ -20,7 +22,6 @@ proc sink_spread {sinks} {
     return [expr {max($x1 - $x0, $y1 - $y0) / double($::dbu)}]
 }
 
-# Give the mean place of a list of sinks
 proc sink_centroid {sinks} {
     set x 0
     set y 0
@@ -32,11 +33,11 @@ proc sink_centroid {sinks} {
 }
 
 # Halve a group of sinks across the longer side of its box until each part fits the span
-# The cut goes through the middle of the box rather than through the median sink, so that every
-# halving shortens that side by half, however the sinks crowd.
+# The cut goes through the middle of the box, not through the median sink, so every halving
+# shortens that side by half and the parts stay the same from run to run.
 proc split_regions {sinks span} {
     lassign [sink_box $sinks] x0 y0 x1 y1
-    if {$x1 - $x0 <= $span && $y1 - $y0 <= $span} { return [list $sinks] }
+    if {$x1 - $x0 <= $span && $y1 - $y0 <= $span && [llength $sinks] <= $::split_sinks} { return [list $sinks] }
     if {$x1 - $x0 >= $y1 - $y0} {
         set axis 1
         set middle [expr {($x0 + $x1) / 2}]
@@ -52,7 +53,7 @@ proc split_regions {sinks span} {
     return [concat [split_regions $low $span] [split_regions $high $span]]
 }
 
-# Find the clock gates on the core clock, in name order
+# Find the clock gates on the core clock, by name
 set gates {}
 foreach inst [$block getInsts] {
     if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
@@ -89,9 +90,13 @@ foreach gate $gates {
         }
         lappend sinks [list $iterm $x $y]
     }
+    set sinks [lsort -command {apply {{a b} {
+        string compare [[[lindex $a 0] getInst] getName]/[[[lindex $a 0] getMTerm] getName] \
+            [[[lindex $b 0] getInst] getName]/[[[lindex $b 0] getMTerm] getName]
+    }}} $sinks]
     if {[llength $sinks] < 2 || [llength [$gated_net getBTerms]]} continue
     set spread [sink_spread $sinks]
-    if {$spread <= $split_span} continue
+    if {$spread <= $split_span && [llength $sinks] <= $split_sinks} continue
 
     # Cut the sinks into regions and leave the original the region nearest to it
     set regions [split_regions $sinks $span]
@@ -136,6 +141,7 @@ foreach gate $gates {
         # Put the clone at its sinks' centroid, to be legalized below
         lassign [sink_centroid $region] x y
         set master [$gate getMaster]
+        $clone setOrient R0
         $clone setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $clone setPlacementStatus PLACED
         lappend clones [list $clone $x $y]
