@@ -1,21 +1,17 @@
 # Clock tree
 
 source flow/setup.tcl
-source $flow(block)/clock.tcl
 read_stage_at_corners place $flow(corners)
 read_constraints
 set_routing_layers {*}$flow(routing_layers)
 set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 set block [ord::get_db_block]
 
-# Bound the clock slew at the registers
-set_max_transition -clock_path $flow(clock_slew) [all_clocks]
+# Split the clock gates whose registers spread far, before the tree is built
+source $flow(block)/gate_split.tcl
 
-# Build the trees
-# Non-default rules stay off the tree, since they stopped later repair and global routing on this kit.
-estimate_parasitics -placement
-clock_tree_synthesis -buf_list $flow(tree_buffers) -root_buf $kit(clock_root) \
-    -max_skew $flow(tree_skew) -apply_ndr none
+# Build the trees by the block's clock plan
+source $flow(block)/clock.tcl
 
 # Buffer every clock net that still reaches a register straight from its port or gate
 # The tree builder can leave a clock of ten registers or fewer without a tree
@@ -110,7 +106,7 @@ if {!$compared || abs($worst_offset) > $flow(macro_clock_offset)} {
 
 # Repair slew after the tree, then setup and hold at both corners
 repair_design
-repair_timing -setup -hold -hold_margin $flow(hold_margin)
+repair_timing -setup -hold -hold_margin $flow(hold_margin) {*}$flow(cts_repair)
 
 # Legalize the new cells
 detailed_placement
