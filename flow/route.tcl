@@ -36,7 +36,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 # Pad only the ends that miss the hold margin. Repair otherwise also pads ends that meet it, for
 # coupling that sign-off does not time, which took 295 buffers in one run.
-repair_timing -setup -hold -hold_margin $flow(hold_margin) -hold_missed_only
+repair_timing -setup -hold -hold_margin $flow(hold_margin) -hold_missed_only {*}$flow(groute_repair)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion.rpt
 

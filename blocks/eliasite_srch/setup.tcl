@@ -49,6 +49,9 @@ set flow(synchronizers) {u_sync|reset_sync|\.stage[12]}
 
 # Clock tree and its repair
 set flow(hold_margin) [flow_env FLOW_HOLD_MARGIN 0.1]
+# Repair setup after the tree on the failing paths alone. A broad repair there resized about 4,000 cells
+# on paths that met, to mend a few ends that missed by 0.5 ns.
+set flow(cts_repair) -few_cells
 
 # Global route
 # Take capacity off the lower layers for the global route alone. The placer never reads these, so it
@@ -60,6 +63,7 @@ set flow(antenna_ratio_margin) 30
 # which read 0.83 ns on a long scan input net that sign-off put at 1.10.
 set flow(groute_slew_margin) 30
 set flow(groute_cap_margin) 20
+set flow(groute_repair) -few_cells
 
 # Detailed route
 set flow(route_layers) {-bottom_routing_layer met1 -top_routing_layer met4}
