@@ -15,7 +15,7 @@ set tree(root_cell) sky130_fd_sc_hd__clkbuf_16
 set tree(tap_cell) sky130_fd_sc_hd__clkinv_16
 set tree(node_cell) sky130_fd_sc_hd__clkbuf_16
 set tree(band_leaf_cell) sky130_fd_sc_hd__clkinv_16
-set tree(pad_cell) sky130_fd_sc_hd__clkbuf_8
+set tree(pad_cells) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}
 set tree(delay_cell) sky130_fd_sc_hd__clkbuf_4
 set tree(gate_cell) sky130_fd_sc_hd__sdlclkp_4
 set tree(small_gate_cell) sky130_fd_sc_hd__sdlclkp_2
@@ -44,10 +44,12 @@ set tree(free_pull) 0.8
 
 # Pads and bands
 # A pad stands in for a clock gate ahead of up to 8 free leaves within 400 um, so that every register
-# sits at the same depth. The south band's tap drives 8 band leaves, the lane band's 2 nodes of 8.
+# sits at the same depth, and is sized by its count of leaves so that pads keep one delay. Each band's
+# tap drives 2 nodes, of 4 band leaves in the south band and 8 in the lane band. With a tap of 8 band
+# leaves the south band's free registers arrived 0.5 ns before the lane band's.
 set tree(pad_leaves) 8
 set tree(pad_span) 400
-set tree(fanouts,south) {8}
+set tree(fanouts,south) {2 4}
 set tree(fanouts,lane) {2 8}
 
 # SRAM clock pins
@@ -258,7 +260,7 @@ set free [lmap load $free { tree_point [lindex $load 0] }]
 set free_leaves [tree_leaves $free clock_free_leaf]
 set pads {}
 foreach group [tree_groups $free_leaves $tree(pad_leaves) $tree(pad_span)] {
-    lappend pads [tree_buffer $tree(pad_cell) clock_pad $group]
+    lappend pads [tree_buffer [lindex $tree(pad_cells) [llength $group]-1] clock_pad $group]
 }
 puts "clock: [llength $free] free register and SRAM clock pins, [llength $free_leaves] leaves, [llength $pads] pads"
 
@@ -318,14 +320,18 @@ foreach tap $taps {
 detailed_placement
 puts "clock: core tree of $tree(count) cells and its root placed"
 
-# Delay each SRAM clock pin that leads the registers capturing its read data
+# Delay each SRAM clock pin that leads the registers capturing its read data, and advance each that trails
 # The read data comes after the falling edge, so the pin may lead or trail them by the flow's 0.3 ns.
 # A clkbuf_4 ahead of the pin moves it by about 0.22 ns.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set delayed 0
+set advanced 0
+set macros {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+foreach inst $macros {
     set name [$inst getName]
     set captures [get_fanout -from [get_pins -of_objects [get_cells $name] -filter "direction == output"] -endpoints_only -only_cells]
     set capture_times {}
@@ -338,6 +344,19 @@ foreach inst [$block getInsts] {
         set offset [expr {[get_property $pin arrival_max_rise] - $capture_mean}]
         set steps [expr {$offset < -$tree(sram_lead) ? int(round(-$offset / $tree(delay_step))) : 0}]
         set iterm [$block findITerm [get_full_name $pin]]
+
+        # Take a pin that trails by as much off its leaf, onto the net that drives the leaf
+        if {$offset > $tree(sram_lead)} {
+            set leaf_net [$iterm getNet]
+            set leaf [[$leaf_net getFirstOutput] getInst]
+            $iterm disconnect
+            $iterm connect [[$leaf findITerm A] getNet]
+            if {![llength [tree_loads $leaf_net]]} {
+                odb::dbInst_destroy $leaf
+                odb::dbNet_destroy $leaf_net
+            }
+            incr advanced
+        }
         for {set step 0} {$step < $steps} {incr step} {
             set net [$iterm getNet]
             set input [lindex [tree_buffer $tree(delay_cell) clock_sram_delay [list [tree_point $iterm]]] 0]
@@ -347,7 +366,7 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
-puts "clock: $delayed delay buffers ahead of SRAM clock pins"
+puts "clock: $delayed delay buffers ahead of SRAM clock pins, $advanced pins taken off their leaves"
 
 # Build the front-end and APB trees with the tree builder, whose gates already have their leaves
 set other_nets {}
