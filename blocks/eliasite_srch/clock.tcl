@@ -51,6 +51,7 @@ set tree(pad_leaves) 8
 set tree(pad_span) 400
 set tree(fanouts,south) {2 4}
 set tree(fanouts,lane) {2 8}
+set tree(south_delay) 2
 
 # SRAM clock pins
 set tree(sram_lead) 0.2
@@ -314,6 +315,18 @@ foreach tap $taps {
     set iterm [lindex $tap 0]
     $iterm disconnect
     $iterm connect $trunk
+}
+
+# Delay the south band's tap by two buffers beside it
+# The lane band's nodes drive eight band leaves over 1,400 um each, and the south band's four, so
+# the south band's registers arrived 0.45 ns earlier, a spread that its free registers, which share
+# the pin as their root, must not have.
+set south_tap [lindex $taps 0]
+for {set step 0} {$step < $tree(south_delay)} {incr step} {
+    set iterm [lindex $south_tap 0]
+    set input [lindex [tree_buffer $tree(node_cell) clock_south_delay [list [tree_point $iterm]]] 0]
+    $input connect $trunk
+    set south_tap [list $input {*}[lrange [tree_point $input] 1 2]]
 }
 
 # Legalize the new cells
