@@ -181,8 +181,8 @@ Review of the SINR floor
 Release 1.1 adds the SINR floor for finger records (``SINR_MIN``, see the
 interface page). Its change was reviewed against the released specification
 and RTL before the bench work, and the review raised four cases, E1 to E4.
-The 1.1 sources are patches on the 1.0 tree, and the tests below run on the
-patched copy that ``make eco-tree`` builds.
+From release 1.2 the floor is part of the sources, and the tests below run
+on them.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +225,7 @@ patched copy that ``make eco-tree`` builds.
      - medium
      - The new cases run as further tests in five existing runs, each after
        the 1.0 test of its run.
-     - The bench check of the 1.1 sign-off configuration. Passing.
+     - The bench check of sign-off. Passing.
    * - E4
      - The first description of the change said that a 1.0 block reads 0 at
        0x038. The address lies above the last 1.0 register, so a 1.0 block

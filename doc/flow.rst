@@ -90,9 +90,13 @@ alone. The stages source its Tcl files at fixed points.
      - The two macro rows, their channels and soft blockages
    * - ``pin_order.cfg``
      - South-edge pin order, by group
+   * - ``gate_split.tcl``
+     - The clock gate split by region, run on the placed database ahead of
+       the tree
    * - ``clock.tcl``
-     - Clock plan: tree buffers, skew target, clock slew bound and the
-       bounds of the tree's own checks
+     - Clock plan: the core tree built cell by cell, the register groups,
+       the SRAM delay cells, the clock slew bound and the bounds of the
+       tree's own checks
    * - ``eco.tcl``
      - The repairs on the routed layout (antenna, slew, load, setup and
        hold), in rounds with incremental routing of the changed nets
@@ -103,6 +107,39 @@ alone. The stages source its Tcl files at fixed points.
 
 To add a block, you give it a folder under ``blocks/`` with the same files
 and run the flow with ``BLOCK=name``.
+
+The clock tree stage
+--------------------
+
+The clock tree stage reads the placed database, sources the block's gate
+split and then its clock plan, and only after that repairs slew, setup and
+hold. In ``eliasite_srch`` these two files build the core clock's tree
+themselves. The tree builder builds only the trees of the other clocks.
+
+The gate split clones every clock gate whose registers spread over more than
+250 um or number more than 48. It halves the registers at the middle of
+their box until each region fits, leaves the original the region nearest to
+it and puts a clone at each other region's centroid, on the original's
+clock, enable and scan enable. The clones are named ``<gate>_split<n>`` and
+their nets ``<net>_split<n>``. The equivalence checker pairs no clone with
+an RTL gate, so ``make equiv-final`` proves the routed netlist in two steps:
+the RTL against a copy in which each clone is merged into its original, and
+that copy against the routed netlist. The job writer under ``tools/`` makes
+the copy.
+
+The clock plan then works from the registers up. It moves each gate to the
+centroid of its registers, draws those registers toward it and legalizes,
+and puts leaves of up to 28 pins within 120 um below each gate. The free
+registers get leaves in the same way and a pad for every few leaves, a buffer
+in the place of a gate. Each band's gates and pads are split the same way
+at every branch up to an inverting tap at their centroid, and a root buffer
+at the pin drives both taps. SRAM clock pins that lead their capture
+registers by more than 0.2 ns get delay cells. The plan's clock tree section
+gives the structure, the slew aim and the bounds.
+
+You can read the tree of a routed layout with ``make check-clocks``, which
+walks it from the pin on sign-off's extraction, and its power with ``make
+power-groups`` after sign-off's power check.
 
 The ECO stage
 -------------

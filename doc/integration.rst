@@ -155,7 +155,7 @@ against the register whose arrival is nearest that mean. Your clock tree must
 deliver each clock to the registers on your side of the ports at the same
 arrival, from the same source.
 
-.. list-table:: Mean clock arrival at the registers (ns), closing run
+.. list-table:: Mean clock arrival at the registers (ns), run release-1.2
    :header-rows: 1
 
    * - Clock
@@ -164,20 +164,24 @@ arrival, from the same source.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``core_clk``
-     - 8,856
-     - 4.406
-     - 2.434
-     - 1.612
+     - 8,872
+     - 3.206
+     - 1.784
+     - 1.189
    * - ``fe_clk``
      - 333
-     - 1.644
-     - 0.906
-     - 0.606
+     - 1.664
+     - 0.903
+     - 0.601
    * - ``apb_pclk``
      - 100
-     - 1.597
-     - 0.879
-     - 0.586
+     - 1.305
+     - 0.713
+     - 0.477
+
+Release 1.2 builds the core clock's tree from the block's own plan, and its
+mean arrival at ss_100C_1v60 fell from 4.406 ns in release 1.1 to 3.206 ns.
+A top balanced to an earlier release's arrivals must be balanced again.
 
 The shift mode has the same arrivals.
 
@@ -371,8 +375,11 @@ earliest, and by up to 0.055 ns on the ``fgr_data`` clock-to-output arcs at
 ss_100C_1v60. Take the 1.1 views for a 1.1 block.
 
 From release 1.2 on, the floor is part of the sources and the layout is
-built from them as a whole. The figures on this page and the views committed
-under ``views/`` are those of the 1.0 layout.
+built from them as a whole, with the outline, pins, pin order, supply ring
+and macro places of 1.0. Its cells and clock tree are new, so take the views
+committed under ``views/`` for a 1.2 block. The clock arrivals above are
+those of release 1.2, and the other figures on this page those of the 1.0
+layout unless a release is named.
 
 Hand-off views
 --------------

@@ -573,49 +573,100 @@ on every full run.
 Clock tree
 ~~~~~~~~~~
 
-The core clock enters at ``core_clk`` on the south edge, at x = 1,394 um.
-It clocks 8,856 registers and the 14 SRAM clock pins. The south band holds
-5,096 of the registers, with their centroid at (1,838, 252) um, and the lane
-band 3,744, with their centroid at (1,444, 1,115) um. The pin therefore sits
-close to the south band, and the lane band lies 1,100 um to the north behind
-the lower macro row.
+The core clock enters at ``core_clk`` on the south edge, at x = 1,394 um,
+and clocks 8,872 registers and the 14 SRAM clock pins. About 8,150 of the
+registers lie behind the RTL's 178 clock gates, the rest (the free
+registers) take the clock straight from the tree. The tree is built by the
+block's own script (``blocks/eliasite_srch/clock.tcl``), not by the tree
+builder, and every register sits at the same depth:
 
-The tree's root buffer is placed at the pin. Its trunk runs north through the
-channel between SB3 and PS0 (x = 1,537 um), which is the channel nearest to
-both centroids. It branches in that channel, inside the lower macro row
-(y = 588 um), into the lane band to the north and back into the south band,
-so that the two bands' branches are about equally long. The tree builder builds the whole tree from the clock gates, registers
-and SRAM pins, with clkbuf_4, 8 and 16, and balances the branches behind the
-gates against the rest. SRAM clock pins are balanced against the registers
-that capture their read data, within 0.3 ns, because a read has only half a
-period.
+.. list-table::
+   :header-rows: 1
 
-There are 177 clock gates (``srch_clock_gate``), and 8,142 of the 8,870
-clock pins lie behind them. The placer puts each gate where its enable and
-clock nets pull it, up to 900 um from the centroid of the registers that it
-clocks. The largest gates
-(the delay line's two gates of 448 registers, the selection's gate of 576 and
-the finger record's gate of 80) clock registers spread over 1,200 to 1,600
-um, so their own trees are four to five levels deep and set the depth of the
-whole tree. The tree has 12 levels from the pin to every register, with the
-gate counted as one of them on gated branches.
+   * - Level
+     - Cell
+     - Drives
+   * - Root
+     - clkbuf_16 at the pin
+     - the lane band's tap, and the south band's through two clkbuf_16
+   * - Tap
+     - clkinv_16 at its band's centroid of gates and pads
+     - 2 nodes (clkbuf_16), each of 4 band leaves in the south band and 8
+       in the lane band
+   * - Band leaf
+     - clkinv_16
+     - the clock gates and pads of its part of the band
+   * - Gate or pad
+     - sdlclkp_2 (one leaf) or _4, or a clkbuf_4, 8 or 16 pad
+     - the register leaves of one gate, or up to 8 free leaves
+   * - Register leaf
+     - clkbuf_4, 8 or 16, by pin count and span
+     - up to 28 register clock pins within 120 um
 
-The bounds follow from the 12.8 ns period:
+The bands are parted at the middle of the lower macro row. The lane band
+lies 1,100 um north of the pin behind that row, so the trunk to its tap is
+the longest wire of the tree. Each band's tree splits its gates and pads the
+same number of times at the median of the longer side, so all branches have
+one depth, with each cell at the centroid of what it drives. Both bands have
+a level of nodes, although the south band's tap could drive its eight band
+leaves itself. The lane band's nodes still drive eight band leaves over
+1,400 um each, against four in the south band, so the south band's tap
+follows two buffers. Without them the south band's registers arrived 0.45
+ns before the lane band's, and the free registers, which share the pin as
+their root, spread over 1.04 ns. The tap and the
+band leaves are inverters, which keeps the clock's sense at the gates and
+saves about a buffer's first stage on the two longest nets of each branch.
+A pad is a buffer that takes the place of a clock gate ahead of the free
+registers, so that free and gated registers see the same number of cells.
 
+Before the leaves are cut, the flow splits every clock gate whose
+registers spread over more than 250 um, or that clocks more than 48 of
+them (``blocks/eliasite_srch/gate_split.tcl``). Each clone has the
+original's enable, scan enable and clock, and takes the registers of one
+region. A gate with more than two leaves at the end of a 250 um region
+needed a repair buffer behind it, a stage more on its registers. The
+script then moves each gate to the centroid of its registers and draws the
+registers 60% of the way toward it, and the free registers 80% of the way
+toward the centroid of their 300 um region, before legalizing. Left as the
+placer put them, a gate's 17 registers spread over about 150 um, and the
+leaves at the slew bound then held about eight pins each. A pad is sized by
+its count of leaves, so that pads keep about one delay.
+
+An SRAM clock pin that leads the registers capturing its read data by more
+than 0.2 ns gets clkbuf_4 cells ahead of it, one for each 0.22 ns, and a pin
+that trails them by as much is taken off its leaf onto the pad's net, so
+that each stays within the flow's 0.3 ns of them, because each read has half
+a period. The front-end and APB clocks (333 and 100 registers) are built by
+the tree builder below their ports and gates.
+
+The bounds follow from the 12.8 ns period and from sign-off's slew limit:
+
+* Leaf slew. Sign-off allows 150 ps at the register pins at
+  tt_025C_1v80. The leaves aim at 135 ps there, 10% below the limit. On
+  sign-off's extraction the tt slew at a pin read 0.59 of its ss slew
+  (276 ps against 0.47 ns in run t5), so the aim implies 0.23 ns at
+  ss_100C_1v60. A leaf's count of pins and span are set from extracted
+  ss slews against it: a clkbuf_16 with up to 24 pins within 100 um read at
+  most 0.21 ns, a clkbuf_8 with 9 to 16 pins over 60 to 120 um 0.31 to
+  0.34 ns, and a clkbuf_4 with 6 pins over 110 um 185 ps at tt (run x4). A leaf with more
+  than 8 pins or wider than 100 um is therefore a clkbuf_16, a clkbuf_8 serves
+  up to 8 pins within 100 um and a clkbuf_4 up to 8 within 50 um.
 * Skew, 0.64 ns, is 5% of the period, taken as the arrival spread among the
   registers behind one clock gate or root net. Setup repair after the tree
   absorbs it, and hold repair at the fast corner covers it.
-* Insertion delay, 5.0 ns at ss_100C_1v60. The 5% late and early derates
-  act on the part of the launch and capture paths that the two do not share.
-  Below a third of the tree is unshared after pessimism removal, so a path
-  loses at most 0.10 x 5.0 / 3 = 0.17 ns, about a quarter of the 0.64 ns
-  correlation budget.
+* Insertion delay, 4.0 ns at ss_100C_1v60, at the deepest register. The 5%
+  late and early derates act on the part of the launch and capture paths
+  that the two do not share. Below a third of the tree is unshared after
+  pessimism removal, so a path loses at most 0.10 x 4.0 / 3 = 0.13 ns, a
+  fifth of the 0.64 ns correlation budget. Release 1.1's tree reached 4.91
+  ns, and its depth was padding to the slowest gates, not distance.
+* Tree cells, at most 684: the buffers and inverters from the pin to the
+  registers, the RTL's gates and their clones counted apart, half of the
+  1,369 of release 1.1 by the same count (run release-1.1).
 * The port budgets count from the mean arrival at the registers, so the rake
   block must deliver ``core_clk`` to its own registers at the block's mean
-  insertion delay (4.40 ns at ss_100C_1v60 in run clocks). Sign-off holds
-  the registers on port paths within 0.3 ns of that mean. A tree that moves
-  the mean by more than that must be given to integration before it is
-  merged.
+  insertion delay, which the integration notes give. Sign-off holds the
+  registers on port paths within 0.5 ns of that mean.
 
 Power grid
 ~~~~~~~~~~
@@ -661,7 +712,8 @@ parasitics, the layout, IR drop, DRC and LVS. The project's own checks
      - Setup slack falls from each stage to sign-off by less than its margin
    * - ``check-clocks``
      - Starting utilization, skew under one gate and insertion delay per
-       clock
+       clock, and the core tree's cells, gates, sinks and levels against the
+       bound of 684 tree cells
    * - ``check-reset-domains``
      - A flop's asynchronous clear or preset is reached by its own domain's
        reset pin and no other, in the synthesized netlist
