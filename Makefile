@@ -60,7 +60,7 @@ SIGNOFF_FLAGS ?=
 signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
-	$(MAKE) --no-print-directory checks SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k --no-print-directory checks SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json || { echo "signoff: not signed off, see $(SIGNOFF_OUT)"; status=1; }; \
 	[ $$status = 0 ] && echo "signoff: signed off, and every own check passed"; \
 	exit $$status

@@ -4,7 +4,8 @@ set rounds [flow_env FLOW_ECO_ROUNDS 3]
 
 # Repair from extracted parasitics, then reroute the nets that changed
 # Each round frees the test ports for the slew repair, as at global route, since sign-off holds their
-# trees to the same limits.
+# trees to the same limits. Slew is held 20% under the limit, because sign-off's extraction read 1.006 ns
+# on a net that this extraction put under the 10% margin of the SDC's 1.0 ns.
 for {set round 1} {$round <= $rounds} {incr round} {
     set status [repair_status]
     dict with status {}
@@ -22,7 +23,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         repair_antennas $kit(diode_cell) -ratio_margin 20
     }
     unset_case_analysis [get_ports $flow(test_ports)]
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 20 -cap_margin 10
     read_constraints
     set_propagated_clock [all_clocks]
     repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -hold_missed_only {*}$scope
