@@ -277,3 +277,80 @@ are set from the model's own results for that window.
      -
      - ``SINR_MIN`` reset value and field, other registers untouched by its
        writes, and 0x03C unmapped.
+
+Review of release 1.2
+---------------------
+
+Release 1.2 builds the block again with the function of 1.1, a tree of the
+block's own design and repairs changed by cause. The plan's 1.2 section was
+reviewed against the requirements, the released records and sign-off's
+documentation, and the review raised five cases, P1 to P5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The tree stage's estimate read 3.95 ns for the 1.1 tree, which reads
+       4.81 ns on sign-off's extraction after routing, so a tree judged at
+       that stage already meets the 4.0 ns bound.
+     - high
+     - Trees are ranked at the tree stage but accepted only on a routed
+       build, by the clock check on sign-off's extraction and by sign-off's
+       power and timing checks run with ``--only``.
+     - Every tree in runs/power_recovery.rst was routed and extracted. One
+       designed tree read 3.51 ns at the deepest register at the tree stage
+       and 4.23 ns on sign-off's extraction after routing (run t8), so the
+       stage figure ranked no tree. The clock check on run release-1.2 reads
+       3.68 ns. Passing.
+   * - P2
+     - 6d84ad6, signed off beside the limits of its time, reads 94.95 mW and
+       603,209 um2 against the 1.2 goals of 91.5 mW and 585,000 um2, and its
+       limits file no longer equals the lock.
+     - medium
+     - Each release keeps the verdict that it was given beside the limits of
+       its time, which its commit holds. The README's release table says so.
+     - The README's release table. No run.
+   * - P3
+     - Splitting ``line`` behind ``u_line_gate`` (448 flops) in the RTL
+       rewrites those blocks, so the mutant draw moves while the bench is
+       held fixed.
+     - medium
+     - The gates are split in the layout and the RTL stays 1.1's. The
+       equivalence checker pairs no clone with an RTL gate, so the proof
+       goes in two steps: the RTL against the routed netlist with each clone
+       merged into its original, and that netlist against the routed one.
+     - ``make equiv-final`` (both steps pass), sign-off's ``equiv`` and
+       ``rtl`` checks, and the mutant check on the unchanged RTL. A clone
+       rewired to another gate's enable fails the second step. Sign-off's
+       ``equiv`` and ``rtl`` checks passed on a layout with clones (run t18)
+       and in run release-1.2. Passing.
+   * - P4
+     - Run full1's shallower tree read 91.5 mW at the workload on an older
+       bench that reads about 0.7 mW low, so a tree alone is worth about
+       2.7 mW at the workload, not the 4 mW that the Clock group at ss
+       suggested.
+     - medium
+     - The goal stays at 91.5 mW, and the power of each change is read by
+       sign-off's power check on the routed layout, split by group with
+       ``make power-groups``.
+     - Sign-off's power check and ``make power-groups`` on release 1.1 and
+       run release-1.2 (runs/power_recovery.rst). The core tree and gates fell
+       from 10.07 to 7.73 mW, but the block reads 92.72 mW, so the goal
+       is missed and listed as open in ``tb/pending``.
+   * - P5
+     - 1,396 tree cells came from run leaf and 12 levels from run clocks,
+       and the clock check counted arrivals, not cells.
+     - low
+     - The clock check counts the core tree's cells from the pin to the
+       sinks, the RTL's gates apart, and gives levels. Its count on release
+       1.1, 1,369 cells and 15 levels, is the baseline, and the bound is
+       half of it.
+     - ``make check-clocks`` on release 1.1 (fails on 4.91 ns and 1,369
+       cells, as it must) and on run release-1.2 (662 cells, 9 levels,
+       3.68 ns). Passing.
