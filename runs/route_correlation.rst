@@ -1,7 +1,7 @@
 Routed slack estimate against sign-off
 ======================================
 
-The route stage's slack estimate at ss_100C_1v60 (build/flow/reports/final_rc_estimate_max_ss_100C_1v60.tsv) was compared with sign-off's extracted setup slack in the func mode (build/signoff/eliasite_srch/timing/func/ss_100C_1v60/sta.tsv), on the flow's 500 worst endpoints. The estimate uses the per-layer RC that the kit setup takes from the extraction rules. The check ran on commit 6d84ad6.
+The route stage's slack estimate at ss_100C_1v60 (build/flow/reports/final_rc_estimate_max_ss_100C_1v60.tsv) was compared with sign-off's extracted setup slack in the func mode (build/signoff/eliasite_srch/timing/func/ss_100C_1v60/sta.tsv), on the flow's 500 worst endpoints. The estimate uses the per-layer RC that the kit setup takes from the extraction rules. The check ran on commit 91d7db1.
 
 .. list-table::
    :header-rows: 1
@@ -13,15 +13,15 @@ The route stage's slack estimate at ss_100C_1v60 (build/flow/reports/final_rc_es
    * - Limit per endpoint
      - 0.640 ns
    * - Largest difference
-     - 0.587 ns
+     - 0.713 ns
    * - Mean difference
-     - 0.183 ns
+     - 0.169 ns
    * - Mean of estimate minus sign-off
-     - +0.091 ns
+     - -0.007 ns
    * - Endpoints over the limit
-     - 0
+     - 5
    * - Sign-off's 500 worst also in the flow's list
-     - 431
+     - 395
 
 The ten largest differences:
 
@@ -32,48 +32,48 @@ The ten largest differences:
      - Estimate (ns)
      - Sign-off (ns)
      - Difference (ns)
-   * - ``u_estimator.u_multiplier.partial_high[20]$_DFF_PP0_/D``
-     - 0.563
-     - 1.150
-     - -0.587
-   * - ``u_estimator.u_multiplier.partial_high[21]$_DFF_PP0_/D``
-     - 0.563
-     - 1.150
-     - -0.587
-   * - ``u_estimator.u_multiplier.partial_high[22]$_DFF_PP0_/D``
-     - 0.563
-     - 1.150
-     - -0.587
-   * - ``u_estimator.u_multiplier.partial_high[19]$_DFF_PP0_/D``
-     - 0.736
-     - 1.216
-     - -0.481
-   * - ``u_solver.g_multiplier[1].u_multiplier.result[37]$_DFF_PP0_/D``
-     - 0.735
-     - 1.209
-     - -0.474
-   * - ``u_delay_line.g_lane[4].u_lane.sums[1][15]$_DFF_PP0_/D``
-     - 0.617
-     - 0.156
-     - +0.461
-   * - ``u_delay_line.g_lane[4].u_lane.sums[1][16]$_DFF_PP0_/D``
-     - 0.835
-     - 0.375
-     - +0.460
-   * - ``u_delay_line.g_lane[4].u_lane.sums[1][14]$_DFF_PP0_/D``
-     - 0.962
-     - 0.511
-     - +0.451
-   * - ``u_delay_line.g_lane[4].u_lane.hold_sums[33]$_DFF_PP0_/D``
-     - 0.659
-     - 0.212
-     - +0.447
-   * - ``u_delay_line.g_lane[4].u_lane.hold_sums[34]$_DFF_PP0_/D``
-     - 0.876
-     - 0.433
-     - +0.444
+   * - ``u_solver.g_multiplier[5].u_multiplier.result[33]$_DFF_PP0_/D``
+     - 0.464
+     - 1.177
+     - -0.713
+   * - ``u_solver.g_multiplier[5].u_multiplier.result[35]$_DFF_PP0_/D``
+     - 0.165
+     - 0.869
+     - -0.704
+   * - ``u_solver.g_multiplier[5].u_multiplier.result[32]$_DFF_PP0_/D``
+     - 0.457
+     - 1.143
+     - -0.686
+   * - ``u_solver.g_multiplier[5].u_multiplier.result[34]$_DFF_PP0_/D``
+     - 0.453
+     - 1.127
+     - -0.675
+   * - ``u_solver.g_multiplier[5].u_multiplier.result[31]$_DFF_PP0_/D``
+     - 0.419
+     - 1.086
+     - -0.667
+   * - ``u_solver.g_multiplier[2].u_multiplier.result[32]$_DFF_PP0_/D``
+     - 0.508
+     - 0.981
+     - -0.473
+   * - ``u_solver.g_multiplier[2].u_multiplier.result[35]$_DFF_PP0_/D``
+     - 0.244
+     - 0.707
+     - -0.463
+   * - ``u_solver.g_multiplier[5].u_multiplier.result[37]$_DFF_PP0_/D``
+     - 0.162
+     - 0.623
+     - -0.461
+   * - ``u_solver.g_multiplier[4].u_multiplier.result[32]$_DFF_PP0_/D``
+     - 0.502
+     - 0.961
+     - -0.458
+   * - ``u_solver.g_multiplier[4].u_multiplier.result[31]$_DFF_PP0_/D``
+     - 0.570
+     - 1.018
+     - -0.448
 
-Result: PASS.
+Result: FAIL.
 
 Estimate against sign-off, before and after the RC fix
 ------------------------------------------------------

@@ -213,3 +213,89 @@ produce the figure.
      - 0
      - 603,209
      - eco_sinr_floor.rst
+   * - base
+     - 8c0d687, the folded sources through the 1.1 flow, THREADS=8
+     - sign-off's placement, slack, clocks and power
+     - +0.313
+     - 0
+     - +0.071
+     - -
+     - -
+     - 607,742
+     - power_recovery.rst
+   * - t15
+     - working tree after 487d940: designed tree, registers drawn to their
+       gates, repair after the tree on failing paths, THREADS=4
+     - sign-off's placement, parasitics, clocks, slack and power
+     - +0.077
+     - 0
+     - +0.081
+     - -
+     - -
+     - 595,516
+     - power_recovery.rst
+   * - t28
+     - working tree after 487d940: t15 with inverting taps and band leaves,
+       THREADS=4
+     - sign-off's placement, parasitics, clocks, slack and power
+     - +0.107
+     - 0
+     - +0.060
+     - -
+     - -
+     - 596,156
+     - power_recovery.rst
+   * - x4
+     - working tree after 487d940: t28 with gates and leaves sized, THREADS=4
+     - the same; clocks failed on 6 pins over 150 ps
+     - +0.146
+     - 0
+     - +0.091
+     - -
+     - -
+     - 595,059
+     - power_recovery.rst
+   * - r12
+     - c0017f1, THREADS=8
+     - the same; the project's clock check failed on 1.12 ns of spread among
+       the free registers
+     - +0.116
+     - 0
+     - +0.050
+     - -
+     - -
+     - 594,559
+     - power_recovery.rst
+   * - r12d
+     - e20d955, THREADS=8
+     - sign-off's placement, parasitics and clocks; the project's clock check
+       passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 594,211
+     - power_recovery.rst
+   * - rc1
+     - 04e8e9d, clean checkout
+     - make signoff, SIGNOFF FAIL on two slew pins over 1.0 ns (1.006 ns);
+       the correlation check failed, the checks after it did not run
+     - +0.164
+     - 0
+     - +0.103
+     - -
+     - 0
+     - 594,211
+     - power_recovery.rst
+   * - release-1.2
+     - 91d7db1, clean checkout
+     - make signoff, SIGNOFF OPEN (29 checks passed, the power and area goals
+       open); every own check passed but the correlation
+     - +0.176
+     - 0
+     - +0.103
+     - -
+     - 0
+     - 595,200
+     - power_recovery.rst
