@@ -307,7 +307,7 @@ documentation, and the review raised five cases, P1 to P5.
        designed tree read 3.51 ns at the deepest register at the tree stage
        and 4.23 ns on sign-off's extraction after routing (run t8), so the
        stage figure ranked no tree. The clock check on run release-1.2 reads
-       3.68 ns. Passing.
+       3.665 ns. Passing.
    * - P2
      - 6d84ad6, signed off beside the limits of its time, reads 94.95 mW and
        603,209 um2 against the 1.2 goals of 91.5 mW and 585,000 um2, and its
@@ -341,7 +341,7 @@ documentation, and the review raised five cases, P1 to P5.
        ``make power-groups``.
      - Sign-off's power check and ``make power-groups`` on release 1.1 and
        run release-1.2 (runs/power_recovery.rst). The core tree and gates fell
-       from 10.07 to 7.73 mW, but the block reads 92.72 mW, so the goal
+       from 10.07 to 7.73 mW, but the block reads 92.73 mW, so the goal
        is missed and listed as open in ``tb/pending``.
    * - P5
      - 1,396 tree cells came from run leaf and 12 levels from run clocks,
@@ -353,4 +353,4 @@ documentation, and the review raised five cases, P1 to P5.
        half of it.
      - ``make check-clocks`` on release 1.1 (fails on 4.91 ns and 1,369
        cells, as it must) and on run release-1.2 (662 cells, 9 levels,
-       3.68 ns). Passing.
+       3.665 ns). Passing.

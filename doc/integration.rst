@@ -165,9 +165,9 @@ arrival, from the same source.
      - ff_n40C_1v95
    * - ``core_clk``
      - 8,872
-     - 3.206
-     - 1.784
-     - 1.189
+     - 3.194
+     - 1.777
+     - 1.185
    * - ``fe_clk``
      - 333
      - 1.664
@@ -175,12 +175,12 @@ arrival, from the same source.
      - 0.601
    * - ``apb_pclk``
      - 100
-     - 1.305
-     - 0.713
-     - 0.477
+     - 1.304
+     - 0.712
+     - 0.476
 
 Release 1.2 builds the core clock's tree from the block's own plan, and its
-mean arrival at ss_100C_1v60 fell from 4.406 ns in release 1.1 to 3.206 ns.
+mean arrival at ss_100C_1v60 fell from 4.406 ns in release 1.1 to 3.194 ns.
 A top balanced to an earlier release's arrivals must be balanced again.
 
 The shift mode has the same arrivals.
