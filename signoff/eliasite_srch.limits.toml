@@ -115,12 +115,12 @@ value = "die_width_um / die_height_um"
 min = 1.55
 max = 1.65
 
-# Power and area recovery on the next base: the workload's power and the standard-cell area
-# below 1.1's 94.95 mW and 603,209 um2
+# Base for metal-only changes: the workload's power and the standard-cell area, spares included,
+# held to 1.2's figures with the spares' own share
 [[goal]]
 figure = "power_mw"
-max = 91.5
+max = 93.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 585000
+max = 607000
