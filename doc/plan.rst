@@ -675,6 +675,117 @@ The power grid is met4 vertical and met5 horizontal straps over met1 rails,
 with a met4/met5 ring as the block's supply pins. Signals route on met1 to
 met4. Static IR drop must stay within 3% per rail at 6 mW per SRAM macro.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 on, the block carries spare cells, so that a fix or a small
+feature after tapeout needs new metal masks only. The flow places them at the
+placement stage (``flow/spares.tcl``, with the block's settings in
+``blocks/eliasite_srch/spares.tcl``) in groups on a grid over the
+standard-cell regions. The regions follow from the macro rows and their 60 um
+channels, and no group stands in a channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent (um)
+     - Grid
+     - Farthest point from a grid point
+   * - South band
+     - (20.2, 21.8) to (2837.7, 455.8)
+     - 2 rows of 8, pitch 352.2 x 217.0
+     - 206.8 um
+   * - Lane band, to the path stores' east channel
+     - (20.2, 992.3) to (2647.0, 1242.4)
+     - 1 row of 8, pitch 328.4
+     - 206.4 um
+   * - East column
+     - (2647.0, 455.8) to (2837.7, 1781.6)
+     - 4 rows of 1, pitch 331.5
+     - 191.2 um
+   * - North-east corner, east of the energy profile
+     - (2310.3, 1242.4) to (2647.0, 1781.6)
+     - 2 rows of 1, pitch 269.6
+     - 215.6 um
+
+For each region the stage takes the count of rows and columns with the fewest
+points that keeps every point of the region within 225 um of a grid point,
+which leaves 25 um of the 250 um reach for a group's own spread. That gives 30
+groups, and every logic cell has a group within 250 um.
+
+Each group holds the cells below, about 16 logic gates with their own repair,
+since a change in metal alone can neither add nor resize a cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Area (um2)
+   * - ``sdfrtp_1``, the design's scan flop with reset
+     - 4
+     - 125.1
+   * - ``sdlclkp_1``, the spare clock gate
+     - 1
+     - 18.8
+   * - ``buf_4``
+     - 2
+     - 15.0
+   * - ``dlygate4sd3_1``, hold delay
+     - 2
+     - 20.0
+   * - ``inv_2``, ``nand2_1``, ``nor2_1``
+     - 3 each
+     - 33.8
+   * - ``a21oi_1``, ``o21ai_1``, ``mux2_1``
+     - 2 each
+     - 42.5
+   * - ``xor2_1``
+     - 1
+     - 8.8
+   * - ``diode_2``
+     - 4
+     - 10.0
+   * - ``conb_1``, tie cells
+     - 2
+     - 7.5
+   * - Group
+     - 31
+     - 281.5
+
+The 30 groups take 930 cells and 8,446 um2, within the spare budget of
+10,000 um2. Every spare cell and net is named ``spare_gNN_...``, and the checks
+and the tree script treat that pattern apart.
+
+Every data, scan and reset input of a spare is tied inactive by its group's
+tie cells, and every output is open. The spare flops sit behind the spare
+gate, whose ``GATE`` and ``SCE`` are tied low, so they draw no clock power. The
+gate's clock pin is on the core clock from the placement stage, so no check
+sees an unclocked gate. In the tree stage it hangs on a band leaf like any
+other gate, and drives its four flops with no leaf buffer, so the tree gains
+no cells. The spares are in no scan chain and are kept from repair, resizing
+and removal.
+
+The nearest group alone carries 4 flops, 16 gates, 2 buffers and 2 delay
+cells. A change of about 4 flops and 20 gates with its repair takes the rest
+from the next group, at most one grid pitch (352 um) farther. A change of the
+1.1 floor's size (89 cells before repair and 172 after) is beyond a
+metal-only change and needs a new base.
+
+A metal-only change uses the spares as follows:
+
+* To enable spare flops, rewire the gate's ``GATE`` from the low tie to the
+  change's enable, or to the group's high tie for a free-running register,
+  then wire ``D`` and ``Q``. ``RESET_B`` moves from the high tie to the core
+  domain's reset net where the register needs a reset. The flops stay out of
+  the scan chains.
+* To protect a long new net against the antenna rules without new diodes,
+  wire one of the group's ``diode_2`` cells to the gate end of the net, or
+  break the wire up to a higher layer near the gate.
+* To fix hold, route the path through the group's ``dlygate4sd3_1`` cells,
+  and use the ``buf_4`` cells to drive long new wires within the slew limit.
+
 Test
 ----
 

@@ -4,18 +4,39 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set check_failures 0
 
+# Take a spare flop's clock pin as held off, not untimed, where its own spare gate drives it from a clock
+# The gate's enable is tied low, so the timer holds the gated net at zero and lists the flops as unclocked.
+proc spare_flop_held {name} {
+    global block flow
+    if {![string match $flow(spare_prefix)* $name]} { return 0 }
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} { return 0 }
+    set gate [$driver getInst]
+    if {![string match $flow(spare_prefix)* [$gate getName]]} { return 0 }
+    foreach input [$gate getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        set pin [get_pins -quiet [$gate getName]/[[$input getMTerm] getName]]
+        if {[llength $pin] && [llength [get_property $pin clocks]]} { return 1 }
+    }
+    return 0
+}
+
 # Fail on every endpoint that the constraints leave untimed
 # An input port that drives nothing is listed once its delay has a reference pin, though no path ends there
 tee -variable setup_report {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
 set untimed 0
 set listed 0
+set spares_held 0
 foreach line [split $setup_report "\n"] {
     if {![regexp {^\s+(\S+)$} $line -> name]} continue
     incr listed
     set bterm [$block findBTerm $name]
     if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
         puts "checks: input $name drives nothing"
+    } elseif {[spare_flop_held $name]} {
+        incr spares_held
     } else {
+        if {[string match $flow(spare_prefix)* $name]} { puts "checks: FAIL spare $name is not held by a clocked spare gate" }
         incr untimed
     }
 }
@@ -23,7 +44,7 @@ if {$untimed || (!$listed && [string trim $setup_report] ne "")} {
     puts "checks: FAIL unconstrained endpoints, clocks or loops in $flow(sdc)"
     incr check_failures
 } else {
-    puts "checks: every endpoint constrained"
+    puts "checks: every endpoint constrained, $spares_held spare flops held off by their gates"
 }
 
 # Keep each macro placed, inside the core, on the manufacturing grid and clear of the others

@@ -18,7 +18,11 @@ source $flow(block)/clock.tcl
 set clock_cells [concat $kit(clock_buffers) $kit(clock_root)]
 set bare_nets {}
 foreach pin [all_registers -clock_pins] {
-    set net [[$block findITerm [get_full_name $pin]] getNet]
+    set iterm [$block findITerm [get_full_name $pin]]
+
+    # Spare flops hang on their spare gate alone, which holds them off until a change enables it
+    if {[string match $flow(spare_prefix)* [[$iterm getInst] getName]]} continue
+    set net [$iterm getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_cells} {
         dict set bare_nets [$net getName] 1

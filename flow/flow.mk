@@ -83,7 +83,7 @@ endef
 
 $(eval $(call layout_stage,floorplan,$(FLOW_NETLIST),flow/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pin_order.cfg))
 $(eval $(call layout_stage,pdn,$(FLOW_BUILD)/floorplan.odb,flow/pdn.tcl))
-$(eval $(call layout_stage,place,$(FLOW_BUILD)/pdn.odb,flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/checks.tcl))
+$(eval $(call layout_stage,place,$(FLOW_BUILD)/pdn.odb,flow/place.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/spares.tcl $(wildcard $(BLOCK_DIR)/spares.tcl) flow/checks.tcl))
 $(eval $(call layout_stage,cts,$(FLOW_BUILD)/place.odb,flow/cts.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/gate_split.tcl flow/checks.tcl))
 $(eval $(call layout_stage,route,$(FLOW_BUILD)/cts.odb,flow/route.tcl flow/scan_restitch.tcl flow/repair.tcl $(BLOCK_DIR)/eco.tcl))
 

@@ -55,6 +55,12 @@ foreach inst [$block getInsts] {
 }
 puts "place: $cleared cells moved off the soft blockages"
 
+# Add the block's spare groups, with every input tied, ahead of repair and legalization
+if {[file exists $flow(block)/spares.tcl]} {
+    source $flow(block)/spares.tcl
+    source flow/spares.tcl
+}
+
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports

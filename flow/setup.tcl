@@ -20,6 +20,9 @@ set flow(sdc) [flow_need FLOW_SDC]
 set flow(threads) [flow_env THREADS 4]
 source $flow(kit)/kit.tcl
 
+# Name spare cells by a prefix that the block may change
+set flow(spare_prefix) spare_
+
 # Read the block's settings, which give the corners and each stage's values
 source $flow(block)/setup.tcl
 

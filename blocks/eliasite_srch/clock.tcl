@@ -146,8 +146,14 @@ proc tree_buffer {cell prefix loads} {
     [tree_output $inst] connect $net
     foreach load $loads {
         set iterm [lindex $load 0]
+        set load_inst [$iterm getInst]
+
+        # Lift a spare's keep mark while its clock pin moves, since the database refuses the change
+        set kept [$load_inst isDoNotTouch]
+        $load_inst setDoNotTouch 0
         $iterm disconnect
         $iterm connect $net
+        $load_inst setDoNotTouch $kept
     }
     return [list [$inst findITerm A] $x $y]
 }
@@ -195,8 +201,11 @@ proc tree_leaves {sinks prefix} {
 }
 
 # Find the clock gates of every clock
+# Spare gates are left out: each drives its group's flops with no leaf, so that the tree gains no cells,
+# and joins a band leaf below like any other gate.
 set gates {}
 foreach inst [$block getInsts] {
+    if {[string match $flow(spare_prefix)* [$inst getName]]} continue
     if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
 set gates [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $gates]

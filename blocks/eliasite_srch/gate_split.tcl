@@ -54,9 +54,11 @@ proc split_regions {sinks span} {
 }
 
 # Find the clock gates on the core clock, by name
+# Spare gates are left out, since each holds its own four flops within one group and is never split.
 set gates {}
 foreach inst [$block getInsts] {
     if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+    if {[string match $flow(spare_prefix)* [$inst getName]]} continue
     set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
     if {$split_clock ni [lmap clock $clocks { get_full_name $clock }]} continue
     lappend gates $inst

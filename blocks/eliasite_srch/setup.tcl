@@ -47,6 +47,9 @@ set flow(scan_chains) {core_clk core_clk core_clk core_clk core_clk core_clk cor
 set flow(scan_band) 60
 set flow(synchronizers) {u_sync|reset_sync|\.stage[12]}
 
+# Spare cells: every spare cell and net is named by this prefix
+set flow(spare_prefix) spare_g
+
 # Clock tree and its repair
 set flow(hold_margin) [flow_env FLOW_HOLD_MARGIN 0.1]
 # Repair setup after the tree on the failing paths alone. A broad repair there resized about 4,000 cells
