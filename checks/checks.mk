@@ -11,6 +11,10 @@ CHECKS_BAD := $(CHECKS_BUILD)/bad
 FAULT := $(PYTHON) tests/cases/check_faults.py
 MARGINS := $(BLOCK_DIR)/margins.tcl
 
+# Name prefix of the spare cells, where the block's setting overrides the flow's
+SPARE_PREFIX = $(lastword $(shell sed -n 's/^set flow(spare_prefix) //p' flow/setup.tcl $(BLOCK_DIR)/setup.tcl))
+SPARE_FAULT = $(PYTHON) tests/cases/spare_pattern_faults.py --prefix $(SPARE_PREFIX)
+
 # Sign-off's output folders: a full run holds every figure, or give the folders of --only runs
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(FLOW_TOP)
 SIGNOFF_SLACK_OUT ?= $(SIGNOFF_OUT)
@@ -37,7 +41,7 @@ endef
     check-reset-spread check-reset-spread-bad check-dead-registers check-dead-registers-bad power-groups power-groups-bad
 
 checks: check-scan check-reset check-correlation check-margins check-clocks check-reset-domains check-reset-spread check-views \
-    check-dead-registers
+    check-dead-registers check-spares
 checks-bad: check-scan-bad check-reset-bad check-correlation-bad check-margins-bad check-clocks-bad check-reset-domains-bad \
     check-reset-spread-bad check-dead-registers-bad
 
@@ -61,21 +65,33 @@ check-scan-bad: $(CHECKS_BAD)/scan_swapped.v
 	$(call expect_failure,$(SCAN_LONG),FAIL chain 3:,chain 3 one flop longer,scan_length)
 	$(call expect_failure,$(SCAN_SWAPPED),scan: FAIL,two swapped scan inputs,scan_swap)
 
-# Four-state reset runs of the RTL and of the synthesized netlist
+# Four-state reset runs of the RTL, the synthesized netlist and the routed netlist
 RESET_MODELS := -DFUNCTIONAL -DUNIT_DELAY=\#0 $(CHECK_SRAM_MODELS) $(CHECK_CELL_MODELS)
 RESET = $(PYTHON) checks/reset_x.py --simulator "$(SIM_RUN)"
 RESET_NETLIST ?= $(SYNTH_DIR)/$(FLOW_TOP).v
+RESET_ROUTED_NETLIST ?= $(FLOW_BUILD)/final.v
+# The routed netlist's scan_out shows the last flop of each chain, which may be a register that no reset
+# clears (chain 9 ends on a FIFO word), so scan_out is reported there but not judged. Its spare flops stay
+# unknown, held off by their gates, and pass because they drive nothing.
+RESET_ROUTED = $(RESET) --unjudged scan_out
 
 check-reset:
 	$(RESET) --build $(CHECKS_BUILD)/reset/rtl --label RTL -- $(RESET_MODELS) $(RTL_SOURCES)
 	$(RESET) --build $(CHECKS_BUILD)/reset/netlist --label "synthesized netlist" -- $(RESET_MODELS) -nospecify $(RESET_NETLIST)
+	$(RESET_ROUTED) --build $(CHECKS_BUILD)/reset/routed --label "routed netlist" -- $(RESET_MODELS) -nospecify $(RESET_ROUTED_NETLIST)
 
 RESET_NO_VALID = $(RESET) --build $(CHECKS_BAD)/reset --label "RTL without the fgr_valid reset" -- $(RESET_MODELS) \
     $(patsubst rtl/%,$(CHECKS_BAD)/rtl/%,$(RTL_SOURCES))
 
+RESET_SPARE_READ = $(RESET_ROUTED) --build $(CHECKS_BAD)/reset_spare --label "routed netlist with a spare flop on fgr_valid" -- \
+    $(RESET_MODELS) -nospecify $(CHECKS_BAD)/spare_read.v
+
 check-reset-bad:
 	$(FAULT) reset-removed rtl $(CHECKS_BAD)/rtl
 	$(call expect_failure,$(RESET_NO_VALID),FAIL fgr_valid unknown,fgr_valid without a reset,reset)
+	$(SPARE_FAULT) spare-read $(RESET_ROUTED_NETLIST) $(CHECKS_BAD)/spare_read.v
+	$(call expect_failure,$(RESET_SPARE_READ),FAIL fgr_valid unknown,a held spare flop driving fgr_valid,reset_spare)
+	@rm -f $(CHECKS_BAD)/spare_read.v
 
 # Routed slack estimate against sign-off's extracted slack, 500 worst endpoints
 CORRELATION_ESTIMATE ?= $(FLOW_BUILD)/reports/final_rc_estimate_max_ss_100C_1v60.tsv
@@ -129,7 +145,7 @@ CLOCK_CHECK = $(PYTHON) checks/clock_floorplan.py --signoff $(SIGNOFF_PLACEMENT_
 # $(call CLOCK_WALK,DEF,FOLDER)
 CLOCK_WALK = CHECK_KIT=$(KIT_DIR) CHECK_DEF=$(1) CHECK_SPEF=$(CLOCK_SPEF) CHECK_SDC=$(CLOCK_SDC) CHECK_OUT=$(2)/arrivals.tsv \
     CHECK_TREE_CELLS=$(2)/tree_cells.tsv CHECK_SINKS=$(2)/sinks.tsv CHECK_MACRO_CLOCKS=$(2)/macro_clocks.tsv \
-    $(PNR_RUN) checks/clock_tree.tcl
+    CHECK_SPARE_PREFIX=$(SPARE_PREFIX) $(PNR_RUN) checks/clock_tree.tcl
 
 $(CLOCK_OUTPUTS) &: $(CLOCK_DEF) $(CLOCK_SPEF) $(CLOCK_SDC) checks/clock_tree.tcl
 	@mkdir -p $(CLOCK_BUILD)
@@ -149,11 +165,21 @@ check-clocks-bad: $(CLOCK_OUTPUTS)
 	$(FAULT) clock-and $(CLOCK_DEF) $(CHECKS_BAD)/clock_and.def
 	$(call expect_failure,$(call CLOCK_WALK,$(CHECKS_BAD)/clock_and.def,$(CHECKS_BAD)/clock),unknown cell on a clock: .*and2_4,an AND gate at the core clock's root,clock_and)
 	@rm -f $(CHECKS_BAD)/clock_and.def
+	$(SPARE_FAULT) spare-leaf $(CLOCK_DEF) $(CHECKS_BAD)/spare_leaf.def
+	$(call expect_failure,$(call CLOCK_WALK,$(CHECKS_BAD)/spare_leaf.def,$(CHECKS_BAD)/clock),spare gate .* drives clock_spare_leaf/A,a leaf buffer under a spare gate,clock_spare_leaf)
+	@rm -f $(CHECKS_BAD)/spare_leaf.def
+	$(SPARE_FAULT) gate-bare $(CLOCK_DEF) $(CHECKS_BAD)/gate_bare.def
+	$(call expect_failure,$(call CLOCK_WALK,$(CHECKS_BAD)/gate_bare.def,$(CHECKS_BAD)/clock),clock gate .* with no leaf buffer,a flop straight on a functional clock gate,clock_gate_bare)
+	@rm -f $(CHECKS_BAD)/gate_bare.def
+	$(SPARE_FAULT) spare-unclocked $(CLOCK_DEF) $(CHECKS_BAD)/spare_unclocked.def
+	$(call expect_failure,$(call CLOCK_WALK,$(CHECKS_BAD)/spare_unclocked.def,$(CHECKS_BAD)/clock),spare .*_gate0 .* is reached by no clock,a spare gate cut from its clock,clock_spare_unclocked)
+	@rm -f $(CHECKS_BAD)/spare_unclocked.def
 
-# Power by clock tree, registers, macros and other logic, from sign-off's power run
+# Power by clock tree, registers, spare cells, macros and other logic, from sign-off's power run
 # Not part of make checks: it needs a sign-off run with power, and it judges nothing but its inputs.
 POWER_INSTANCES ?= $(SIGNOFF_OUT)/power/instances.tsv
 POWER_GROUPS = $(PYTHON) checks/power_groups.py --tree-cells $(CLOCK_TREE_CELLS) --limits signoff/eliasite_srch.limits.toml \
+    --spare-prefix $(SPARE_PREFIX) \
     --liberty $(CHECK_KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
     --lef $(wildcard $(KIT_DIR)/lef/*.lef) $(CHECK_KIT_REF)/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef
 
@@ -187,8 +213,8 @@ check-reset-domains-bad:
 # Reset assertion spread of each domain on the routed layout, at both corners, against the period of the
 # fastest clock that receives the domain's reset notice
 RESET_SPREAD_DOMAINS := core_rst_n core_clk {apb_pclk fe_clk} fe_rst_n fe_clk core_clk apb_presetn apb_pclk core_clk
-RESET_SPREAD = CHECK_KIT=$(KIT_DIR) CHECK_DEF=$(CLOCK_DEF) CHECK_SDC=$(CLOCK_SDC) CHECK_DOMAINS="$(RESET_SPREAD_DOMAINS)" \
-    CHECK_CORNER=$(1) CHECK_SPEF=$(2) $(PNR_RUN) checks/reset_spread.tcl
+RESET_SPREAD = CHECK_KIT=$(KIT_DIR) CHECK_DEF=$(or $(3),$(CLOCK_DEF)) CHECK_SDC=$(CLOCK_SDC) CHECK_DOMAINS="$(RESET_SPREAD_DOMAINS)" \
+    CHECK_CORNER=$(1) CHECK_SPEF=$(2) CHECK_SPARE_PREFIX=$(SPARE_PREFIX) $(PNR_RUN) checks/reset_spread.tcl
 
 check-reset-spread:
 	@mkdir -p $(CHECKS_BUILD)
@@ -202,6 +228,9 @@ check-reset-spread-bad:
 	@mkdir -p $(CHECKS_BAD)
 	$(FAULT) reset-net-slow $(SIGNOFF_SLACK_OUT)/parasitics/ss_100C_1v60.spef $(CHECKS_BAD)/reset_slow.spef
 	$(call expect_failure,$(call RESET_SPREAD,ss_100C_1v60,$(CHECKS_BAD)/reset_slow.spef),core_rst_n.*FAIL,a core reset leaf slowed 100000 times,reset_spread)
+	$(SPARE_FAULT) spare-clear-open $(CLOCK_DEF) $(CHECKS_BAD)/spare_clear_open.def
+	$(call expect_failure,$(call RESET_SPREAD,ss_100C_1v60,$(SIGNOFF_SLACK_OUT)/parasitics/ss_100C_1v60.spef,$(CHECKS_BAD)/spare_clear_open.def),RESET_B has no arrival,a spare flop's clear cut from its tie,reset_spread_spare)
+	@rm -f $(CHECKS_BAD)/spare_clear_open.def
 
 # Registers that reach no output port and no macro input
 # Read the synthesized netlist, because the scan chains of the layout carry every flop to scan_out.

@@ -4,6 +4,7 @@
 import argparse
 import csv
 import json
+import math
 import re
 import sys
 from collections import Counter, defaultdict
@@ -14,6 +15,7 @@ from settings import read_settings, setting
 TAG = "clocks"
 TREE_COLUMNS = ["clock", "instance", "master", "kind", "level"]
 SINK_COLUMNS = ["clock", "pin", "master", "kind", "level"]
+CELL_KINDS = ("tree", "gate", "spare gate")
 
 
 def fail(message):
@@ -69,19 +71,22 @@ def number(text, path, kind=float):
 def read_arrivals(path):
     clocks = defaultdict(lambda: defaultdict(list))
     for row in read_table(path, ["clock", "root", "pin", "latency_ns"]):
-        clocks[row["clock"]][row["root"]].append((number(row["latency_ns"], path), row["pin"]))
+        latency = number(row["latency_ns"], path)
+        if not math.isfinite(latency):
+            fail(f"{row['pin']} has no clock arrival ({row['latency_ns']}) in {path}")
+        clocks[row["clock"]][row["root"]].append((latency, row["pin"]))
     if not clocks:
         fail(f"{path} lists no register clock pins")
     return clocks
 
 
-# The walk from the clock port: tree cells and gates with their level, and the pins that end it
+# The walk from the clock port: tree cells, gates and spare gates with their level, and the pins that end it
 def read_tree(clock, cells_path, sinks_path):
     cells = [row for row in read_table(cells_path, TREE_COLUMNS) if row["clock"] == clock]
     sinks = [row for row in read_table(sinks_path, SINK_COLUMNS) if row["clock"] == clock]
     for row in cells:
-        if row["kind"] not in ("tree", "gate"):
-            fail(f"{cells_path} gives {row['instance']} the kind {row['kind']!r}, not tree or gate")
+        if row["kind"] not in CELL_KINDS:
+            fail(f"{cells_path} gives {row['instance']} the kind {row['kind']!r}, not {', '.join(CELL_KINDS)}")
         number(row["level"], cells_path, int)
     registers = [number(row["level"], sinks_path, int) for row in sinks if row["kind"] == "register clock"]
     if not cells or not registers:
@@ -163,6 +168,9 @@ def main():
     cells, sinks, registers = read_tree(clock, args.tree_cells, args.sinks)
     tree = [row for row in cells if row["kind"] == "tree"]
     gates = [row for row in cells if row["kind"] == "gate"]
+    spare_gates = [row for row in cells if row["kind"] == "spare gate"]
+    spare_flops = [row for row in sinks if row["kind"] == "spare register clock"]
+    sinks = [row for row in sinks if row["kind"] != "spare register clock"]
     cells_ok = len(tree) <= cell_bound
     print(f"{TAG}: {clock + ' tree cells':<34} {len(tree):9d} {f'{cell_bound:.0f}':>14}  "
           f"{'pass' if cells_ok else 'FAIL'}")
@@ -176,6 +184,10 @@ def main():
         print(f"{TAG}:   {kind:<32} {count:9d}")
     print(f"{TAG}: {clock + ' register levels, most':<34} {max(registers):9d} {'-':>14}  reported")
     print(f"{TAG}: {clock + ' register levels, mean':<34} {sum(registers) / len(registers):9.2f} {'-':>14}  reported")
+
+    # Spare gates and their flops stay out of the bound and the figures above, since a tied enable holds them off
+    print(f"{TAG}: {clock + ' spare gates':<34} {len(spare_gates):9d} {'-':>14}  reported")
+    print(f"{TAG}: {clock + ' spare flops':<34} {len(spare_flops):9d} {'-':>14}  reported")
     if not cells_ok:
         misses.append(f"{clock} tree cells")
 

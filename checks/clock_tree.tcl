@@ -14,6 +14,8 @@ read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(CHECK_SPEF)
 set block [ord::get_db_block]
+set spare_prefix $::env(CHECK_SPARE_PREFIX)
+if {$spare_prefix eq ""} { error "clock_tree: no spare cell prefix given" }
 
 # List the drivers that the parasitics leave out
 tee -variable annotation {report_parasitic_annotation -report_unannotated}
@@ -45,22 +47,9 @@ proc tree_root {net} {
     return $root
 }
 
-# Write each register's clock, tree root and latest arrival
-set out [open $::env(CHECK_OUT) w]
-puts $out "clock\troot\tpin\tlatency_ns"
-foreach clock [all_clocks] {
-    set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set iterm [$block findITerm [get_full_name $pin]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "clock_tree: no net on [get_full_name $pin]" }
-        puts $out [format "%s\t%s\t%s\t%.4f" [get_name $clock] [tree_root [$iterm getNet]] [get_full_name $pin] \
-            [get_property $pin arrival_max_rise]]
-        incr count
-    }
-    puts "clock_tree: [get_name $clock]: $count register clock pins"
+proc is_spare {name} {
+    return [string match $::spare_prefix* $name]
 }
-close $out
-puts "clock_tree: wrote $::env(CHECK_OUT)"
 
 # Note the register clock pins and the masters that own them
 set register_clocks [dict create]
@@ -79,6 +68,8 @@ set sinks_out [open $::env(CHECK_SINKS) w]
 puts $sinks_out "clock\tpin\tmaster\tkind\tlevel"
 set unknown {}
 set miscounted {}
+set misplaced {}
+set spares_reached [dict create]
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set nets {}
@@ -87,6 +78,8 @@ foreach clock [all_clocks] {
     }
     set cells 0
     set registers 0
+    set spare_gates 0
+    set spare_flops 0
     while {[llength $nets]} {
         set nets [lassign $nets net level]
         foreach bterm [$net getBTerms] {
@@ -113,14 +106,56 @@ foreach clock [all_clocks] {
                 }
             }
 
-            # Pass through a tree cell, or a gate by its clock pin
+            # Stop at a spare gate, whose loads must be spare flops' clock pins with no leaf between
+            # Its enable is tied low, so a buffer below it would be a tree cell that no register needs, and
+            # any other load would be a register that never sees a clock.
             set kind $kind_of($master)
-            if {$kind eq "tree" || ($kind eq "gate" && [[$iterm getMTerm] getName] eq "CLK")} {
+            set by_clock [expr {$kind eq "gate" && [[$iterm getMTerm] getName] eq "CLK"}]
+            if {$by_clock && [is_spare $instance]} {
+                puts $cells_out [join [list $name $instance $master "spare gate" [expr {$level + 1}]] \t]
+                dict set spares_reached $instance 1
+                incr spare_gates
+                foreach output [$inst getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                    foreach load [[$output getNet] getITerms] {
+                        if {![$load isInputSignal]} continue
+                        set load_instance [string map {\\ {}} [[$load getInst] getName]]
+                        set load_master [[[$load getInst] getMaster] getName]
+                        set load_pin $load_instance/[[$load getMTerm] getName]
+                        if {[dict exists $register_clocks $load_pin] && [is_spare $load_instance]} {
+                            puts $sinks_out [join [list $name $load_pin $load_master "spare register clock" [expr {$level + 1}]] \t]
+                            dict set spares_reached $load_instance 1
+                            incr spare_flops
+                        } else {
+                            lappend misplaced "spare gate $instance drives $load_pin ($load_master), not a spare flop's clock pin"
+                        }
+                    }
+                }
+                continue
+            }
+
+            # Pass through a tree cell, or a gate by its clock pin
+            if {$kind eq "tree" || $by_clock} {
                 puts $cells_out [join [list $name $instance $master $kind [expr {$level + 1}]] \t]
                 incr cells
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] [expr {$level + 1}] }
                 }
+                continue
+            }
+
+            # Take a register only from a leaf, never straight from a gate
+            # The tree builder puts a leaf under every gate but the spares, so a bare one is a tree left
+            # unfinished or a spare gate under another name.
+            set driver [$net getFirstOutput]
+            if {[dict exists $register_clocks $pin] && $driver ne "NULL"
+                    && [regexp {__s?dlclkp_\d+$} [[[$driver getInst] getMaster] getName]]} {
+                lappend misplaced "clock gate [string map {\\ {}} [[$driver getInst] getName]] drives $pin with no leaf buffer"
+            }
+
+            # Take a spare flop only from its spare gate
+            if {[dict exists $register_clocks $pin] && [is_spare $instance]} {
+                lappend misplaced "spare flop pin $pin hangs on [$net getName], not on a spare gate's output"
                 continue
             }
 
@@ -140,9 +175,13 @@ foreach clock [all_clocks] {
         }
     }
     puts "clock_tree: $name: $cells tree cells and gates, $registers register and macro clock pins reached from the port"
+    if {$spare_gates} { puts "clock_tree: $name: $spare_gates spare gates and $spare_flops spare flops, counted apart" }
 
-    # Compare the walk with the timer's own list of the clock's registers
-    set timed [llength [all_registers -clock $clock -clock_pins]]
+    # Compare the walk with the timer's own list of the clock's registers, spares apart
+    set timed 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![is_spare [get_full_name $pin]]} { incr timed }
+    }
     if {$registers != $timed} {
         puts "clock_tree: $name reaches $registers register clock pins through its tree, but the timer counts $timed"
         lappend miscounted $name
@@ -150,11 +189,48 @@ foreach clock [all_clocks] {
 }
 close $cells_out
 close $sinks_out
+
+# Find the spare gates and flops that no clock reached
+foreach inst [$block getInsts] {
+    set instance [string map {\\ {}} [$inst getName]]
+    if {![is_spare $instance] || [dict exists $spares_reached $instance]} continue
+    set master [[$inst getMaster] getName]
+    if {[regexp {__s?dlclkp_\d+$} $master] || [dict exists $sequential $master]} {
+        lappend misplaced "spare $instance ($master) is reached by no clock through a spare gate"
+    }
+}
+
 foreach entry [lrange $unknown 0 19] { puts "clock_tree: unknown cell on a clock: $entry" }
-if {[llength $unknown] || [llength $miscounted]} {
-    error "clock_tree: [llength $unknown] clock loads of unknown cells, [llength $miscounted] clocks miscounted"
+foreach entry [lrange $misplaced 0 19] { puts "clock_tree: $entry" }
+if {[llength $unknown] || [llength $miscounted] || [llength $misplaced]} {
+    error "clock_tree: [llength $unknown] clock loads of unknown cells, [llength $miscounted] clocks miscounted,\
+        [llength $misplaced] spare cells or gates out of their pattern"
 }
 puts "clock_tree: wrote $::env(CHECK_TREE_CELLS) and $::env(CHECK_SINKS)"
+
+# Write each register's clock, tree root and latest arrival
+# Spare flops are left out, since their gate's enable is tied low and the timer gives them no arrival or a
+# constant one, which must not move the insertion delay or the skew.
+set out [open $::env(CHECK_OUT) w]
+puts $out "clock\troot\tpin\tlatency_ns"
+foreach clock [all_clocks] {
+    set count 0
+    set held 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "clock_tree: no net on [get_full_name $pin]" }
+        if {[is_spare [[$iterm getInst] getName]]} {
+            incr held
+            continue
+        }
+        puts $out [format "%s\t%s\t%s\t%.4f" [get_name $clock] [tree_root [$iterm getNet]] [get_full_name $pin] \
+            [get_property $pin arrival_max_rise]]
+        incr count
+    }
+    puts "clock_tree: [get_name $clock]: $count register clock pins, $held spare flop clock pins left out"
+}
+close $out
+puts "clock_tree: wrote $::env(CHECK_OUT)"
 
 # Compare each macro's clock pins with the registers that capture its read data, by late rising arrival
 set macros_out [open $::env(CHECK_MACRO_CLOCKS) w]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sign-off's power and the standard-cell area, by clock tree, registers, macros and other logic."""
+"""Sign-off's power and the standard-cell area, by clock tree, registers, spare cells, macros and other logic."""
 
 import argparse
 import csv
@@ -15,7 +15,8 @@ POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "
 TREE_COLUMNS = ["clock", "instance", "master", "kind", "level"]
 FILL_CLASSES = ("CORE SPACER", "CORE WELLTAP")
 CORE_CLOCK = "core_clk"
-OTHER_GROUPS = ["registers", "SRAM macros", "other logic", "fill and tap"]
+SPARES = "spare cells"
+OTHER_GROUPS = ["registers", SPARES, "SRAM macros", "other logic", "fill and tap"]
 
 
 def fail(message):
@@ -87,6 +88,7 @@ def main():
     parser.add_argument("--tree-cells", required=True, help="the clock check's tree_cells.tsv")
     parser.add_argument("--liberty", required=True, help="the standard cells' Liberty file")
     parser.add_argument("--lef", required=True, nargs="+")
+    parser.add_argument("--spare-prefix", required=True, help="the start of every spare cell's name")
     parser.add_argument("--limits", help="sign-off's limits, for the power that it adds to each macro")
     parser.add_argument("--signoff", help="sign-off's report.json, whose total the groups must match")
     args = parser.parse_args()
@@ -96,6 +98,8 @@ def main():
     cells = read_liberty(args.liberty)
     clock_groups = {}
     for _, row in read_table(args.tree_cells, TREE_COLUMNS):
+        if row["instance"].startswith(args.spare_prefix):
+            continue
         if row["clock"] != CORE_CLOCK:
             clock_groups[row["instance"]] = f"{row['clock']} tree and gates"
         elif row["kind"] == "tree":
@@ -112,10 +116,14 @@ def main():
     print(f"{TAG}: {len(masters)} masters, {len(cells)} Liberty cells, {len(clock_groups)} clock tree cells and gates")
 
     # Sort each instance into its group
+    # Put every spare cell, spare gates included, into a group of its own
+    # A tied enable holds the spares off, so their power is little more than the spare gates' clock pins.
     power = defaultdict(float)
     area = defaultdict(float)
     count = defaultdict(int)
     added = 0.0
+    spare_gates = 0
+    spare_gate_power = 0.0
     found = set()
     for line, row in read_table(args.power, POWER_COLUMNS):
         try:
@@ -127,7 +135,12 @@ def main():
         if master not in masters:
             fail(f"{instance}: no LEF macro {master}")
         size, kind = masters[master]
-        if instance in clock_groups:
+        if instance.startswith(args.spare_prefix):
+            group = SPARES
+            if cells.get(master) == "gate":
+                spare_gates += 1
+                spare_gate_power += total
+        elif instance in clock_groups:
             group = clock_groups[instance]
             found.add(instance)
         elif kind.startswith("BLOCK"):
@@ -161,6 +174,7 @@ def main():
     clock_power = sum(power[group] for group in tree_groups)
     cell_area = sum(area.values()) - area["SRAM macros"] - area["fill and tap"]
     print(f"{TAG}: clock trees and gates {clock_power:.3f} mW, standard cells without fill and tap {cell_area:,.0f} um2")
+    print(f"{TAG}: spare cells {power[SPARES]:.3f} mW, {spare_gate_power:.3f} mW of it in {spare_gates} spare clock gates")
     if added:
         print(f"{TAG}: the SRAM macros' power holds {added:.3f} mW that sign-off adds to their own")
 

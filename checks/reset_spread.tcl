@@ -13,6 +13,9 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(CHECK_SPEF)
+set block [ord::get_db_block]
+set spare_prefix $::env(CHECK_SPARE_PREFIX)
+if {$spare_prefix eq ""} { error "reset_spread: no spare cell prefix given" }
 
 # Time the assertion through each synchronizer's clear-to-output arc
 # Static timing stops at a register's clear pin unless these arcs are enabled, and the SDC's bound on the
@@ -29,8 +32,19 @@ foreach {port clock receivers} $::env(CHECK_DOMAINS) {
     set first_pin ""
     set last_pin ""
     set count 0
+    set spares 0
     foreach pin [all_registers -clock $clock -async_pins] {
         set name [get_full_name $pin]
+
+        # Leave out a spare flop whose clear is tied off, since no reset port reaches it until a change wires it
+        if {[string match $spare_prefix* $name]} {
+            set net [[$block findITerm $name] getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver ne "NULL" && [regexp {__conb_\d+$} [[[$driver getInst] getMaster] getName]]} {
+                incr spares
+                continue
+            }
+        }
         tee -variable arrivals -quiet [list report_arrival $pin]
 
         # Take the unclocked falling arrival, which only the reset port launches
@@ -64,6 +78,7 @@ foreach {port clock receivers} $::env(CHECK_DOMAINS) {
         $corner $port $count $clock $earliest $latest $spread $period [join $receivers ", "] $verdict]
     puts "reset_spread:   earliest $first_pin"
     puts "reset_spread:   latest $last_pin"
+    if {$spares} { puts "reset_spread:   $spares spare flops with their clear tied off left out" }
 }
 
 if {$failed} {

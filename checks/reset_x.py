@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import shlex
 import signal
 import subprocess
@@ -22,6 +23,8 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--label", required=True)
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--unjudged", action="append", default=[], metavar="OUTPUT",
+                        help="an output whose unknown samples are reported but do not fail the run")
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
 
@@ -51,13 +54,34 @@ def main():
             fail(f"the simulation ran past {args.timeout} s, see {log}")
     seconds = time.time() - start
 
-    # Read the testbench's own lines
+    # Read the testbench's line for each output and its verdict
     lines = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("RESETX ")]
+    outputs = {}
     for line in lines:
-        print(f"reset: {line[7:]}")
-    if status or not lines or lines[-1] != "RESETX PASS" or any(" FAIL " in f" {line} " for line in lines):
+        match = re.match(r"RESETX (FAIL )?(\S+) (known|unknown) in ", line)
+        if match:
+            outputs[match.group(2)] = not match.group(1)
+    for name in args.unjudged:
+        if name not in outputs:
+            fail(f"{args.label}: the testbench reports no output {name}")
+    unknown = [name for name, known in outputs.items() if not known]
+    judged = [name for name in unknown if name not in args.unjudged]
+    verdict = f"RESETX FAIL {len(unknown)} outputs unknown after reset" if unknown else "RESETX PASS"
+
+    # Report an unjudged output's unknowns, and the testbench's verdict only where a judged output fails
+    for line in lines:
+        match = re.match(r"RESETX FAIL (\S+) (unknown in .*)", line)
+        if match and match.group(1) in args.unjudged:
+            print(f"reset: {match.group(1)} {match.group(2)}, not judged")
+        elif line != verdict or judged or not unknown:
+            print(f"reset: {line[7:]}")
+    others = [line for line in lines[:-1] if " FAIL " in f" {line} " and not re.match(r"RESETX FAIL \S+ unknown in ", line)]
+    if status or not outputs or lines[-1] != verdict or judged or others:
         fail(f"{args.label}: status {status} after {seconds:.0f} s, see {log}")
-    print(f"reset: {args.label}: every output known after each reset ({seconds:.0f} s)")
+    if unknown:
+        print(f"reset: {args.label}: every judged output known after each reset, {', '.join(unknown)} not judged ({seconds:.0f} s)")
+    else:
+        print(f"reset: {args.label}: every output known after each reset ({seconds:.0f} s)")
 
 
 if __name__ == "__main__":

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed layout."""
+"""Floorplan, scan and spare check of a layout."""
 
 import argparse
 import fnmatch
+import math
 import re
 import sys
 
@@ -21,6 +22,13 @@ SAMPLE_MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
 PATH_MACRO = "sky130_sram_1kbyte_1rw1r_32x256_8"
 # Pins that carry a clock from input to output, to trace flops to their clock port
 CLOCK_THROUGH = {"CLK": "GCLK", "A": ("X", "Y")}
+REPAIR = re.compile(r"^(rebuffer|load_slew|input|output|split|wire|max_length|place|gain|fanout|clone|hold|tie)")
+TREE_MASTER = re.compile(r"__clk(buf|inv|dlybuf)")
+SPARE_SPAN_UM = 60.0
+
+# Leave out of the spares' reach the tree and later repair cells by name, and physical cells and ties by master
+ADDED = re.compile(r"^(clock_|clkbuf_|max_cap|antbuf|antload)")
+NO_LOGIC = re.compile(r"__(fill|decap|tapvpwrvgnd|diode|conb)_")
 
 misses = []
 
@@ -132,6 +140,7 @@ def parse_def(path):
 def parse_lef_sizes(paths):
     sizes = {}
     pins = {}
+    kinds = {}
     for path in paths:
         text = read(path)
         for name, body in re.findall(r"^MACRO (\S+)(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
@@ -140,11 +149,15 @@ def parse_lef_sizes(paths):
                 fail_input(f"{path}: MACRO {name} has no SIZE")
             sizes[name] = (float(size.group(1)), float(size.group(2)))
             pins[name] = {}
-            for pin, pin_body in re.findall(r"PIN (\S+)(.*?)END \1", body, re.S):
+            kinds[name] = {}
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.S | re.M):
                 rect = re.search(r"RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)", pin_body)
                 if rect:
                     pins[name][pin] = tuple(float(v) for v in rect.groups())
-    return sizes, pins
+                direction = re.search(r"DIRECTION (\w+)", pin_body)
+                use = re.search(r"USE (\w+)", pin_body)
+                kinds[name][pin] = (direction.group(1) if direction else "INOUT", use.group(1) if use else "SIGNAL")
+    return sizes, pins, kinds
 
 
 def pin_edge(rect, width, height, orient):
@@ -183,33 +196,42 @@ def pin_order(path, ports):
     return order
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--floorplan-def", required=True)
-    parser.add_argument("--floorplan-log", required=True)
-    parser.add_argument("--pin-order", required=True)
-    parser.add_argument("--macro-lefs", nargs="+", required=True)
-    parser.add_argument("--cell-lef", required=True)
-    parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--settings", default="blocks/eliasite_srch/setup.tcl", help="the block's flow settings")
-    args = parser.parse_args()
+def macro_boxes(components, sizes):
+    macros = {n: c for n, c in components.items() if c["master"] in (SAMPLE_MACRO, PATH_MACRO)}
+    boxes = {}
+    for name, comp in macros.items():
+        w, h = sizes[comp["master"]]
+        if comp["orient"] in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        boxes[name] = (comp["x"], comp["y"], comp["x"] + w, comp["y"] + h)
+    return macros, boxes
 
-    say(f"reading {args.def_path}")
-    design = parse_def(args.def_path)
-    sizes, macro_pins = parse_lef_sizes(args.macro_lefs + [args.cell_lef])
-    read(args.tech_lef)
+
+def center(comp, sizes):
+    w, h = sizes[comp["master"]]
+    return comp["x"] + w / 2, comp["y"] + h / 2
+
+
+def channel_boxes(boxes):
+    return [(b[0] - CHANNEL_UM, b[1] - CHANNEL_UM, b[2] + CHANNEL_UM, b[3] + CHANNEL_UM) for b in boxes.values()]
+
+
+def in_channel(point, channels):
+    return any(c[0] < point[0] < c[2] and c[1] < point[1] < c[3] for c in channels)
+
+
+def setting(path, pattern, what):
+    found = re.search(pattern, read(path), re.M)
+    if not found:
+        fail_input(f"{path}: no {what}")
+    return found.group(1)
+
+
+def check_utilization(args, design, sizes):
+    say("utilization")
     components = design["components"]
     core = design["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    for name, comp in components.items():
-        if comp["master"] not in sizes:
-            fail_input(f"no LEF size for {comp['master']} ({name})")
-        if comp["x"] is None:
-            miss(f"{name} is not placed")
-
-    # Utilization
-    say("utilization")
     log = read(args.floorplan_log)
     found = re.search(r"starting utilization ([\d.]+)%", log)
     if not found:
@@ -232,15 +254,11 @@ def main():
     if abs(width / height - 1.6) > 0.02:
         miss(f"core aspect {width / height:.3f} is not 1.6")
 
-    # Macros: rows, orientation, grid, channels and the edges of their read ports
+
+# Macros: rows, orientation, grid, channels and the edges of their read ports
+def check_macros(design, sizes, macro_pins, macros, boxes):
     say("macros")
-    macros = {n: c for n, c in components.items() if c["master"] in (SAMPLE_MACRO, PATH_MACRO)}
-    boxes = {}
-    for name, comp in macros.items():
-        w, h = sizes[comp["master"]]
-        if comp["orient"] in ("E", "W", "FE", "FW"):
-            w, h = h, w
-        boxes[name] = (comp["x"], comp["y"], comp["x"] + w, comp["y"] + h)
+    core = design["core"]
     energy = [n for n in macros if macros[n]["master"] == SAMPLE_MACRO and re.search(r"energy|(^|[./])u_ep[./]", n)]
     samples = sorted(n for n in macros if macros[n]["master"] == SAMPLE_MACRO and n not in energy)
     paths = sorted(n for n in macros if macros[n]["master"] == PATH_MACRO)
@@ -286,31 +304,36 @@ def main():
             if max(gap_x, gap_y) < CHANNEL_UM - 0.01:
                 miss(f"{name} and {other} are {max(gap_x, gap_y):.2f} um apart")
 
-    # Keep-outs: the channels' soft blockages keep global placement out, but legalization may push a few cells to
-    # their edges, so at most 0.1% of the placed cells may be netlist logic there; taps and repair buffers may stand there
+
+# Keep-outs: the channels' soft blockages keep global placement out, but legalization may push a few cells to
+# their edges, so at most 0.1% of the placed cells may be netlist logic there; taps and repair buffers may stand there
+def check_channels(design, sizes, macros, boxes, spare):
     say("channels")
-    channels = [(b[0] - CHANNEL_UM, b[1] - CHANNEL_UM, b[2] + CHANNEL_UM, b[3] + CHANNEL_UM) for b in boxes.values()]
-    repair = re.compile(r"^(rebuffer|load_slew|input|output|split|wire|max_length|place|gain|fanout|clone|hold|tie)")
+    components = design["components"]
+    channels = channel_boxes(boxes)
     inside = []
     for name, comp in components.items():
         if name in macros or comp["master"] == TAP_MASTER or comp["x"] is None:
             continue
-        w, h = sizes[comp["master"]]
-        cx, cy = comp["x"] + w / 2, comp["y"] + h / 2
-        if any(c[0] < cx < c[2] and c[1] < cy < c[3] for c in channels):
+        if in_channel(center(comp, sizes), channels):
             inside.append(name)
     macro_nets = {net for net, connections in design["nets"].items() if any(inst in macros for inst, _ in connections)}
     on_macro = {inst for net in macro_nets for inst, _ in design["nets"][net]}
-    logic = [n for n in inside if not repair.match(n) and n not in on_macro]
+
+    # Leave spares out of the allowance, because they are placed on purpose and the spare check allows none here
+    spares_inside = [n for n in inside if spare(n)]
+    logic = [n for n in inside if not REPAIR.match(n) and n not in on_macro and not spare(n)]
     placed = sum(1 for name, comp in components.items()
-                 if name not in macros and comp["master"] != TAP_MASTER and comp["x"] is not None)
+                 if name not in macros and comp["master"] != TAP_MASTER and comp["x"] is not None and not spare(name))
     allowed = int(0.001 * placed)
     say(f"{len(inside)} cells in the channels, {len(logic)} of them netlist logic not wired to a macro pin "
-        f"(at most {allowed}, 0.1% of {placed} placed cells)")
+        f"(at most {allowed}, 0.1% of {placed} placed cells), and {len(spares_inside)} spare cells")
     if len(logic) > allowed:
         miss(f"{len(logic)} netlist cells stand in the macro channels, such as {', '.join(sorted(logic)[:3])}")
 
-    # Pins: all signals on the south edge, in the pin file's order; supplies only on the ring
+
+# Pins: all signals on the south edge, in the pin file's order; supplies only on the ring
+def check_pins(args, design):
     say("pins")
     pins = design["pins"]
     die = design["die"]
@@ -342,14 +365,15 @@ def main():
             if not pin["shapes"] or not layers <= SUPPLY_PIN_LAYERS or len(pin["shapes"]) > 4:
                 miss(f"supply pin {name} is not the met4/met5 ring alone ({len(pin['shapes'])} shapes on {sorted(layers)})")
 
-    # Routing layers: the flow's settings and the layout
+
+# Routing layers: the flow's settings and the layout
+def check_layers(args, design):
     say("routing layers")
-    script = read(args.settings)
-    setting = re.search(r"set flow\(routing_layers\) \{-signal (\S+)-(\S+) -clock (\S+)-(\S+)\}", script)
-    if not setting:
+    setting_found = re.search(r"set flow\(routing_layers\) \{-signal (\S+)-(\S+) -clock (\S+)-(\S+)\}", read(args.settings))
+    if not setting_found:
         fail_input(f"{args.settings}: no routing layers")
-    if not set(setting.groups()) <= SIGNAL_LAYERS:
-        miss(f"routing layers {setting.group(0)} reach beyond met1 to met4")
+    if not set(setting_found.groups()) <= SIGNAL_LAYERS:
+        miss(f"routing layers {setting_found.group(0)} reach beyond met1 to met4")
     for net, layers in design["net_layers"].items():
         if layers - SIGNAL_LAYERS - {"li1"}:
             miss(f"signal net {net} uses {sorted(layers - SIGNAL_LAYERS)}")
@@ -357,13 +381,12 @@ def main():
         if "met5" in layers and net not in ("VDD", "VSS"):
             miss(f"special net {net} uses met5")
 
-    # Scan chains
+
+def check_scan(design, pin_net, spare):
     say("scan chains")
+    components = design["components"]
+    pins = design["pins"]
     nets = design["nets"]
-    pin_net = {}
-    for net, connections in nets.items():
-        for inst, pin in connections:
-            pin_net[(inst, pin)] = net
     drivers = {}
     for net, connections in nets.items():
         for inst, pin in connections:
@@ -384,7 +407,9 @@ def main():
                 return clock_of(pin_net[(driver[0], input_pin)], seen + 1)
         return None
 
-    flops = {n for n, c in components.items() if c["master"].startswith("sky130_fd_sc_hd__sdf")}
+    scan_flops = {n for n, c in components.items() if c["master"].startswith("sky130_fd_sc_hd__sdf")}
+    spare_flops = {n for n in scan_flops if spare(n)}
+    flops = scan_flops - spare_flops
     buffers = {n for n, c in components.items() if re.match(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)", c["master"])}
 
     # Scan inputs of the flops that a net reaches, directly or through buffers
@@ -412,7 +437,7 @@ def main():
                 break
             chain.append(nxt[0])
             net = pin_net.get((nxt[0], "Q"))
-            if net is None or len(chain) > len(flops):
+            if net is None or len(chain) > len(scan_flops):
                 break
         if net is not None:
             reached = scan_loads(net)[1]
@@ -433,11 +458,205 @@ def main():
             if fnmatch.fnmatch(last, SYNCHRONIZER) and any(fnmatch.fnmatch(f, SYNCHRONIZER) for f in feeds):
                 miss(f"chain {index} ends on the first stage of a synchronizer, {last}")
         chained |= set(chain)
+    say(f"{len(flops)} scan flops, {len(spare_flops)} spare flops")
     if flops - chained:
         miss(f"{len(flops - chained)} scan flops are on no chain, such as {sorted(flops - chained)[:3]}")
+
+    # Keep spare flops off the chains, so that a change that takes one into use leaves the chains as they are
+    if spare_flops & chained:
+        miss(f"{len(spare_flops & chained)} spare flops on a chain, such as {sorted(spare_flops & chained)[:3]}")
     plain = [n for n, c in components.items() if re.match(r"sky130_fd_sc_hd__df", c["master"])]
     if plain:
         miss(f"{len(plain)} flops have no scan twin, such as {plain[:3]}")
+
+
+def check_spares(args, design, sizes, kinds, macros, boxes, pin_net, group_of):
+    say("spares")
+    components = design["components"]
+    nets = design["nets"]
+    reach = float(setting(args.spare_settings, r"^set spare\(reach\) ([\d.]+)", "spare(reach)"))
+    clock = setting(args.spare_settings, r"^set spare\(clock\) (\S+)", "spare(clock)")
+    high_pins = setting(args.spare_settings, r"^set spare\(high_pins\) \{([^}]*)\}", "spare(high_pins)").split()
+
+    # Count the groups, cells and area
+    groups = {}
+    for name in components:
+        if group_of(name):
+            groups.setdefault(group_of(name), []).append(name)
+    if not groups:
+        fail_input(f"{args.def_path}: no spare cells")
+    area = sum(sizes[components[n]["master"]][0] * sizes[components[n]["master"]][1] for cells in groups.values() for n in cells)
+    count = sum(len(cells) for cells in groups.values())
+    say(f"{len(groups)} spare groups, {count} cells, {area:.1f} um2 (budget {args.spare_area_budget:.1f} um2)")
+    if area > args.spare_area_budget:
+        miss(f"spare area {area:.1f} um2 is over the budget of {args.spare_area_budget:.1f} um2")
+
+    # Find each group's centroid and span
+    centroids = {}
+    spread = []
+    widest = 0.0
+    for group, cells in sorted(groups.items()):
+        points = [center(components[n], sizes) for n in cells]
+        centroids[group] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        span = max(math.dist(a, b) for a in points for b in points)
+        widest = max(widest, span)
+        if span > SPARE_SPAN_UM:
+            spread.append(f"{group} {span:.1f} um")
+    say(f"widest group spans {widest:.1f} um (at most {SPARE_SPAN_UM})")
+    if spread:
+        miss(f"{len(spread)} spare groups spread over {SPARE_SPAN_UM} um: {', '.join(spread[:3])}")
+
+    # Keep every spare out of the channels, which the grid leaves to taps and the tree's buffers
+    if not boxes:
+        fail_input(f"{args.def_path}: no macros to find the channels by")
+    channels = channel_boxes(boxes)
+    inside = sorted(n for cells in groups.values() for n in cells if in_channel(center(components[n], sizes), channels))
+    if inside:
+        miss(f"{len(inside)} spare cells in the macro channels, such as {', '.join(inside[:3])}")
+
+    # Hold every logic cell within reach of a group. Logic is the netlist's own gates and flops, which a change
+    # rewires. Taps, fill, decap, diodes, macros, spares and the cells of the clock trees and repair are left out,
+    # and so are tie cells, which hold constants (the top macro row's ties stand at the core's north edge, about
+    # 600 um from any group).
+    farthest = (0.0, None, None)
+    unreached = []
+    logic = 0
+    for name, comp in components.items():
+        master = comp["master"]
+        if (name in macros or group_of(name) or REPAIR.match(name) or ADDED.match(name) or NO_LOGIC.search(master)
+                or comp["x"] is None):
+            continue
+        logic += 1
+        point = center(comp, sizes)
+        group, distance = min(((g, math.dist(point, c)) for g, c in centroids.items()), key=lambda item: item[1])
+        if distance > farthest[0]:
+            farthest = (distance, name, group)
+        if distance > reach:
+            unreached.append(f"{name} {distance:.1f} um from {group}")
+    say(f"{logic} logic cells, the farthest {farthest[1]} {farthest[0]:.1f} um from {farthest[2]} (at most {reach})")
+    if unreached:
+        miss(f"{len(unreached)} logic cells have no spare group within {reach} um, such as {', '.join(unreached[:3])}")
+
+    # Check that inputs are on their group's ties, gate and clock, and that every other output is open
+    def pin_direction(inst, pin):
+        if inst not in components:
+            fail_input(f"{args.def_path}: a net reaches {inst}, which is no component")
+        return kinds[components[inst]["master"]].get(pin, ("",))[0]
+
+    def sources(net):
+        return [(inst, pin) for inst, pin in nets.get(net, []) if inst == "PIN" or pin_direction(inst, pin) == "OUTPUT"]
+
+    def on_tree(net):
+        for _ in range(64):
+            if ("PIN", clock) in nets.get(net, []):
+                return True
+            driver = sources(net)
+            if len(driver) != 1 or driver[0][0] == "PIN" or not TREE_MASTER.search(components[driver[0][0]]["master"]):
+                return False
+            net = pin_net.get((driver[0][0], "A"))
+        return False
+
+    faults = {"floating spare inputs": [], "spare inputs not on a tie net of their group": [],
+              "spare flop clocks not on the gate of their group": [], f"spare gate clocks not on the {clock} tree": [],
+              "spare outputs wired": [], "spare tie outputs beyond the spare inputs of their group": [],
+              "spare gate outputs beyond the flop clocks of their group": []}
+    for group, cells in sorted(groups.items()):
+        for name in sorted(cells):
+            pins = kinds[components[name]["master"]]
+            gate = "GCLK" in pins
+            for pin, (direction, use) in sorted(pins.items()):
+                if use in ("POWER", "GROUND"):
+                    continue
+                net = pin_net.get((name, pin))
+                if direction == "INPUT" and net is None:
+                    faults["floating spare inputs"].append(f"{name}/{pin}")
+                elif direction == "INPUT" and pin == "CLK" and gate:
+                    if not on_tree(net):
+                        faults[f"spare gate clocks not on the {clock} tree"].append(f"{name}/{pin} on {net}")
+                elif direction == "INPUT" and pin == "CLK":
+                    driver = sources(net)
+                    if len(driver) != 1 or group_of(driver[0][0]) != group or driver[0][1] != "GCLK":
+                        faults["spare flop clocks not on the gate of their group"].append(f"{name}/{pin} on {net}")
+                elif direction == "INPUT":
+                    driver = sources(net)
+                    tie = "HI" if pin in high_pins else "LO"
+                    if len(driver) != 1 or group_of(driver[0][0]) != group or driver[0][1] != tie:
+                        faults["spare inputs not on a tie net of their group"].append(f"{name}/{pin} on {net}")
+                elif direction == "OUTPUT" and net is not None:
+                    loads = [(inst, load) for inst, load in nets[net] if (inst, load) != (name, pin)]
+                    if pin in ("HI", "LO"):
+                        beyond = [f"{inst}/{load}" for inst, load in loads if inst == "PIN" or group_of(inst) != group
+                                  or pin_direction(inst, load) != "INPUT"]
+                        if beyond:
+                            faults["spare tie outputs beyond the spare inputs of their group"].append(f"{name}/{pin} to {beyond[0]}")
+                    elif pin == "GCLK":
+                        beyond = [f"{inst}/{load}" for inst, load in loads if inst == "PIN" or group_of(inst) != group
+                                  or load != "CLK" or "GCLK" in kinds[components[inst]["master"]]]
+                        if beyond:
+                            faults["spare gate outputs beyond the flop clocks of their group"].append(f"{name}/{pin} to {beyond[0]}")
+                    else:
+                        faults["spare outputs wired"].append(f"{name}/{pin} on {net}")
+    inputs = sum(1 for cells in groups.values() for n in cells for d, u in kinds[components[n]["master"]].values()
+                 if d == "INPUT" and u not in ("POWER", "GROUND"))
+    say(f"{inputs} spare inputs checked against their group's ties, gate and the {clock} tree")
+    for fault, found in faults.items():
+        if found:
+            miss(f"{len(found)} {fault}, such as {', '.join(found[:3])}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--floorplan-def")
+    parser.add_argument("--floorplan-log")
+    parser.add_argument("--pin-order")
+    parser.add_argument("--macro-lefs", nargs="+", required=True)
+    parser.add_argument("--cell-lef", required=True)
+    parser.add_argument("--tech-lef")
+    parser.add_argument("--settings", default="blocks/eliasite_srch/setup.tcl", help="the block's flow settings")
+    parser.add_argument("--spare-settings", default="blocks/eliasite_srch/spares.tcl", help="the block's spare settings")
+    parser.add_argument("--spare-area-budget", type=float, required=True, help="um2")
+    parser.add_argument("--spares-only", action="store_true", help="check the spares alone, as on a routed DEF")
+    args = parser.parse_args()
+    if not args.spares_only:
+        missing = [option for option in ("floorplan_def", "floorplan_log", "pin_order", "tech_lef") if getattr(args, option) is None]
+        if missing:
+            parser.error(f"the whole check needs --{', --'.join(m.replace('_', '-') for m in missing)}")
+
+    say(f"reading {args.def_path}")
+    design = parse_def(args.def_path)
+    sizes, macro_pins, kinds = parse_lef_sizes(args.macro_lefs + [args.cell_lef])
+    components = design["components"]
+    for name, comp in components.items():
+        if comp["master"] not in sizes:
+            fail_input(f"no LEF size for {comp['master']} ({name})")
+        if comp["x"] is None:
+            miss(f"{name} is not placed")
+
+    # Find the spare groups by the block's prefix
+    prefix = setting(args.settings, r"^set flow\(spare_prefix\) (\S+)", "flow(spare_prefix)")
+    spare_name = re.compile(rf"^({re.escape(prefix)}\d+)_")
+
+    def group_of(name):
+        found = spare_name.match(name)
+        return found.group(1) if found else None
+
+    # Map every instance pin to its net
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+    macros, boxes = macro_boxes(components, sizes)
+
+    if not args.spares_only:
+        read(args.tech_lef)
+        check_utilization(args, design, sizes)
+        check_macros(design, sizes, macro_pins, macros, boxes)
+        check_channels(design, sizes, macros, boxes, group_of)
+        check_pins(args, design)
+        check_layers(args, design)
+        check_scan(design, pin_net, group_of)
+    check_spares(args, design, sizes, kinds, macros, boxes, pin_net, group_of)
 
     if misses:
         say(f"FAIL: {len(misses)} misses")

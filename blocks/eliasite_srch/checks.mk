@@ -1,19 +1,57 @@
 # Eliasite-SRCH flow checks
 
-# Hold the placed design to the floorplan and scan targets
-check-floorplan: $(FLOW_BUILD)/place.odb
-	$(PYTHON) $(BLOCK_DIR)/check_floorplan.py --def $(FLOW_BUILD)/place.def --floorplan-def $(FLOW_BUILD)/floorplan.def \
-	    --floorplan-log $(FLOW_BUILD)/logs/floorplan.log --pin-order $(BLOCK_DIR)/pin_order.cfg --settings $(BLOCK_DIR)/setup.tcl \
-	    --macro-lefs $(KIT_MACRO_LEFS) --cell-lef $(word 1,$(KIT_CELL_LEFS)) --tech-lef $(KIT_TECH_LEF)
+# Bound the spare area in um2, with room for three groups of 296.5 um2 beyond the first build's 30
+SPARE_AREA_BUDGET := 10000
+SPARE_CHECK = $(PYTHON) $(BLOCK_DIR)/check_floorplan.py --settings $(BLOCK_DIR)/setup.tcl --spare-settings $(BLOCK_DIR)/spares.tcl \
+    --spare-area-budget $(SPARE_AREA_BUDGET) --macro-lefs $(KIT_MACRO_LEFS) --cell-lef $(word 1,$(KIT_CELL_LEFS))
+FLOORPLAN_CHECK = $(SPARE_CHECK) --floorplan-def $(FLOW_BUILD)/floorplan.def --floorplan-log $(FLOW_BUILD)/logs/floorplan.log \
+    --pin-order $(BLOCK_DIR)/pin_order.cfg --tech-lef $(KIT_TECH_LEF)
+FLOORPLAN_BAD = $(CHECKS_BAD)/floorplan
 
-# The same check on a copy with one macro turned: it must fail
-check-floorplan-bad: $(FLOW_BUILD)/place.odb
-	$(PYTHON) tests/cases/rotate_macro.py $(FLOW_BUILD)/place.def $(FLOW_BUILD)/bad_rotated.def
-	@if $(PYTHON) $(BLOCK_DIR)/check_floorplan.py --def $(FLOW_BUILD)/bad_rotated.def --floorplan-def $(FLOW_BUILD)/floorplan.def \
-	    --floorplan-log $(FLOW_BUILD)/logs/floorplan.log --pin-order $(BLOCK_DIR)/pin_order.cfg --settings $(BLOCK_DIR)/setup.tcl \
-	    --macro-lefs $(KIT_MACRO_LEFS) --cell-lef $(word 1,$(KIT_CELL_LEFS)) --tech-lef $(KIT_TECH_LEF); then \
-	    echo "flow: the check passed a rotated macro"; exit 1; \
-	else echo "flow: the check failed the rotated macro, as it must"; fi
+# Hold the placed design to the floorplan, scan and spare targets
+check-floorplan: $(FLOW_BUILD)/place.odb
+	$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/place.def
+
+# Run the same check on a copy with one macro turned and on copies with one spare fault each, which must all fail
+check-floorplan-bad: $(FLOW_BUILD)/place.odb check-spares-bad
+	@mkdir -p $(FLOORPLAN_BAD)
+	$(PYTHON) tests/cases/rotate_macro.py $(FLOW_BUILD)/place.def $(FLOORPLAN_BAD)/rotated.def
+	$(call expect_failure,$(FLOORPLAN_CHECK) --def $(FLOORPLAN_BAD)/rotated.def,MISS .* the [a-z]* row is [NFS],a rotated macro,floorplan_rotated)
+	@rm -f $(FLOORPLAN_BAD)/rotated.def
+
+# Check the spares alone on the routed layout, which also holds fill, decap and the clock tree
+.PHONY: check-spares check-spares-bad spare-table
+check-spares: $(FLOW_BUILD)/final.odb
+	$(SPARE_CHECK) --spares-only --def $(FLOW_BUILD)/final.def
+
+# Write a copy of the placed layout with one spare fault, and check it
+# $(call spare_case,FAULT,PATTERN,DESCRIPTION)
+define spare_case
+	$(PYTHON) tests/cases/spare_faults.py $(1) $(FLOW_BUILD)/place.def $(FLOORPLAN_BAD)/spare_$(1).def
+	$(call expect_failure,$(FLOORPLAN_CHECK) --def $(FLOORPLAN_BAD)/spare_$(1).def,$(2),$(3),spare_$(1))
+	@rm -f $(FLOORPLAN_BAD)/spare_$(1).def
+endef
+
+check-spares-bad: $(FLOW_BUILD)/place.odb
+	@mkdir -p $(FLOORPLAN_BAD)
+	$(call spare_case,chain,MISS .* spare flops on a chain,a spare flop stitched into chain 0)
+	$(call spare_case,renamed,MISS .* scan flops are on no chain,a spare flop renamed out of the spare pattern)
+	$(call spare_case,channel,MISS .* spare cells in the macro channels,a spare group moved into a macro channel)
+	$(call spare_case,spread,MISS .* spare groups spread over,a spare cell moved 100 um from its group)
+	$(call spare_case,removed,MISS .* logic cells have no spare group within,the middle group of the lane band removed)
+	$(call spare_case,output,MISS .* spare outputs wired,a spare output on a logic net)
+	$(call spare_case,floating,MISS .* floating spare inputs,a floating spare input)
+	$(call spare_case,input,MISS .* spare inputs not on a tie net of their group,a spare input on a logic net)
+	$(call spare_case,tie,MISS .* spare tie outputs beyond,a logic input on a spare tie)
+	$(call spare_case,gate-clock,MISS .* spare gate clocks not on the core_clk tree,a spare gate on the APB clock)
+	$(call spare_case,flop-clock,MISS .* spare flop clocks not on the gate of their group,a spare flop on the core clock)
+	$(call spare_case,gate-output,MISS .* spare gate outputs beyond,a spare flop on the gate of another group)
+	$(call expect_failure,$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/place.def --spare-area-budget 8000,MISS spare area .* over the budget,a spare budget of 8000 um2,spare_budget)
+
+# Write the spare cell table for the integration notes from the routed layout
+spare-table: $(FLOW_BUILD)/final.odb
+	$(PYTHON) flow/spare_table.py --def $(FLOW_BUILD)/final.def --settings $(BLOCK_DIR)/setup.tcl \
+	    --generated-by "make spare-table" --out doc/spare_cells.csv
 
 # Placement on inputs with one fault each: every run must fail, and on its own check
 FAULT_BUILD ?= $(FLOW_BUILD)-faults
@@ -45,7 +83,12 @@ check-place-faults: $(FLOW_BUILD)/pdn.odb
 	@sed '0,/sky130_fd_sc_hd__inv_1 /s//sky130_fd_sc_hd__lpflow_clkinvkapwr_1 /' $(FLOW_NETLIST) > $(FAULT_BUILD)/supply.v
 	@! $(call FAULT_PLACE,supply,FLOW_NETLIST=$(FAULT_BUILD)/supply.v)
 	@$(call FAULT_SEEN,supply,FAIL unconnected supply)
-	@echo "flow: all four faults stopped the placement"
+	@# Leave the spare gates off the core clock in a copy of the block's settings
+	@rm -rf $(FAULT_BUILD)/spare_block && cp -r $(BLOCK_DIR) $(FAULT_BUILD)/spare_block
+	@sed -i 's/^set spare(gate_role) gate$$/set spare(gate_role) none/' $(FAULT_BUILD)/spare_block/spares.tcl
+	@! $(call FAULT_PLACE,spare,BLOCK_DIR=$(FAULT_BUILD)/spare_block)
+	@$(call FAULT_SEEN,spare,FAIL spare spare_g01_ff0/CLK is not held)
+	@echo "flow: all five faults stopped the placement"
 
 # The clock tree's own checks under bounds tighter than the layout meets: each run must fail
 CTS_FAULT = $(FLOW_ENV) FLOW_BUILD=$(FAULT_BUILD)/cts $(1) $(PNR_RUN) flow/cts.tcl > $(FAULT_BUILD)/cts/$(2).log 2>&1
