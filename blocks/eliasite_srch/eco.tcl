@@ -2,6 +2,131 @@
 
 set rounds [flow_env FLOW_ECO_ROUNDS 3]
 
+# Size the free registers' pads and leaves toward one arrival, on the extracted routes
+# The tree stage sizes them by count and span, and its estimate reads the long pad nets too light to balance
+# them there. A pad of one light leaf and a pad of two full clkbuf_16 leaves reached their registers 0.9 ns
+# apart. Pads take any size, and leaves only larger ones, except that a leaf of one or two pins may go down
+# to a clkbuf_1, since the leaf rules of the tree stage bound the slew of the others. A leaf still 0.25 ns
+# ahead of the aim gets a buffer at its input, a tree cell that the bound of 684 has room for.
+proc tree_arrival {inst} {
+    set total 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match clock_free_leaf_* [$load getName]] || [string match clock_free_delay_* [$load getName]]} {
+            lassign [tree_arrival $load] mean pins
+            set total [expr {$total + $mean * $pins}]
+            incr count $pins
+        } else {
+            set total [expr {$total + [get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
+            incr count
+        }
+    }
+    return [list [expr {$total / $count}] $count]
+}
+
+# Try each size from the smallest allowed and keep the one whose registers lie nearest the aim
+proc tree_resize {inst smallest target} {
+    global balance_sizes
+    set kept [[$inst getMaster] getName]
+    set best $kept
+    set best_miss [expr {abs([lindex [tree_arrival $inst] 0] - $target)}]
+    foreach size [lrange $balance_sizes $smallest end] {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        set miss [expr {abs([lindex [tree_arrival $inst] 0] - $target)}]
+        if {$miss < $best_miss - 0.01} {
+            set best $size
+            set best_miss $miss
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    return [expr {$best ne $kept}]
+}
+
+# Put a buffer ahead of a leaf, at its place
+proc tree_delay {leaf} {
+    global block
+    set input [$leaf findITerm A]
+    set net [$input getNet]
+    set name [string map {clock_free_leaf_ clock_free_delay_} [$leaf getName]]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_delay_cell] $name]
+    $inst setLocation {*}[$leaf getLocation]
+    $inst setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block ${name}_net]
+    $delayed setSigType CLOCK
+    $input disconnect
+    $input connect $delayed
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $delayed
+}
+
+set block [ord::get_db_block]
+set balance_delay_cell sky130_fd_sc_hd__clkbuf_2
+set balance_delay_lead 0.25
+set balance_sizes [concat sky130_fd_sc_hd__clkbuf_1 $kit(clock_buffers)]
+set balance_rounds [flow_env FLOW_BALANCE_ROUNDS 3]
+set balance_tolerance 0.05
+set pads {}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clock_pad_* [$inst getName]]} { lappend pads $inst }
+    if {[string match clock_free_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+        set pins [llength [lmap iterm [[[$inst findITerm X] getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+        set floor($inst) [expr {$pins <= 2 ? 0 : [lsearch $balance_sizes [[$inst getMaster] getName]]}]
+    }
+}
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    extract_corners
+    set means [lsort -real -index 0 [lmap leaf $leaves { tree_arrival $leaf }]]
+    set total [tcl::mathop::+ {*}[lmap entry $means { lindex $entry 1 }]]
+    set seen 0
+    foreach entry $means {
+        incr seen [lindex $entry 1]
+        if {2 * $seen >= $total} { set target [lindex $entry 0]; break }
+    }
+
+    # Resize the pads first, then the leaves by the arrivals that the pads left
+    set before [net_connections]
+    set kept [dict create]
+    foreach inst [$block getInsts] { dict set kept [$inst getName] [[$inst getMaster] getName] }
+    set resized 0
+    foreach pad $pads {
+        if {abs([lindex [tree_arrival $pad] 0] - $target) > $balance_tolerance} { incr resized [tree_resize $pad 0 $target] }
+    }
+    foreach leaf $leaves {
+        if {abs([lindex [tree_arrival $leaf] 0] - $target) > $balance_tolerance} { incr resized [tree_resize $leaf $floor($leaf) $target] }
+    }
+
+    # Delay the leaves that no size brings near the aim, such as a lone register's, by one buffer each
+    foreach leaf $leaves {
+        set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+        if {[string match clock_free_delay_* [[$driver getInst] getName]]} continue
+        if {[lindex [tree_arrival $leaf] 0] > $target - $balance_delay_lead} continue
+        tree_delay $leaf
+        incr resized
+    }
+    global_connect
+    puts [format "$flow(stage): balance round %d: free leaves from %.3f to %.3f ns, aim %.3f ns, %d pads and leaves resized" \
+        $round [lindex $means 0 0] [lindex $means end 0] $target $resized]
+    if {!$resized} break
+
+    # Legalize the resized cells alone and reroute their nets
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $kept [$inst getName]]} continue
+        if {[dict get $kept [$inst getName]] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    reroute_changed $before "balance round $round"
+}
+
 # Repair from extracted parasitics, then reroute the nets that changed
 # Each round frees the test ports for the slew repair, as at global route, since sign-off holds their
 # trees to the same limits. Slew is held 20% under the limit, because sign-off's extraction read 1.006 ns
