@@ -17,21 +17,3 @@ eliasite_srch,setup_slack_ns,0.175669
 eliasite_srch,synth_cells,41739
 eliasite_srch,timed_endpoints,56721
 eliasite_srch,wire_length_um,3.41334e+06
-eliasite_srch_eco,bench_lanes,14
-eliasite_srch_eco,bench_search_cycles,37991
-eliasite_srch_eco,bench_slot_cycles,39554
-eliasite_srch_eco,cell_area_um2,603209
-eliasite_srch_eco,core_area_um2,4.95835e+06
-eliasite_srch_eco,die_area_um2,5.15397e+06
-eliasite_srch_eco,die_aspect,1.58481
-eliasite_srch_eco,excepted_endpoints,18456
-eliasite_srch_eco,exceptions,36
-eliasite_srch_eco,hold_slack_ns,0.036696
-eliasite_srch_eco,max_delays_ns,12.8
-eliasite_srch_eco,period_ns,12.8
-eliasite_srch_eco,power_mw,94.9489
-eliasite_srch_eco,search_overhead,1.01447
-eliasite_srch_eco,setup_slack_ns,0.154399
-eliasite_srch_eco,synth_cells,41739
-eliasite_srch_eco,timed_endpoints,56455
-eliasite_srch_eco,wire_length_um,3.1896e+06
