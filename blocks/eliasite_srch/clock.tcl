@@ -44,14 +44,14 @@ set tree(free_pull) 0.8
 
 # Pads and bands
 # A pad stands in for a clock gate ahead of up to 8 free leaves within 400 um, so that every register
-# sits at the same depth, and is sized by its count of leaves so that pads keep one delay. Each band's
-# tap drives 2 nodes, of 4 band leaves in the south band and 8 in the lane band. With a tap of 8 band
-# leaves the south band's free registers arrived 0.5 ns before the lane band's.
+# sits at the same depth, and is sized by its count of leaves. The south band's tap drives 2 nodes and
+# the lane band's 4, each of 4 band leaves. Lane nodes of 8 band leaves over 1,000 to 1,400 um read
+# 1.04 ns at the band leaves' inputs in sign-off, against the 1.0 ns limit.
 set tree(pad_leaves) 8
 set tree(pad_span) 400
 set tree(fanouts,south) {2 4}
-set tree(fanouts,lane) {2 8}
-set tree(south_delay) 2
+set tree(fanouts,lane) {4 4}
+set tree(south_delay) 1
 
 # SRAM clock pins
 set tree(sram_lead) 0.2
@@ -256,9 +256,16 @@ puts "clock: $resized clock gates sized for one leaf"
 set clock_net [[$block findBTerm core_clk] getNet]
 set free {}
 set gate_pins {}
+set spare_pins {}
 foreach load [tree_loads $clock_net] {
     set inst [[lindex $load 0] getInst]
-    if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} { lappend gate_pins $load } else { lappend free $load }
+    if {[string match $flow(spare_prefix)* [$inst getName]]} {
+        lappend spare_pins $load
+    } elseif {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+        lappend gate_pins $load
+    } else {
+        lappend free $load
+    }
 }
 
 # Draw the free registers of each region together, then put leaves and pads over them
@@ -311,6 +318,29 @@ foreach name {south lane} {
         $name [llength $band($name)] $tree(fanouts,$name) [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# Hang each spare gate on the nearest band leaf
+# Kept out of the bands' split, the spare gates move no branch of the tree. Split with the others, they
+# lengthened the lane band's node nets until the band leaves' inputs read 1.04 ns against 1.0.
+set band_leaves {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(south|lane)_leaf_} [$inst getName]]} { lappend band_leaves $inst }
+}
+foreach load $spare_pins {
+    lassign $load iterm x y
+    set nearest {}
+    foreach leaf $band_leaves {
+        set box [$leaf getBBox]
+        set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+        if {![llength $nearest] || $distance < [lindex $nearest 0]} { set nearest [list $distance $leaf] }
+    }
+    set inst [$iterm getInst]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect [[tree_output [lindex $nearest 1]] getNet]
+    $inst setDoNotTouch 1
+}
+puts "clock: [llength $spare_pins] spare gates hung on their nearest band leaves"
+
 # Drive both taps from a root buffer at the core clock pin
 set port [$block findBTerm core_clk]
 set root [odb::dbInst_create $block [[ord::get_db] findMaster $tree(root_cell)] clock_root]
@@ -326,10 +356,9 @@ foreach tap $taps {
     $iterm connect $trunk
 }
 
-# Delay the south band's tap by two buffers beside it
-# The lane band's nodes drive eight band leaves over 1,400 um each, and the south band's four, so
-# the south band's registers arrived 0.45 ns earlier, a spread that its free registers, which share
-# the pin as their root, must not have.
+# Delay the south band's tap by a buffer beside it
+# The lane band's tap lies 1,100 um north of the pin, so without it the south band's registers arrived
+# about 0.2 ns earlier, a spread that its free registers, which share the pin as their root, must not have.
 set south_tap [lindex $taps 0]
 for {set step 0} {$step < $tree(south_delay)} {incr step} {
     set iterm [lindex $south_tap 0]

@@ -5,9 +5,8 @@ set rounds [flow_env FLOW_ECO_ROUNDS 3]
 # Size the free registers' pads and leaves toward one arrival, on the extracted routes
 # The tree stage sizes them by count and span, and its estimate reads the long pad nets too light to balance
 # them there. A pad of one light leaf and a pad of two full clkbuf_16 leaves reached their registers 0.9 ns
-# apart. Pads take any size, and leaves only larger ones, except that a leaf of one or two pins may go down
-# to a clkbuf_1, since the leaf rules of the tree stage bound the slew of the others. A leaf still 0.25 ns
-# ahead of the aim gets a buffer at its input, a tree cell that the bound of 684 has room for.
+# apart. Pads and leaves take any size from clkbuf_1 to clkbuf_16 within the slew bounds below. A leaf still
+# 0.25 ns ahead of the aim gets a buffer at its input, a tree cell that the bound of 684 has room for.
 proc tree_arrival {inst} {
     set total 0.0
     set count 0
@@ -26,14 +25,32 @@ proc tree_arrival {inst} {
     return [list [expr {$total / $count}] $count]
 }
 
-# Try each size from the smallest allowed and keep the one whose registers lie nearest the aim
-proc tree_resize {inst smallest target} {
+# Give the largest slew at the loads of a cell's output
+proc tree_slew {inst} {
+    set slew 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    return $slew
+}
+
+# Try the sizes on the side that moves the registers toward the aim, and keep the one that comes nearest
+# A late cell takes only larger sizes and an early one only smaller ones, so that no cell grows to slow
+# its registers down, which cost 0.5 mW in clkbuf_16 leaves of one register. Each size must also keep
+# the slew at its loads within the bound.
+proc tree_resize {inst smallest target slew_limit} {
     global balance_sizes
     set kept [[$inst getMaster] getName]
+    set index [lsearch $balance_sizes $kept]
+    set mean [lindex [tree_arrival $inst] 0]
+    set sizes [expr {$mean > $target ? [lrange $balance_sizes $index+1 end] : [lrange $balance_sizes $smallest $index-1]}]
     set best $kept
-    set best_miss [expr {abs([lindex [tree_arrival $inst] 0] - $target)}]
-    foreach size [lrange $balance_sizes $smallest end] {
+    set best_miss [expr {abs($mean - $target)}]
+    foreach size $sizes {
         $inst swapMaster [[ord::get_db] findMaster $size]
+        if {[tree_slew $inst] > $slew_limit} continue
         set miss [expr {abs([lindex [tree_arrival $inst] 0] - $target)}]
         if {$miss < $best_miss - 0.01} {
             set best $size
@@ -63,6 +80,11 @@ proc tree_delay {leaf} {
 
 set block [ord::get_db_block]
 set balance_delay_cell sky130_fd_sc_hd__clkbuf_2
+
+# Hold register pins to the leaves' aim of 0.23 ns at ss, 135 ps at tt, and leaf inputs to 0.4 ns
+# A clkbuf_1 leaf of two pins 41 um apart read 208 ps at tt in sign-off, against its 150 ps.
+set balance_leaf_slew 0.23
+set balance_pad_slew 0.4
 set balance_delay_lead 0.25
 set balance_sizes [concat sky130_fd_sc_hd__clkbuf_1 $kit(clock_buffers)]
 set balance_rounds [flow_env FLOW_BALANCE_ROUNDS 3]
@@ -73,8 +95,7 @@ foreach inst [$block getInsts] {
     if {[string match clock_pad_* [$inst getName]]} { lappend pads $inst }
     if {[string match clock_free_leaf_* [$inst getName]]} {
         lappend leaves $inst
-        set pins [llength [lmap iterm [[[$inst findITerm X] getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
-        set floor($inst) [expr {$pins <= 2 ? 0 : [lsearch $balance_sizes [[$inst getMaster] getName]]}]
+        set is_leaf($inst) 1
     }
 }
 for {set round 1} {$round <= $balance_rounds} {incr round} {
@@ -93,10 +114,29 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     foreach inst [$block getInsts] { dict set kept [$inst getName] [[$inst getMaster] getName] }
     set resized 0
     foreach pad $pads {
-        if {abs([lindex [tree_arrival $pad] 0] - $target) > $balance_tolerance} { incr resized [tree_resize $pad 0 $target] }
+        if {abs([lindex [tree_arrival $pad] 0] - $target) > $balance_tolerance} {
+            incr resized [tree_resize $pad 0 $target $balance_pad_slew]
+        }
     }
     foreach leaf $leaves {
-        if {abs([lindex [tree_arrival $leaf] 0] - $target) > $balance_tolerance} { incr resized [tree_resize $leaf $floor($leaf) $target] }
+        if {abs([lindex [tree_arrival $leaf] 0] - $target) > $balance_tolerance} {
+            incr resized [tree_resize $leaf 0 $target $balance_leaf_slew]
+        }
+    }
+
+    # Take each pad and leaf that lies near the aim one size down where it stays near it, to save power
+    # The sizes so far cost 0.28 mW over the tree that the tree stage cut, against a power goal 0.2 mW away.
+    foreach inst [concat $pads $leaves] {
+        set kept [[$inst getMaster] getName]
+        set index [lsearch $balance_sizes $kept]
+        if {$index <= 0 || abs([lindex [tree_arrival $inst] 0] - $target) > $balance_tolerance} continue
+        $inst swapMaster [[ord::get_db] findMaster [lindex $balance_sizes $index-1]]
+        set slew_limit [expr {[info exists is_leaf($inst)] ? $balance_leaf_slew : $balance_pad_slew}]
+        if {abs([lindex [tree_arrival $inst] 0] - $target) > $balance_tolerance || [tree_slew $inst] > $slew_limit} {
+            $inst swapMaster [[ord::get_db] findMaster $kept]
+        } else {
+            incr resized
+        }
     }
 
     # Delay the leaves that no size brings near the aim, such as a lone register's, by one buffer each
