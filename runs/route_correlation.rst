@@ -1,7 +1,7 @@
 Routed slack estimate against sign-off
 ======================================
 
-The route stage's slack estimate at ss_100C_1v60 (build/flow/reports/final_rc_estimate_max_ss_100C_1v60.tsv) was compared with sign-off's extracted setup slack in the func mode (build/signoff/eliasite_srch/timing/func/ss_100C_1v60/sta.tsv), on the flow's 500 worst endpoints. The estimate uses the per-layer RC that the kit setup takes from the extraction rules. The check ran on commit 91d7db1.
+The route stage's slack estimate at ss_100C_1v60 (build/flow/reports/final_rc_estimate_max_ss_100C_1v60.tsv) was compared with sign-off's extracted setup slack in the func mode (build/signoff/eliasite_srch/timing/func/ss_100C_1v60/sta.tsv), on the flow's 500 worst endpoints. The estimate uses the per-layer RC that the kit setup takes from the extraction rules. The check ran on commit 8c55a75.
 
 .. list-table::
    :header-rows: 1
@@ -13,15 +13,15 @@ The route stage's slack estimate at ss_100C_1v60 (build/flow/reports/final_rc_es
    * - Limit per endpoint
      - 0.640 ns
    * - Largest difference
-     - 0.713 ns
+     - 0.622 ns
    * - Mean difference
-     - 0.169 ns
+     - 0.176 ns
    * - Mean of estimate minus sign-off
-     - -0.007 ns
+     - -0.017 ns
    * - Endpoints over the limit
-     - 5
+     - 0
    * - Sign-off's 500 worst also in the flow's list
-     - 395
+     - 402
 
 The ten largest differences:
 
@@ -32,48 +32,48 @@ The ten largest differences:
      - Estimate (ns)
      - Sign-off (ns)
      - Difference (ns)
-   * - ``u_solver.g_multiplier[5].u_multiplier.result[33]$_DFF_PP0_/D``
-     - 0.464
-     - 1.177
-     - -0.713
+   * - ``u_regs.list_data[7]$_DFFE_PP0P_/D``
+     - 0.771
+     - 0.148
+     - +0.622
    * - ``u_solver.g_multiplier[5].u_multiplier.result[35]$_DFF_PP0_/D``
-     - 0.165
-     - 0.869
-     - -0.704
-   * - ``u_solver.g_multiplier[5].u_multiplier.result[32]$_DFF_PP0_/D``
-     - 0.457
-     - 1.143
-     - -0.686
+     - 0.270
+     - 0.889
+     - -0.619
    * - ``u_solver.g_multiplier[5].u_multiplier.result[34]$_DFF_PP0_/D``
-     - 0.453
-     - 1.127
-     - -0.675
-   * - ``u_solver.g_multiplier[5].u_multiplier.result[31]$_DFF_PP0_/D``
-     - 0.419
-     - 1.086
-     - -0.667
-   * - ``u_solver.g_multiplier[2].u_multiplier.result[32]$_DFF_PP0_/D``
-     - 0.508
-     - 0.981
-     - -0.473
+     - 0.542
+     - 1.158
+     - -0.617
+   * - ``u_solver.g_multiplier[5].u_multiplier.result[33]$_DFF_PP0_/D``
+     - 0.618
+     - 1.233
+     - -0.615
+   * - ``u_solver.g_multiplier[5].u_multiplier.result[32]$_DFF_PP0_/D``
+     - 0.593
+     - 1.197
+     - -0.605
    * - ``u_solver.g_multiplier[2].u_multiplier.result[35]$_DFF_PP0_/D``
-     - 0.244
-     - 0.707
-     - -0.463
-   * - ``u_solver.g_multiplier[5].u_multiplier.result[37]$_DFF_PP0_/D``
-     - 0.162
-     - 0.623
-     - -0.461
-   * - ``u_solver.g_multiplier[4].u_multiplier.result[32]$_DFF_PP0_/D``
-     - 0.502
-     - 0.961
-     - -0.458
-   * - ``u_solver.g_multiplier[4].u_multiplier.result[31]$_DFF_PP0_/D``
-     - 0.570
-     - 1.018
-     - -0.448
+     - 0.205
+     - 0.801
+     - -0.596
+   * - ``u_solver.g_multiplier[5].u_multiplier.result[31]$_DFF_PP0_/D``
+     - 0.575
+     - 1.160
+     - -0.585
+   * - ``u_solver.g_multiplier[2].u_multiplier.result[32]$_DFF_PP0_/D``
+     - 0.453
+     - 1.016
+     - -0.563
+   * - ``u_solver.g_multiplier[2].u_multiplier.result[37]$_DFF_PP0_/D``
+     - 0.164
+     - 0.711
+     - -0.547
+   * - ``u_solver.g_multiplier[2].u_multiplier.result[34]$_DFF_PP0_/D``
+     - 0.386
+     - 0.932
+     - -0.546
 
-Result: FAIL.
+Result: PASS.
 
 Estimate against sign-off, before and after the RC fix
 ------------------------------------------------------
@@ -260,3 +260,353 @@ The layouts differ only by small repairs, yet the same model's mean moved by
 estimate with a narrower spread would need an estimate that does not
 overstate short nets' lengths, which this closure did not build. The
 generated part of this record, above, comes from the closing sign-off run.
+
+Release 1.2 miss: cause and fixes tried
+---------------------------------------
+
+The five misses of the table at the top were traced on the release-1.2
+layout, with sign-off's extraction and timing of that layout as the
+reference (run corr12, ``build/signoff/corr12``, setup WNS +0.176 ns). The
+router read the layout's final database and constraints in one session and
+made the estimate as the ECO stage makes it. It gave the same 500 slacks as
+the flow's own list, and ``result[33]`` read 0.464 ns. With sign-off's SPEF
+read into the same session, the endpoint read 1.176 ns against sign-off's
+1.177 ns, and every one of the 500 endpoints came within 4 ps of sign-off.
+Cell delays, derates and setup times therefore agree, and the whole
+difference lies in the wires.
+
+The estimate's worst path to
+``u_solver.g_multiplier[5].u_multiplier.result[33]$_DFF_PP0_/D`` starts at
+``result[2]``, and sign-off's at ``result[0]``. Both paths were timed with
+each set of parasitics, split as in the section above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (ns)
+     - From result[0], estimate
+     - From result[0], sign-off
+     - From result[2], estimate
+     - From result[2], sign-off
+   * - Launch clock
+     - 3.133
+     - 3.447
+     - 3.134
+     - 3.448
+   * - Data path
+     - 11.144
+     - 10.575
+     - 11.282
+     - 10.507
+   * - Capture clock
+     - 2.837
+     - 3.121
+     - 2.837
+     - 3.121
+   * - Reconvergence credit
+     - 0.298
+     - 0.328
+     - 0.298
+     - 0.328
+   * - Setup time
+     - 0.655
+     - 0.652
+     - 0.655
+     - 0.652
+   * - Slack
+     - 0.603
+     - 1.176
+     - 0.464
+     - 1.242
+
+Both clocks arrive about 0.3 ns early in the estimate, because the long
+clock nets read 16 to 36% light. Launch and capture share the tree down to
+``clock_gate_leaf_439``, behind the multiplier's ``u_gate_result`` gate, so
+the two errors and the credit cancel to within 1 ps. The difference lies in
+the data path, 0.57 ns on the path from ``result[0]``. Its 20 nets under
+10 um of drawn wire take +0.575 ns between them, and its 10 longer nets
+-0.002 ns, the launching register's net and the inverter after it reading
+0.14 ns fast. The nets that move the slack most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Drawn (um)
+     - Wire, estimate (fF)
+     - Wire, sign-off (fF)
+     - Stage delay, estimate and sign-off (ns)
+   * - ``clock_south_node_653_net``
+     - 772
+     - 112.5
+     - 174.8
+     - 0.503, 0.574
+   * - ``clock_south_leaf_649_net``
+     - 1,021
+     - 148.9
+     - 229.8
+     - 0.310, 0.395
+   * - ``u_solver.g_multiplier[5].u_multiplier.result[0]``
+     - 285
+     - 39.9
+     - 60.2
+     - 1.038, 1.111
+   * - ``_22154_``
+     - 111
+     - 16.5
+     - 22.3
+     - 0.304, 0.367
+   * - ``_23772_``
+     - 5.3
+     - 3.5
+     - 1.0
+     - 0.408, 0.347
+   * - ``_23946_``
+     - 9.8
+     - 3.3
+     - 1.7
+     - 0.430, 0.375
+   * - ``_23731_``
+     - 1.6
+     - 2.2
+     - 0.3
+     - 0.233, 0.182
+   * - ``_23954_``
+     - 3.6
+     - 2.6
+     - 0.6
+     - 0.978, 0.936
+   * - ``_23738_``
+     - 9.6
+     - 3.2
+     - 1.7
+     - 0.403, 0.363
+
+The clock nets appear twice on the path, once in the launch clock and once
+in the capture clock, and cancel there.
+
+Cause
+~~~~~
+
+The estimate prices each net by its global route, and joins every pin to the
+centre of its gcell (6.9 um square) with a wire of the lowest layer. The
+driver and load of ``_23731_`` lie 1 um apart across a gcell edge, and the
+estimate gives the net 17 um of met1 (2.2 fF), where the detailed route has
+1.6 um (0.3 fF). Over the layout's 51,755 signal nets, the estimate's wire
+capacitance less sign-off's comes to +0.83 fF per net and -46 aF per drawn
+micron. The first term is these pin wires. The second is the kit's
+capacitance, 0.128 to 0.149 fF/um on met1 to met4, against about 0.20 fF/um
+that sign-off extracts per drawn micron. By drawn length, the estimate reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drawn length (um)
+     - Signal nets
+     - Estimate over sign-off, wire capacitance
+   * - under 5
+     - 8,093
+     - 2.41
+   * - 5 to 10
+     - 7,890
+     - 1.46
+   * - 10 to 20
+     - 9,942
+     - 1.12
+   * - 20 to 50
+     - 10,622
+     - 0.90
+   * - 50 to 100
+     - 6,259
+     - 0.80
+   * - 100 to 500
+     - 8,098
+     - 0.74
+   * - 500 and over
+     - 851
+     - 0.76
+
+The mean of the lone and one-neighbour capacitance, chosen in the section
+above, sets one term against the other, so that a path of average nets
+comes out right. A path of many short nets reads slow and a path of long
+nets reads fast. The multipliers' result paths are carry chains of 31 to 33
+stages, 21 to 23 of whose nets are under 10 um. On the five misses those
+nets read 26 to 29 fF heavy between them, the longer ones 14 to 16 fF light,
+and the data path 0.66 to 0.71 ns slow. The fast end of the 500 has the
+opposite make-up, for example ``u_solver.sinr_exp[7]`` (+0.41 ns), whose
+long nets read 75 fF light, and ``u_regs.list_data[2]`` (+0.43 ns), 111 fF.
+Over the 252 endpoints whose worst path starts at the same register in both
+timings, the data path's error follows the excess on nets under 10 um
+(correlation 0.70) and the deficit on the longer nets (correlation 0.5), and
+these two terms account for half of its 0.194 ns spread. The clock paths add
+a smaller spread (0.089 ns) and no miss.
+
+The clock tree's own settings play no part. The clock nets carry no
+non-default rule, and the global and detailed routes use the same layers for
+them. The trunk and node nets run 96% on met3 and met4 in both, and the
+leaves below the gates about 90% on met1 and met2 in both. The estimate of
+routed clock nets goes by the layers of their global routes, so the kit's
+separate clock wire values (``set_wire_rc -clock``) do not reach it. No gate
+clone lies on the five paths, and the global routes of the path's data nets
+exceed their drawn wires by a similar share on both layouts (1,642 against
+1,066 um here, 1,635 against 1,152 um on run base, by the router's wire
+length report).
+
+The same endpoint read 0.476 ns slow on run base, the 1.1 flow with the tree
+builder's tree. There, 0.28 ns of that came from the clock paths, which ran
+to different leaves, and 0.20 ns from the data path. On the path from
+``result[0]``, whose launch and capture share a leaf on both layouts, the
+data path read 0.33 ns slow on run base and 0.57 ns on the release-1.2
+layout. Why the same logic reads 0.24 ns further off on the newer layout was
+not traced.
+
+Fixes tried
+~~~~~~~~~~~
+
+Each change below was made in a scratch session on the release-1.2 layout
+and timed against run corr12. The router's forecast was also run on run base
+against its own sign-off.
+
+* Price the global routes from sign-off's extraction rules, with the
+  router's forecast of extraction in place of the kit's values. This joins
+  pins to the route without the gcell-centre wires. Short nets then read
+  1.37 times sign-off's capacitance, long nets 0.98 to 1.07 times, and both
+  clock arrivals come within 0.05 ns on average. The forecast follows the
+  router's own extraction (0.04 ns apart on average), and that extraction
+  counts 0.26 fF more per pin than sign-off's, so the estimate reads 0.27 ns
+  slow on average. On run base it put nine endpoints over the limit, up to
+  1.15 ns at ``u_regs.list_data[6]``.
+* The same forecast from the router's older extraction engines, whose
+  extraction reads 0.09 ns below sign-off on these endpoints rather than
+  0.21 ns.
+* The router's gcell-centre estimate for clock trunks, which changed no data
+  net.
+* The one-neighbour and the lone-wire capacitance in place of their mean.
+  These are other calibrations, timed only to show how far the choice moves
+  the tails.
+* A Steiner-tree estimate from the placement with the kit's values.
+
+.. list-table:: Per-layer estimate and the tries, against sign-off's timing (run corr12, and run base where named)
+   :header-rows: 1
+
+   * - Estimate
+     - Largest difference (ns)
+     - Mean difference (ns)
+     - Mean of estimate minus sign-off (ns)
+     - Over 0.64 ns
+     - Sign-off's 500 worst in the list
+   * - Kit's mean capacitance, as built
+     - 0.713
+     - 0.169
+     - -0.007
+     - 5
+     - 395
+   * - Forecast from the extraction rules
+     - 0.762
+     - 0.265
+     - -0.265
+     - 11
+     - 467
+   * - Forecast, older extraction engine
+     - 0.694
+     - 0.179
+     - -0.178
+     - 9
+     - 466
+   * - Gcell-centre clock trunks
+     - 0.713
+     - 0.169
+     - -0.007
+     - 5
+     - 395
+   * - One-neighbour capacitance
+     - 0.670
+     - 0.214
+     - +0.145
+     - 1
+     - 399
+   * - Lone-wire capacitance
+     - 0.851
+     - 0.213
+     - -0.163
+     - 5
+     - 400
+   * - Steiner trees from the placement
+     - 1.018
+     - 0.546
+     - +0.546
+     - 131
+     - 401
+   * - Kit's mean capacitance, run base
+     - 0.588
+     - 0.138
+     - +0.014
+     - 0
+     - 441
+   * - Forecast from the extraction rules, run base
+     - 1.146
+     - 0.219
+     - -0.219
+     - 9
+     - 470
+
+None of these meets the limit on the release-1.2 layout without choosing a
+value by the endpoints it gives, so neither the estimate in the ECO stage
+nor the kit's values were changed. The spread of the per-layer estimate,
+0.21 ns on this layout and 0.18 ns on run base, puts the tails of 500
+endpoints near the 0.64 ns limit whichever value is taken.
+
+For the miss to go at its cause, the estimate must join pins to their
+global routes without the gcell-centre wires and price each micron as
+routed wire. The router's forecast does both, but it follows the router's
+own extraction (0.40 ns apart at most), so it can centre on sign-off only
+once that extraction agrees with sign-off's on the 0.26 fF per pin. The same
+difference makes the route stage's own extraction read 0.21 ns of slack
+below sign-off on these endpoints (0.41 ns at most), as the section above
+found. Its cause was not traced.
+
+Not checked here: the hold estimate at ff_n40C_1v95, and the 132 nets whose
+pins the router reports as moved off their global routes, which were not
+traced to the 500 paths.
+
+Release 1.3
+~~~~~~~~~~~
+
+The estimate and the kit's values stay as they were, and the cause above
+stays. On every routed layout of release 1.3 the same estimate came within
+the limit on all 500 endpoints, with the largest differences again on the
+solver's multiplier result registers and the estimate on the slow side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Largest difference (ns)
+     - Mean difference (ns)
+     - Mean of estimate minus sign-off (ns)
+     - Over 0.64 ns
+   * - sp1
+     - 0.668
+     - 0.181
+     - +0.009
+     - 2
+   * - rc13
+     - 0.614
+     - 0.180
+     - +0.014
+     - 0
+   * - sp9
+     - 0.621
+     - 0.170
+     - -0.017
+     - 0
+   * - sp11
+     - 0.622
+     - 0.176
+     - -0.017
+     - 0
+
+The spare groups' first build (sp1) missed on two endpoints and the later
+builds met the limit by about 0.02 ns, so the target is met on these
+layouts but not by a fix at its cause, and a later layout can miss it again.
+The release run's figures are at the top of this record.

@@ -2,18 +2,18 @@ name,figure,value
 eliasite_srch,bench_lanes,14
 eliasite_srch,bench_search_cycles,37991
 eliasite_srch,bench_slot_cycles,39554
-eliasite_srch,cell_area_um2,595200
+eliasite_srch,cell_area_um2,603237
 eliasite_srch,core_area_um2,4.95835e+06
 eliasite_srch,die_area_um2,5.15397e+06
 eliasite_srch,die_aspect,1.58481
-eliasite_srch,excepted_endpoints,18456
+eliasite_srch,excepted_endpoints,18460
 eliasite_srch,exceptions,36
-eliasite_srch,hold_slack_ns,0.102903
+eliasite_srch,hold_slack_ns,0.096657
 eliasite_srch,max_delays_ns,12.8
 eliasite_srch,period_ns,12.8
-eliasite_srch,power_mw,92.7262
+eliasite_srch,power_mw,92.7919
 eliasite_srch,search_overhead,1.01447
-eliasite_srch,setup_slack_ns,0.175669
+eliasite_srch,setup_slack_ns,0.148495
 eliasite_srch,synth_cells,41739
 eliasite_srch,timed_endpoints,56721
-eliasite_srch,wire_length_um,3.41334e+06
+eliasite_srch,wire_length_um,3.42304e+06
