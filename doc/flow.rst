@@ -90,6 +90,9 @@ alone. The stages source its Tcl files at fixed points.
      - The two macro rows, their channels and soft blockages
    * - ``pin_order.cfg``
      - South-edge pin order, by group
+   * - ``spares.tcl``
+     - The spare groups' mix, names and tie pins, and the standard-cell
+       regions that the spare grid covers
    * - ``gate_split.tcl``
      - The clock gate split by region, run on the placed database ahead of
        the tree
@@ -98,8 +101,9 @@ alone. The stages source its Tcl files at fixed points.
        the SRAM delay cells, the clock slew bound and the bounds of the
        tree's own checks
    * - ``eco.tcl``
-     - The repairs on the routed layout (antenna, slew, load, setup and
-       hold), in rounds with incremental routing of the changed nets
+     - The balance of the free registers' pads and leaves, and the repairs on
+       the routed layout (antenna, slew, load, setup and hold), in rounds
+       with incremental routing of the changed nets
    * - ``margins.tcl``
      - Stage margins and clock bounds that the project's checks read
    * - ``check_floorplan.py``, ``checks.mk``
@@ -107,6 +111,28 @@ alone. The stages source its Tcl files at fixed points.
 
 To add a block, you give it a folder under ``blocks/`` with the same files
 and run the flow with ``BLOCK=name``.
+
+Spare cells
+-----------
+
+The placement stage adds the block's spare groups after global placement and
+scan stitching, ahead of repair and legalization, when the block's folder
+holds ``spares.tcl``. ``flow/spares.tcl`` covers each region that the block
+names with the grid of fewest points that keeps every point within
+``spare(grid_reach)`` of one, and lays a group out around each point: the
+block's cells, each input on one of the group's two tie cells, the spare
+gate's clock pin on the block's clock and its output on the group's flops.
+Every spare cell and net is named ``<spare_prefix><group>_...``, with the
+prefix in the block's ``setup.tcl``, and is marked so that repair, resizing
+and removal leave it alone. The stage writes the groups to
+``reports/spare_groups.txt``.
+
+The stage's constraint check accepts an unclocked register pin only on a
+spare flop whose own spare gate takes a clock, since the timer holds the
+gate's output at zero. The tree script and the gate split leave spare gates
+out, and the gate then hangs on a band leaf like any other gate's clock pin.
+``make check-spares`` holds the routed layout's spares to the plan, and
+``make spare-table`` writes the integration notes' table of them.
 
 The clock tree stage
 --------------------
@@ -136,6 +162,17 @@ at every branch up to an inverting tap at their centroid, and a root buffer
 at the pin drives both taps. SRAM clock pins that lead their capture
 registers by more than 0.2 ns get delay cells. The plan's clock tree section
 gives the structure, the slew aim and the bounds.
+
+The tree stage's estimate reads the long pad nets too light to balance the
+free registers there, so the block's ECO file does it on the extracted
+routes, in the route stage and again in the ECO stage. It sizes each pad and
+free leaf from ``clkbuf_1`` to ``clkbuf_16`` toward the median arrival of
+the free registers, a late cell only larger and an early one only smaller,
+within a slew of 0.23 ns at the register pins and 0.4 ns at the leaves'
+inputs. A cell that lies near the median is taken a size down where it
+stays near it and within those slews, to save power. The script then puts a
+``clkbuf_2`` ahead of any leaf still 0.25 ns early and reroutes the changed
+nets, for up to three rounds.
 
 You can read the tree of a routed layout with ``make check-clocks``, which
 walks it from the pin on sign-off's extraction, and its power with ``make
@@ -186,9 +223,9 @@ run as usual.
 
 ``ECO_REPAIRS=0`` leaves the repairs out, which a metal-only change needs,
 because the repairs can add and resize cells. Such a patch may only rewire
-cells that are already placed. Note that the flow places no spare cells
-yet, so spares must be added to the placement stage before a metal-only
-change is possible.
+cells that are already placed, which from release 1.3 on includes the spare
+groups. The plan's spare cell section gives what a change can take from
+them, and the integration notes give the rules of a metal-only change.
 
 A functional patch also changes the netlist that sign-off compares with
 the RTL. You must synthesize the new RTL, bring the changed logic into the

@@ -588,11 +588,11 @@ builder, and every register sits at the same depth:
      - Drives
    * - Root
      - clkbuf_16 at the pin
-     - the lane band's tap, and the south band's through two clkbuf_16
+     - the lane band's tap, and the south band's through one clkbuf_16
    * - Tap
      - clkinv_16 at its band's centroid of gates and pads
-     - 2 nodes (clkbuf_16), each of 4 band leaves in the south band and 8
-       in the lane band
+     - 2 nodes (clkbuf_16) in the south band and 4 in the lane band, each
+       of 4 band leaves
    * - Band leaf
      - clkinv_16
      - the clock gates and pads of its part of the band
@@ -609,11 +609,14 @@ the longest wire of the tree. Each band's tree splits its gates and pads the
 same number of times at the median of the longer side, so all branches have
 one depth, with each cell at the centroid of what it drives. Both bands have
 a level of nodes, although the south band's tap could drive its eight band
-leaves itself. The lane band's nodes still drive eight band leaves over
-1,400 um each, against four in the south band, so the south band's tap
-follows two buffers. Without them the south band's registers arrived 0.45
-ns before the lane band's, and the free registers, which share the pin as
-their root, spread over 1.04 ns. The tap and the
+leaves itself. Up to release 1.2 the lane band had two nodes of eight band
+leaves, whose nets of 1,000 to 1,400 um read up to 1.04 ns at the band
+leaves' inputs against the 1.0 ns limit once the spare groups moved the
+placement (run rc13), so from release 1.3 on it has four nodes of four. The
+lane band's tap lies 1,100 um north of the pin, so the south band's tap
+follows one buffer. The two bands' gates and pads then take the clock 2.30
+and 2.36 ns after the pin on average, at ss_100C_1v60 on the flow's own
+extraction (run sp9). The tap and the
 band leaves are inverters, which keeps the clock's sense at the gates and
 saves about a buffer's first stage on the two longest nets of each branch.
 A pad is a buffer that takes the place of a clock gate ahead of the free
@@ -629,8 +632,21 @@ script then moves each gate to the centroid of its registers and draws the
 registers 60% of the way toward it, and the free registers 80% of the way
 toward the centroid of their 300 um region, before legalizing. Left as the
 placer put them, a gate's 17 registers spread over about 150 um, and the
-leaves at the slew bound then held about eight pins each. A pad is sized by
-its count of leaves, so that pads keep about one delay.
+leaves at the slew bound then held about eight pins each. A pad is first
+sized by its count of leaves.
+
+Sized by count alone, pads and free leaves brought the free registers to
+their pins over 0.71 to 0.93 ns once the spare gates joined the band leaves
+(runs sp1 and sp2), because a pad of one light leaf and a pad of
+two full clkbuf_16 leaves differ by 0.45 ns. The routed repairs therefore
+size each pad and free leaf, from clkbuf_1 to clkbuf_16, toward the median
+free register on the extracted routes, take a cell near the median a size
+down where it stays there, and put a clkbuf_2 ahead of a leaf that stays
+0.25 ns early. Sizes are tried only in the direction that moves a cell's
+registers toward the median, because clkbuf_16 leaves that slowed lone
+registers cost 0.5 mW (run rc13), and only within the leaves' slew aim of
+0.23 ns at ss_100C_1v60. The free registers then spread over 0.581 ns on the
+flow's own extraction, with 675 tree cells (run sp11).
 
 An SRAM clock pin that leads the registers capturing its read data by more
 than 0.2 ns gets clkbuf_4 cells ahead of it, one for each 0.22 ns, and a pin
@@ -815,7 +831,8 @@ parasitics, the layout, IR drop, DRC and LVS. The project's own checks
        exactly its length
    * - ``check-reset``
      - No control output is unknown after reset, in a four-state simulation
-       of the RTL and the synthesized netlist
+       of the RTL, the synthesized netlist and the routed netlist with its
+       spare cells
    * - ``check-correlation``
      - The routed estimate lies within 0.64 ns of extracted slack on the 500
        worst endpoints
@@ -828,6 +845,11 @@ parasitics, the layout, IR drop, DRC and LVS. The project's own checks
    * - ``check-reset-domains``
      - A flop's asynchronous clear or preset is reached by its own domain's
        reset pin and no other, in the synthesized netlist
+   * - ``check-spares``
+     - The routed layout's spare groups: count and area within 10,000 um2,
+       every output open, every input on its own group's ties or clock, no
+       spare in a macro channel or a scan chain, and every logic cell within
+       250 um of a group
 
 The block is flat, so flat timing across a hierarchy does not apply and has
 no check.
