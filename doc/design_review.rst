@@ -354,3 +354,88 @@ documentation, and the review raised five cases, P1 to P5.
      - ``make check-clocks`` on release 1.1 (fails on 4.91 ns and 1,369
        cells, as it must) and on run release-1.2 (662 cells, 9 levels,
        3.665 ns). Passing.
+
+Review of release 1.3
+---------------------
+
+Release 1.3 is the base that the modem tapes out, with the function of 1.2
+and spare cells for metal-only changes, and it must meet the routed
+estimate's correlation again. The plan's 1.3 section was reviewed against
+the requirements, the released 1.2 scripts, checks and records, and
+sign-off's documentation, and the review raised five cases, S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spares added after placement with their clocks joined only in the tree
+       stage stop the placement stage's constraint check on unclocked pins.
+       The floorplan check takes every ``sdf*`` cell for a scan flop and
+       fails on flops in no chain, its channel rule fails on a group in a
+       channel, the equivalence job refuses unread and unreset registers, and
+       the tree script stops on a gate that drives no net.
+     - high
+     - Spares have one name pattern, ``spare_gNN_``. The spare gate's clock
+       pin is on ``core_clk`` from placement, groups stay out of the
+       channels, and the constraint check, the floorplan check, the clock
+       check, the reset-spread check, the gate split and the tree script
+       treat the pattern apart, each rule seen to fail once on a bad spare.
+       The equivalence checker proved the routed netlist with its spares
+       without a job key, and fails a spare wired into the logic.
+     - ``make ci`` (placement's fault runs and ``check-spares-bad``, each
+       failing on its own message), ``make equiv-final`` on run sp1's layout
+       (both steps pass; a spare wired into ``fgr_valid`` fails), and sign-off
+       with its ``equiv``, ``rtl`` and ``structure`` checks and every own
+       check in run record-1.3. Passing.
+   * - S2
+     - A metal-only change cannot repair, and the 1.1 floor missed setup by
+       1.073 ns unrepaired and needed two hold buffers and a clock buffer,
+       so two buffers a group would spread one such change over about 41
+       groups.
+     - high
+     - Each group carries 2 ``buf_4`` and 2 ``dlygate4sd3_1`` beside its 16
+       gates and 4 flops. The plan states the change that the spares carry
+       near any point, about 4 flops and 20 gates with their repair, and
+       names a change of the floor's size a new base.
+     - The plan's spare cell section, and ``check-spares`` in run
+       record-1.3 (30 groups, 930 cells). The 1.3.1 change on the routed
+       base has not been run, so the capacity is derived, not shown.
+   * - S3
+     - 100 spare flops on ungated leaves draw about 0.7 mW with their leaves,
+       which takes 92.73 mW over the 93.0 mW ceiling.
+     - high
+     - The flops of each group sit behind a spare clock gate whose enable is
+       tied low.
+     - Sign-off's power check and ``make power-groups`` in run record-1.3:
+       92.792 mW, of which the spares draw 0.064 mW, all at the 30 spare
+       gates' clock pins. Passing.
+   * - S4
+     - Four spare flops on a clkbuf_8 leaf of 5 to 8 pins break the leaf slew
+       aim, and cut as free registers they take 690 to 716 tree cells
+       against 684.
+     - medium
+     - The spare gate hangs on a band leaf and drives its flops with no
+       leaf, and the clock check counts spare gates and flops apart.
+     - ``make check-clocks`` in run record-1.3: 675 tree cells, 30 spare
+       gates and 120 spare flops counted apart, 3.724 ns, skew 0.567 ns, and
+       sign-off's clock check (slew at most 142.8 ps at tt). The check fails
+       on a spare gate behind a leaf and on a functional gate without one
+       (``check-clocks-bad``). Passing.
+   * - S5
+     - 1.1% of 595,200 um2 buys 28 groups, while a 250 um reach over the core
+       takes 40 to 54 grid points, and a 602,000 um2 ceiling leaves nothing
+       for the spread between builds.
+     - medium
+     - The grid covers the standard-cell regions only, 30 groups of 281.5 um2
+       within a spare budget of 10,000 um2, and the area ceiling is 607,000
+       um2.
+     - Sign-off's placement and goals checks in run record-1.3 (603,237
+       um2), and ``check-floorplan`` and ``check-spares`` (8,446 um2 of
+       spares, every logic cell within 243.6 um of a group). Passing.
+
