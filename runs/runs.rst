@@ -299,3 +299,68 @@ produce the figure.
      - 0
      - 595,200
      - power_recovery.rst
+   * - sp1
+     - ce12110 with ``nand2_2`` and ``nor2_2`` spares
+     - routed; sign-off ``--only`` placement, parasitics, clocks, slack,
+       power, electrical passed; clock check skew 0.709 ns over 0.64
+     - +0.184
+     - 0
+     - +0.071
+     - -
+     - -
+     - 605,620
+     - spare_cells.rst
+   * - rc13
+     - 5fd4c34, clean checkout
+     - make signoff with ``--record``, SIGNOFF FAIL (power 93.313 mW, band
+       leaf input slew 1.041 ns, one register pin at 208 ps at tt); the
+       report was not kept
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 604,470
+     - spare_cells.rst
+   * - sp9
+     - 7fa9aa9 before the power recovery
+     - routed; sign-off ``--only`` as sp1, all passed; 93.037 mW over the
+       goal
+     - +0.164
+     - 0
+     - +0.097
+     - -
+     - -
+     - 603,810
+     - spare_cells.rst
+   * - sp10
+     - as sp9, with cells near the median taken a size down
+     - routed; sign-off ``--only`` as sp1, all passed; 92.993 mW
+     - +0.172
+     - 0
+     - +0.098
+     - -
+     - -
+     - 603,590
+     - spare_cells.rst
+   * - sp11
+     - 7fa9aa9
+     - routed; sign-off ``--only`` as sp1, all passed; 92.792 mW
+     - +0.148
+     - 0
+     - +0.097
+     - -
+     - -
+     - 603,240
+     - spare_cells.rst
+   * - record-1.3
+     - 8c55a75, clean checkout
+     - make signoff with ``--record``, SIGNOFF PASS (30 checks), every own
+       check passed
+     - +0.148
+     - 0
+     - +0.097
+     - -
+     - 0
+     - 603,237
+     - spare_cells.rst
