@@ -364,3 +364,14 @@ produce the figure.
      - 0
      - 603,237
      - spare_cells.rst
+   * - release-1.3
+     - 440124f, clean checkout
+     - make signoff with ``--release``, SIGNOFF PASS (31 checks, the record
+       among them), every own check passed
+     - +0.148
+     - 0
+     - +0.097
+     - -
+     - 0
+     - 603,237
+     - spare_cells.rst

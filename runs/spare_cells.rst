@@ -139,4 +139,23 @@ Trials
        +0.097 ns, electrical and clock checks passed, correlation at most
        0.622 ns; clkbuf_16 leaves fell from 38 to 19. Committed as 7fa9aa9.
 
+Release run
+-----------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout of
+440124f rebuilt the layout of run record-1.3, figure for figure, and ended
+as follows (run release-1.3, 52 minutes)::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... cell_area_um2=6.0324e+05 ... power_mw=92.792 period_ns=12.8
+             setup_slack_ns=0.14849 hold_slack_ns=0.096657 ...
+    SIGNOFF PASS eliasite_srch: 31 passed; not applicable: frozen, levels, faults
+    correlation: largest difference 0.622 ns, mean 0.176 ns, mean estimate minus sign-off -0.017 ns
+    clocks: core_clk skew within one tree        0.567ns       0.640 ns  pass (tree from core_clk)
+    clocks: core_clk insertion delay             3.724ns       4.000 ns  pass
+    clocks: core_clk tree cells                      675            684  pass
+    check_floorplan: 41588 logic cells, the farthest _42324_ 243.6 um from spare_g23 (at most 250.0)
+    signoff: signed off, and every own check passed
+
 The correlation of the routed estimate is recorded in runs/route_correlation.rst.
