@@ -392,7 +392,7 @@ sign-off's documentation, and the review raised five cases, S1 to S5.
        failing on its own message), ``make equiv-final`` on run sp1's layout
        (both steps pass; a spare wired into ``fgr_valid`` fails), and sign-off
        with its ``equiv``, ``rtl`` and ``structure`` checks and every own
-       check in run record-1.3. Passing.
+       check in runs record-1.3 and release-1.3. Passing.
    * - S2
      - A metal-only change cannot repair, and the 1.1 floor missed setup by
        1.073 ns unrepaired and needed two hold buffers and a clock buffer,
@@ -412,7 +412,7 @@ sign-off's documentation, and the review raised five cases, S1 to S5.
      - high
      - The flops of each group sit behind a spare clock gate whose enable is
        tied low.
-     - Sign-off's power check and ``make power-groups`` in run record-1.3:
+     - Sign-off's power check and ``make power-groups`` in runs record-1.3 and release-1.3:
        92.792 mW, of which the spares draw 0.064 mW, all at the 30 spare
        gates' clock pins. Passing.
    * - S4
@@ -422,7 +422,7 @@ sign-off's documentation, and the review raised five cases, S1 to S5.
      - medium
      - The spare gate hangs on a band leaf and drives its flops with no
        leaf, and the clock check counts spare gates and flops apart.
-     - ``make check-clocks`` in run record-1.3: 675 tree cells, 30 spare
+     - ``make check-clocks`` in runs record-1.3 and release-1.3: 675 tree cells, 30 spare
        gates and 120 spare flops counted apart, 3.724 ns, skew 0.567 ns, and
        sign-off's clock check (slew at most 142.8 ps at tt). The check fails
        on a spare gate behind a leaf and on a functional gate without one
@@ -435,7 +435,7 @@ sign-off's documentation, and the review raised five cases, S1 to S5.
      - The grid covers the standard-cell regions only, 30 groups of 281.5 um2
        within a spare budget of 10,000 um2, and the area ceiling is 607,000
        um2.
-     - Sign-off's placement and goals checks in run record-1.3 (603,237
+     - Sign-off's placement and goals checks in runs record-1.3 and release-1.3 (603,237
        um2), and ``check-floorplan`` and ``check-spares`` (8,446 um2 of
        spares, every logic cell within 243.6 um of a group). Passing.
 
