@@ -205,7 +205,7 @@ and ignore writes.
      - RO
      - see fields
      - [7:0] lanes, [15:8] fingers (12), [23:16] paths (64), [31:24]
-       ``revision`` (1)
+       ``revision`` (1 in release 1.3, 2 from release 1.3.1)
    * - 0x004
      - ``CTRL``
      - RW, config
@@ -215,7 +215,9 @@ and ignore writes.
      - ``CMD``
      - WO
      - 0
-     - [0] ``trigger``: writing 1 requests a search; reads 0
+     - [0] ``trigger``: writing 1 requests a search; [1] ``abort``
+       (revision 2): writing 1 ends a job that waits for samples (see
+       "Software abort"); both read 0
    * - 0x00C
      - ``STATUS``
      - RO, W1C
@@ -383,6 +385,80 @@ Outcomes where requests meet
      - Strictly in order; an access completes before the next can start
    * - Sample arrival while the writer is paused
      - Sample discarded and counted, contiguous count cleared
+
+Software abort
+--------------
+
+A block whose ``revision`` reads 2 has a software abort of a job that waits
+for samples. A block of revision 1 ignores ``CMD[1]``, so software reads the
+revision before it relies on the abort.
+
+An accepted write of ``CMD`` with bit 1 set, while ``waiting`` is 1, clears
+``timing_valid`` as a front-end reset does, and the job ends as a job that a
+front-end reset ends: the engine goes idle, ``busy`` falls and ``aborted`` is
+set in the same cycle, two core cycles after the cycle in which the write
+reaches the registers. The fingers, both candidate lists, ``SEARCHES``,
+``SEARCH_CYCLES``, ``SAMPLES`` and the configuration keep their values, and
+``DROPS`` changes only for a trigger written with the abort. Software then
+writes ``FRAME_POS``, which sets ``timing_valid`` and restarts the contiguous
+count, before the next trigger. Triggers before that write are dropped and
+counted, so that no search runs on a frame position from before the front
+end stopped.
+
+In every other state (idle, searching, and the selection, solver and records
+after the search) the bit has no effect and sets no flag. A search needs no
+new samples and ends by itself, so software waits for ``done``.
+
+A search begins only while ``timing_valid`` is 1. Where the abort reaches the
+registers in the cycle in which the search begins, the search starts and is
+aborted in the next cycle, as when a front-end reset meets a search's first
+cycles: ``aborted`` is set, and the search updates neither the fingers nor
+the candidate lists, nor ``SEARCHES`` or ``SEARCH_CYCLES``. Where it reaches
+them in the cycle before, no search starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (revision 2)
+     - Outcome
+   * - ``CMD`` = 2 on an idle engine
+     - No effect, no flag; ``timing_valid`` is kept
+   * - ``CMD`` = 2 while waiting for samples
+     - The job ends: ``timing_valid`` cleared, ``aborted`` set as ``busy``
+       falls; nothing else changes
+   * - ``CMD`` = 2 while searching, or in the selection, solver or records
+     - No effect, no flag; the job ends with ``done``
+   * - ``CMD`` = 3 on an idle engine
+     - A trigger, accepted or dropped as any trigger; the abort has no effect
+   * - ``CMD`` = 3 while waiting for samples
+     - The job ends as for ``CMD`` = 2, and the trigger is dropped and
+       counted (``dropped`` set, ``DROPS`` incremented)
+   * - ``CMD`` = 3 while searching, or in the selection, solver or records
+     - The trigger is dropped and counted; the abort has no effect
+   * - Abort in the cycle in which the search begins
+     - The search starts and is aborted in the next cycle, with ``aborted``
+       set; no finger, list or counter changes
+   * - Abort in the cycle before the search would begin
+     - No search starts; the job ends as any waiting job
+   * - Abort beside a front-end reset, in the same cycle or during the reset
+     - The job ends once, with one ``aborted``; ``timing_valid`` stays 0
+       until ``FRAME_POS`` is written, during the reset or after it
+   * - Abort write cut by an APB reset
+     - The write takes effect at most once, as any write does, and is never
+       replayed
+   * - Abort write beside a core reset
+     - The core reset clears the engine and every register; while the bridge
+       holds the core's reset notice the write is refused with
+       ``apb_pslverr`` and has no effect
+   * - Trigger after an abort, before ``FRAME_POS`` is written
+     - Dropped and counted
+   * - Trigger after the ``FRAME_POS`` write that follows an abort
+     - Accepted as any trigger; the job waits for 1,088 contiguous samples
+       taken after the write
+
+An abort write and a ``FRAME_POS`` write cannot reach the registers in the
+same cycle, since accesses are strictly in order and each takes several core
+cycles.
 
 Resets
 ------
