@@ -10,6 +10,9 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 PNR := laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 
+# Router commands of the metal-only stage that OpenROAD lacks, as procedures that the stage sources
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 SIM := poppy
 SIM_RUN = $(SIM) sim
 
