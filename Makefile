@@ -11,6 +11,7 @@
 -include tests/unit/interface.mk
 -include tests/unit/paths.mk
 -include checks/checks.mk
+-include flow/change.mk
 -include tests/unit/search.mk
 -include tests/unit/profile.mk
 
@@ -52,15 +53,18 @@ ci-flow: place check-floorplan check-floorplan-bad check-place-faults equiv-plac
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out build/signoff/ci-early
 
-# Full sign-off: the layout to GDS and the views, the sign-off command, then the project's own checks of what
-# the command does not judge. Both run to the end before the verdict.
+# Full sign-off of the base and of its metal-only change: each layout to GDS and its views, the sign-off command,
+# then the project's own checks of what the command does not judge. All run to the end before the verdict.
 SIGNOFF_OUT ?= build/signoff/eliasite_srch
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
-signoff: final views
+signoff: final views change-synth change-final change-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
 	$(MAKE) -k --no-print-directory checks SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
-	grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json || { echo "signoff: not signed off, see $(SIGNOFF_OUT)"; status=1; }; \
-	[ $$status = 0 ] && echo "signoff: signed off, and every own check passed"; \
+	grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json || { echo "signoff: the base is not signed off, see $(SIGNOFF_OUT)"; status=1; }; \
+	signoff run $(CHANGE_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(CHANGE_SIGNOFF_OUT); \
+	$(MAKE) -k --no-print-directory change-checks || status=1; \
+	grep -q '"verdict": "PASS"' $(CHANGE_SIGNOFF_OUT)/report.json || { echo "signoff: release $(CHANGE_RELEASE) is not signed off, see $(CHANGE_SIGNOFF_OUT)"; status=1; }; \
+	[ $$status = 0 ] && echo "signoff: the base and release $(CHANGE_RELEASE) signed off, and every own check passed"; \
 	exit $$status
