@@ -2,7 +2,9 @@
 """Floorplan, scan and spare check of a layout."""
 
 import argparse
+import csv
 import fnmatch
+import io
 import math
 import re
 import sys
@@ -29,6 +31,10 @@ SPARE_SPAN_UM = 60.0
 # Leave out of the spares' reach the tree and later repair cells by name, and physical cells and ties by master
 ADDED = re.compile(r"^(clock_|clkbuf_|max_cap|antbuf|antload)")
 NO_LOGIC = re.compile(r"__(fill|decap|tapvpwrvgnd|diode|conb)_")
+
+# Spares that are no logic gate: ties, diodes, flops, clock gates, buffers and delay cells
+NO_SPARE_GATE = re.compile(r"__(conb|diode|sdf|df|sdlclkp|dlclkp|buf|clkbuf|dlygate|dlymetal)")
+CHANGE_COLUMNS = ["instance", "cell", "pin", "from_net", "to_net", "reason"]
 
 misses = []
 
@@ -470,7 +476,121 @@ def check_scan(design, pin_net, spare):
         miss(f"{len(plain)} flops have no scan twin, such as {plain[:3]}")
 
 
-def check_spares(args, design, sizes, kinds, macros, boxes, pin_net, group_of):
+def read_change_table(path, base, kinds):
+    lines = list(csv.reader(io.StringIO(read(path))))
+    if not lines or [field.strip() for field in lines[0]] != CHANGE_COLUMNS:
+        fail_input(f"{path}: the header is not {','.join(CHANGE_COLUMNS)}")
+    rows = {}
+    for number, line in enumerate(lines[1:], 2):
+        if not line:
+            continue
+        if len(line) != len(CHANGE_COLUMNS):
+            fail_input(f"{path}:{number}: {len(line)} fields, not {len(CHANGE_COLUMNS)}")
+        row = dict(zip(CHANGE_COLUMNS, (field.strip() for field in line)))
+        inst, cell, pin = row["instance"], row["cell"], row["pin"]
+        master = base["components"].get(inst, {}).get("master")
+        if master is None:
+            fail_input(f"{path}:{number}: {inst} is not in the base")
+        if master != cell:
+            fail_input(f"{path}:{number}: {inst} is {master} in the base, not {cell}")
+        if kinds.get(cell, {}).get(pin, (None, "POWER"))[1] in ("POWER", "GROUND"):
+            fail_input(f"{path}:{number}: {cell} has no signal pin {pin}")
+        if (inst, pin) in rows:
+            fail_input(f"{path}:{number}: {inst}/{pin} is listed twice")
+        if row["from_net"] == row["to_net"]:
+            fail_input(f"{path}:{number}: {inst}/{pin} does not change")
+        rows[(inst, pin)] = row
+    return rows
+
+
+def instance_pins(design, wanted):
+    pins = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if wanted(inst):
+                pins.setdefault(inst, {})[pin] = net
+    return pins
+
+
+def sample(items):
+    return ", ".join(items[:3])
+
+
+# Hold a changed layout to its table and its base. Every pin that the table lists must be on its to_net, and every
+# other spare pin on its net in the base. A free gate is a spare gate (not a tie, diode, flop, clock gate, buffer or
+# delay cell) that the table does not name and whose every pin is on its net in the base.
+def check_change(args, design, base, kinds, group_of):
+    say(f"spare change {args.change_table} on {args.base_def}")
+    rows = read_change_table(args.change_table, base, kinds)
+    components = design["components"]
+    nets = design["nets"]
+    listed = {inst for inst, _ in rows}
+    named = {inst for inst in listed if group_of(inst)}
+
+    def wanted(inst):
+        return inst in listed or group_of(inst) is not None
+
+    before = instance_pins(base, wanted)
+    after = instance_pins(design, wanted)
+    say(f"{len(rows)} table rows on {len(named)} spares and {len(listed - named)} logic cells")
+
+    # Check the table against the base
+    stale = [f"{inst}/{pin} on {before.get(inst, {}).get(pin) or 'no net'}, not {row['from_net'] or 'open'}"
+             for (inst, pin), row in sorted(rows.items()) if before.get(inst, {}).get(pin, "") != row["from_net"]]
+    if stale:
+        miss(f"{len(stale)} table rows whose from_net is not the base's net, such as {sample(stale)}")
+
+    # Find every table pin on its to_net, an output as the net's one driver
+    def direction(inst, pin):
+        if inst == "PIN":
+            return "OUTPUT"
+        if inst not in components:
+            fail_input(f"{args.def_path}: a net reaches {inst}, which is no component")
+        return kinds[components[inst]["master"]].get(pin, ("",))[0]
+
+    unmet = []
+    for (inst, pin), row in sorted(rows.items()):
+        net = after.get(inst, {}).get(pin)
+        if inst not in components:
+            unmet.append(f"{inst} not in the layout")
+        elif (net or "") != row["to_net"]:
+            unmet.append(f"{inst}/{pin} on {net or 'no net'}, not {row['to_net'] or 'open'}")
+        elif net and direction(inst, pin) == "OUTPUT":
+            drivers = [f"{i}/{p}" for i, p in nets[net] if (i, p) != (inst, pin) and direction(i, p) == "OUTPUT"]
+            if drivers:
+                unmet.append(f"{inst}/{pin} drives {net} with {drivers[0]}")
+    say(f"{len(rows) - len(unmet)} of {len(rows)} table pins on their to_net")
+    if unmet:
+        miss(f"{len(unmet)} table pins not on their to_net, such as {sample(unmet)}")
+
+    # Compare every other spare pin with the base
+    rewired = []
+    unlisted = []
+    spares = {n for n in components if group_of(n)} | {n for n in base["components"] if group_of(n)}
+    for name in sorted(spares):
+        found = rewired if name not in named else unlisted
+        if name not in components or name not in base["components"]:
+            found.append(f"{name} {'added' if name in components else 'removed'}")
+            continue
+        old, new = before.get(name, {}), after.get(name, {})
+        for pin in sorted(set(old) | set(new)):
+            if old.get(pin) != new.get(pin) and (name, pin) not in rows:
+                found.append(f"{name}/{pin} on {new.get(pin) or 'no net'}, {old.get(pin) or 'no net'} in the base")
+    say(f"{len(spares) - len(named)} spares off the table and the unlisted pins of {len(named)} compared with the base")
+    if rewired:
+        miss(f"{len(rewired)} pins of spares off the table changed from the base, such as {sample(rewired)}")
+    if unlisted:
+        miss(f"{len(unlisted)} unlisted pins of the table's spares changed from the base, such as {sample(unlisted)}")
+
+    free = {}
+    for name in sorted(spares - named):
+        if (name in components and name in base["components"] and not NO_SPARE_GATE.search(components[name]["master"])
+                and before.get(name) == after.get(name)):
+            free.setdefault(group_of(name), []).append(name)
+    return {"rows": rows, "named": named, "free": free}
+
+
+def check_spares(args, design, sizes, kinds, macros, boxes, pin_net, group_of, change=None):
     say("spares")
     components = design["components"]
     nets = design["nets"]
@@ -518,6 +638,13 @@ def check_spares(args, design, sizes, kinds, macros, boxes, pin_net, group_of):
     # rewires. Taps, fill, decap, diodes, macros, spares and the cells of the clock trees and repair are left out,
     # and so are tie cells, which hold constants (the top macro row's ties stand at the core's north edge, about
     # 600 um from any group).
+    # Count only the groups that keep a free gate after a change
+    reaching = centroids
+    if change:
+        reaching = {g: c for g, c in centroids.items() if change["free"].get(g)}
+        taken = sorted({group_of(n) for n in change["named"]})
+        say(f"{len(reaching)} of {len(groups)} groups keep a free gate; free gates left in "
+            + ", ".join(f"{g} {len(change['free'].get(g, []))}" for g in taken))
     farthest = (0.0, None, None)
     unreached = []
     logic = 0
@@ -528,16 +655,20 @@ def check_spares(args, design, sizes, kinds, macros, boxes, pin_net, group_of):
             continue
         logic += 1
         point = center(comp, sizes)
-        group, distance = min(((g, math.dist(point, c)) for g, c in centroids.items()), key=lambda item: item[1])
+        group, distance = min(((g, math.dist(point, c)) for g, c in reaching.items()), key=lambda item: item[1],
+                              default=(None, math.inf))
         if distance > farthest[0]:
             farthest = (distance, name, group)
         if distance > reach:
             unreached.append(f"{name} {distance:.1f} um from {group}")
     say(f"{logic} logic cells, the farthest {farthest[1]} {farthest[0]:.1f} um from {farthest[2]} (at most {reach})")
-    if unreached:
+    if unreached and change:
+        miss(f"{len(unreached)} logic cells have no group with a free gate within {reach} um, such as {sample(unreached)}")
+    elif unreached:
         miss(f"{len(unreached)} logic cells have no spare group within {reach} um, such as {', '.join(unreached[:3])}")
 
-    # Check that inputs are on their group's ties, gate and clock, and that every other output is open
+    # Check that inputs are on their group's ties, gate and clock, and that every other output is open. A change's
+    # spares answer to its table instead, and a tie may also drive the pins that the table puts on its net.
     def pin_direction(inst, pin):
         if inst not in components:
             fail_input(f"{args.def_path}: a net reaches {inst}, which is no component")
@@ -556,6 +687,8 @@ def check_spares(args, design, sizes, kinds, macros, boxes, pin_net, group_of):
             net = pin_net.get((driver[0][0], "A"))
         return False
 
+    named = change["named"] if change else set()
+    moved = {key: row["to_net"] for key, row in change["rows"].items()} if change else {}
     faults = {"floating spare inputs": [], "spare inputs not on a tie net of their group": [],
               "spare flop clocks not on the gate of their group": [], f"spare gate clocks not on the {clock} tree": [],
               "spare outputs wired": [], "spare tie outputs beyond the spare inputs of their group": [],
@@ -568,7 +701,15 @@ def check_spares(args, design, sizes, kinds, macros, boxes, pin_net, group_of):
                 if use in ("POWER", "GROUND"):
                     continue
                 net = pin_net.get((name, pin))
-                if direction == "INPUT" and net is None:
+                if direction == "OUTPUT" and pin in ("HI", "LO") and net is not None:
+                    loads = [(inst, load) for inst, load in nets[net] if (inst, load) != (name, pin)]
+                    beyond = [f"{inst}/{load}" for inst, load in loads if moved.get((inst, load)) != net and (
+                              inst == "PIN" or group_of(inst) != group or pin_direction(inst, load) != "INPUT")]
+                    if beyond:
+                        faults["spare tie outputs beyond the spare inputs of their group"].append(f"{name}/{pin} to {beyond[0]}")
+                elif name in named:
+                    continue
+                elif direction == "INPUT" and net is None:
                     faults["floating spare inputs"].append(f"{name}/{pin}")
                 elif direction == "INPUT" and pin == "CLK" and gate:
                     if not on_tree(net):
@@ -584,20 +725,15 @@ def check_spares(args, design, sizes, kinds, macros, boxes, pin_net, group_of):
                         faults["spare inputs not on a tie net of their group"].append(f"{name}/{pin} on {net}")
                 elif direction == "OUTPUT" and net is not None:
                     loads = [(inst, load) for inst, load in nets[net] if (inst, load) != (name, pin)]
-                    if pin in ("HI", "LO"):
-                        beyond = [f"{inst}/{load}" for inst, load in loads if inst == "PIN" or group_of(inst) != group
-                                  or pin_direction(inst, load) != "INPUT"]
-                        if beyond:
-                            faults["spare tie outputs beyond the spare inputs of their group"].append(f"{name}/{pin} to {beyond[0]}")
-                    elif pin == "GCLK":
+                    if pin == "GCLK":
                         beyond = [f"{inst}/{load}" for inst, load in loads if inst == "PIN" or group_of(inst) != group
                                   or load != "CLK" or "GCLK" in kinds[components[inst]["master"]]]
                         if beyond:
                             faults["spare gate outputs beyond the flop clocks of their group"].append(f"{name}/{pin} to {beyond[0]}")
                     else:
                         faults["spare outputs wired"].append(f"{name}/{pin} on {net}")
-    inputs = sum(1 for cells in groups.values() for n in cells for d, u in kinds[components[n]["master"]].values()
-                 if d == "INPUT" and u not in ("POWER", "GROUND"))
+    inputs = sum(1 for cells in groups.values() for n in cells if n not in named
+                 for d, u in kinds[components[n]["master"]].values() if d == "INPUT" and u not in ("POWER", "GROUND"))
     say(f"{inputs} spare inputs checked against their group's ties, gate and the {clock} tree")
     for fault, found in faults.items():
         if found:
@@ -617,7 +753,11 @@ def main():
     parser.add_argument("--spare-settings", default="blocks/eliasite_srch/spares.tcl", help="the block's spare settings")
     parser.add_argument("--spare-area-budget", type=float, required=True, help="um2")
     parser.add_argument("--spares-only", action="store_true", help="check the spares alone, as on a routed DEF")
+    parser.add_argument("--change-table", help="a metal-only change's spare table (CSV), to judge --def against --base-def")
+    parser.add_argument("--base-def", help="the layout that the change starts from")
     args = parser.parse_args()
+    if (args.change_table is None) != (args.base_def is None):
+        parser.error("--change-table and --base-def go together")
     if not args.spares_only:
         missing = [option for option in ("floorplan_def", "floorplan_log", "pin_order", "tech_lef") if getattr(args, option) is None]
         if missing:
@@ -656,7 +796,11 @@ def main():
         check_pins(args, design)
         check_layers(args, design)
         check_scan(design, pin_net, group_of)
-    check_spares(args, design, sizes, kinds, macros, boxes, pin_net, group_of)
+    change = None
+    if args.change_table:
+        say(f"reading the base {args.base_def}")
+        change = check_change(args, design, parse_def(args.base_def), kinds, group_of)
+    check_spares(args, design, sizes, kinds, macros, boxes, pin_net, group_of, change)
 
     if misses:
         say(f"FAIL: {len(misses)} misses")

@@ -20,9 +20,13 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb check-spares-bad
 	@rm -f $(FLOORPLAN_BAD)/rotated.def
 
 # Check the spares alone on the routed layout, which also holds fill, decap and the clock tree
+# A metal-only change gives its spare table and its base's DEF, and then its own DEF is checked as it stands
+SPARE_CHANGE_TABLE ?=
+SPARE_BASE_DEF ?=
+SPARE_CHANGE = $(strip $(if $(SPARE_CHANGE_TABLE),--change-table $(SPARE_CHANGE_TABLE)) $(if $(SPARE_BASE_DEF),--base-def $(SPARE_BASE_DEF)))
 .PHONY: check-spares check-spares-bad spare-table
-check-spares: $(FLOW_BUILD)/final.odb
-	$(SPARE_CHECK) --spares-only --def $(FLOW_BUILD)/final.def
+check-spares: $(if $(SPARE_CHANGE),$(FLOW_BUILD)/final.def $(SPARE_CHANGE_TABLE) $(SPARE_BASE_DEF),$(FLOW_BUILD)/final.odb)
+	$(SPARE_CHECK) --spares-only --def $(FLOW_BUILD)/final.def $(SPARE_CHANGE)
 
 # Write a copy of the placed layout with one spare fault, and check it
 # $(call spare_case,FAULT,PATTERN,DESCRIPTION)
@@ -30,6 +34,20 @@ define spare_case
 	$(PYTHON) tests/cases/spare_faults.py $(1) $(FLOW_BUILD)/place.def $(FLOORPLAN_BAD)/spare_$(1).def
 	$(call expect_failure,$(FLOORPLAN_CHECK) --def $(FLOORPLAN_BAD)/spare_$(1).def,$(2),$(3),spare_$(1))
 	@rm -f $(FLOORPLAN_BAD)/spare_$(1).def
+endef
+
+# Write a copy of the base changed by the change's table with one fault, and check it against the base
+# $(call spare_change_case,CASE,PATTERN,DESCRIPTION)
+SPARE_CASE_TABLE = $(or $(SPARE_CHANGE_TABLE),eco/abort/spares.csv)
+SPARE_CASE_BASE = $(or $(SPARE_BASE_DEF),$(FLOW_BUILD)/place.def)
+SPARE_CASE_WRITE = $(PYTHON) tests/cases/spare_change.py --prefix $(SPARE_PREFIX) $(1) $(SPARE_CASE_TABLE) $(SPARE_CASE_BASE) \
+    $(FLOORPLAN_BAD)/change_$(1).def $(FLOORPLAN_BAD)/change_$(1).csv
+SPARE_CASE_CHECK = $(SPARE_CHECK) --spares-only --def $(FLOORPLAN_BAD)/change_$(1).def \
+    --change-table $(FLOORPLAN_BAD)/change_$(1).csv --base-def $(SPARE_CASE_BASE)
+define spare_change_case
+	$(call SPARE_CASE_WRITE,$(1))
+	$(call expect_failure,$(call SPARE_CASE_CHECK,$(1)),$(2),$(3),spare_change_$(1))
+	@rm -f $(FLOORPLAN_BAD)/change_$(1).def
 endef
 
 check-spares-bad: $(FLOW_BUILD)/place.odb
@@ -47,6 +65,15 @@ check-spares-bad: $(FLOW_BUILD)/place.odb
 	$(call spare_case,flop-clock,MISS .* spare flop clocks not on the gate of their group,a spare flop on the core clock)
 	$(call spare_case,gate-output,MISS .* spare gate outputs beyond,a spare flop on the gate of another group)
 	$(call expect_failure,$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/place.def --spare-area-budget 8000,MISS spare area .* over the budget,a spare budget of 8000 um2,spare_budget)
+	@# Check the change as its table gives it, which must pass, then with one fault each
+	$(call SPARE_CASE_WRITE,good)
+	$(call SPARE_CASE_CHECK,good)
+	@rm -f $(FLOORPLAN_BAD)/change_good.def
+	$(call spare_change_case,skipped,MISS .* table pins not on their to_net,a table row left out of the layout)
+	$(call spare_change_case,outside,MISS .* pins of spares off the table changed from the base,a spare off the table rewired)
+	$(call spare_change_case,unlisted,MISS .* unlisted pins of the table.s spares changed,an unlisted pin of a table spare rewired)
+	$(call spare_change_case,emptied,MISS .* logic cells have no group with a free gate within,every gate of a group taken)
+	$(call spare_change_case,tie,MISS .* spare tie outputs beyond,a logic input off the table on the tie net of the change)
 
 # Write the spare cell table for the integration notes from the routed layout
 spare-table: $(FLOW_BUILD)/final.odb
@@ -145,3 +172,4 @@ check-views-bad: $(patsubst %,$(VIEW_CHECK_BUILD)/paths_%.rpt,$(VIEW_CHECK_CORNE
 	$(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_FAULT) setup-lowered --ns 0.3 \
 	    $(FLOW_BUILD)/views/$(FLOW_TOP)_$(corner).lib $(CHECKS_BAD)/views/$(FLOW_TOP)_$(corner).lib 'fe_data[0]' &&) true
 	$(call expect_failure,$(VIEW_COMPARE) $(call VIEW_CHECK_INPUTS,$(CHECKS_BAD)/views),fe_data\[0\] rise setup.*FAIL,a setup 0.3 ns lower,timing_view)
+-include $(BLOCK_DIR)/spare_clock_faults.mk
