@@ -79,14 +79,14 @@
       "+test=interferer +seed=1",
       "+test=moving_paths +seed=1",
       "+test=frame_wrap +seed=1",
-      "+test=core_reset +seed=1",
+      "+test=core_reset,sw_abort_core +seed=1",
       "+test=fe_reset +seed=1",
-      "+test=fe_idle_reset,fe_release_edge +seed=1",
-      "+test=apb_reset_alone,apb_reset_phases +seed=1",
+      "+test=fe_idle_reset,fe_release_edge,sw_abort_fe +seed=1",
+      "+test=apb_reset_alone,apb_reset_phases,sw_abort_apb +seed=1",
       "+test=aborted_third +seed=1",
       "+test=aborted_second +seed=1",
       "+test=windows_busy +seed=1",
-      "+test=end_abort +seed=1"
+      "+test=end_abort,sw_abort +seed=1"
     ]
   },
   "spec": "doc/plan.rst",
