@@ -802,6 +802,126 @@ A metal-only change uses the spares as follows:
 * To fix hold, route the path through the group's ``dlygate4sd3_1`` cells,
   and use the ``buf_4`` cells to drive long new wires within the slew limit.
 
+Release 1.3.1: software abort
+------------------------------
+
+Release 1.3.1 adds the software abort of a job that waits for samples
+(``CMD[1]``) and reads revision 2 in ``CAP``. The interface page ("Software
+abort") gives what software sees. The change is made in metal alone on release
+1.3's signed-off layout, with spare cells, and release 1.3's sources stay as
+they are: the RTL, model and testbench changes are patches in ``eco/abort/``,
+which ``make change-sources`` applies to a copy under ``build/abort/src``.
+
+Control
+~~~~~~~
+
+The job sequencer keeps its four states. The abort reaches it through
+``timing_valid`` alone, so the change adds no register and no state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transition
+     - Release 1.3
+     - Release 1.3.1
+   * - Idle to waiting
+     - trigger, ``enable`` and ``timing_valid``
+     - unchanged
+   * - Waiting to searching
+     - contiguous count at least 1,088, no front-end reset
+     - the same, and ``timing_valid`` is 1
+   * - Searching to finishing, finishing to idle
+     - end of the search, end of the selection, solver and records
+     - unchanged
+   * - Waiting or searching to idle (aborted)
+     - ``timing_valid`` is 0
+     - unchanged
+
+The registers decode the abort in the cycle of the accepted ``CMD`` write,
+from the same address and write strobe as the trigger, with bit 1 and
+``waiting``. In the sample writer the abort clears ``timing_valid`` at the
+next edge, after a ``FRAME_POS`` write and beside the front-end reset's clear.
+The existing abort then takes the engine to idle one cycle later, and
+``aborted`` is set as ``busy`` falls. The begin term's new condition keeps a
+search from starting in the cycle after the clear. Where the write meets the
+cycle in which the search begins, the search starts and is aborted in the next
+cycle, as with a front-end reset.
+
+Gates in spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized only as the equivalence reference. The routed
+layout gets the same function from 15 spare cells, 13 of group 14 and 2 of
+group 15, which ``eco/abort/spares.csv`` lists with each pin's old and new
+net and the reason. ``flow/spare_query.py`` picks each spare as the nearest
+free one of its cell to the pins of the nets that it joins, and checks that
+the table holds those.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Joins
+   * - Abort decode: address, write data bit 1, accepted write and
+       ``waiting``
+     - 3 ``nor2_1``, 3 ``nand2_1``, an ``inv_2`` and an ``a21oi_1`` (as a
+       two-input NAND), group 14
+     - the address buffers, the high address term and write data bit 1 of
+       the trigger's decode, the trigger's write strobe, ``waiting``
+   * - ``timing_valid`` as its next-state logic sees it, and its complement
+     - a ``mux2_1`` and an ``inv_2``, group 14
+     - ``timing_valid``, the two gates of its next-state logic
+   * - Begin term qualified by ``timing_valid``
+     - a ``mux2_1``, group 14
+     - one input of the begin term's AND
+   * - Read data bit 24 without the CAP term
+     - the high output of a ``conb_1``, group 14
+     - the CAP input of the bit's NAND
+   * - Read data bit 25 with the CAP term, at its register
+     - a ``mux2_1`` and the high output of a ``conb_1``, group 15
+     - the bit's next value and the CAP read term
+   * - Antenna protection of write data bit 1
+     - a ``diode_2``, group 14
+     - write data bit 1
+
+Group 14 keeps 5 free gates, 2 buffers, 2 delay cells, its flops and three
+diodes, and group 15 keeps 15 free gates.
+
+Two first choices failed and are recorded in the change's run record
+("Release 1.3.1: software abort").
+Decoding the address from the trigger decode's own terms loaded two
+``nor2_1`` outputs past the 1 ns slew limit, so the decode reads the address
+buffers. Taking the CAP term into bit 25 at its read multiplexer needed wire
+from a weak driver, or from shared select lines, over about 220 um to the
+nearest group, which broke the slew limit as well, so the term is added at the
+bit's register, whose own driver is strong.
+
+Metal-only stage
+~~~~~~~~~~~~~~~~
+
+``make change-final`` copies release 1.3's final layout, after its ECO stage
+and with its fill, to ``build/abort/start/eliasite_srch_1.3.*`` and runs the
+flow library's metal-only stage on that copy into ``build/abort/flow``:
+
+#. ``flow/metal.tcl`` stops on a spare that is not free or on a pin that is
+   not on the net that the table expects, then rewires the pins. A net that
+   loses a pin has its wires taken off where they lie on met1 to met3, and is
+   cut back from the lost pin to its first wire on met4 otherwise.
+#. ``flow/metal_route.tcl`` reads that layout in a session of its own, turns
+   every other net's wires into special wiring, blocks met4 around the change
+   but for the joined nets' own met4, and routes the change's new nets and the
+   new branches of the joined nets on met1 to met3.
+#. ``flow/metal_splice.py`` merges those nets into the layout. It stops on a
+   joined net that lost a wire of its own and on new wire off the change's
+   layers.
+#. ``flow/metal_final.tcl`` stops on a wiring fault, a rule violation or an
+   antenna violation, extracts and times the layout, and writes it.
+
+The stage adds, removes, resizes and moves no cell and runs no repair. The
+cut-back net keeps its old route, which now ends at the met4 wire that it may
+not change, so its dead ends are the only wiring faults that the stage allows.
+
 Test
 ----
 
@@ -819,7 +939,9 @@ The machine's ``signoff`` command signs off the level with
 It checks the bench on the RTL and on both netlists, coverage and mutants,
 equivalence, crossings, timing in both modes at every corner with extracted
 parasitics, the layout, IR drop, DRC and LVS. The project's own checks
-(``make checks``) cover the rest:
+(``make checks``) cover the rest. ``make signoff`` signs off release 1.3.1's
+changed layout in the same way with ``signoff/eliasite_srch_abort.toml`` and
+runs the same checks on it (``make change-checks``):
 
 .. list-table::
    :header-rows: 1
@@ -850,6 +972,19 @@ parasitics, the layout, IR drop, DRC and LVS. The project's own checks
        every output open, every input on its own group's ties or clock, no
        spare in a macro channel or a scan chain, and every logic cell within
        250 um of a group
+   * - ``check-spares`` of a change (``make change-checks``)
+     - On a changed layout, each spare of the change's table joined as the
+       table lists, every other spare and every other pin of a logic cell
+       named in the table as in the base layout, and every logic cell still
+       within 250 um of a group with free cells
+   * - ``change-stage-faults``
+     - The metal-only stage stops on a spare that is not free (the stage run
+       again on its own result) and on a pin that is not on the net that the
+       table expects
+   * - ``check-spare-clock-faults``
+     - The clock tree stage stops on a spare gate renamed out of the spare
+       pattern: in the gate split, in the tree script, and, without the keep
+       marks, in the stage's constraint check
 
 The block is flat, so flat timing across a hierarchy does not apply and has
 no check.

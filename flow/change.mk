@@ -129,7 +129,8 @@ change-spare-table: $(CHANGE_FLOW)/final.odb
 	    --change-table $(METAL_TABLE) --release $(CHANGE_RELEASE) --generated-by "make change-spare-table" --out doc/spare_cells.csv
 
 # The project's own checks of the changed layout, beside the change's sign-off
-# The stages before the change are the base's, so the stage margins read the base's reports. The records of
+# The stages before the change are the base's, so the stage margins read the base's reports and the clock
+# check the base's floorplan log. The records of
 # correlation and margins stay the base's; the change's figures go to its run record.
 CHANGE_SIGNOFF_CONFIG := signoff/$(FLOW_TOP)_$(CHANGE).toml
 CHANGE_SIGNOFF_OUT ?= $(BUILD)/signoff/$(FLOW_TOP)_$(CHANGE)
@@ -139,7 +140,8 @@ change-checks:
 	$(MAKE) --no-print-directory -k -o $(CHANGE_FLOW)/final.odb checks FLOW_BUILD=$(CHANGE_FLOW) \
 	    SYNTH_DIR=$(CHANGE_BUILD)/synth RTL_SOURCES="$(CHANGE_RTL)" SIGNOFF_OUT=$(CHANGE_SIGNOFF_OUT) \
 	    CHECKS_BUILD=$(CHANGE_CHECKS_BUILD) VIEW_CHECK_BUILD=$(CHANGE_CHECKS_BUILD)/views MARGIN_REPORTS=$(FLOW_BUILD)/reports \
-	    CORRELATION_RECORD= MARGIN_RECORD= SPARE_CHANGE_TABLE=$(METAL_TABLE) SPARE_BASE_DEF=$(CHANGE_START).def
+	    CORRELATION_RECORD= MARGIN_RECORD= SPARE_CHANGE_TABLE=$(METAL_TABLE) SPARE_BASE_DEF=$(CHANGE_START).def \
+	    FLOORPLAN_LOG=$(FLOW_BUILD)/logs/floorplan.log
 
 # The stage's own stops, each seen once: the change run again on its own result, whose spares are taken, and a
 # copy of the table that expects another net on a logic pin
