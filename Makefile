@@ -54,7 +54,8 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def --out build/signoff/ci-early
 
 # Full sign-off of the base and of its metal-only change: each layout to GDS and its views, the sign-off command,
-# then the project's own checks of what the command does not judge. All run to the end before the verdict.
+# then the project's own checks of what the command does not judge, with the change's equivalence proof and the
+# fault runs of the metal-only stage and of the tree stage's spare pattern. All run to the end before the verdict.
 SIGNOFF_OUT ?= build/signoff/eliasite_srch
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
@@ -64,7 +65,7 @@ signoff: final views change-synth change-final change-views
 	$(MAKE) -k --no-print-directory checks SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/report.json || { echo "signoff: the base is not signed off, see $(SIGNOFF_OUT)"; status=1; }; \
 	signoff run $(CHANGE_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(CHANGE_SIGNOFF_OUT); \
-	$(MAKE) -k --no-print-directory change-checks || status=1; \
+	$(MAKE) -k --no-print-directory change-checks change-stage-faults check-spare-clock-faults THREADS=$(THREADS) || status=1; \
 	grep -q '"verdict": "PASS"' $(CHANGE_SIGNOFF_OUT)/report.json || { echo "signoff: release $(CHANGE_RELEASE) is not signed off, see $(CHANGE_SIGNOFF_OUT)"; status=1; }; \
 	[ $$status = 0 ] && echo "signoff: the base and release $(CHANGE_RELEASE) signed off, and every own check passed"; \
 	exit $$status

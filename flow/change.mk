@@ -65,7 +65,7 @@ $(CHANGE_START).odb: $(CHANGE_BUILD)/start/start.inputs
 METAL_TABLE := $(CHANGE_DIR)/spares.csv
 METAL_LAYERS := li1 mcon met1 via met2 via2 met3
 METAL_HELD_LAYERS := via3 met4 via4 met5
-METAL_INPUTS = $(CHANGE_START).odb $(FLOW_BUILD)/scan_chains_route.txt $(METAL_TABLE) flow/metal.tcl flow/metal_trim.py flow/metal_route.tcl flow/metal_splice.py flow/metal_final.tcl \
+METAL_INPUTS = $(CHANGE_START).odb $(FLOW_BUILD)/scan_chains_route.txt $(METAL_TABLE) flow/spare_query.py flow/metal.tcl flow/metal_trim.py flow/metal_route.tcl flow/metal_splice.py flow/metal_final.tcl \
     $(PNR_HOOKS) \
     flow/repair.tcl flow/checks.tcl $(BLOCK_SETUP) $(KIT_DIR)/kit.tcl $(FLOW_SDC)
 METAL_ENV = $(FLOW_ENV) FLOW_BUILD=$(CHANGE_FLOW) FLOW_METAL_START=$(CHANGE_START).odb FLOW_METAL_TABLE=$(METAL_TABLE) \
@@ -79,6 +79,9 @@ $(CHANGE_FLOW)/final.odb: $(CHANGE_FLOW)/metal.inputs
 	@echo "flow: metal-only change $(CHANGE) on $(CHANGE_START).odb"
 	@mkdir -p $(CHANGE_FLOW)/logs
 	@start=$$(date +%s); \
+	$(PYTHON) flow/spare_query.py --def $(CHANGE_START).def --table $(METAL_TABLE) --prefix $(SPARE_PREFIX) \
+	    > $(CHANGE_FLOW)/logs/spare_query.log 2>&1 || { cat $(CHANGE_FLOW)/logs/spare_query.log; exit 1; }; \
+	tail -1 $(CHANGE_FLOW)/logs/spare_query.log; \
 	$(METAL_ENV) $(PNR_RUN) flow/metal.tcl > $(CHANGE_FLOW)/logs/metal.log 2>&1 || { tail -5 $(CHANGE_FLOW)/logs/metal.log; exit 1; }; \
 	grep "^metal: .* nets" $(CHANGE_FLOW)/logs/metal.log; \
 	$(PYTHON) flow/metal_trim.py --rewired $(CHANGE_FLOW)/metal_rewired.def --nets $(CHANGE_FLOW)/metal_nets.txt \
@@ -142,9 +145,16 @@ change-checks:
 	    CHECKS_BUILD=$(CHANGE_CHECKS_BUILD) VIEW_CHECK_BUILD=$(CHANGE_CHECKS_BUILD)/views MARGIN_REPORTS=$(FLOW_BUILD)/reports \
 	    CORRELATION_RECORD= MARGIN_RECORD= SPARE_CHANGE_TABLE=$(METAL_TABLE) SPARE_BASE_DEF=$(CHANGE_START).def \
 	    FLOORPLAN_LOG=$(FLOW_BUILD)/logs/floorplan.log
+	$(MAKE) --no-print-directory change-equiv
 
-# The stage's own stops, each seen once: the change run again on its own result, whose spares are taken, and a
-# copy of the table that expects another net on a logic pin
+# The equivalence checker on the changed layout's routed netlist against the patched RTL
+.PHONY: change-equiv
+change-equiv: change-sources
+	$(MAKE) --no-print-directory -o $(CHANGE_FLOW)/final.odb equiv-final FLOW_BUILD=$(CHANGE_FLOW) \
+	    SYNTH_DIR=$(CHANGE_BUILD)/synth RTL_SOURCES="$(CHANGE_RTL)" EQUIV_FINAL_DIR=$(CHANGE_BUILD)/equiv_final
+
+# The stage's own stops, each seen once: the change run again on its own result, whose spares are taken, a
+# copy of the table that expects another net on a logic pin, and a copy that takes a farther spare than the query
 CHANGE_FAULTS := $(CHANGE_BUILD)/faults
 .PHONY: change-stage-faults
 change-stage-faults: $(CHANGE_FLOW)/final.odb
@@ -159,3 +169,9 @@ change-stage-faults: $(CHANGE_FLOW)/final.odb
 	    > $(CHANGE_FAULTS)/expected.log 2>&1 || { echo "change: the stage rewired a pin that was not on the expected net"; exit 1; }
 	@grep -m 1 "the table expects" $(CHANGE_FAULTS)/expected.log || { tail -3 $(CHANGE_FAULTS)/expected.log; exit 1; }
 	@echo "change: the stage stopped on a pin that is not on the expected net, as it must"
+	@mkdir -p $(CHANGE_FAULTS)/query
+	@sed 's/^$(SPARE_PREFIX)14_mux0,/$(SPARE_PREFIX)13_mux0,/' $(METAL_TABLE) > $(CHANGE_FAULTS)/query/spares.csv
+	@! $(PYTHON) flow/spare_query.py --def $(CHANGE_START).def --table $(CHANGE_FAULTS)/query/spares.csv --prefix $(SPARE_PREFIX) \
+	    > $(CHANGE_FAULTS)/query.log 2>&1 || { echo "change: the query took a table with a farther spare"; exit 1; }
+	@grep -m 1 "FAIL the table differs from the query" $(CHANGE_FAULTS)/query.log || { tail -3 $(CHANGE_FAULTS)/query.log; exit 1; }
+	@echo "change: the query stopped on a table whose spare is not the nearest free one, as it must"
