@@ -439,3 +439,87 @@ sign-off's documentation, and the review raised five cases, S1 to S5.
        um2), and ``check-floorplan`` and ``check-spares`` (8,446 um2 of
        spares, every logic cell within 243.6 um of a group). Passing.
 
+
+Review of release 1.3.1
+-----------------------
+
+Release 1.3.1 adds a software abort of a waiting job as the first change in
+metal alone on release 1.3's layout. The plan's 1.3.1 section was reviewed
+against the requirements, the 1.3 layout and its records, and sign-off's
+documentation, and the review raised five cases, M1 to M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A change started from the routed database before the ECO stage
+       either repeats that stage's six resizes or differs from the released
+       layout in six cells and all the fill, and it overwrites the base's
+       final layout, so one ``make signoff`` cannot sign off both.
+     - high
+     - The change starts from release 1.3's final layout, after its ECO
+       stage and with its fill, copied under its own name
+       (``build/abort/start/eliasite_srch_1.3.*``). The metal-only stage
+       runs no repair and writes ``build/abort/flow``, and ``make signoff``
+       signs off the base and the change one after the other.
+     - The change's sign-off with ``[frozen]`` on that start in runs
+       record-1.3.1 and release-1.3.1: ``cells_added``, ``cells_removed``,
+       ``cells_resized`` and ``cells_moved`` 0, ``base_layers`` kept.
+   * - M2
+     - The nets that the change joins carry met4 and via3, so rerouting them
+       on met1 to met3 takes those off, and the router moves neighbours'
+       wires whatever their wire type.
+     - high
+     - Every net but the change's new nets keeps its wiring. The new nets
+       and the joined nets' new branches are routed on met1 to met3 in a
+       session of their own, with all other wiring held as special wiring
+       and met4 blocked around the change, and merged into the layout; the
+       merge stops on a joined net that lost a wire of its own. The one net
+       whose lost pin hangs from met4 keeps its old wire, cut back to it.
+     - The change's sign-off in runs record-1.3.1 and release-1.3.1:
+       ``layers`` via3, met4, via4 and met5 unchanged, ``nets_rerouted``
+       29 against 40, routing and antenna checks passing.
+   * - M3
+     - Gating the search's end pulses for the abort needs a net across the
+       most congested channel, and a gate near the state registers leaves
+       the selection to run after an aborted job.
+     - medium
+     - The abort acts on a waiting job only, by clearing ``timing_valid``,
+       so it meets no search end, and the search's begin term is qualified
+       by ``timing_valid`` next to the state registers.
+     - The patched bench's ``sw_abort`` test on the patched RTL in
+       ``make change-bench`` and in the change's sign-off (``bench``): an
+       abort in the cycle before the search's begin, in its cycle and in the
+       cycle after, each found by a sweep that fails when it does not meet
+       that cycle, and each outcome checked against the model's start race.
+       The test fails on release 1.3's RTL.
+   * - M4
+     - A decode at the APB bridge's group, 0.5 mm from the nets that it
+       reuses, needs at least six nets over 300 um against two buffers a
+       group.
+     - medium
+     - The logic takes 13 spares of group 14 and 2 of group 15, each the
+       nearest free spare of its cell to the nets that it joins, as the
+       stage's query checks before it starts.
+     - The change's spare table and its query in the metal-only stage,
+       ``make change-checks`` (``check-spares`` of the change), and sign-off's
+       slew and timing in runs record-1.3.1 and release-1.3.1.
+   * - M5
+     - An abort that keeps ``timing_valid`` lets the next trigger start a
+       search over a window that spans the front end's gap, with a stale
+       frame position and no flag.
+     - medium
+     - The abort clears ``timing_valid``, so triggers are dropped and
+       counted until software writes ``FRAME_POS``, which also restarts the
+       contiguous count.
+     - The patched bench's ``sw_abort`` test (an abort with the front end
+       stopped, then triggers before and after ``FRAME_POS``) and
+       ``sw_abort_fe`` (the abort beside a front-end reset), checked against
+       the model's table, in ``make change-bench`` and the change's
+       sign-off. Both fail on release 1.3's RTL.

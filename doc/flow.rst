@@ -221,11 +221,11 @@ route, legalizes its new and resized cells with every other cell locked,
 and reroutes each net whose connections changed. The block's repairs then
 run as usual.
 
-``ECO_REPAIRS=0`` leaves the repairs out, which a metal-only change needs,
-because the repairs can add and resize cells. Such a patch may only rewire
-cells that are already placed, which from release 1.3 on includes the spare
-groups. The plan's spare cell section gives what a change can take from
-them, and the integration notes give the rules of a metal-only change.
+``ECO_REPAIRS=0`` leaves the repairs out, because the repairs can add and
+resize cells. A patch still reroutes every net whose connections changed
+with the router's own choice of layers, and the router also moves its
+neighbours' wires, so a change in metal alone on a taped-out layout uses the
+metal-only stage below instead.
 
 A functional patch also changes the netlist that sign-off compares with
 the RTL. You must synthesize the new RTL, bring the changed logic into the
@@ -239,3 +239,85 @@ holds its patch, the delta module that carried the changed logic and was
 synthesized on its own, and its sign-off configuration. From release 1.2 on
 the floor is part of the sources, so ``make final`` builds it with the rest
 of the block and the ECO stage runs with no patch.
+
+The metal-only stage
+--------------------
+
+A change in metal alone on a released layout runs in a stage of its own,
+which reads a table instead of a script and leaves the released build as it
+is. The change lives in ``eco/NAME/``: its patches to the frozen RTL, model
+and bench, its spare table ``spares.csv``, the bench runs and release names
+in ``change.mk``, and the design file that its sign-off reads. ``CHANGE``
+names the folder (default ``abort``, release 1.3.1), and the change builds
+under ``build/NAME/``::
+
+    make change-final change-views THREADS=8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Reads
+     - Writes
+   * - ``change-sources``
+     - ``patch``
+     - ``rtl/``, ``tb/``, ``model/``, ``tests/``, ``eco/NAME/*.patch``
+     - ``build/NAME/src/``
+   * - ``change-synth``
+     - the synthesis script
+     - the patched RTL
+     - ``build/NAME/synth/eliasite_srch.v``, the equivalence reference
+   * - ``change-start``
+     - ``cp``
+     - the base's ``final.odb``, ``final.def``, ``final.v``
+     - ``build/NAME/start/eliasite_srch_1.3.*``
+   * - ``change-layout``
+     - ``flow/metal.tcl``, ``flow/metal_trim.py``, ``flow/metal_route.tcl``,
+       ``flow/metal_splice.py``, ``flow/metal_final.tcl``
+     - the start, the spare table
+     - ``build/NAME/flow/final.odb``, ``final.def``, ``final.v``
+   * - ``change-final``
+     - ``flow/gds.py``
+     - ``final.def``
+     - ``build/NAME/flow/final.gds``
+   * - ``change-views``
+     - ``flow/views_extract.tcl``, ``flow/views.tcl``
+     - ``final.odb``
+     - ``build/NAME/flow/views/``
+
+The start is the base's final layout after its ECO stage, with its fill,
+copied under the base release's name. Each row of the spare table names a
+cell, a pin, the net that the pin must be on now (the spare's tie net, or
+the logic net that the change takes it from) and the net it goes to, with
+the reason. The stage:
+
+#. stops on a spare that is not free and on a pin that is not on the
+   expected net, before it changes anything; rewires the pins; and takes the
+   wires of a net that loses a pin off where they lie on met1 to met3. A net
+   whose lost pin hangs from met4 is cut back to that met4 instead, and its
+   old wire is kept;
+#. reads that layout from DEF in a session of its own, turns the wires of
+   every other net into special wiring, blocks met4 around the change but for
+   the joined nets' own met4, and routes the change's new nets and the new
+   branches of the nets that it joins on met1 to met3, joined nets first;
+#. merges the routed nets into the layout, and stops on a joined net that
+   lost a wire of its own or on new wire off met1 to met3;
+#. stops on a wiring fault (dead ends are allowed on the cut-back nets
+   only), a routing rule violation or an antenna violation, extracts and
+   times both corners, and writes ``final.odb``, ``final.def`` and the
+   netlist.
+
+It runs no repair and adds, removes, resizes and moves no cell: a slew,
+antenna or hold miss is mended by taking one of the group's buffers, diodes
+or delay cells into the table. Before the first step, ``flow/spare_query.py``
+picks for each spare of the table the nearest free spare of its cell to the
+pins of the nets that it joins, and the stage stops where the table names
+another. ``make change-stage-faults`` runs the stage once on its own result,
+whose spares are taken, once with a table that expects another net on a
+logic pin, and the query once with a table that takes a farther spare, and
+all three must stop. The change is signed off with its own
+configuration (``signoff/eliasite_srch_abort.toml``), whose ``[frozen]``
+table holds the cells, clock tree, pins, outline and the layers from via3
+up to the start, and ``make change-checks`` runs the project's own checks on
+the changed layout.
