@@ -175,3 +175,11 @@ change-stage-faults: $(CHANGE_FLOW)/final.odb
 	    > $(CHANGE_FAULTS)/query.log 2>&1 || { echo "change: the query took a table with a farther spare"; exit 1; }
 	@grep -m 1 "FAIL the table differs from the query" $(CHANGE_FAULTS)/query.log || { tail -3 $(CHANGE_FAULTS)/query.log; exit 1; }
 	@echo "change: the query stopped on a table whose spare is not the nearest free one, as it must"
+
+# Picture of the change: its nets alone over the cells around its table, and a smaller copy for the documents
+.PHONY: change-picture
+change-picture: $(CHANGE_FLOW)/final.odb
+	$(FLOW_ENV) FLOW_BUILD=$(CHANGE_FLOW) FLOW_METAL_TABLE=$(METAL_TABLE) $(VIEWER_RUN) flow/change_picture.tcl \
+	    > $(CHANGE_FLOW)/logs/change_picture.log 2>&1 || { tail -5 $(CHANGE_FLOW)/logs/change_picture.log; exit 1; }
+	convert $(CHANGE_FLOW)/change.png -resize 1600x -colors 64 PNG8:doc/images/$(CHANGE)_change.png
+	@echo "flow: wrote doc/images/$(CHANGE)_change.png"
