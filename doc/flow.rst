@@ -320,4 +320,6 @@ all three must stop. The change is signed off with its own
 configuration (``signoff/eliasite_srch_abort.toml``), whose ``[frozen]``
 table holds the cells, clock tree, pins, outline and the layers from via3
 up to the start, and ``make change-checks`` runs the project's own checks on
-the changed layout.
+the changed layout, the equivalence proof against the patched RTL
+(``change-equiv``) and the comparison of its GDS with the base's, mask by
+mask (``change-masks``).

@@ -977,6 +977,15 @@ runs the same checks on it (``make change-checks``):
        table lists, every other spare and every other pin of a logic cell
        named in the table as in the base layout, and every logic cell still
        within 250 um of a group with free cells
+   * - ``change-masks`` (in ``make change-checks``)
+     - The changed GDS differs from the base's on mcon, met1, via, met2,
+       via2 and met3 alone, every layer compared cell by cell and flat over
+       the top's contacts that differ; ``change-masks-bad`` shows it failing
+       on a met4 change, on a change that drew nothing and on a contact pad
+       that changes the local interconnect
+   * - ``change-equiv`` (in ``make change-checks``)
+     - The equivalence checker proves the changed layout's routed netlist
+       equal to the patched RTL
    * - ``change-stage-faults``
      - The metal-only stage stops on a spare that is not free (the stage run
        again on its own result) and on a pin that is not on the net that the

@@ -145,7 +145,7 @@ change-checks:
 	    CHECKS_BUILD=$(CHANGE_CHECKS_BUILD) VIEW_CHECK_BUILD=$(CHANGE_CHECKS_BUILD)/views MARGIN_REPORTS=$(FLOW_BUILD)/reports \
 	    CORRELATION_RECORD= MARGIN_RECORD= SPARE_CHANGE_TABLE=$(METAL_TABLE) SPARE_BASE_DEF=$(CHANGE_START).def \
 	    FLOORPLAN_LOG=$(FLOW_BUILD)/logs/floorplan.log
-	$(MAKE) --no-print-directory change-equiv
+	$(MAKE) --no-print-directory change-equiv change-masks change-masks-bad
 
 # The equivalence checker on the changed layout's routed netlist against the patched RTL
 .PHONY: change-equiv
@@ -183,3 +183,22 @@ change-picture: $(CHANGE_FLOW)/final.odb
 	    > $(CHANGE_FLOW)/logs/change_picture.log 2>&1 || { tail -5 $(CHANGE_FLOW)/logs/change_picture.log; exit 1; }
 	convert $(CHANGE_FLOW)/change.png -resize 1600x -colors 64 PNG8:doc/images/$(CHANGE)_change.png
 	@echo "flow: wrote doc/images/$(CHANGE)_change.png"
+
+# The change's masks: the changed GDS against the base's, layer by layer, may differ on mcon to met3 alone
+CHANGE_MASKS := $(filter-out li1,$(METAL_LAYERS))
+MASK_DIFF = $(GDS_PYTHON) checks/mask_diff.py --may-change $(CHANGE_MASKS) --map $(KIT_LAYER_MAP)
+.PHONY: change-masks change-masks-bad
+change-masks: $(CHANGE_FLOW)/final.gds
+	$(MASK_DIFF) --base $(FLOW_BUILD)/final.gds --changed $(CHANGE_FLOW)/final.gds > $(CHANGE_BUILD)/mask_diff.log 2>&1 \
+	    || { cat $(CHANGE_BUILD)/mask_diff.log; exit 1; }
+	@grep -v " same$$" $(CHANGE_BUILD)/mask_diff.log
+
+# The same comparison on small pairs: a change on met4, a change that drew nothing and a contact whose pad changes the
+# local interconnect must fail, one on met2 pass
+CHANGE_MASK_CASES := $(CHANGE_BUILD)/mask_cases
+change-masks-bad:
+	$(GDS_PYTHON) tests/cases/mask_pairs.py $(CHANGE_MASK_CASES)
+	$(MASK_DIFF) --base $(CHANGE_MASK_CASES)/base.gds --changed $(CHANGE_MASK_CASES)/drawn.gds
+	$(call expect_failure,$(MASK_DIFF) --base $(CHANGE_MASK_CASES)/base.gds --changed $(CHANGE_MASK_CASES)/met4.gds,FAIL layers outside,a shape moved on met4,mask_met4)
+	$(call expect_failure,$(MASK_DIFF) --base $(CHANGE_MASK_CASES)/base.gds --changed $(CHANGE_MASK_CASES)/same.gds,FAIL none of the change,a change that drew nothing,mask_same)
+	$(call expect_failure,$(MASK_DIFF) --base $(CHANGE_MASK_CASES)/base.gds --changed $(CHANGE_MASK_CASES)/contact.gds,67/20  *FAIL changed,a contact whose pad changes the local interconnect,mask_contact)
