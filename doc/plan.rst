@@ -851,7 +851,7 @@ Gates in spare cells
 ~~~~~~~~~~~~~~~~~~~~
 
 The patched RTL is synthesized only as the equivalence reference. The routed
-layout gets the same function from 15 spare cells, 13 of group 14 and 2 of
+layout gets the same function from 14 spare cells, 12 of group 14 and 2 of
 group 15, which ``eco/abort/spares.csv`` lists with each pin's old and new
 net and the reason. ``flow/spare_query.py`` picks each spare as the nearest
 free one of its cell to the pins of the nets that it joins, and checks that
@@ -865,10 +865,12 @@ the table holds those.
      - Joins
    * - Abort decode: address, write data bit 1, accepted write and
        ``waiting``
-     - 3 ``nor2_1``, 3 ``nand2_1``, an ``inv_2`` and an ``a21oi_1`` (as a
-       two-input NAND), group 14
-     - the address buffers, the high address term and write data bit 1 of
-       the trigger's decode, the trigger's write strobe, ``waiting``
+     - 3 ``nor2_1``, 2 ``nand2_1`` and 2 ``a21oi_1`` (one as a two-input
+       NOR, one as a two-input NAND), group 14
+     - the trigger decode's term for address bits 0 and 1 both high, its
+       term for bit 2 high and bit 3 low, the copies of bit 1 (inverted) and
+       bit 3 that feed it, its high address term, write data bit 1, the
+       trigger's write strobe and ``waiting``
    * - ``timing_valid`` as its next-state logic sees it, and its complement
      - a ``mux2_1`` and an ``inv_2``, group 14
      - ``timing_valid``, the two gates of its next-state logic
@@ -885,17 +887,25 @@ the table holds those.
      - a ``diode_2``, group 14
      - write data bit 1
 
-Group 14 keeps 5 free gates, 2 buffers, 2 delay cells, its flops and three
+Group 14 keeps 6 free gates, 2 buffers, 2 delay cells, its flops and three
 diodes, and group 15 keeps 15 free gates.
 
-Two first choices failed and are recorded in the change's run record
+Three first choices failed and are recorded in the change's run record
 ("Release 1.3.1: software abort").
 Decoding the address from the trigger decode's own terms loaded two
 ``nor2_1`` outputs past the 1 ns slew limit, so the decode reads the address
 buffers. Taking the CAP term into bit 25 at its read multiplexer needed wire
 from a weak driver, or from shared select lines, over about 220 um to the
 nearest group, which broke the slew limit as well, so the term is added at the
-bit's register, whose own driver is strong.
+bit's register, whose own driver is strong. Address bits 0 to 2 taken from
+their buffered nets loaded the list read's critical path, which runs from
+those bits through an adder to ``u_regs.list_data``. That cost 0.050 ns of
+setup at sign-off and took the endpoint's routed estimate 0.674 ns from
+sign-off, over the 0.64 ns target. The decode now reads no address net of
+that path: it takes the decode's two-bit terms that an ``and2_1`` drives, and
+the inverter copies of bits 1 and 3 that feed the trigger decode. The
+decode's ``nor2_1`` terms cannot take the branch to group 14 within the slew
+limit.
 
 Metal-only stage
 ~~~~~~~~~~~~~~~~
@@ -986,6 +996,11 @@ runs the same checks on it (``make change-checks``):
    * - ``change-equiv`` (in ``make change-checks``)
      - The equivalence checker proves the changed layout's routed netlist
        equal to the patched RTL
+   * - ``change-hand-mutants``
+     - The patched bench's four abort cases fail on two hand mutants of the
+       patched RTL: the abort decode tied off, and the search's begin term
+       without ``timing_valid`` (not in ``make signoff``: two builds of the
+       bench, about 25 minutes each)
    * - ``change-stage-faults``
      - The metal-only stage stops on a spare that is not free (the stage run
        again on its own result) and on a pin that is not on the net that the

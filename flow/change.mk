@@ -202,3 +202,23 @@ change-masks-bad:
 	$(call expect_failure,$(MASK_DIFF) --base $(CHANGE_MASK_CASES)/base.gds --changed $(CHANGE_MASK_CASES)/met4.gds,FAIL layers outside,a shape moved on met4,mask_met4)
 	$(call expect_failure,$(MASK_DIFF) --base $(CHANGE_MASK_CASES)/base.gds --changed $(CHANGE_MASK_CASES)/same.gds,FAIL none of the change,a change that drew nothing,mask_same)
 	$(call expect_failure,$(MASK_DIFF) --base $(CHANGE_MASK_CASES)/base.gds --changed $(CHANGE_MASK_CASES)/contact.gds,67/20  *FAIL changed,a contact whose pad changes the local interconnect,mask_contact)
+
+# The change's bench cases on two hand mutants of the patched RTL, each of which must fail: the abort decode
+# tied off in the registers, and the search's begin term without timing_valid in the control
+CHANGE_HAND := $(CHANGE_BUILD)/hand
+CHANGE_HAND_RUNS := sw_abort sw_abort_fe sw_abort_apb sw_abort_core
+CHANGE_HAND_TB = $(addprefix $(CHANGE_SRC)/,$(TB_FILES))
+define change_hand_mutant
+	@rm -rf $(CHANGE_HAND)/$(1) && mkdir -p $(CHANGE_HAND)/$(1) && cp -r $(CHANGE_SRC)/rtl $(CHANGE_HAND)/$(1)/
+	sed -i '$(3)' $(CHANGE_HAND)/$(1)/rtl/$(2)
+	@! cmp -s $(CHANGE_SRC)/rtl/$(2) $(CHANGE_HAND)/$(1)/rtl/$(2) || { echo "change: the mutant $(1) changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory -k -f tb/bench.mk bench RTL_FILES="$(addprefix $(CHANGE_HAND)/$(1)/,$(RTL_SOURCES))" \
+	    TB_FILES="$(CHANGE_HAND_TB)" BENCH_DIR=$(CHANGE_HAND)/$(1)/tb BENCH_RUNS="$(CHANGE_HAND_RUNS)" > $(CHANGE_HAND)/$(1)/bench.log 2>&1; then \
+	    cat $(CHANGE_HAND)/$(1)/bench.log; echo "change: the bench passed the mutant $(1)"; exit 1; fi
+	@grep " FAIL " $(CHANGE_HAND)/$(1)/bench.log
+	@echo "change: the bench failed on the mutant $(1), as it must"
+endef
+.PHONY: change-hand-mutants
+change-hand-mutants: change-sources
+	$(call change_hand_mutant,no_abort,srch_regs.sv,s/^\(  assign abort_request = \).*;/\11\x27b0;/)
+	$(call change_hand_mutant,begin_untimed,srch_ctrl.sv,s/window_ready && timing_valid;/window_ready;/)
