@@ -81,7 +81,9 @@ def main():
     for cell_name in names:
         cells = [layout.cell(cell_name) for layout, _ in layouts]
         if None in cells:
-            instance_faults.append(f"cell {cell_name} is in one layout only")
+            # A cell of one layout alone, such as a via that the base never used, counts only where it is
+            # placed, and the top's instances that differ are compared flat below
+            say(f"cell {cell_name} is in one layout only")
             continue
         placed = []
         for (layout, _), cell in zip(layouts, cells):
