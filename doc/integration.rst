@@ -483,7 +483,7 @@ interconnect, the layers below it, via3, met4, via4 and met5 are release
 1.3's, as the change's sign-off checks (``[frozen]``, ``layers`` and
 ``base_layers``).
 
-Spares taken. The change takes 15 of the 930 spare cells, 13 in group 14
+Spares taken. The change takes 14 of the 930 spare cells, 12 in group 14
 and 2 in group 15, which the table above marks with 1.3.1:
 
 .. list-table::
@@ -493,9 +493,10 @@ and 2 in group 15, which the table above marks with 1.3.1:
      - Taken
      - Left
    * - 14
-     - 3 ``nor2_1``, 3 ``nand2_1``, 2 ``inv_2``, 1 ``a21oi_1``, 2 ``mux2_1``
-       (11 gates), the high output of ``tie1``, ``diode0``
-     - 5 gates (``inv1``, ``aoi1``, ``o21ai0``, ``o21ai1``, ``xor0``), 2
+     - 3 ``nor2_1``, 2 ``nand2_1``, 1 ``inv_2``, 2 ``a21oi_1``, 2 ``mux2_1``
+       (10 gates), the high output of ``tie1``, ``diode1``
+     - 6 gates (``nand0``, ``inv1``, ``inv2``, ``oai0``, ``oai1``,
+       ``xor0``), 2
        ``buf_4``, 2 ``dlygate4sd3_1``, the 4 flops with their gate, 3 diodes
    * - 15
      - 1 ``mux2_1``, the high output of ``tie1``
@@ -506,14 +507,14 @@ and 2 in group 15, which the table above marks with 1.3.1:
      - all 31 cells each
 
 The next change near the registers' decode, ``timing_valid`` and the job
-sequencer (around x = 2,050 um, y = 400 um) finds 5 gates in group 14 and
+sequencer (around x = 2,050 um, y = 400 um) finds 6 gates in group 14 and
 the full mix in group 15 and the other neighbours. Take the views under
 ``views/1.3.1/`` for a block of release 1.3.1. Their abstract has release
 1.3's pins and obstructions, in another order. Their Liberty arcs differ
-from 1.3's by at most 0.0028 ns at ss_100C_1v60, 0.0014 ns at tt_025C_1v80
-and 0.0008 ns at ff_n40C_1v95, and the minimum period at ss_100C_1v60 rises
-by 0.050 ns to 12.703 ns, the estimate's longest path inside the block (the
-views of the change's build on commit 858b97e).
+from 1.3's by at most 0.0020 ns at ss_100C_1v60, 0.0010 ns at tt_025C_1v80
+and 0.0005 ns at ff_n40C_1v95, and the minimum period at ss_100C_1v60 is
+12.652 ns in both (the views of the change's build from the table committed
+with them).
 
 Hand-off views
 --------------

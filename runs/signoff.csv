@@ -17,3 +17,21 @@ eliasite_srch,setup_slack_ns,0.148495
 eliasite_srch,synth_cells,41739
 eliasite_srch,timed_endpoints,56721
 eliasite_srch,wire_length_um,3.42304e+06
+eliasite_srch_abort,bench_lanes,14
+eliasite_srch_abort,bench_search_cycles,37991
+eliasite_srch_abort,bench_slot_cycles,39554
+eliasite_srch_abort,cell_area_um2,603237
+eliasite_srch_abort,core_area_um2,4.95835e+06
+eliasite_srch_abort,die_area_um2,5.15397e+06
+eliasite_srch_abort,die_aspect,1.58481
+eliasite_srch_abort,excepted_endpoints,18460
+eliasite_srch_abort,exceptions,36
+eliasite_srch_abort,hold_slack_ns,0.096156
+eliasite_srch_abort,max_delays_ns,12.8
+eliasite_srch_abort,period_ns,12.8
+eliasite_srch_abort,power_mw,92.7922
+eliasite_srch_abort,search_overhead,1.01447
+eliasite_srch_abort,setup_slack_ns,0.148625
+eliasite_srch_abort,synth_cells,41696
+eliasite_srch_abort,timed_endpoints,56721
+eliasite_srch_abort,wire_length_um,3.42509e+06
