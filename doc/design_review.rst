@@ -469,7 +469,7 @@ documentation, and the review raised five cases, M1 to M5.
        runs no repair and writes ``build/abort/flow``, and ``make signoff``
        signs off the base and the change one after the other.
      - The change's sign-off with ``[frozen]`` on that start in runs
-       record-1.3.1 and release-1.3.1: ``cells_added``, ``cells_removed``,
+       abort-r2 and release-1.3.1: ``cells_added``, ``cells_removed``,
        ``cells_resized`` and ``cells_moved`` 0, ``base_layers`` kept.
    * - M2
      - The nets that the change joins carry met4 and via3, so rerouting them
@@ -482,9 +482,9 @@ documentation, and the review raised five cases, M1 to M5.
        and met4 blocked around the change, and merged into the layout; the
        merge stops on a joined net that lost a wire of its own. The one net
        whose lost pin hangs from met4 keeps its old wire, cut back to it.
-     - The change's sign-off in runs record-1.3.1 and release-1.3.1:
+     - The change's sign-off in runs abort-r2 and release-1.3.1:
        ``layers`` via3, met4, via4 and met5 unchanged, ``nets_rerouted``
-       29 against 40, routing and antenna checks passing.
+       28 against 40, routing and antenna checks passing.
    * - M3
      - Gating the search's end pulses for the abort needs a net across the
        most congested channel, and a gate near the state registers leaves
@@ -498,18 +498,21 @@ documentation, and the review raised five cases, M1 to M5.
        abort in the cycle before the search's begin, in its cycle and in the
        cycle after, each found by a sweep that fails when it does not meet
        that cycle, and each outcome checked against the model's start race.
-       The test fails on release 1.3's RTL.
+       The four abort cases fail on release 1.3's RTL (at the revision
+       check), and ``make change-hand-mutants`` shows ``sw_abort`` failing
+       on the patched RTL with the begin term left without
+       ``timing_valid``.
    * - M4
      - A decode at the APB bridge's group, 0.5 mm from the nets that it
        reuses, needs at least six nets over 300 um against two buffers a
        group.
      - medium
-     - The logic takes 13 spares of group 14 and 2 of group 15, each the
+     - The logic takes 12 spares of group 14 and 2 of group 15, each the
        nearest free spare of its cell to the nets that it joins, as the
        stage's query checks before it starts.
      - The change's spare table and its query in the metal-only stage,
        ``make change-checks`` (``check-spares`` of the change), and sign-off's
-       slew and timing in runs record-1.3.1 and release-1.3.1.
+       slew and timing in runs abort-r2 and release-1.3.1.
    * - M5
      - An abort that keeps ``timing_valid`` lets the next trigger start a
        search over a window that spans the front end's gap, with a stale
@@ -522,4 +525,5 @@ documentation, and the review raised five cases, M1 to M5.
        stopped, then triggers before and after ``FRAME_POS``) and
        ``sw_abort_fe`` (the abort beside a front-end reset), checked against
        the model's table, in ``make change-bench`` and the change's
-       sign-off. Both fail on release 1.3's RTL.
+       sign-off. With the abort decode tied off in the patched RTL, all four
+       abort cases fail (``make change-hand-mutants``).

@@ -610,3 +610,43 @@ The spare groups' first build (sp1) missed on two endpoints and the later
 builds met the limit by about 0.02 ns, so the target is met on these
 layouts but not by a fix at its cause, and a later layout can miss it again.
 The release run's figures are at the top of this record.
+
+Release 1.3.1
+-------------
+
+The metal-only stage of release 1.3.1 writes the same estimate from its
+changed layout (a new global route of the whole layout, as the ECO stage
+makes it), and ``make change-checks`` compares it with the change's
+sign-off. The estimate and its cause stay as they are, since a change of the
+estimate would change the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Largest difference (ns)
+     - Mean difference (ns)
+     - Mean of estimate minus sign-off (ns)
+     - Over 0.64 ns
+   * - release-1.3 (base)
+     - 0.622
+     - 0.176
+     - -0.017
+     - 0
+   * - abort-r1 (first table)
+     - 0.674
+     - 0.172
+     - -0.005
+     - 1
+   * - abort-r2 (final table)
+     - 0.600
+     - 0.173
+     - -0.001
+     - 0
+
+The largest difference of the first table was again at
+``u_regs.list_data[7]``, whose estimate read +0.773 ns while sign-off fell
+from +0.148 to +0.099 ns: the change's branches on the address nets of that
+path added load that sign-off's extraction saw and the estimate did not move
+for (+0.002 ns). The final table takes no address net of that path, and the
+endpoint is back at sign-off's +0.149 ns.

@@ -375,3 +375,27 @@ produce the figure.
      - 0
      - 603,237
      - spare_cells.rst
+   * - abort-r1
+     - 65c11d8 (first 1.3.1 table)
+     - metal-only change on release 1.3's final layout; sign-off of the
+       change with ``--record``, SIGNOFF PASS (31 checks); own checks:
+       ``check-correlation`` failed (0.674 ns on one endpoint)
+     - +0.099
+     - 0
+     - +0.096
+     - -
+     - 0
+     - 603,237
+     - abort.rst
+   * - abort-r2
+     - 0d24a10 (final 1.3.1 table)
+     - metal-only change; sign-off ``--record --only`` (frozen, parasitics,
+       slack, electrical, clocks, power, routing, placement), all passed;
+       every own check passed
+     - +0.149
+     - 0
+     - +0.096
+     - -
+     - -
+     - 603,237
+     - abort.rst
