@@ -11,10 +11,12 @@ sign-off with ``--record`` on commit 65c11d8, whose first table failed the
 correlation target (below). Run abort-r2 renewed the record with ``--only
 frozen,parasitics,slack,electrical,clocks,power,routing,placement,goals``
 on the final table, and ``make change-checks`` ran on its output. Run
-release-1.3.1 is ``make signoff`` with ``--release`` from a clean checkout
-of the release commit, which the README names. The figures below come from
-run abort-r2 and its checks unless a row names another run, and the 1.3
-column from run release-1.3.
+release-1.3.1 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a
+clean checkout of commit 1b41f09: SIGNOFF PASS for the 1.3 base (31 checks)
+and for 1.3.1 (32 checks), and every own check passed on both layouts. It
+rebuilt both layouts exactly (the same final DEF as the working builds) and
+gave the same figures as run abort-r2. The figures below come from run
+release-1.3.1, and the 1.3 column from run release-1.3.
 
 The change
 ----------
@@ -69,7 +71,7 @@ project check.
 
    * - Figure
      - 1.3 (release-1.3)
-     - 1.3.1 (abort-r2)
+     - 1.3.1 (release-1.3.1)
    * - Setup slack at ss_100C_1v60 (ns)
      - +0.148
      - +0.149
@@ -115,14 +117,58 @@ project check.
    * - Masks that differ (``change-masks``)
      - -
      - mcon, met1, via, met2, via2, met3
-   * - Bench, mutants, coverage (run abort-r1, same RTL and bench)
+   * - Bench, mutants, coverage
      - 12 runs; 27 of 30 and 20 of 20; 98.9% lines, 97.6% branches
-     - 12 runs with the abort cases; 27 of 30 and 20 of 20; 98.9% lines,
-       97.6% branches
+     - 12 runs with the abort cases; 27 of 30 and 20 of 20, none of the
+       drawn mutants in the abort's logic; 98.9% lines, 97.6% branches
+   * - Static IR drop, DRC, LVS, antenna
+     - 0.65%; none
+     - 0.65%; none
 
 The worst setup path of 1.3.1 is release 1.3's, from
 ``u_apb_bridge.reg_addr[0]`` through the list address adder to
 ``u_regs.list_data[7]``. The change's nets do not touch it.
+
+Sign-off of 1.3.1 in run release-1.3.1 (``build/signoff/eliasite_srch_abort``),
+each check's verdict line as the command printed it:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  size         2 of 2 items passed, 13 s
+   PASS  structure    7 of 7 items passed, 47 s
+   PASS  crossings    9 of 9 items passed, 141 s
+   PASS  frozen       10 of 10 items passed, 368 s
+   PASS  placement    4 of 4 items passed, 1056 s
+   PASS  equiv        6 of 6 items passed, 1115 s
+   PASS  lvs          11 of 11 items passed, 1645 s
+   PASS  bench        17 of 17 items passed, 2192 s
+   PASS  antenna      1 of 1 items passed, 2303 s
+   PASS  rtl          7 of 7 items passed, 2619 s
+   PASS  electrical   19 of 19 items passed, 3448 s
+   PASS  parasitics   3 of 3 items passed, 3450 s
+   PASS  corners      12 of 12 items passed, 3453 s
+   PASS  slack        45 of 45 items passed, 3453 s
+   PASS  grid         7 of 7 items passed, 3496 s
+   PASS  coverage     3 of 3 items passed, 3602 s
+   PASS  power        5 of 5 items passed, 3658 s
+   PASS  clocks       22 of 22 items passed, 3732 s
+   PASS  constrained  19 of 19 items passed, 3732 s
+   PASS  sdc          24 of 24 items passed, 3732 s
+   PASS  exceptions   3 of 3 items passed, 3732 s
+   PASS  drc          3 of 3 items passed, 3783 s
+   PASS  ir           2 of 2 items passed, 3803 s
+   PASS  macros       11 of 11 items passed, 3812 s
+   PASS  routing      6 of 6 items passed, 3835 s
+   PASS  gatesim      24 of 24 items passed, 4011 s
+   PASS  mutants      2 of 2 items passed, 4352 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        13 of 13 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS eliasite_srch_abort: 32 passed; not applicable: levels, faults
 
 Attempts that failed
 --------------------
@@ -229,5 +275,7 @@ the working tree.
      - every check run passed but ``goals``, which a partial run cannot
        judge (no bench figures); every own check passed
    * - release-1.3.1
-     - ``make signoff`` with ``--release`` from a clean checkout
-     - in the README's release table
+     - ``make signoff`` with ``--release`` from a clean checkout of commit
+       1b41f09
+     - SIGNOFF PASS for 1.3 (31 checks) and 1.3.1 (32 checks); every own
+       check passed on both layouts

@@ -399,3 +399,15 @@ produce the figure.
      - -
      - 603,237
      - abort.rst
+   * - release-1.3.1
+     - 1b41f09, clean checkout
+     - make signoff with ``--release``: SIGNOFF PASS for 1.3 (31 checks) and
+       1.3.1 (32 checks), every own check passed on both layouts; the
+       figures are 1.3.1's
+     - +0.149
+     - 0
+     - +0.096
+     - -
+     - 0
+     - 603,237
+     - abort.rst
