@@ -38,12 +38,13 @@ endef
 
 .PHONY: checks checks-bad check-scan check-scan-bad check-reset check-reset-bad check-correlation check-correlation-bad \
     check-margins check-margins-bad check-clocks check-clocks-bad check-reset-domains check-reset-domains-bad \
-    check-reset-spread check-reset-spread-bad check-dead-registers check-dead-registers-bad power-groups power-groups-bad
+    check-reset-spread check-reset-spread-bad check-reset-notice check-reset-notice-bad check-dead-registers check-dead-registers-bad \
+    power-groups power-groups-bad
 
-checks: check-scan check-reset check-correlation check-margins check-clocks check-reset-domains check-reset-spread check-views \
-    check-dead-registers check-spares
+checks: check-scan check-reset check-correlation check-margins check-clocks check-reset-domains check-reset-spread check-reset-notice \
+    check-views check-dead-registers check-spares
 checks-bad: check-scan-bad check-reset-bad check-correlation-bad check-margins-bad check-clocks-bad check-reset-domains-bad \
-    check-reset-spread-bad check-dead-registers-bad
+    check-reset-spread-bad check-reset-notice-bad check-dead-registers-bad
 
 # Scan shift through every chain of the routed netlist, or of the placed one before routing
 SCAN_NETLIST ?= $(if $(wildcard $(FLOW_BUILD)/final.v),$(FLOW_BUILD)/final.v,$(FLOW_BUILD)/place.v)
@@ -231,6 +232,48 @@ check-reset-spread-bad:
 	$(SPARE_FAULT) spare-clear-open $(CLOCK_DEF) $(CHECKS_BAD)/spare_clear_open.def
 	$(call expect_failure,$(call RESET_SPREAD,ss_100C_1v60,$(SIGNOFF_SLACK_OUT)/parasitics/ss_100C_1v60.spef,$(CHECKS_BAD)/spare_clear_open.def),RESET_B has no arrival,a spare flop's clear cut from its tie,reset_spread_spare)
 	@rm -f $(CHECKS_BAD)/spare_clear_open.def
+
+# Reset notices against the crossings that they guard, on the routed layout at both corners: the latest
+# assertion of a notice at its synchronizer may follow the earliest of a guarded crossing by less than one
+# receiving period
+# Each entry: reset port, notice, receiving clock, and the guarded registers with their synchronizers. The
+# echo of the opposite notice is guarded too, because a reset that clears its level ends that notice's wait
+# on the receiving side.
+RESET_POINTER_BITS := 0 1 2 3
+RESET_ECHO = $(1).u_sync_notice.q $(1).u_sync_echo
+RESET_NOTICES := \
+    apb_presetn u_apb_bridge.u_notice_apb_reset core_clk \
+        {u_apb_bridge.request u_apb_bridge.u_sync_request $(call RESET_ECHO,u_apb_bridge.u_notice_core_reset)} \
+    core_rst_n u_apb_bridge.u_notice_core_reset apb_pclk \
+        {u_apb_bridge.acknowledge u_apb_bridge.u_sync_ack $(call RESET_ECHO,u_apb_bridge.u_notice_apb_reset)} \
+    fe_rst_n u_sample_fifo.u_notice_fe_reset core_clk \
+        {$(foreach bit,$(RESET_POINTER_BITS),u_sample_fifo.write_gray[$(bit)] u_sample_fifo.g_sync[$(bit)].u_sync_write) \
+        $(call RESET_ECHO,u_sample_fifo.u_notice_core_reset)} \
+    core_rst_n u_sample_fifo.u_notice_core_reset fe_clk \
+        {$(foreach bit,$(RESET_POINTER_BITS),u_sample_fifo.read_gray[$(bit)] u_sample_fifo.g_sync[$(bit)].u_sync_read) \
+        $(call RESET_ECHO,u_sample_fifo.u_notice_fe_reset)}
+# Parasitics of each corner, with % for the corner's name
+RESET_NOTICE_SPEF ?= $(SIGNOFF_SLACK_OUT)/parasitics/%.spef
+RESET_NOTICE = CHECK_KIT=$(KIT_DIR) CHECK_DEF=$(CLOCK_DEF) CHECK_SDC=$(CLOCK_SDC) CHECK_NOTICES="$(or $(3),$(RESET_NOTICES))" \
+    CHECK_CORNER=$(1) CHECK_SPEF=$(2) $(PNR_RUN) checks/reset_notice.tcl
+
+check-reset-notice:
+	@mkdir -p $(CHECKS_BUILD)
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    $(call RESET_NOTICE,$$corner,$(subst %,$$corner,$(RESET_NOTICE_SPEF))) > $(CHECKS_BUILD)/reset_notice_$$corner.log 2>&1; \
+	    status=$$?; grep -e "^reset_notice" -e "^Error" $(CHECKS_BUILD)/reset_notice_$$corner.log; \
+	    [ $$status = 0 ] || exit 1; \
+	done
+
+RESET_NOTICE_SS_SPEF = $(subst %,ss_100C_1v60,$(RESET_NOTICE_SPEF))
+RESET_NOTICE_RENAMED = $(subst u_apb_bridge.request ,u_apb_bridge.request_toggle ,$(RESET_NOTICES))
+
+check-reset-notice-bad:
+	@mkdir -p $(CHECKS_BAD)
+	$(FAULT) notice-route-slow $(RESET_NOTICE_SS_SPEF) $(CHECKS_BAD)/notice_slow.spef
+	$(call expect_failure,$(call RESET_NOTICE,ss_100C_1v60,$(CHECKS_BAD)/notice_slow.spef),apb_presetn u_apb_bridge.u_notice_apb_reset: notice .*: FAIL,the APB reset notice's crossing slowed 100000 times,reset_notice)
+	@rm -f $(CHECKS_BAD)/notice_slow.spef
+	$(call expect_failure,$(call RESET_NOTICE,ss_100C_1v60,$(RESET_NOTICE_SS_SPEF),$(RESET_NOTICE_RENAMED)),FAIL no register u_apb_bridge.request_toggle,a guarded register that the layout lacks,reset_notice_missing)
 
 # Registers that reach no output port and no macro input
 # Read the synthesized netlist, because the scan chains of the layout carry every flop to scan_out.

@@ -109,6 +109,23 @@ def reset_net_slow(source, target):
     print(f"check_faults: {target}: resistance of net {net.group(1)} to RESET_B of u_sample_fifo.read_gray[0] raised 100,000 times")
 
 
+# Slow the APB reset notice's crossing into its core synchronizer in a copy of the extracted parasitics
+def notice_route_slow(source, target):
+    text = Path(source).read_text()
+    flop = re.search(r"^\*(\d+) u_apb_bridge\\\.u_notice_apb_reset\\\.u_sync_notice\\\.meta\\\$\S+$", text, re.MULTILINE)
+    if not flop:
+        sys.exit(f"check_faults: {source}: no flop u_apb_bridge.u_notice_apb_reset.u_sync_notice.meta in the name map")
+    net = re.search(r"^\*D_NET (\S+) [^\n]*\n\*CONN\n(?:(?!\*END).*\n)*?\*I \*" + flop.group(1) + r":D .*\n(?:.*\n)*?\*END",
+                    text, re.MULTILINE)
+    if not net:
+        sys.exit(f"check_faults: {source}: no net reaches D of u_apb_bridge.u_notice_apb_reset.u_sync_notice.meta")
+    head, body = net.group(0).split("*RES\n", 1)
+    body = re.sub(r"^(\d+ \S+ \S+ )(\S+)", lambda match: f"{match.group(1)}{float(match.group(2)) * 1e5:g}", body, flags=re.MULTILINE)
+    Path(target).write_text(text[:net.start()] + head + "*RES\n" + body + text[net.end():])
+    print(f"check_faults: {target}: resistance of net {net.group(1)} to D of u_apb_bridge.u_notice_apb_reset.u_sync_notice.meta "
+          "raised 100,000 times")
+
+
 # Add a sample buffer flop to a copy of the netlist whose output drives nothing
 def dead_register(source, target):
     text = Path(source).read_text()
@@ -151,8 +168,8 @@ def tree_cell_bound(source, target):
 
 FAULTS = {"chain-length": chain_length, "scan-swap": scan_swap, "reset-removed": reset_removed,
           "estimate-shift": estimate_shift, "stage-wns": stage_wns, "utilization": utilization,
-          "reset-cross": reset_cross, "reset-net-slow": reset_net_slow, "dead-register": dead_register,
-          "clock-and": clock_and, "tree-cell-bound": tree_cell_bound}
+          "reset-cross": reset_cross, "reset-net-slow": reset_net_slow, "notice-route-slow": notice_route_slow,
+          "dead-register": dead_register, "clock-and": clock_and, "tree-cell-bound": tree_cell_bound}
 
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()
