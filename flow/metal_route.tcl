@@ -89,7 +89,9 @@ set holes {}
 set spacing [expr {round(0.5 * $dbu)}]
 dict for {name kind} $routed {
     if {$kind ne "joined"} continue
+    # A port net that had no load before the change has no wire to keep
     set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} continue
     $shapes begin $wire
     while {[$shapes next $shape]} {
         if {[lsearch -exact [layer_names $shape] $flow(held_layers)] < 0} continue

@@ -30,7 +30,11 @@ def parse_def(path):
         nets[name] = [(inst, pin) for inst, pin in pins if inst != "PIN"]
         for inst, pin in pins:
             pin_net[(inst, pin)] = name
-    return components, nets, pin_net
+    ports = {}
+    block = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
+    for match in re.finditer(r"^\s*- \S+ \+ NET (\S+).*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block, re.S | re.M):
+        ports[match.group(1).replace("\\", "")] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    return components, nets, pin_net, ports
 
 
 def main():
@@ -42,7 +46,7 @@ def main():
     parser.add_argument("--write", help="write the table with the query's spares here")
     args = parser.parse_args()
 
-    components, nets, pin_net = parse_def(args.def_path)
+    components, nets, pin_net, ports = parse_def(args.def_path)
     with open(args.table, newline="") as file:
         reader = csv.DictReader(file)
         fields = reader.fieldnames
@@ -82,6 +86,7 @@ def main():
         points = []
         for net in joins:
             pins = [components[inst][1:] for inst, pin in nets.get(net, []) if not inst.startswith(args.prefix)]
+            pins += [ports[net]] if net in ports else []
             pins += [components[chosen[other]][1:] for other in chosen
                      if any(row["instance"] == other and row["to_net"] == net for row in rows)]
             pins += [components[row["instance"]][1:] for row in rows

@@ -16,21 +16,23 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True, help="the block's flow settings, which name the spare prefix")
     parser.add_argument("--generated-by", required=True, help="the command that writes the table, for its first line")
-    parser.add_argument("--change-table", help="a metal-only change's spare table, whose spares are marked taken")
-    parser.add_argument("--release", help="the release that the change makes")
+    parser.add_argument("--change-table", action="append", default=[],
+                        help="a metal-only change's spare table, whose spares are marked taken; earliest release first")
+    parser.add_argument("--release", action="append", default=[], help="the release that each change makes")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    if bool(args.change_table) != bool(args.release):
-        stop("--change-table and --release go together")
+    if len(args.change_table) != len(args.release):
+        stop("each --change-table goes with a --release")
 
-    # Read the spares that the change takes
-    taken = set()
-    if args.change_table:
+    # Read the spares that each change takes, marked with the first release that takes them
+    taken = {}
+    for table, release in zip(args.change_table, args.release):
         try:
-            with open(args.change_table, newline="") as file:
-                taken = {row["instance"] for row in csv.DictReader(file)}
+            with open(table, newline="") as file:
+                for row in csv.DictReader(file):
+                    taken.setdefault(row["instance"], release)
         except (OSError, KeyError) as error:
-            stop(f"cannot read the spares of {args.change_table}: {error}")
+            stop(f"cannot read the spares of {table}: {error}")
 
     # Read the spare prefix from the block's settings
     try:
@@ -86,11 +88,11 @@ def main():
         table.writerow(["Instance", "Cell", "Group", "Lower-left x (um)", "Lower-left y (um)", "Orientation", "Taken in"])
         for name, master, group, x, y, orient in rows:
             table.writerow([name, master, group, f"{x / scale:.2f}", f"{y / scale:.2f}", orient,
-                            args.release if name in taken else ""])
+                            taken.get(name, "")])
     groups = len({row[2] for row in rows})
-    unknown = taken - {row[0] for row in rows if spare.match(row[0])} - {name for name in taken if not spare.match(name)}
+    unknown = set(taken) - {row[0] for row in rows if spare.match(row[0])} - {name for name in taken if not spare.match(name)}
     if unknown:
-        stop(f"{args.change_table} names spares that the layout lacks: {sorted(unknown)[:3]}")
+        stop(f"the change tables name spares that the layout lacks: {sorted(unknown)[:3]}")
     marked = sum(1 for row in rows if row[0] in taken)
     print(f"spare_table: {len(rows)} cells in {groups} groups, {marked} taken, written to {args.out}")
 
