@@ -2,7 +2,7 @@
 
 # A change's patches to the frozen RTL, model and bench are applied to a copy under build/CHANGE/src,
 # and its spare table drives the metal-only stage
-CHANGE ?= abort
+CHANGE ?= resets
 CHANGE_DIR := eco/$(CHANGE)
 CHANGE_BUILD ?= $(BUILD)/$(CHANGE)
 CHANGE_SRC := $(CHANGE_BUILD)/src
@@ -129,6 +129,7 @@ change-views-release: change-views
 # Write the spare cell table for the integration notes, with the spares that the change takes
 change-spare-table: $(CHANGE_FLOW)/final.odb
 	$(PYTHON) flow/spare_table.py --def $(CHANGE_FLOW)/final.def --settings $(BLOCK_DIR)/setup.tcl \
+	    $(if $(CHANGE_EARLIER_TABLE),--change-table $(CHANGE_EARLIER_TABLE) --release $(CHANGE_EARLIER_RELEASE)) \
 	    --change-table $(METAL_TABLE) --release $(CHANGE_RELEASE) --generated-by "make change-spare-table" --out doc/spare_cells.csv
 
 # The project's own checks of the changed layout, beside the change's sign-off
@@ -222,3 +223,23 @@ endef
 change-hand-mutants: change-sources
 	$(call change_hand_mutant,no_abort,srch_regs.sv,s/^\(  assign abort_request = \).*;/\11\x27b0;/)
 	$(call change_hand_mutant,begin_untimed,srch_ctrl.sv,s/window_ready && timing_valid;/window_ready;/)
+
+# The change's new bench cases on the sources without the change's own RTL mends, each of which must fail alone
+# (not in make signoff: one more build of the bench)
+CHANGE_UNMENDED := $(CHANGE_BUILD)/unmended
+CHANGE_UNMENDED_SRC := $(CHANGE_UNMENDED)/src
+.PHONY: change-unmended
+change-unmended:
+	@test -n "$(CHANGE_MENDS)" || { echo "change: $(CHANGE) names no RTL mends"; exit 1; }
+	@$(MAKE) --no-print-directory change-sources CHANGE_BUILD=$(CHANGE_UNMENDED) \
+	    CHANGE_PATCHES="$(filter-out $(CHANGE_MENDS),$(CHANGE_PATCHES))"
+	@for test in $(CHANGE_NEW_TESTS); do \
+	    echo "change: $$test without $(CHANGE_MENDS)"; \
+	    if $(MAKE) --no-print-directory -f tb/bench.mk bench RTL_FILES="$(addprefix $(CHANGE_UNMENDED_SRC)/,$(RTL_SOURCES))" \
+	        TB_FILES="$(addprefix $(CHANGE_UNMENDED_SRC)/,$(TB_FILES))" BENCH_DIR=$(CHANGE_UNMENDED)/tb BENCH_RUNS=$$test \
+	        > $(CHANGE_UNMENDED)/$$test.log 2>&1; then \
+	        echo "change: $$test passed without the mends"; exit 1; fi; \
+	    grep -m 2 -e "BENCH FAIL" -e "Assertion failed" $(CHANGE_UNMENDED)/$$test.log \
+	        || { echo "change: $$test failed, but on no test or assertion"; tail -5 $(CHANGE_UNMENDED)/$$test.log; exit 1; }; \
+	    echo "change: $$test failed without the mends, as it must"; \
+	done
