@@ -64,7 +64,7 @@ reason = "Gray-coded sample FIFO pointers, one bit changing per word"
 [[crossing]]
 scheme = "qualified"
 from = ["u_sample_fifo.g_word*"]
-reason = "FIFO words are written one cycle before the write pointer moves and read only after its synchronized copy shows them"
+reason = "a FIFO word is written on the fe_clk edge at which the write pointer moves, and the core reads it only once the pointer has crossed four core stages, the synchronizer's two and two more"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -94,8 +94,3 @@ reason = "scan flops and chains are added by the layout flow after synthesis"
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word-aligned and the interface page ignores address bits 1:0"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_penable"]
-reason = "the bridge starts an access on apb_psel and answers at the earliest in the fifth cycle, which always lies in the access phase, so apb_penable carries nothing that it needs"

@@ -18,3 +18,9 @@ built = "$flow/views/eliasite_srch.lef"
 [[rebuilt]]
 committed = "views/eliasite_srch_*.lib"
 built = "$flow/views/eliasite_srch_*.lib"
+
+# Release 1.3's bridge reads apb_psel alone
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge starts an access on apb_psel and raises apb_pready at the earliest in its second cycle, the first of the access phase, so apb_penable carries nothing that it needs"
