@@ -282,8 +282,13 @@ relation to any clock. The block asserts it at once and releases it through
 two flops of the domain's own clock. A reset clears only its own domain. The
 other domains learn of it through a synchronized notice and its echo, so
 both clocks of a pair must run for the block to come out of a reset
-completely. While the core clock stops, an APB reset keeps ``apb_pready``
-low, and a front-end reset keeps the sample FIFO from taking samples.
+completely. While the core clock stops, an APB reset keeps an access that
+starts after it waiting for ``apb_pready``, and a front-end reset keeps the
+sample FIFO from taking samples. The rule of 32 edges after ``fe_rst_n``
+rises holds only with ``core_clk`` running from the assertion of
+``fe_rst_n`` to the 33rd ``fe_clk`` edge after its release. Keep it running
+then, or the first sample taken comes later and the simulation's
+release-count assertion fails.
 
 The ports follow these rules around a reset.
 
@@ -298,15 +303,19 @@ The ports follow these rules around a reset.
      - ``fgr_valid`` is low
    * - ``fe_rst_n`` rises
      - The samples at exactly the first 32 rising edges of ``fe_clk`` are
-       dropped. Where the release falls within the recovery or removal time
-       of an edge, the sample at the 33rd edge can be dropped or taken
+       dropped, with ``core_clk`` running. Where the release falls within the
+       recovery or removal time of an edge, the sample at the 33rd edge can
+       be dropped or taken
    * - ``core_rst_n`` rises
      - The samples at up to the first 16 rising edges of ``fe_clk`` can be
        dropped. An APB access that starts within 12 ``apb_pclk`` cycles can
        be refused with ``apb_pslverr``, with no effect
    * - ``apb_presetn`` rises while the core is out of reset
-     - ``apb_pready`` stays low until the core has seen the reset's notice.
-       An access pending then is served and completes by the 30th rising edge
+     - An access whose access phase was held through the reset is refused
+       with ``apb_pslverr`` and read data 0 by the fifth rising edge of
+       ``apb_pclk`` and not carried out. It may have taken effect once before
+       the reset. An access that starts after the release waits until the
+       core has seen the reset's notice and completes by the 30th rising edge
        of ``apb_pclk``
    * - ``apb_presetn`` rises while ``core_rst_n`` is low
      - Every access is refused with ``apb_pslverr`` and no effect until the
@@ -515,6 +524,45 @@ from 1.3's by at most 0.0020 ns at ss_100C_1v60, 0.0010 ns at tt_025C_1v80
 and 0.0005 ns at ff_n40C_1v95, and the minimum period at ss_100C_1v60 is
 12.652 ns in both (the views of the change's build from the table committed
 with them).
+
+Release 1.3.2
+~~~~~~~~~~~~~
+
+Release 1.3.2 is release 1.3.1 with one more change in the same metal masks:
+an APB access whose access phase the master holds through an APB reset is
+refused with ``apb_pslverr`` and read data 0 and not carried out (interface
+page, "Resets"). Release 1.3.1 started such an access again once the core had
+seen the reset, so a write held through the reset could take effect twice.
+Every cell, the fill, the clock tree's cells, the pins, the outline and the
+supply stay as in release 1.3, so a chip floorplan made for 1.3 takes 1.3.2
+as it is. ``CAP`` reads revision 2, as on 1.3.1, and software that retries a
+refused access needs no change.
+
+The change draws on mcon to met3, as 1.3.1's does, and takes 11 more spare
+cells, which the table above marks with 1.3.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Taken by 1.3.2
+     - Left
+   * - 06
+     - 3 flops on an ``apb_pclk`` leaf of the bridge in place of the group's
+       gated clock, 2 ``mux2_1``, 1 ``nand2_1``, 1 ``inv_2`` (4 gates), 1
+       ``dlygate4sd3_1``, 2 diodes
+     - 12 gates, 2 ``buf_4``, 1 ``dlygate4sd3_1``, 1 flop with the gate, 2
+       diodes
+   * - 07
+     - 1 ``nand2_1``
+     - 15 gates, and the rest of the group
+   * - 14 and 15
+     - as 1.3.1
+     - as 1.3.1
+
+The three flops of group 06 are sinks of the ``apb_pclk`` tree, and group
+06's gate keeps one flop. Take the views under ``views/1.3.2/`` for a block
+of release 1.3.2.
 
 Hand-off views
 --------------

@@ -377,6 +377,8 @@ Outcomes where requests meet
      - Served; the active list changes only when a search starts
    * - Write to a read-only register or a window, or an unmapped address
      - Completes with ``apb_pslverr``, no effect
+   * - Read of an unmapped address
+     - Completes with ``apb_pslverr``, read data 0
    * - ``FRAME_POS`` write of a value above 76,799
      - Completes with ``apb_pslverr``, no effect
    * - ``STATUS`` write while busy
@@ -412,9 +414,10 @@ new samples and ends by itself, so software waits for ``done``.
 A search begins only while ``timing_valid`` is 1. Where the abort reaches the
 registers in the cycle in which the search begins, the search starts and is
 aborted in the next cycle, as when a front-end reset meets a search's first
-cycles: ``aborted`` is set, and the search updates neither the fingers nor
-the candidate lists, nor ``SEARCHES`` or ``SEARCH_CYCLES``. Where it reaches
-them in the cycle before, no search starts.
+cycles: ``aborted`` is set, the list of the last completed selection becomes
+active as at any search start, and the search updates neither the fingers
+nor ``SEARCHES`` or ``SEARCH_CYCLES``. Where it reaches them in the cycle
+before, no search starts.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +440,8 @@ them in the cycle before, no search starts.
      - The trigger is dropped and counted; the abort has no effect
    * - Abort in the cycle in which the search begins
      - The search starts and is aborted in the next cycle, with ``aborted``
-       set; no finger, list or counter changes
+       set. The list of the last completed selection becomes active, as at
+       any search start, and no finger or counter changes
    * - Abort in the cycle before the search would begin
      - No search starts; the job ends as any waiting job
    * - Abort beside a front-end reset, in the same cycle or during the reset
@@ -499,22 +503,32 @@ No port accepts a transfer while the logic behind it is in reset:
 
 * Samples while ``fe_rst_n`` or ``core_rst_n`` is low are dropped. After
   ``fe_rst_n`` rises, the samples at exactly the first 32 rising edges of
-  ``fe_clk`` are dropped. Where ``fe_rst_n`` rises within the recovery or
-  removal time of an edge, that edge counts as the first, and the sample at
-  the 33rd edge can be dropped or taken. A ``FRAME_POS`` written during the
-  reset names the first sample taken, so a front end that cannot keep the
-  release clear of ``fe_clk`` edges must keep ``fe_valid`` low at the 33rd
-  edge. After ``core_rst_n`` rises, samples at up to the first 16 rising
-  edges of ``fe_clk`` can be dropped. Later samples are taken.
+  ``fe_clk`` are dropped, provided that ``core_clk`` runs from the assertion
+  of ``fe_rst_n`` to the 33rd edge after its release. The reset's notice needs
+  the core clock, so with ``core_clk`` stopped the first sample taken comes
+  later, and the simulation's release-count assertion fails. Where
+  ``fe_rst_n`` rises within the recovery or removal time of an edge, that edge
+  counts as the first, and the sample at the 33rd edge can be dropped or
+  taken. A ``FRAME_POS`` written during the reset names the first sample
+  taken, so a front end that cannot keep the release clear of ``fe_clk`` edges
+  must keep ``fe_valid`` low at the 33rd edge. After ``core_rst_n`` rises,
+  samples at up to the first 16 rising edges of ``fe_clk`` can be dropped.
+  Later samples are taken.
 * ``fgr_valid`` is low while the core is in reset.
-* ``apb_pready`` is low while the bridge is in reset and until the core has
-  seen the reset's notice. An access whose access phase is pending when the
-  bridge leaves reset is then served, and it completes by the 30th rising
-  edge of ``apb_pclk`` after ``apb_presetn`` rises. Where ``apb_presetn``
-  rises while ``core_rst_n`` is still low, the core cannot see the notice,
-  and the core's own notice rules instead: every access is refused with
-  ``apb_pslverr`` and no effect until the core leaves reset, and each
-  completes within 400 rising edges of ``apb_pclk``.
+* ``apb_pready`` is low while the bridge is in reset. An access whose access
+  phase is pending when the bridge leaves reset, because the master held
+  ``apb_psel`` and ``apb_penable`` through the reset, is refused and not
+  carried out. It completes with ``apb_pslverr`` and read data 0 by the fifth
+  rising edge of ``apb_pclk`` after ``apb_presetn`` rises. It may have taken
+  effect once before the reset. An access whose setup phase comes after the
+  release waits until the core has seen the reset's notice, is then served,
+  and completes by the 30th rising edge of ``apb_pclk`` after ``apb_presetn``
+  rises. Where ``apb_presetn`` rises within the recovery or removal time of an
+  edge, an access whose setup phase is at that edge can be refused as a held
+  one. Where ``apb_presetn`` rises while ``core_rst_n`` is still low, the core
+  cannot see the notice, and the core's own notice rules instead: every access
+  is refused with ``apb_pslverr`` and no effect until the core leaves reset,
+  and each completes within 400 rising edges of ``apb_pclk``.
 * An access that starts within 12 ``apb_pclk`` cycles after ``core_rst_n``
   rises can still be refused with ``apb_pslverr``. It then has no effect.
   Later accesses are served.

@@ -56,9 +56,14 @@ handshake or of the sample FIFO to the reset state and decodes nothing from
 the other side. The request and acknowledge toggles and the FIFO pointers
 cross in four stages (a two-flop synchronizer and two more registers). A
 notice reaches the receiving logic after two or three of its cycles, and a
-toggle or pointer cleared by the same reset after four or five, so the notice
-always blocks it first, provided that the reset tree's skew stays below one
-receiving period.
+toggle or pointer cleared by the same reset after four or five. The notice
+therefore blocks the toggle or pointer first only if it reaches its
+synchronizer less than one receiving period after the toggle or pointer
+reaches its own. That difference is the reset tree's skew between the two
+source registers plus the difference of the two crossing routes and of the
+preset-to-output and clear-to-output arcs. The SDC's bound of one core period
+on each crossing does not limit it, so the project's checks measure it on the
+layout, as below.
 
 The SDC's bound of one core period on the reset ports does not cover that
 skew. Static timing stops at a register's clear pin, so the bound ends at the
@@ -97,11 +102,30 @@ notice.
      - 0.64 ns
      - 12.8 ns (``core_clk``)
 
+The spread alone does not bound that race either. ``make
+check-reset-notice`` times, on the same layout and parasitics at both
+corners, the latest assertion of each notice at its synchronizer's input
+(through the ``hold`` flop's preset-to-output arc and the notice's route)
+and the earliest assertion at the synchronizer of every register that the
+notice guards (through its clear-to-output arc and route). The notice must
+follow by less than one receiving period. The guarded registers are the
+request and acknowledge toggles, the Gray pointer bits and the level of the
+opposite notice, because a reset that clears that level ends the opposite
+notice's wait on the receiving side. The SDC's hold false path from the reset
+ports leaves their early arrivals unset, so the check lifts it in its own
+session.
+
 After a front-end reset the FIFO takes no sample for a fixed count of
 ``fe_clk`` edges (``FE_RELEASE_EDGES``, 30, after the synchronizer's two),
-so that software knows which sample is the first one taken. The notice's
-handshake ends well inside that count at the rated clocks, which an assertion
-checks on every run.
+so that software knows which sample is the first one taken. At the rated
+clocks the notice's handshake ends inside that count, unless a core reset
+falls in it. The core reset clears the core side of the notice, so the
+handshake starts again after the core's release and can end past the count,
+and the first sample taken then obeys the core reset's own allowance of 16
+``fe_clk`` edges. The handshake also needs ``core_clk`` running. An assertion
+checks on every run that, past the count, the notice stands no more than
+eight ``fe_clk`` edges beyond the core's reset notice at the front-end side.
+The handshake's restart ends at most five edges after that notice.
 
 Two modes are signed off. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 ``shift``, all three clocks run at 40 ns (25 MHz), ``scan_en`` and
@@ -454,7 +478,7 @@ cycle later.
      - The four weight products and the SINR product, sW, then the fields
 
 An assertion in ``srch_solver`` checks on every path that the result follows
-the first path-store read within 24 cycles. 64 paths take about 1,540 cycles.
+the first path-store read within 24 cycles. 64 paths take 1,536 cycles.
 
 Ranking
 ~~~~~~~
@@ -476,13 +500,24 @@ One search is triggered per 0.667 ms slot, 52,083 core cycles.
    * - Search
      - 32,800 plus pipeline latency
    * - Selection, beside the solver
-     - about 1,100
-   * - Solver, 64 paths
-     - about 1,540
-   * - Ranking and twelve records
-     - about 100
+     - 1,101
+   * - Solver, N paths
+     - 2 to the first path-store read, then 24 a path (1,536 for 64)
+   * - Ranking and records
+     - 3 from the last result to the first record, 14 to the twelfth with
+       ``fgr_ready`` high
    * - Writer refill after the search (1,088 samples)
      - about 11,070
+
+From the search's last cycle (``search_done`` in ``srch_ctrl``) to the first
+finger record, a job with N candidates takes exactly 24 N + 5 cycles, for N
+from 1 to 64. The solver works through the active list, which the selection
+of the previous job wrote, so the selection running beside it never delays
+the first record, and ``fgr_ready`` can stall only the records after it. The
+selection bounds only the end of the job. These figures come from run
+latency-1 on release 1.3's RTL, with the bench's twelve runs and four cases
+of 1 to 40 candidates generated from the reference model for the
+measurement.
 
 The writer can first pause at sample t0 + 2,560, so the next search can start
 about 11,100 cycles after the search ends. At L lanes a slot holds one search
@@ -932,6 +967,101 @@ The stage adds, removes, resizes and moves no cell and runs no repair. The
 cut-back net keeps its old route, which now ends at the met4 wire that it may
 not change, so its dead ends are the only wiring faults that the stage allows.
 
+Release 1.3.2: held APB access
+------------------------------
+
+Release 1.3.2 is release 1.3.1 with one change of function: an APB access
+whose access phase the master held through an APB reset is refused with
+``apb_pslverr`` and not carried out, because the core may already have
+carried it out before the reset (interface page, "Resets"). Before, the
+bridge started such an access again once the core had seen the reset, so a
+write could take effect twice. The release also corrects the release-count
+assertion of the sample FIFO (section "Clocks, resets and modes"), which has
+no gates. It is made in metal alone on release 1.3's layout, as 1.3.1 was,
+and it carries 1.3.1's abort: ``eco/resets/change.mk`` applies 1.3.1's
+patches from ``eco/abort/`` and then its own from ``eco/resets/``, and its
+spare table holds 1.3.1's rows followed by its own.
+
+Bridge
+~~~~~~
+
+The bridge leaves reset two ``apb_pclk`` edges after ``apb_presetn`` rises,
+through its reset synchronizer. It gains three APB-domain registers: two
+without a reset that keep ``apb_penable`` from the two edges before
+(``penable_delay``), and ``settled``, which the APB reset clears and which is
+set at the first edge out of reset unless an access is ``held``. ``held`` is
+an access phase (``apb_penable`` high) before ``settled`` is set, with
+``apb_penable`` also high at the two edges before, so its access phase was
+under way before the bridge's reset ended. An access whose setup phase came
+after ``apb_presetn`` rose shows ``apb_penable`` low at one of those edges and
+is served as before. ``held`` joins the core's reset notice in the refusal
+term, so a held access is answered with ``apb_pslverr`` and read data 0 at
+the first edge out of reset, without a request to the core. The
+``apb_penable`` of another slave's access phase can also set ``held``, but
+without ``apb_psel`` it starts nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Release 1.3.1
+     - Release 1.3.2
+   * - Refusal
+     - start and the core's notice
+     - start and (the core's notice or ``held``)
+   * - Acceptance
+     - start without the core's notice
+     - start without the core's notice and without ``held``
+   * - Start
+     - select not yet answered, while the APB reset's notice has ended or
+       the core's notice stands
+     - the same, or while ``held``
+
+Gates in spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The change takes 11 spare cells, 10 of group 06, near the APB pins, and one
+``nand2_1`` of group 07, near the bridge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Joins
+   * - ``apb_penable`` at the two edges before
+     - a ``dlygate4sd3_1`` and two ``sdfrtp_1`` with ``RESET_B`` kept tied
+       high, group 06
+     - ``apb_penable`` from its pin, through the delay cell, which mends
+       hold at ff_n40C_1v95, and an ``apb_pclk`` leaf of the bridge in place
+       of the group's gated clock
+   * - ``apb_penable`` low at one of those edges
+     - a ``nand2_1``, group 06
+     - the two registers
+   * - ``held``
+     - two ``mux2_1`` with ``A1`` tied low, group 06
+     - ``apb_penable``, ``settled`` and the term above
+   * - Antenna protection of ``apb_penable``
+     - two ``diode_2``, group 06
+     - the wire from the pin, which has no driver in the block
+   * - ``settled`` and its next state
+     - an ``sdfrtp_1`` and an ``inv_2``, group 06
+     - the APB reset after its synchronizer and test-mode mux, and the same
+       ``apb_pclk`` leaf
+   * - Refusal's input, high while the core's notice stands or ``held``
+     - a ``nand2_1``, group 07
+     - the complement of the core's notice and the next state of ``settled``
+   * - The bridge's terms
+     - none
+     - the refusal's input on the start, refusal and acceptance gates, and
+       the acceptance on ``busy``'s and the request toggle's next state
+
+The three registers are in no scan chain, as no spare flop is.
+``flow/spare_query.py`` counts a port's pin among a net's pins, so that the
+cells that take ``apb_penable`` stand near the pin and the wire without a
+driver stays short. Six first choices failed and are recorded in the change's run record
+("Release 1.3.2: held APB access").
+
 Test
 ----
 
@@ -944,14 +1074,16 @@ domain. No chain ends on the first stage of a synchronizer. Clock gates are
 Sign-off
 --------
 
-The machine's ``signoff`` command signs off the level with
-``signoff/eliasite_srch.toml``, which includes the specification's limits.
-It checks the bench on the RTL and on both netlists, coverage and mutants,
-equivalence, crossings, timing in both modes at every corner with extracted
-parasitics, the layout, IR drop, DRC and LVS. The project's own checks
-(``make checks``) cover the rest. ``make signoff`` signs off release 1.3.1's
-changed layout in the same way with ``signoff/eliasite_srch_abort.toml`` and
-runs the same checks on it (``make change-checks``):
+The machine's ``signoff`` command signs off the level. It checks the bench
+on the RTL and on both netlists, coverage and mutants, equivalence,
+crossings, timing in both modes at every corner with extracted parasitics,
+the layout, IR drop, DRC and LVS. The project's own checks (``make checks``)
+cover the rest. ``make signoff`` builds release 1.3's layout as the start,
+signs off release 1.3.2's changed layout with
+``signoff/eliasite_srch_resets.toml``, which includes the specification's
+limits, and runs the checks on it (``make change-checks``). ``make
+signoff-base`` signs off release 1.3's own layout with
+``signoff/eliasite_srch.toml`` and runs the same checks on it.
 
 .. list-table::
    :header-rows: 1
@@ -977,6 +1109,12 @@ runs the same checks on it (``make change-checks``):
    * - ``check-reset-domains``
      - A flop's asynchronous clear or preset is reached by its own domain's
        reset pin and no other, in the synthesized netlist
+   * - ``check-reset-notice``
+     - Each reset notice reaches its synchronizer less than one receiving
+       period after every toggle, pointer and echo that it guards, at both
+       corners; ``check-reset-notice-bad`` shows it failing on a notice
+       route slowed in the parasitics and on a guarded register that the
+       layout lacks
    * - ``check-spares``
      - The routed layout's spare groups: count and area within 10,000 um2,
        every output open, every input on its own group's ties or clock, no

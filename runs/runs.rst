@@ -411,3 +411,14 @@ produce the figure.
      - 0
      - 603,237
      - abort.rst
+   * - latency-1
+     - 5e2d08d (release 1.3's RTL, with a probe in a copy)
+     - the bench's twelve runs and four generated cases, in the simulator
+       and Verilator; first finger record 24 N + 5 cycles after the search
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - latency.rst
