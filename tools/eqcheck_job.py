@@ -2,6 +2,7 @@
 """Write an eqcheck job: the RTL reference, a netlist copy and the job file, in one folder."""
 
 import argparse
+import csv
 import os
 import re
 import shutil
@@ -45,6 +46,28 @@ def merge_gate_copies(text, top, suffix):
     return text[:end] + "\n" + "".join(assigns) + text[end + 1:], len(cuts)
 
 
+def rename_registers(text, table, synth_netlist):
+    """Give each spare flop that holds an RTL register the name that synthesis gives that register."""
+    if not synth_netlist:
+        sys.exit("eqcheck_job: --registers needs --synth-netlist")
+    synthesized = open(synth_netlist).read()
+    with open(table, newline="") as file:
+        rows = list(csv.DictReader(file))
+    if not rows:
+        sys.exit(f"eqcheck_job: {table} lists no register")
+    for row in rows:
+        spare, register = row["instance"], row["register"]
+        names = re.findall(rf"^\s*\w+\s+\\({re.escape(register)}\$\S+)\s", synthesized, re.M)
+        if len(names) != 1:
+            sys.exit(f"eqcheck_job: synthesis names {len(names)} registers {register}")
+        declaration = re.compile(rf"^(\s*\w+\s+){re.escape(spare)}(\s*\()", re.M)
+        text, count = declaration.subn(lambda match: f"{match.group(1)}\\{names[0]} {match.group(2)}", text)
+        if count != 1:
+            sys.exit(f"eqcheck_job: the netlist holds {count} instances {spare}")
+        say(f"{spare} holds {register}, renamed {names[0]}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -56,6 +79,9 @@ def main():
     parser.add_argument("--scan", action="store_true", help="the netlist has stitched scan chains")
     parser.add_argument("--budget", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=0)
+    parser.add_argument("--registers", default="",
+                        help="a CSV of spare flops (instance) that hold RTL registers (register), renamed as synthesis names them")
+    parser.add_argument("--synth-netlist", default="", help="the synthesized netlist, which gives the names for --registers")
     parser.add_argument("--gate-copies", default="",
                         help="the ending that a copy of a clock gate adds to its original's name, as a regular expression")
     args = parser.parse_args()
@@ -80,6 +106,8 @@ def main():
     # Netlist copy, scan outputs cut off alike
     netlist = os.path.join(inputs, "net.v")
     text = open(args.netlist).read()
+    if args.registers:
+        text = rename_registers(text, args.registers, args.synth_netlist)
     if args.scan:
         text = re.sub(rf"\boutput \[9:0\] {SCAN_OUTPUTS};", f"wire [9:0] {SCAN_OUTPUTS};", text)
         text = re.sub(rf",\s*{SCAN_OUTPUTS}\)", ")", text, count=1)
