@@ -152,7 +152,8 @@ change-checks:
 .PHONY: change-equiv
 change-equiv: change-sources
 	$(MAKE) --no-print-directory -o $(CHANGE_FLOW)/final.odb equiv-final FLOW_BUILD=$(CHANGE_FLOW) \
-	    SYNTH_DIR=$(CHANGE_BUILD)/synth RTL_SOURCES="$(CHANGE_RTL)" EQUIV_FINAL_DIR=$(CHANGE_BUILD)/equiv_final
+	    SYNTH_DIR=$(CHANGE_BUILD)/synth RTL_SOURCES="$(CHANGE_RTL)" EQUIV_FINAL_DIR=$(CHANGE_BUILD)/equiv_final \
+	    EQUIV_REGISTERS=$(wildcard $(CHANGE_DIR)/registers.csv)
 
 # The stage's own stops, each seen once: the change run again on its own result, whose spares are taken, a
 # copy of the table that expects another net on a logic pin, and a copy that takes a farther spare than the query
@@ -243,3 +244,22 @@ change-unmended:
 	        || { echo "change: $$test failed, but on no test or assertion"; tail -5 $(CHANGE_UNMENDED)/$$test.log; exit 1; }; \
 	    echo "change: $$test failed without the mends, as it must"; \
 	done
+
+# The equivalence job with the first two spare flops' registers swapped in the change's register table, which
+# must not pass (not in make signoff: one more run of the checker)
+CHANGE_EQUIV_BAD := $(CHANGE_BUILD)/equiv_bad
+.PHONY: change-equiv-bad
+change-equiv-bad: change-sources
+	@test -f $(CHANGE_DIR)/registers.csv || { echo "change: $(CHANGE) has no register table"; exit 1; }
+	@mkdir -p $(CHANGE_EQUIV_BAD)
+	@awk -F, -v OFS=, 'NR == 2 { first = $$2 } NR == 3 { second = $$2; $$2 = first } { rows[NR] = $$0 } \
+	    END { split(rows[2], row, ","); rows[2] = row[1] "," second; for (i = 1; i <= NR; i++) print rows[i] }' \
+	    $(CHANGE_DIR)/registers.csv > $(CHANGE_EQUIV_BAD)/registers.csv
+	@! cmp -s $(CHANGE_DIR)/registers.csv $(CHANGE_EQUIV_BAD)/registers.csv || { echo "change: the swap changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory -o $(CHANGE_FLOW)/final.odb equiv-final FLOW_BUILD=$(CHANGE_FLOW) \
+	    SYNTH_DIR=$(CHANGE_BUILD)/synth RTL_SOURCES="$(CHANGE_RTL)" EQUIV_FINAL_DIR=$(CHANGE_EQUIV_BAD)/job \
+	    EQUIV_REGISTERS=$(CHANGE_EQUIV_BAD)/registers.csv > $(CHANGE_EQUIV_BAD)/equiv.log 2>&1; then \
+	    echo "change: the equivalence passed with swapped registers"; exit 1; fi
+	@grep -m 1 "Verdict" $(CHANGE_EQUIV_BAD)/equiv.log | cut -c1-160
+	@! grep -q "Verdict: EQUIVALENT" $(CHANGE_EQUIV_BAD)/job/eqcheck.log || { echo "change: the main job passed with swapped registers"; exit 1; }
+	@echo "change: the equivalence failed with swapped registers, as it must"

@@ -161,6 +161,8 @@ equiv-place: $(FLOW_BUILD)/place.odb
 	$(call EQUIV_IN,$(EQUIV_PLACE_DIR))
 
 # Equivalence of the routed netlist, with its scan chains and split clock gates, with the RTL
+# EQUIV_REGISTERS names the spare flops of a metal-only change that hold RTL registers, which the job names as
+# synthesis does, because the checker pairs registers by name.
 # The RTL is compared with the netlist whose gate clones (name ending _splitN) are merged back into their
 # originals, and that netlist with the routed one, because the checker pairs no clone with an RTL gate.
 EQUIV_FINAL_DIR ?= $(BUILD)/equiv_final
@@ -168,6 +170,7 @@ EQUIV_FINAL_DIR ?= $(BUILD)/equiv_final
 equiv-final: $(FLOW_BUILD)/final.odb
 	$(EQUIV_PREPARE) --top $(FLOW_TOP) --netlist $(FLOW_BUILD)/final.v --scan --gate-copies '_split[0-9]+' \
 	    --threads $(THREADS) --libs $(KIT_LIBS_ss_100C_1v60) --sources $(RTL_SOURCES) --stages $(SYNTH_DIR)/stages \
+	    $(if $(EQUIV_REGISTERS),--registers $(EQUIV_REGISTERS) --synth-netlist $(SYNTH_DIR)/$(FLOW_TOP).v) \
 	    --folder $(EQUIV_FINAL_DIR)
 	$(call EQUIV_IN,$(EQUIV_FINAL_DIR))
 	$(call EQUIV_COPIES_IN,$(EQUIV_FINAL_DIR))
