@@ -20,7 +20,7 @@ gds = "$flow/final.gds"
 start = "$change/start/eliasite_srch_1.3.def"
 keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["via3", "met4", "via4", "met5"]
-except = ["spare_g06_ff0", "spare_g06_ff2", "spare_g06_ff3"]
+except = ["spare_g06_ff0", "spare_g06_ff1", "spare_g06_ff2"]
 reason = "a metal-only change: the spares are rewired on mcon to met3, and every cell, the fill, the clock tree's cells, the pins and the masks from via3 up stay as in release 1.3; the three spare flops of group 06 that the bridge takes move from their group's gated core clock to an apb_pclk leaf of the bridge"
 
 [[goal]]

@@ -41,31 +41,33 @@ spare_g15_mux1,sky130_fd_sc_hd__mux2_1,X,,abort_revision,
 u_regs.reg_rdata[25]$_DFF_PP0_,sky130_fd_sc_hd__sdfrtp_1,D,_04112_,abort_revision,read data bit 25: the register's next value
 spare_g15_tie1,sky130_fd_sc_hd__conb_1,HI,,abort_high_25,a constant 1 for read data bit 25
 spare_g14_diode1,sky130_fd_sc_hd__diode_2,DIODE,spare_g14_low1,net1770,"an antenna diode for the long met3 of write data bit 1, which the decode's new input would charge"
-spare_g06_mux0,sky130_fd_sc_hd__mux2_1,S,spare_g06_low1,resets_settled,"an access phase before the bridge has settled: apb_penable, taken from its pin, while settled is 0; A1 stays tied low"
-spare_g06_mux0,sky130_fd_sc_hd__mux2_1,A0,spare_g06_low1,apb_penable,
+spare_g06_buf1,sky130_fd_sc_hd__buf_4,A,spare_g06_low0,apb_penable,"the input buffer of apb_penable, which had no load before the change, near its pin"
+spare_g06_buf1,sky130_fd_sc_hd__buf_4,X,,resets_penable,
+spare_g06_mux0,sky130_fd_sc_hd__mux2_1,S,spare_g06_low1,resets_settled,an access phase before the bridge has settled: apb_penable while settled is 0; A1 stays tied low
+spare_g06_mux0,sky130_fd_sc_hd__mux2_1,A0,spare_g06_low1,resets_penable,
 spare_g06_mux0,sky130_fd_sc_hd__mux2_1,X,,resets_phase,
-spare_g06_diode3,sky130_fd_sc_hd__diode_2,DIODE,spare_g06_low1,apb_penable,"two antenna diodes for the long wire from the apb_penable pin, which has no driver in the block"
+spare_g06_diode3,sky130_fd_sc_hd__diode_2,DIODE,spare_g06_low1,apb_penable,"two antenna diodes for the long wire from the apb_penable pin, before its input buffer"
 spare_g06_diode2,sky130_fd_sc_hd__diode_2,DIODE,spare_g06_low1,apb_penable,
-spare_g06_delay1,sky130_fd_sc_hd__dlygate4sd3_1,A,spare_g06_low0,apb_penable,"a delay cell before the register that takes apb_penable, whose short wire from the pin misses hold at ff_n40C_1v95"
-spare_g06_delay1,sky130_fd_sc_hd__dlygate4sd3_1,X,,resets_penable_0,
-spare_g06_ff0,sky130_fd_sc_hd__sdfrtp_1,D,spare_g06_low0,resets_penable_0,"apb_penable one edge before, clocked by an apb_pclk leaf of the bridge instead of the group's gate; RESET_B stays tied high and SCD and SCE tied low"
-spare_g06_ff0,sky130_fd_sc_hd__sdfrtp_1,CLK,spare_g06_clock,clknet_leaf_2_apb_pclk,
-spare_g06_ff0,sky130_fd_sc_hd__sdfrtp_1,Q,,resets_penable_1,
-spare_g06_ff3,sky130_fd_sc_hd__sdfrtp_1,D,spare_g06_low0,resets_penable_1,"apb_penable two edges before, likewise"
-spare_g06_ff3,sky130_fd_sc_hd__sdfrtp_1,CLK,spare_g06_clock,clknet_leaf_2_apb_pclk,
-spare_g06_ff3,sky130_fd_sc_hd__sdfrtp_1,Q,,resets_penable_2,
-spare_g06_nand0,sky130_fd_sc_hd__nand2_1,A,spare_g06_low1,resets_penable_1,"apb_penable low at one of the two edges before, when the access began after the release"
-spare_g06_nand0,sky130_fd_sc_hd__nand2_1,B,spare_g06_low1,resets_penable_2,
-spare_g06_nand0,sky130_fd_sc_hd__nand2_1,Y,,resets_penable_low,
+spare_g06_delay0,sky130_fd_sc_hd__dlygate4sd3_1,A,spare_g06_low0,resets_penable,"a delay cell before the register that takes apb_penable, whose short wire from the pin misses hold at ff_n40C_1v95"
+spare_g06_delay0,sky130_fd_sc_hd__dlygate4sd3_1,X,,resets_penable_0,
+spare_g06_ff2,sky130_fd_sc_hd__sdfrtp_1,D,spare_g06_low0,resets_penable_0,"apb_penable one edge before, clocked by an apb_pclk leaf of the bridge instead of the group's gate; RESET_B stays tied high and SCD and SCE tied low"
+spare_g06_ff2,sky130_fd_sc_hd__sdfrtp_1,CLK,spare_g06_clock,clknet_leaf_2_apb_pclk,
+spare_g06_ff2,sky130_fd_sc_hd__sdfrtp_1,Q,,resets_penable_1,
+spare_g06_ff1,sky130_fd_sc_hd__sdfrtp_1,D,spare_g06_low0,resets_penable_1,"apb_penable two edges before, likewise"
+spare_g06_ff1,sky130_fd_sc_hd__sdfrtp_1,CLK,spare_g06_clock,clknet_leaf_2_apb_pclk,
+spare_g06_ff1,sky130_fd_sc_hd__sdfrtp_1,Q,,resets_penable_2,
+spare_g06_nand2,sky130_fd_sc_hd__nand2_1,A,spare_g06_low1,resets_penable_1,"apb_penable low at one of the two edges before, when the access began after the release"
+spare_g06_nand2,sky130_fd_sc_hd__nand2_1,B,spare_g06_low1,resets_penable_2,
+spare_g06_nand2,sky130_fd_sc_hd__nand2_1,Y,,resets_penable_low,
 spare_g06_mux1,sky130_fd_sc_hd__mux2_1,S,spare_g06_low1,resets_penable_low,"held: the access phase before the bridge has settled, with apb_penable high at the two edges before; A1 stays tied low"
 spare_g06_mux1,sky130_fd_sc_hd__mux2_1,A0,spare_g06_low1,resets_phase,
 spare_g06_mux1,sky130_fd_sc_hd__mux2_1,X,,resets_held,
 spare_g06_inv1,sky130_fd_sc_hd__inv_2,A,spare_g06_low1,resets_held,settled's next state
 spare_g06_inv1,sky130_fd_sc_hd__inv_2,Y,,resets_settled_next,
-spare_g06_ff2,sky130_fd_sc_hd__sdfrtp_1,D,spare_g06_low0,resets_settled_next,"settled, cleared by the APB reset after its synchronizer and test-mode mux, and clocked by an apb_pclk leaf of the bridge instead of the group's gate; SCD and SCE stay tied low, so it is in no scan chain"
-spare_g06_ff2,sky130_fd_sc_hd__sdfrtp_1,CLK,spare_g06_clock,clknet_leaf_2_apb_pclk,
-spare_g06_ff2,sky130_fd_sc_hd__sdfrtp_1,RESET_B,spare_g06_high0,_03802_,
-spare_g06_ff2,sky130_fd_sc_hd__sdfrtp_1,Q,,resets_settled,
+spare_g06_ff0,sky130_fd_sc_hd__sdfrtp_1,D,spare_g06_low0,resets_settled_next,"settled, cleared by the APB reset after its synchronizer and test-mode mux, and clocked by an apb_pclk leaf of the bridge instead of the group's gate; SCD and SCE stay tied low, so it is in no scan chain"
+spare_g06_ff0,sky130_fd_sc_hd__sdfrtp_1,CLK,spare_g06_clock,clknet_leaf_2_apb_pclk,
+spare_g06_ff0,sky130_fd_sc_hd__sdfrtp_1,RESET_B,spare_g06_high0,_03802_,
+spare_g06_ff0,sky130_fd_sc_hd__sdfrtp_1,Q,,resets_settled,
 spare_g07_nand0,sky130_fd_sc_hd__nand2_1,A,spare_g07_low1,_00656_,"refusing: the core's reset notice or a held access phase, from their complements"
 spare_g07_nand0,sky130_fd_sc_hd__nand2_1,B,spare_g07_low1,resets_settled_next,
 spare_g07_nand0,sky130_fd_sc_hd__nand2_1,Y,,resets_refusing,
