@@ -143,10 +143,12 @@ CLOCK_CHECK = $(PYTHON) checks/clock_floorplan.py --signoff $(SIGNOFF_PLACEMENT_
     --tree-cells $(CLOCK_TREE_CELLS) --sinks $(CLOCK_SINKS) --macro-clocks $(CLOCK_MACROS)
 
 # Walk the clock trees of a layout into a folder
+# A change's table moves a spare flop's clock pin onto a tree, and that flop is then walked as a register.
 # $(call CLOCK_WALK,DEF,FOLDER)
+SPARES_CLOCKED = $(if $(SPARE_CHANGE_TABLE),$(shell awk -F, '$$3 == "CLK" { print $$1 }' $(SPARE_CHANGE_TABLE)))
 CLOCK_WALK = CHECK_KIT=$(KIT_DIR) CHECK_DEF=$(1) CHECK_SPEF=$(CLOCK_SPEF) CHECK_SDC=$(CLOCK_SDC) CHECK_OUT=$(2)/arrivals.tsv \
     CHECK_TREE_CELLS=$(2)/tree_cells.tsv CHECK_SINKS=$(2)/sinks.tsv CHECK_MACRO_CLOCKS=$(2)/macro_clocks.tsv \
-    CHECK_SPARE_PREFIX=$(SPARE_PREFIX) $(PNR_RUN) checks/clock_tree.tcl
+    CHECK_SPARE_PREFIX=$(SPARE_PREFIX) CHECK_SPARES_TAKEN="$(SPARES_CLOCKED)" $(PNR_RUN) checks/clock_tree.tcl
 
 $(CLOCK_OUTPUTS) &: $(CLOCK_DEF) $(CLOCK_SPEF) $(CLOCK_SDC) checks/clock_tree.tcl
 	@mkdir -p $(CLOCK_BUILD)

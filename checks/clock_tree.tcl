@@ -47,8 +47,15 @@ proc tree_root {net} {
     return $root
 }
 
+# A spare flop that a change clocks from a tree as a register of its own counts as a register
+set spares_taken [expr {[info exists ::env(CHECK_SPARES_TAKEN)] ? $::env(CHECK_SPARES_TAKEN) : ""}]
+if {[llength $spares_taken]} {
+    puts "clock_tree: [llength $spares_taken] spare flops that the change clocks counted as registers: [join $spares_taken {, }]"
+}
+
 proc is_spare {name} {
-    return [string match $::spare_prefix* $name]
+    set instance [lindex [split $name /] 0]
+    return [expr {[string match $::spare_prefix* $instance] && $instance ni $::spares_taken}]
 }
 
 # Note the register clock pins and the masters that own them
