@@ -538,7 +538,7 @@ supply stay as in release 1.3, so a chip floorplan made for 1.3 takes 1.3.2
 as it is. ``CAP`` reads revision 2, as on 1.3.1, and software that retries a
 refused access needs no change.
 
-The change draws on mcon to met3, as 1.3.1's does, and takes 11 more spare
+The change draws on mcon to met3, as 1.3.1's does, and takes 12 more spare
 cells, which the table above marks with 1.3.2:
 
 .. list-table::
@@ -550,8 +550,8 @@ cells, which the table above marks with 1.3.2:
    * - 06
      - 3 flops on an ``apb_pclk`` leaf of the bridge in place of the group's
        gated clock, 2 ``mux2_1``, 1 ``nand2_1``, 1 ``inv_2`` (4 gates), 1
-       ``dlygate4sd3_1``, 2 diodes
-     - 12 gates, 2 ``buf_4``, 1 ``dlygate4sd3_1``, 1 flop with the gate, 2
+       ``buf_4``, 1 ``dlygate4sd3_1``, 2 diodes
+     - 12 gates, 1 ``buf_4``, 1 ``dlygate4sd3_1``, 1 flop with the gate, 2
        diodes
    * - 07
      - 1 ``nand2_1``

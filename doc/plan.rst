@@ -1020,7 +1020,7 @@ without ``apb_psel`` it starts nothing.
 Gates in spare cells
 ~~~~~~~~~~~~~~~~~~~~
 
-The change takes 11 spare cells, 10 of group 06, near the APB pins, and one
+The change takes 12 spare cells, 11 of group 06, near the APB pins, and one
 ``nand2_1`` of group 07, near the bridge.
 
 .. list-table::
@@ -1029,10 +1029,13 @@ The change takes 11 spare cells, 10 of group 06, near the APB pins, and one
    * - Function
      - Spares
      - Joins
+   * - Input buffer of ``apb_penable``, which had no load before
+     - a ``buf_4``, group 06
+     - the pin
    * - ``apb_penable`` at the two edges before
      - a ``dlygate4sd3_1`` and two ``sdfrtp_1`` with ``RESET_B`` kept tied
        high, group 06
-     - ``apb_penable`` from its pin, through the delay cell, which mends
+     - the buffered ``apb_penable``, through the delay cell, which mends
        hold at ff_n40C_1v95, and an ``apb_pclk`` leaf of the bridge in place
        of the group's gated clock
    * - ``apb_penable`` low at one of those edges
@@ -1040,10 +1043,10 @@ The change takes 11 spare cells, 10 of group 06, near the APB pins, and one
      - the two registers
    * - ``held``
      - two ``mux2_1`` with ``A1`` tied low, group 06
-     - ``apb_penable``, ``settled`` and the term above
+     - the buffered ``apb_penable``, ``settled`` and the term above
    * - Antenna protection of ``apb_penable``
      - two ``diode_2``, group 06
-     - the wire from the pin, which has no driver in the block
+     - the wire from the pin to its buffer
    * - ``settled`` and its next state
      - an ``sdfrtp_1`` and an ``inv_2``, group 06
      - the APB reset after its synchronizer and test-mode mux, and the same
@@ -1058,8 +1061,8 @@ The change takes 11 spare cells, 10 of group 06, near the APB pins, and one
 
 The three registers are in no scan chain, as no spare flop is.
 ``flow/spare_query.py`` counts a port's pin among a net's pins, so that the
-cells that take ``apb_penable`` stand near the pin and the wire without a
-driver stays short. Six first choices failed and are recorded in the change's run record
+cells that take ``apb_penable`` stand near the pin and the wire from the pin
+stays short. Seven first choices failed and are recorded in the change's run record
 ("Release 1.3.2: held APB access").
 
 Test
