@@ -411,6 +411,64 @@ produce the figure.
      - 0
      - 603,237
      - abort.rst
+   * - resets-r1
+     - 17b1638 and deef2be (first 1.3.2 table)
+     - metal-only change on release 1.3's final layout; sign-off of the
+       change with ``--record``: 29 passed, ``frozen`` failed on three moved
+       spare flops and ``electrical`` on the unbuffered ``apb_penable``
+     - +0.148
+     - 0
+     - +0.096
+     - -
+     - 0
+     - 603,237
+     - resets.rst
+   * - resets-t2
+     - 187e0f3 (final 1.3.2 table)
+     - metal-only change; sign-off ``--only`` (antenna, frozen, electrical,
+       slack, routing, goals), all passed but ``goals``, which could not
+       judge the checks left out; 50 nets rerouted
+     - +0.148
+     - 0
+     - +0.096
+     - -
+     - -
+     - 603,237
+     - resets.rst
+   * - resets-r2
+     - 187e0f3, clean checkout
+     - make signoff with ``--release``: SIGNOFF PASS for 1.3.2 (32 checks);
+       own checks: ``check-clocks`` failed on the three flops on the
+       ``apb_pclk`` leaf
+     - +0.148
+     - 0
+     - +0.096
+     - -
+     - 0
+     - 603,237
+     - resets.rst
+   * - release-1.3.2
+     - daa4800, clean checkout
+     - make signoff with ``--release``: SIGNOFF PASS for 1.3.2 (32 checks),
+       every own check passed
+     - +0.148
+     - 0
+     - +0.096
+     - -
+     - 0
+     - 603,237
+     - resets.rst
+   * - release-1.3.2-base
+     - daa4800, the same checkout
+     - make signoff-base with ``--release`` on release 1.3's layout: SIGNOFF
+       PASS (31 checks), every own check passed
+     - +0.148
+     - 0
+     - +0.097
+     - -
+     - 0
+     - 603,237
+     - resets.rst
    * - latency-1
      - 5e2d08d (release 1.3's RTL, with a probe in a copy)
      - the bench's twelve runs and four generated cases, in the simulator
