@@ -411,13 +411,10 @@ In every other state (idle, searching, and the selection, solver and records
 after the search) the bit has no effect and sets no flag. A search needs no
 new samples and ends by itself, so software waits for ``done``.
 
-A search begins only while ``timing_valid`` is 1. Where the abort reaches the
-registers in the cycle in which the search begins, the search starts and is
-aborted in the next cycle, as when a front-end reset meets a search's first
-cycles: ``aborted`` is set, the list of the last completed selection becomes
-active as at any search start, and the search updates neither the fingers
-nor ``SEARCHES`` or ``SEARCH_CYCLES``. Where it reaches them in the cycle
-before, no search starts.
+A search begins only while ``timing_valid`` is 1. An abort that reaches the
+registers in the cycle in which the search begins ends it as a front-end
+reset in a search's first cycles does; the table gives that outcome and the
+one a cycle earlier.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +438,8 @@ before, no search starts.
    * - Abort in the cycle in which the search begins
      - The search starts and is aborted in the next cycle, with ``aborted``
        set. The list of the last completed selection becomes active, as at
-       any search start, and no finger or counter changes
+       any search start, and neither the fingers nor ``SEARCHES`` or
+       ``SEARCH_CYCLES`` change
    * - Abort in the cycle before the search would begin
      - No search starts; the job ends as any waiting job
    * - Abort beside a front-end reset, in the same cycle or during the reset
